@@ -16,7 +16,7 @@ which the pairs were accepted. It has one clock port ``clk`` and one reset
 port ``rst_n``. Every port is sampled or driven on the rising edge of ``clk``.
 
 The engine holds four copies of the hardened slice ``pge_slice``. The slice
-ports are specified in section 9 because the slice is signed off as a level of
+ports are specified in section 10 because the slice is signed off as a level of
 its own.
 
 2 Top-Level Ports
@@ -223,10 +223,18 @@ Windows are numbered modulo 16 from 0 after reset, in closing order.
 
 * during reset;
 * during a BIST session and after it, until the next reset;
-* while the bucket half that the open window will take next is still being
-  drained in some slice (the window two before the open one has not been
-  read out of the bucket store);
+* while the bucket half of the open window is still being drained in some
+  slice (the half last held the window two before the open one);
+* while the next beat may close the open window and the other half is still
+  being drained in some slice;
 * while six closed windows have not yet streamed out.
+
+A window has streamed out when the word holding its last slot has been read
+out of the reorder window into the output stage. The output stage holds at
+most four words between the reorder window and the payload port, so at the
+port at most ten closed windows can wait for ``payload_ready``. The engine
+may lower ``pair_ready`` earlier than these rules require, but only for a few
+cycles at a time while it decides whether a beat closes a window.
 
 The reorder window itself never holds back acceptance.
 

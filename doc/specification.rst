@@ -1,0 +1,757 @@
+.. ---------------------------------------------------------------------
+.. specification.rst  Design, floorplan and clocking of Matelasse-PGE
+.. ---------------------------------------------------------------------
+
+====================================
+Matelasse-PGE Design Specification
+====================================
+
+1 Design
+========
+
+Matelasse-PGE (``pge_top``) is the payload gather engine behind the probe
+stage of a columnar hash-join unit. It accepts matched pairs (build row ID,
+output position) at two per cycle, reads the 32-bit payload of each pair from
+a payload column in memory over one AXI4 read master, and returns the payloads
+in probe order at two per cycle. It is built in ASAP7 at 1.0 GHz.
+
+The engine is a top level that holds four copies of one hardened partition,
+``pge_slice``, and 28 SRAM macros. A distributor at the top steers each pair
+by the radix digit of its build row ID to one slice. The slice appends the
+pair to one of sixteen radix buckets, drains the buckets in order once the
+pair's window has closed, coalesces the pairs that hit one 64-byte line into a
+single read, stages the returned line and extracts the pair's payload. The top
+merges the four slices' reads onto the AXI4 master, broadcasts the responses
+back to the slices, and scatters the payloads through a crossbar into a
+2,048-slot reorder window, which streams out in slot order.
+
+Ports, packets, windows and everything seen at the ports are specified in the
+Matelasse-PGE Interface Specification, which this document does not repeat.
+
+The names below are shared by the RTL, the constraints, the flow and the
+sign-off configuration.
+
+=============================  ================================================
+item                           name
+=============================  ================================================
+top module and level           ``pge_top``
+partition module and level     ``pge_slice``, instances ``u_slice0`` to ``u_slice3``
+clock port, both levels        ``clk``
+functional clock and mode      ``core_clk``, 1.000 ns, mode ``func``
+shift clock and mode           ``scan_clk``, 10.0 ns on the same port, mode ``shift``
+reset port                     ``rst_n``, active low
+queue sizing parameter         ``WAIT_DEPTH``, waiting-pair queue entries per slice
+=============================  ================================================
+
+The main figures are listed below. A first estimate is derived in this
+document from estimated instance counts and is replaced by the measured
+figure, with the run that produced it, after the first synthesis.
+
+=================================  ====================  ====================
+figure                             value                 status
+=================================  ====================  ====================
+clock                              1.0 GHz at SS         target
+rate, pairs in and payloads out    2 per cycle           target
+instances per slice                about 24,000          first estimate
+top instances (own logic)          about 21,000          first estimate
+instances in all                   about 117,000         first estimate
+SRAM macros                        28                    fixed
+``WAIT_DEPTH``                     64 (legal 32 to 96)   first estimate
+slice outline                      130.032 x 86.400 um   first estimate
+spine width                        40.176 um             first estimate
+channel width                      9.720 um              limit 10 um
+die                                300.240 x 182.520 um  first estimate
+peak power                         about 100 mW          first estimate
+=================================  ====================  ====================
+
+2 Units and Pipelines
+=====================
+
+2.1 Top units
+-------------
+
+**Input stage.** The input register sits at the west edge and captures every
+accepted beat. ``pair_ready`` is a plain register output, decided one cycle
+ahead. It is high only when the bucket half that the next pair will be
+written into is free in every slice. When the beat in flight, or a full beat
+at a window limit, can close the open window, the half of the following
+window must be free as well (section 4.3).
+
+**Distributor.** It decodes configuration packets, gives each pair its
+reorder slot (the acceptance count modulo 2,048), checks the output position,
+and takes the radix digit ``row_id[shift+5:shift]``. Bits 5:4 of the digit
+select the slice and bits 3:0 the bucket. It counts the open window's pairs in
+total and per slice, applies the close rules of the Matelasse-PGE Interface
+Specification (section 3.4), numbers windows modulo 16, and latches base and shift per window. The base
+reaches the slices with the window's close (``close_base``), so every window
+is gathered from the base in force when it opened. The distributor drives each
+slice's pair and close ports from a register, tracks which bucket half is
+still draining in each slice from ``drain_done``, and passes the last slot of
+every closed window to the output stage.
+
+**Read merge.** Each slice has a four-entry request queue at the top, returned
+to the slice as credits (``req_credit``). A round-robin arbiter over the four
+queues drives the ``axi_ar*`` register at the north edge, which holds
+``axi_arvalid``, address and ID until the handshake.
+
+**Response fan-out.** ``axi_r*`` is registered at the north edge and
+broadcast down the spine, registered again once per slice row. Each slice gets
+its own ``resp_valid``, decoded from ``axi_rid[6:5]``, and shares the 256-bit
+data. This bus is the widest net group of the design.
+
+**Scatter crossbar.** It has eight inputs (two payload lanes per slice), each
+with an eight-entry FIFO returned to the slice as credits (``pay_credit``),
+and eight outputs, one per window bank. Each bank takes one write per cycle
+with round-robin arbitration, through a bank write register.
+
+**Reorder window and output stage.** The window is eight two-port banks with
+a valid bit per slot (section 4). The output stage reads one word per cycle in
+slot order, registers the bank read data, and muxes it to the output register
+at the east edge. It also counts the windows streamed out (``retired``,
+modulo 16) for the slices and the distributor.
+
+**Reset, test and BIST.** These are the reset synchronizer and the reset
+distribution register (section 8), the BIST controller of the eight banks,
+the BIST start and result aggregation for the slices (section 9), and the
+sticky ``status_error``.
+
+2.2 Slice units
+---------------
+
+Every slice input is captured in a register at the slice edge and every slice
+output is driven from a register.
+
+**Bucket writer.** The writer allocates entries in order within the open
+window's half of the bucket store. Entry j goes to SRAM j mod 4 at row
+128 x h + j/4, where h is bit 0 of the window number. Two pairs taken in one
+cycle therefore always land in different SRAMs, and appends never conflict.
+An entry holds the row ID (32 bits), the reorder slot (11 bits) and a link to
+the previous entry of its bucket (9 bits and a flag for none). The tail
+pointer of each bucket and half is held in flops. Appends have priority over
+drain reads.
+
+**Bucket store.** Four ``fakeram_256x64`` macros, rows 0 to 127 for even
+windows and 128 to 255 for odd ones, hold 512 entries per half. This is why a
+window closes when one slice holds 512 of its pairs.
+
+**Drainer.** When a window closes, the drainer walks its half bucket by
+bucket from 0 to 15, each from its tail through the links, at up to one pair
+per cycle. Windows drain in closing order. When the last entry has been read,
+or the window has no entry in the slice, it pulses ``drain_done`` with
+``drain_half``. A two-entry skid buffer sits between the drainer and the
+coalescer, so that a stall computed in one cycle never reaches an SRAM pin in
+that cycle.
+
+**Coalescer.** The line address, ``(base + 4 x row_id)`` bits 39:6, is
+computed one stage ahead. In the next cycle the address is compared with the
+tags of the 32 staging slots, and the pair either merges into a matching open
+slot or allocates a free slot and queues a request. Tags hold full 34-bit line
+addresses, so windows with different bases never merge. A slot is open from
+allocation until both beats have arrived and its last waiting pair has been
+extracted. The stage stalls when no slot is free or the waiting-pair queue is
+full. The compare and decision are one cycle and everything after them is
+registered (section 11).
+
+**Request path.** Requests leave on ``req_valid``, ``req_line`` and
+``req_slot`` under the four credits of the top's queue.
+
+**Waiting-pair queue.** It has ``WAIT_DEPTH`` entries of staging slot (5
+bits), word index (4 bits), reorder slot (11 bits) and window number (4 bits).
+A pair whose line has already arrived bypasses the queue and goes straight to
+the extractor when it can.
+
+**Staging buffer.** One ``fakeram7_64x256`` macro holds 32 line slots of two
+rows. Response beats are written to row 2 x slot + beat, with priority over
+extractor reads. A beat with ``resp_error`` is written as zeros.
+
+**Extractor.** It picks a waiting pair whose line is complete and whose
+window is eligible (section 4.4), reads the staging row, selects the 32-bit
+word with an 8:1 mux on word index bits 2:0 (bit 3 selects the row) and
+registers it. It sends two payloads in a cycle when both lie in the row just
+read. Payloads leave on ``pay_*`` under the crossbar's eight credits per lane.
+
+**Slice BIST.** March C- controllers cover the five macros through the
+wrappers' BIST muxes (section 9).
+
+2.3 Append rule
+---------------
+
+A pair must be written into its bucket SRAM within six rising edges of its
+acceptance, counting the acceptance edge, with no bank conflict. The flush
+and the drain are timed by this count, because a closed window's last pair
+must be in the bucket store before the drainer starts on it. The edges are
+listed below for a pair accepted at rising edge n (``pair_valid`` and
+``pair_ready`` high).
+
+======  ==========================================  ============
+edge    register that captures the pair             level
+======  ==========================================  ============
+n       input register                              top
+n+1     distributor register                        top
+n+2     slice pair port register                    top
+n+3     slice input register                        slice
+n+4     allocation register (entry, SRAM, row)      slice
+n+5     bucket SRAM write                           slice
+======  ==========================================  ============
+
+Nothing after the input register stalls, and appends win over drain reads.
+The RTL asserts the top's part (pair on the slice port by n+2) and the slice's
+part (SRAM write by two edges after the slice input register).
+
+3 Memories
+==========
+
+All macros are ASAP7 platform abstracts with a typical-only timing view
+(0.70 V, 25 C), derated by 10% at sign-off. Every timing and power figure that
+rests on them is therefore an estimate. The project has its own simulation
+model of each, with the pins of the LEF, because the platform's models are
+missing or have other ports. Each macro sits behind a wrapper that holds its
+BIST mux. The macros are listed below.
+
+=================  ==========================  ==============  =============
+use                macro                       size (um)       count
+=================  ==========================  ==============  =============
+bucket store       ``fakeram_256x64``          16.72 x 42.00   4 per slice
+staging buffer     ``fakeram7_64x256``         33.25 x 46.80   1 per slice
+reorder window     ``fakeregfile_128x64``      8.36 x 33.60    8 at the top
+=================  ==========================  ==============  =============
+
+The views give 218 ps clock-to-output and 50 ps setup on every macro. The
+register file has separate read and write ports on one clock and a bit write
+mask. Its behaviour for a read and a write of one address in the same cycle
+is undefined, and the project's model returns X and fails an assertion. For
+the IR analysis each 256x64 or 64x256 macro counts 2.0 mW and each 128x64
+counts 1.5 mW at one access per cycle.
+
+4 Reorder Window
+================
+
+4.1 Banks
+---------
+
+The window holds 2,048 slots in eight ``fakeregfile_128x64`` banks of 128
+words, two 32-bit slots to a word. Slot s (11 bits) lies at the place given
+below.
+
+=========  ===========================
+field      value
+=========  ===========================
+bank       ``s[3:1] ^ s[6:4] ^ s[9:7]``
+word       ``s[10:4]`` (s/16)
+half       ``s[0]`` (s mod 2)
+=========  ===========================
+
+Slots 2k and 2k+1 share a word, so the read port streams one 64-bit word, two
+payloads, per cycle in slot order. Eight consecutive words lie in eight
+different banks. The XOR spreads regular row IDs over the banks. With a
+plain ``s[3:1]``, pairs with row IDs ``16 x (i mod 64)`` and shift 4 would
+send all four slices, which drain bucket b at the same time, to one bank, and
+the rate would fall to one payload per cycle.
+
+4.2 Valid bits and claiming
+---------------------------
+
+A valid bit per slot is held in flops, set when the payload is written and
+cleared when it is read out. A read clears only the halves that it sends. A
+slot is claimed when its payload is written, not when its pair is accepted,
+because a window occupies the ring from its first write until it has streamed
+out, well after its pairs arrived. The RTL asserts that a write never hits a
+slot whose valid bit is set.
+
+4.3 Bucket halves
+-----------------
+
+Window W is appended to bucket half W mod 2, which window W-2 used before it.
+A pair of window W is therefore accepted only when window W-2 has been drained
+in every slice. The distributor holds ``pair_ready`` low while that half is
+still busy in some slice, and also, when the next beat can close the window,
+while the half of window W+1 is busy.
+
+4.4 Retired-window rule
+-----------------------
+
+A slice extracts a pair of window W only when every window before W-1 has
+streamed out, that is when ``(W - retired) mod 16`` is 0 or 1. The ring holds
+two windows of the largest size, so the crossbar never holds a payload whose
+slot is still occupied by an older window. Pairs enter each slice's queue in
+window order, so the oldest window is always eligible and no wait is circular.
+
+At full rate with the output always ready the rule does not bind. With a
+96-cycle round trip, window k (first pair at cycle 0) closes at cycle 512 and
+has streamed out at about cycle 1,130. Window k+2, which reuses its slots,
+closes at cycle 1,536 and writes its first payload no earlier than about one
+round trip and pipeline later, near cycle 1,660. The rule holds extraction
+back only while the output is stalled.
+
+4.5 Closed windows
+------------------
+
+At most six closed windows may wait to stream out. The distributor holds
+``pair_ready`` low at that count, so six closed windows and the open one are
+in flight at most. The bound keeps the 4-bit window numbers unambiguous (7 of
+16 values in use), both in the ``retired`` count and in the waiting-pair
+queue, where every entry carries its window number. It also sizes the queue of
+last slots between the distributor and the output stage at six entries or
+more. The cap binds only while the output is held back or windows are a few
+pairs long.
+
+4.6 Window ends and shared words
+--------------------------------
+
+The distributor passes each closed window's last slot to the output stage. A
+window whose last slot is even (2k) is sent with the word holding it under
+``payload_keep`` 2'b01, and the other half of that word follows with the next
+window under 2'b10. A window is thus never held back for a payload of the
+next one.
+
+Such a word is shared by two windows, so one bank word can be read and written
+in one cycle. This happens when the 2'b01 read meets the write of slot 2k+1,
+or the 2'b10 read meets the write of slot 2k by a later window. A payload
+write to the word being read in the same cycle is delayed by one cycle.
+
+5 Rate and Queue Sizing
+=======================
+
+5.1 Rate
+--------
+
+The sustained rate is two pairs in and two payloads out per cycle whenever
+lines average four or more pairs and the memory round trip stays under 100
+cycles. A window of 1,024 pairs then takes 512 cycles to accept and, at four pairs
+per line, reads 256 lines of two beats, so the AXI R channel is busy on every
+cycle. Requests must be issued early enough that the R channel
+never idles across a window change. About 48 bursts (0.5 lines per cycle over
+96 cycles) are outstanding. The 32 staging slots of a slice carry up to
+32 / 124 = 0.26 lines per cycle, twice the mean share of 0.125. The drain,
+coalescer and extractor of a slice each run at up to one pair per cycle, also
+twice the mean share, so that an uneven split across slices does not bind
+there.
+
+5.2 Waiting-pair queue
+----------------------
+
+An entry of the waiting-pair queue is held for one round trip plus about 28
+cycles of request and response pipeline (about 124 cycles at a 96-cycle round
+trip, a first estimate). A slice therefore carries ``WAIT_DEPTH`` / 124 pairs
+per cycle, 0.52 at a depth of 64. A slice's mean share is 0.5, and a random
+split gives the heaviest slice of a window about 5% more (0.525).
+
+To carry the mean share the residence must stay under 2 x ``WAIT_DEPTH``
+cycles, so the tolerated round trip is about 2 x ``WAIT_DEPTH`` - 28 cycles.
+For the heaviest slice it is about ``WAIT_DEPTH`` / 0.525 - 28 cycles. Both
+bounds are listed below.
+
+============  ==================  =====================  ======================
+WAIT_DEPTH    pairs per cycle     tolerated round trip   tolerated round trip
+              at 96 cycles        (mean share)           (heaviest slice)
+============  ==================  =====================  ======================
+32            0.26                36                     33
+48            0.39                68                     63
+64            0.52                100                    94
+80            0.65                132                    124
+96            0.77                164                    155
+============  ==================  =====================  ======================
+
+At 64 the mean share is carried up to the required 100 cycles, while the
+heaviest slice of a window binds at about 94. At a 96-cycle round trip its
+270 or so pairs take about 523 cycles against the window's 512, which puts the
+rate near 1.96, the goal itself. The bypass of pairs whose line
+has arrived shortens the residence below this estimate. ``WAIT_DEPTH`` is set
+after the first synthesis, within 32 to 96, to the value that brings the slice
+nearest its size estimate, and the sustained-workload and uneven-split runs
+then show whether it binds the rate. With 30% of the pairs sent to one slice
+that slice needs 0.6 pairs per cycle, so at a depth of 64 the uneven-split
+run is expected near 0.52 / 0.3 = 1.7 payloads per cycle.
+
+6 Floorplan
+===========
+
+6.1 Arrangement
+---------------
+
+The die is a 2 x 2 array of slices around a vertical spine and a horizontal
+channel. The slices are mirrored so that each has its local east and north
+edges facing inward. The spine holds the read merge and response fan-out at
+its north end, the eight window banks in two columns of four at mid-die with
+the crossbar and distributor between them, and the test logic at its south
+end. The channel carries the pair input from the west edge to the spine and
+the payload output from the spine to the east edge. Slice signals use M1 to M5
+and the slice grid M6, so the top crosses a slice only on M7, which is
+vertical. The 256-bit response bus runs down the spine on M7, partly over the
+slices' inner edges.
+
+In each slice the four bucket macros sit along the local west and south
+edges, two on each. They are mirrored (MY) so that their pins, all on the
+macro's west edge on M4, face the logic. The staging macro sits on the south
+edge next to the local east edge, because its data comes from and goes to the
+spine, and so stays clear of the keep-out corner.
+
+6.2 Sizes
+---------
+
+All sizes in this section are first estimates, sized again from the cell
+area of the first synthesis. The targets are 54% utilization in the slice and
+52% at the top, of the area left by macros, halos and the keep-out. The
+estimate assumes about 0.11 um2 per instance and a 2 um halo around each
+macro or column of macros. Heights are rounded up to a multiple of 2.16 um
+(eight rows of 0.270 um, 45 M4 tracks) and widths to a multiple of 0.432 um
+(eight sites of 0.054 um, nine M5 tracks).
+
+The slice height is set by the two bucket macros stacked on its west edge,
+2 x 42.00 um plus a 1.08 um margin at each edge, which rounds up to 86.40 um.
+The slice area follows from the terms below.
+
+=========================================  ==============
+slice area term                            um2
+=========================================  ==============
+logic, 24,000 x 0.11 um2 / 0.54            4,889
+macros, 4 x 702.2 + 1,556.1                4,365
+halos, 2 um around each of five macros     1,340
+keep-out (section 6.4)                     625
+total                                      11,219
+=========================================  ==============
+
+At 86.40 um height this gives 129.85 um, so the slice outline is
+130.032 x 86.400 um.
+
+The channel is 9.720 um wide, the widest even number of rows (36 of
+0.270 um) within the 10 um limit for a plain channel. At each of its ends
+every second track of M4 (0.096 um) and M6 (0.128 um) gives 101 and 75 pins,
+which hold the 133 pair-stream pins at the west end and the 68 payload pins at
+the east end.
+
+The top's own logic is estimated at about 21,000 instances and 2,800 um2,
+more than the 16,000 instances first expected, because its flops raise the
+mean cell size. At 52% this needs 5,385 um2 of free area. The channel gives
+9.72 x 2 x 130.032 = 2,528 um2. The banks take 2,247 um2 and the halos of
+the two bank columns 1,174 um2. The spine must then supply
+5,385 + 2,247 + 1,174 - 2,528 = 6,278 um2 over the die height of 182.52 um,
+a width of 34.4 um. The spine is made 40.176 um wide instead, so that the
+strip between the bank columns, 40.176 - 2 x (8.36 + 4) = 15.5 um wide and
+about 2,140 um2, holds the crossbar, the valid bits and the distributor at
+52%. The top's utilization over its whole region is then 2,800 / 6,439 = 43%.
+
+The flop count behind the top estimate is low. The crossbar FIFOs (eight
+inputs of eight 43-bit entries, 2,752 bits) and the window valid bits (2,048)
+alone come to 4,800 flops, before the response, request and port registers.
+The first synthesis is therefore likely to widen the spine and to lengthen the
+top's scan chains towards their limit (section 9).
+
+The die follows from these figures.
+
+=============  =====================  ==========
+dimension      derivation             um
+=============  =====================  ==========
+slice          section 6.2            130.032 x 86.400
+spine width    section 6.2            40.176
+channel width  36 rows                9.720
+die width      2 x 130.032 + 40.176   300.240
+die height     2 x 86.400 + 9.720     182.520
+=============  =====================  ==========
+
+One parameter file gives both levels' floorplan scripts these dimensions.
+
+6.3 Slice placement
+-------------------
+
+The slice copies are placed as follows, with the lower-left corner of each
+outline in the die frame (x east, y north, from the die's south-west corner).
+
+============  ==========  ===========  ==================
+instance      position    orientation  corner (um)
+============  ==========  ===========  ==================
+``u_slice0``  SW          R0           (0, 0)
+``u_slice1``  NW          MX           (0, 96.120)
+``u_slice2``  SE          MY           (170.208, 0)
+``u_slice3``  NE          R180         (170.208, 96.120)
+============  ==========  ===========  ==================
+
+The mirrored copies are placed on the routing tracks of the die.
+
+6.4 Keep-out
+------------
+
+The chip's thermal and droop sensor needs a 25 x 25 um keep-out, centred 40%
+of the die width in from the east edge and 40% of the die height in from the
+north edge. It holds no cells and no M1 to M4 routing. Its centre lies at
+(0.6 x 300.24, 0.6 x 182.52) = (180.144, 109.512) um, and it spans x 167.644
+to 192.644 and y 97.012 to 122.012. The NE slice starts at x 170.208 and
+y 96.120, so the keep-out lies in the inner corner of that slice, 0.892 um
+north of the channel and 2.564 um into the spine.
+
+Each level blocks its own part with a placement blockage, an M1 to M4 routing
+blockage and a 1 um halo. The parts are listed below.
+
+=============  ==================  ========================================
+level          frame               blocked region (um)
+=============  ==================  ========================================
+``pge_top``    die                 x 167.644 to 170.208, y 97.012 to 122.012
+``pge_slice``  slice local (R0)    x 107.596 to 130.032, y 60.508 to 85.508
+=============  ==================  ========================================
+
+The slice's part is the NE copy's part mapped through R180
+(x' = 300.240 - x, y' = 182.520 - y). It lies at the local north-east corner,
+and every copy blocks it at the same place in its local frame. The other three
+copies leave that corner empty, which costs about 3 x 560 um2 of slice area,
+far less than a spine wide enough to hold the keep-out. The slice pins on the
+local east edge stay below y = 59.5 um, clear of the keep-out and its halo,
+and the east bank column stays clear of the top's part.
+
+Every resize of either level moves the keep-out relative to the NE slice. The
+die outline is therefore fixed before the slice is hardened, and a CI check
+holds each level's placed design to the keep-out.
+
+6.5 Pins
+--------
+
+The top pins are placed by interface as listed below.
+
+======  ===============================================================
+side    ports
+======  ===============================================================
+west    ``pair_*``, at the channel
+north   ``axi_*`` and ``clk``, at the spine
+east    ``payload_*``, at the channel
+south   ``scan_*``, ``test_mode``, ``bist_*``, ``status_error`` and
+        ``rst_n``, at the spine
+======  ===============================================================
+
+The slice has 559 pins, ``clk`` included, all on its local east edge, which
+faces the spine. At every second M4 track they take 54 um of the 59.5 um
+below the keep-out corner.
+
+7 Clocking and Modes
+====================
+
+The engine has one clock port, ``clk``. In mode ``func`` it carries
+``core_clk`` at 1.000 ns. In mode ``shift`` a tester drives it at 100 MHz as
+``scan_clk`` (10.0 ns). The two clocks share the port and the tree, and no
+clock multiplexer sits in the tree. The modes differ only by case analysis,
+shown below.
+
+=========  ============  ===========  ==========
+mode       clock         ``scan_en``  ``test_mode``
+=========  ============  ===========  ==========
+``func``   ``core_clk``  0            0
+``shift``  ``scan_clk``  1            1
+=========  ============  ===========  ==========
+
+The top's tree is driven from ``clk`` at the north end of the spine and runs
+down the spine to the four slice clock pins, the top's flops and the bank
+macros. It is balanced against the slices' insertion delay from their timing
+views, so that the registered ports between top and slice see matched clocks.
+Clock gates (``pge_clock_gate`` around the ASAP7 ICG cell) serve the
+waiting-pair queue, the tag table, the crossbar FIFOs and the window valid
+bits. Their test enable is ``scan_en``.
+
+Setup is checked at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps
+uncertainty, hold at the slow and fast corners with 8 ps.
+
+8 Reset
+=======
+
+``rst_n`` is asserted asynchronously at the port and released synchronously
+inside. The reset synchronizer (``pge_reset_sync``, two stages with
+asynchronous clear) feeds a distribution register at the top, which drives
+the top's units and the ``rst_n`` pin of each slice. Each slice registers it
+once more. Every other flop resets synchronously or not at all, because no
+ASAP7 scan flop has an asynchronous reset. The synchronizer is not scanned,
+and ``test_mode`` bypasses it.
+
+The minimum reset length and the state after reset are given in the
+Matelasse-PGE Interface Specification, section 7. The length covers the two
+synchronizer stages and the two distribution stages and still holds every
+register in reset for at least four rising edges. ``rst_n`` is also ARESETn
+of the AXI4 master, so the NoC port is reset with the engine and no burst
+outlives a reset.
+
+9 Scan and BIST
+===============
+
+Scan is full scan with mux-D flops, swapped in after synthesis and stitched
+after global placement by the flow, in placement order. The scan ports are
+declared in the RTL, which drives ``scan_out`` low until stitching rewires it.
+The chains are listed below.
+
+=============  ========  ========================  ================
+level          chains    ports                     flops per chain
+=============  ========  ========================  ================
+slice s        8         ``scan_in[8s+7:8s]``      800 at most
+``pge_top``    8         ``scan_in[39:32]``        800 at most
+=============  ========  ========================  ================
+
+The eight chains of a level hold up to 6,400 flops, 40 chains in all. The
+top's estimate of 4,300 flops gives about 540 per chain, but the crossbar
+FIFOs and valid bits alone reach 4,800 (section 6.2), so the top's chain
+lengths are checked against the limit from the first synthesis. The ASAP7 scan flop has only an inverted output, so
+values invert from flop to flop along a chain. The reset synchronizer is in no
+chain, and no chain ends on its first stage. A full load of 800 shifts takes
+8 us at 100 MHz.
+
+The memory BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1,
+down r1 w0, down r0) over all 28 macros in parallel, one operation per cycle,
+writing all-zero and all-one words. The 10 operations per address take 2,560
+cycles on a 256x64 macro, 1,280 on a 128x64 bank and 640 on the 64x256 staging
+macro. The two-port banks are written through the write port and read through
+the read port. The top controller tests the banks, starts the slices'
+controllers and combines their results.
+
+BIST is a test session, not a background task. The conditions under which it
+starts, its bound in cycles and what it does to the ports are given in the
+Matelasse-PGE Interface Specification, section 8. A reset ends the session,
+because the sweep leaves the bucket links and staging contents meaningless.
+The BIST and a shift through every chain are shown working in simulation on
+the final netlist.
+
+10 Power Grid and Bumps
+=======================
+
+10.1 Grid
+---------
+
+Supply enters from bumps on a 50 um pitch, alternating VDD and VSS as a
+checkerboard over the whole die. M8 and M9 carry power only, as an
+interleaved mesh aligned to the bump rows and columns. M7 straps connect that
+mesh to the slices' M6 grid and to the top's own M5 and M6 straps over the
+spine and channel. The straps are densest over the spine's mid-die section,
+where the crossbar and banks switch most and the missing bump leaves the least
+supply.
+
+The slice grid has M1 and M2 followpins, M5 straps, M5 over the macros' M4
+supply pins, and M6 straps that are also the slice's supply pins.
+
+10.2 Bump map
+-------------
+
+On the first-estimate die the bump sites form an array of 6 columns and 4 rows
+centred on the die, at x = 25.12 + 50 i and y = 16.26 + 50 j um (i from 0 to
+5, j from 0 to 3). Site (i, j) carries VDD when i + j is even and VSS
+otherwise. The site (3, 2) at (175.12, 116.26) lies over the keep-out and is
+left out, which leaves 12 VDD and 11 VSS bumps. Each pad is 16 um square.
+The map is regenerated from the final die.
+
+10.3 IR budget
+--------------
+
+The limit is a static drop of 3% per rail at 1.25 times peak power. Static
+drop scales with current, so this is 3% / 1.25 = 2.4% at peak power, which is
+the sustained-workload run at full rate. The drops of the two levels add. The
+split is listed below, in mV at the typical supply of 0.70 V on which the
+macro views rest.
+
+==============  ==========  ======
+level           at peak     mV
+==============  ==========  ======
+``pge_top``     2.0%        14.0
+``pge_slice``   0.4%        2.8
+total           2.4%        16.8
+==============  ==========  ======
+
+A block's own grid typically drops about 0.2%, so the slice keeps twice that.
+The top's share is the larger one because the checkerboard gives each rail one
+bump per 5,000 um2, twice the current per bump of a same-rail array at 50 um,
+and one site is missing near the crossbar. A rough peak of 100 mW on 0.055
+mm2 is about 1.8 W/mm2, or about 8.3 mW per VDD bump and 9.1 mW per VSS bump.
+The macros account for at most 20 x 2.0 + 8 x 1.5 = 52 mW of it. These power
+figures are estimates on abstract models.
+
+The IR check is fed at the populated bump sites only, each as points on the
+M9 straps under its pad. The top's IR run on the real bump map is made at the
+first full pass through the flow.
+
+11 Timing Budget
+================
+
+The port budgets below are counted from the mean register clock arrival and
+apply to inputs and outputs alike. Every pair, payload and AXI port meets its
+first register within its own region, with no logic between port and
+register.
+
+========================  ======  =======  ======  ======
+ports                     side    outside  inside  load
+========================  ======  =======  ======  ======
+``pair_*``                west    400 ps   600 ps  4 fF
+``payload_*``             east    450 ps   550 ps  4 fF
+``axi_*``                 north   550 ps   450 ps  8 fF
+other ports in ``func``   south   50%      50%     4 fF
+other ports in ``shift``  south   40%      60%     4 fF
+========================  ======  =======  ======  ======
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R``.
+
+The critical paths are listed below with their first estimates at the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - path
+     - estimate
+     - measure
+   * - coalescer tag compare and merge decision
+     - about 670 ps of logic in LVT
+     - one cycle, mapped in LVT, result registered, stall kept off the SRAM
+       pins by the skid buffer
+   * - staging read and 8:1 extract mux
+     - 240 ps clock-to-output with the 10% derate
+     - only the mux and a register after the macro output
+   * - 256-bit response bus down the spine
+     - 183 um of spine
+     - registered at the north edge and once per slice row
+   * - crossbar arbitration into the banks
+     - 8 requests per bank
+     - round-robin, registered bank write
+
+Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
+30 ps setup uncertainty, must come within 5% of the period before routing
+starts. SLVT cells are held to 28% of all cells by mapping with RVT and LVT
+first and letting only repair use SLVT. The project's own script counts the
+share.
+
+12 Verification
+===============
+
+The reference model and the self-checking testbench are written from this
+specification and the Matelasse-PGE Interface Specification, independently of
+the RTL. Each run is selected with ``+test=NAME``. The runs are listed
+below.
+
+================  ==============================================================
+run               content
+================  ==============================================================
+``workload``      sustained workload, lines of four pairs, 96-cycle round trip,
+                  random row IDs, output always ready, prints
+                  ``FIGURE payloads_per_cycle``
+``uneven``        as ``workload`` with 30% of the pairs to one slice, prints
+                  its rate
+``strided``       row IDs 16 x (i mod 64) at shift 4, prints its rate
+``config``        flushes at odd and even counts, a flush followed by idle
+                  input, back-to-back flushes, a flush of an empty window, a
+                  base change while the previous window drains, bad opcode,
+                  bad shift, a position out of sequence
+``limits``        closes at 1,024 pairs and at 512 in one slice, a one-pair
+                  beat followed by full beats across a close, a beat that
+                  would pass a limit
+``axi``           error responses, interleaved beats, ``axi_arready`` patterns
+``backpressure``  ``payload_ready`` low for 2,000 cycles in mid-stream, and
+                  one-pair windows with ``payload_ready`` low against the cap
+                  of six closed windows
+``even_window``   windows ending on an even slot, each followed at once by the
+                  next
+``reset``         resets alone in mid-traffic, at the minimum length and at
+                  random points, with a beat in the first cycle after each
+``bist``          sessions after reset, a stuck bit in each macro kind,
+                  ``bist_start`` during traffic
+``random``        all of the above mixed at random
+================  ==============================================================
+
+The sustained rate is measured from the first output of the second window to
+the last output of the second-to-last window, and must be at least 1.96
+payloads per cycle. The workload run also gives the activity for the power
+and IR analysis.
+
+The RTL asserts the append rule at both levels, that a response beat arrives
+only for a slot waiting for it, and that a payload write never hits a valid
+slot. The bench's AXI slave asserts that every response is for an outstanding
+ID and that at most one burst per ID is outstanding.
