@@ -1,0 +1,35 @@
+// ---------------------------------------------------------------------
+// fakeram7_64x256.sv  Simulation model of the 64x256 single-port SRAM
+// ---------------------------------------------------------------------
+
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  localparam int WORDS = 64;
+
+  logic [255:0] memory [WORDS];
+
+  // Access
+  // A write cycle leaves rd_out at the data of the last read, because the
+  // macro has one port and a write does not drive the read path.
+  always @(posedge clk) begin
+    if ($isunknown(ce_in) || (ce_in && $isunknown({we_in, addr_in}))) begin
+      rd_out <= 'x;
+      if (we_in !== 1'b0) begin
+        for (int row = 0; row < WORDS; row++)
+          memory[row] <= 'x;
+      end
+    end else if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end else if (ce_in) begin
+      rd_out <= 256'(pge_sram_fault_pkg::apply(pge_sram_fault_pkg::FAKERAM7_64X256, int'(addr_in), 256'(memory[addr_in])));
+    end
+  end
+
+endmodule
