@@ -132,8 +132,8 @@ A beat is transferred in each cycle in which ``pair_valid`` and
 ``pair_ready`` are both high at the rising edge. ``pair_valid`` must not
 depend on ``pair_ready``. The engine may lower ``pair_ready`` in any cycle,
 and a beat offered while ``pair_ready`` is low is simply not taken.
-``pair_ready`` is low during reset and in the first cycle after reset is
-released it may already be high.
+``pair_ready`` is low during reset and for the first cycles after it
+(section 7).
 
 A data beat (``pair_cfg`` low) carries up to two pairs. A pair is 64 bits.
 
@@ -330,11 +330,18 @@ so every register is held in reset for at least four rising edges at the
 minimum length. In mode ``shift`` and with ``test_mode`` high the
 synchronizer is bypassed.
 
-During reset and until its release has passed the synchronizer:
+The assertion reaches the port registers through the distribution
+register, so the outputs below follow ``rst_n`` by up to two rising edges.
+From the second rising edge after ``rst_n`` falls until at least the third
+rising edge after it rises:
 
 * ``pair_ready``, ``axi_arvalid``, ``axi_rready`` and ``payload_valid`` are
   low, so no port accepts or offers a transfer;
-* ``status_error``, ``bist_done`` and ``bist_fail`` are low.
+* ``status_error``, ``bist_done`` and ``bist_fail`` are low;
+* ``bist_start`` is ignored.
+
+The half of a ``payload_data`` word that ``payload_keep`` leaves out carries
+no payload, and its content is not specified.
 
 Reset clears every window, count, slot, queue and valid bit. The memory
 contents are not cleared and are never read before being written. After
