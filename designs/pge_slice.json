@@ -4,9 +4,7 @@
     "rtl/common/pge_bucket_ram.sv",
     "rtl/common/pge_clock_gate.sv",
     "rtl/common/pge_march_bist.sv",
-    "rtl/common/pge_reset_sync.sv",
     "rtl/common/pge_staging_ram.sv",
-    "rtl/common/pge_window_ram.sv",
     "rtl/slice/pge_slice_pkg.sv",
     "rtl/slice/pge_bucket_store.sv",
     "rtl/slice/pge_bucket_writer.sv",
