@@ -1,0 +1,74 @@
+# ---------------------------------------------------------------------
+# pge_slice.ports.sdc  Slice drivers, loads and port budgets
+# ---------------------------------------------------------------------
+
+# The mode file sets budget_clock and slice_budget in ps before this file.
+#
+# Every slice port is registered at the slice edge, and the top drives and
+# captures each of them with a register of its own. The budget is the top's
+# share of the period. The slice keeps the rest for the port buffer and the
+# edge register, which took 100 to 220 ps at the slow corner in a trial
+# placement with ideal clocks. The top side crosses up to about 200 um of
+# spine and channel with repeaters, and the response bus fans out to all
+# four slices, so in func the top gets 600 ps and the slice 400 ps, which
+# also holds the 30 ps uncertainty. In shift both sides take the 40% of the
+# period that the top ports have.
+
+# =====================================================================
+# Drivers and loads
+# =====================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $budget_clock]
+
+# =====================================================================
+# Pairs and window close from the distributor
+# =====================================================================
+
+set_input_delay  {*}$outside -max $slice_budget [input_ports pair_* close_*]
+set_input_delay  {*}$outside -min 0             [input_ports pair_* close_*]
+
+# =====================================================================
+# Drain report to the distributor
+# =====================================================================
+
+set_output_delay {*}$outside -max $slice_budget [output_ports drain_*]
+set_output_delay {*}$outside -min 0             [output_ports drain_*]
+
+# =====================================================================
+# Line requests to the read merge
+# =====================================================================
+
+set_output_delay {*}$outside -max $slice_budget [output_ports req_*]
+set_output_delay {*}$outside -min 0             [output_ports req_*]
+set_input_delay  {*}$outside -max $slice_budget [input_ports req_credit]
+set_input_delay  {*}$outside -min 0             [input_ports req_credit]
+
+# =====================================================================
+# Responses from the fan-out
+# =====================================================================
+
+set_input_delay  {*}$outside -max $slice_budget [input_ports resp_*]
+set_input_delay  {*}$outside -min 0             [input_ports resp_*]
+
+# =====================================================================
+# Payloads to the scatter crossbar
+# =====================================================================
+
+set_output_delay {*}$outside -max $slice_budget [output_ports pay_*]
+set_output_delay {*}$outside -min 0             [output_ports pay_*]
+set_input_delay  {*}$outside -max $slice_budget [input_ports pay_credit retired]
+set_input_delay  {*}$outside -min 0             [input_ports pay_credit retired]
+
+# =====================================================================
+# Reset, test and BIST
+# =====================================================================
+
+set_input_delay  {*}$outside -max $slice_budget [input_ports rst_n test_mode scan_en scan_in* bist_start]
+set_input_delay  {*}$outside -min 0             [input_ports rst_n test_mode scan_en scan_in* bist_start]
+set_output_delay {*}$outside -max $slice_budget [output_ports scan_out* bist_done bist_fail]
+set_output_delay {*}$outside -min 0             [output_ports scan_out* bist_done bist_fail]

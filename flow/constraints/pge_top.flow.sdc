@@ -1,0 +1,47 @@
+# ---------------------------------------------------------------------
+# pge_top.flow.sdc  Top-level constraints read by the flow
+# ---------------------------------------------------------------------
+
+# The functional constraints with scan_en and test_mode left free, so that
+# the flow also repairs hold on the shift paths. ORFS reads a copy of this
+# file from its results folder, and the parts are then found through
+# SDC_FILE.
+set constraints_dir [file dirname [file normalize [info script]]]
+if {![file exists $constraints_dir/lookup.tcl] && [info exists ::env(SDC_FILE)]} {
+    set constraints_dir [file dirname [file normalize $::env(SDC_FILE)]]
+}
+source $constraints_dir/lookup.tcl
+
+# =====================================================================
+# Clock
+# =====================================================================
+
+source $constraints_dir/core_clk.sdc
+
+# =====================================================================
+# Variation
+# =====================================================================
+
+set typical_only_macros {fakeregfile_128x64}
+source $constraints_dir/derate.sdc
+
+# =====================================================================
+# Ports
+# =====================================================================
+
+set budget_clock   core_clk
+set pair_budget    400
+set payload_budget 450
+set axi_budget     550
+set general_budget [expr {0.50 * [clock_period core_clk]}]
+source $constraints_dir/pge_top.ports.sdc
+
+# =====================================================================
+# Reset
+# =====================================================================
+
+# rst_n is timed as a synchronous input here, both into the synchronizer
+# and through the test bypass, so that the flow repairs the hold that shift
+# mode checks on both paths.
+set_input_delay {*}$outside -max $general_budget [input_ports rst_n]
+set_input_delay {*}$outside -min 0               [input_ports rst_n]

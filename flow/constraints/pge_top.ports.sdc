@@ -1,0 +1,53 @@
+# ---------------------------------------------------------------------
+# pge_top.ports.sdc  Top-level drivers, loads and port budgets
+# ---------------------------------------------------------------------
+
+# The mode file sets budget_clock and the budgets in ps before this file.
+
+# =====================================================================
+# Drivers and loads
+# =====================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+set_load 8 [output_ports axi_*]
+
+# Budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival $budget_clock]
+
+# =====================================================================
+# Pair stream, west edge
+# =====================================================================
+
+set_input_delay  {*}$outside -max $pair_budget [input_ports pair_*]
+set_input_delay  {*}$outside -min 0            [input_ports pair_*]
+set_output_delay {*}$outside -max $pair_budget [output_ports pair_ready]
+set_output_delay {*}$outside -min 0            [output_ports pair_ready]
+
+# =====================================================================
+# Payload stream, east edge
+# =====================================================================
+
+set_input_delay  {*}$outside -max $payload_budget [input_ports payload_ready]
+set_input_delay  {*}$outside -min 0               [input_ports payload_ready]
+set_output_delay {*}$outside -max $payload_budget [output_ports payload_*]
+set_output_delay {*}$outside -min 0               [output_ports payload_*]
+
+# =====================================================================
+# AXI4 read master, north edge
+# =====================================================================
+
+set_input_delay  {*}$outside -max $axi_budget [input_ports axi_*]
+set_input_delay  {*}$outside -min 0           [input_ports axi_*]
+set_output_delay {*}$outside -max $axi_budget [output_ports axi_*]
+set_output_delay {*}$outside -min 0           [output_ports axi_*]
+
+# =====================================================================
+# Test, BIST and status, south edge
+# =====================================================================
+
+set_input_delay  {*}$outside -max $general_budget [input_ports test_mode scan_en scan_in* bist_start]
+set_input_delay  {*}$outside -min 0               [input_ports test_mode scan_en scan_in* bist_start]
+set_output_delay {*}$outside -max $general_budget [output_ports scan_out* bist_done bist_fail status_error]
+set_output_delay {*}$outside -min 0               [output_ports scan_out* bist_done bist_fail status_error]
