@@ -1,0 +1,97 @@
+// ---------------------------------------------------------------------
+// pge_payload_fifo.sv  Eight-entry payload queue of one crossbar input
+// ---------------------------------------------------------------------
+
+module pge_payload_fifo (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Payload from the slice lane
+  input  logic        push,
+  input  logic [10:0] push_slot,
+  input  logic [31:0] push_data,
+
+  // Head entry toward the bank arbiters
+  output logic        head_valid,
+  output logic [2:0]  head_bank,
+  output logic [6:0]  head_row,
+  output logic        head_half,
+  output logic [31:0] head_data,
+  input  logic        pop,
+  output logic        credit
+);
+
+  localparam int DEPTH = 8;
+
+  logic [2:0] write_pointer_q;
+  logic [2:0] read_pointer_q;
+  logic [3:0] count_q;
+
+  logic [DEPTH-1:0][42:0] entry;
+
+  // Bank and word of the slot
+  logic [2:0] push_bank;
+
+  assign push_bank = push_slot[3:1] ^ push_slot[6:4] ^ push_slot[9:7];
+
+  // Storage, one clock gate per entry
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic        gclk;
+    logic [42:0] entry_q;
+
+    pge_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer_q == 3'(index)),
+      .test_enable (scan_en),
+      .gclk        (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      entry_q <= {push_bank, push_slot[10:4], push_slot[0], push_data};
+    end
+
+    assign entry[index] = entry_q;
+  end
+
+  // Pointers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer_q <= 3'd0;
+      read_pointer_q  <= 3'd0;
+      count_q         <= 4'd0;
+      credit          <= 1'b0;
+    end else begin
+      if (push) begin
+        write_pointer_q <= write_pointer_q + 3'd1;
+      end
+      if (pop) begin
+        read_pointer_q <= read_pointer_q + 3'd1;
+      end
+      count_q <= count_q + {3'd0, push} - {3'd0, pop};
+      credit  <= pop;
+    end
+  end
+
+  // Head as an AND-OR over the decoded read pointer
+  logic [42:0] head;
+
+  assign head_valid = (count_q != 4'd0);
+
+  always_comb begin
+    head = 43'd0;
+    for (int index = 0; index < DEPTH; index++) begin
+      head = head | ({43{read_pointer_q == 3'(index)}} & entry[index]);
+    end
+  end
+
+  assign {head_bank, head_row, head_half, head_data} = head;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(push && count_q == 4'd8));
+      assert (!(pop && count_q == 4'd0));
+    end
+  end
+
+endmodule

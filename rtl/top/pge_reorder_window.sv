@@ -1,0 +1,121 @@
+// ---------------------------------------------------------------------
+// pge_reorder_window.sv  Eight window banks with slot valid bits
+// ---------------------------------------------------------------------
+
+module pge_reorder_window (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // Bank writes from the crossbar
+  input  logic [7:0]       write_valid,
+  input  logic [7:0][6:0]  write_row,
+  input  logic [7:0]       write_half,
+  input  logic [7:0][31:0] write_data,
+  output logic [7:0]       write_hold,
+
+  // Word read by the output stage
+  input  logic             read_valid,
+  input  logic [9:0]       read_word,
+  input  logic [1:0]       read_halves,
+  output logic [7:0][63:0] read_data,
+
+  // Valid bits at the read pointer
+  input  logic [9:0]       current_word,
+  output logic [1:0]       current_sets,
+  input  logic [9:0]       next_word,
+  output logic [1:0]       next_word_valid,
+
+  // Memory BIST
+  input  logic             bist_start,
+  output logic             bist_done,
+  output logic             bist_fail
+);
+
+  logic [2:0] read_bank;
+  logic [6:0] read_row;
+  logic [7:0] write_enable;
+
+  assign read_bank = read_word[2:0] ^ read_word[5:3] ^ read_word[8:6];
+  assign read_row  = read_word[9:3];
+
+  // The register file leaves a read and a write of one word in one cycle
+  // undefined. A write waits a cycle in its register whenever its bank is
+  // read, which covers that case and keeps each slot valid bit to one gate.
+  for (genvar bank = 0; bank < 8; bank++) begin : g_hold
+    assign write_hold[bank]   = write_valid[bank] & read_valid & (read_bank == 3'(bank));
+    assign write_enable[bank] = write_valid[bank] & ~write_hold[bank];
+  end
+
+  // ===================================================================
+  // BIST controller, the eight banks side by side as one 512-bit word
+  // ===================================================================
+
+  logic         bist_active;
+  logic         bist_ce;
+  logic         bist_we;
+  logic [6:0]   bist_addr;
+  logic [511:0] bist_wdata;
+
+  pge_march_bist #(
+    .ADDR_BITS (7),
+    .DATA_BITS (512)
+  ) u_bist (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (bist_start),
+    .active    (bist_active),
+    .done      (bist_done),
+    .fail      (bist_fail),
+    .mem_ce    (bist_ce),
+    .mem_we    (bist_we),
+    .mem_addr  (bist_addr),
+    .mem_wdata (bist_wdata),
+    .mem_rdata (read_data)
+  );
+
+  // ===================================================================
+  // Banks
+  // ===================================================================
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    pge_window_ram u_ram (
+      .clk         (clk),
+      .wen         (write_enable[bank]),
+      .waddr       (write_row[bank]),
+      .wdata       ({2{write_data[bank]}}),
+      .wmask       (write_half[bank] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}}),
+      .ren         (read_valid && read_bank == 3'(bank)),
+      .raddr       (read_row),
+      .rdata       (read_data[bank]),
+      .bist_active (bist_active),
+      .bist_wen    (bist_ce & bist_we),
+      .bist_waddr  (bist_addr),
+      .bist_wdata  (bist_wdata[64*bank +: 64]),
+      .bist_ren    (bist_ce & ~bist_we),
+      .bist_raddr  (bist_addr)
+    );
+  end
+
+  // ===================================================================
+  // Slot valid bits
+  // ===================================================================
+
+  pge_slot_valid u_slot_valid (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .set_valid         (write_enable),
+    .set_row           (write_row),
+    .set_half          (write_half),
+    .clear_valid       (read_valid),
+    .clear_bank        (read_bank),
+    .clear_row         (read_row),
+    .clear_halves      (read_halves),
+    .current_word      (current_word),
+    .current_sets      (current_sets),
+    .next_word         (next_word),
+    .next_word_valid   (next_word_valid)
+  );
+
+endmodule
