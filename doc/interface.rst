@@ -393,8 +393,9 @@ address or resource.
      - the response write wins and the read waits a cycle
    * - two payloads to one reorder bank in a cycle
      - round-robin arbitration, one write per bank per cycle, order free
-   * - a payload write and a read of the same reorder word in a cycle
-     - the write is delayed by one cycle
+   * - a payload write to a reorder bank that is being read in the same cycle
+     - the write is delayed by one cycle (this covers a write and a read of
+       the same word, whose outcome the two-port macro leaves undefined)
    * - a set-base packet while the previous window is still being gathered
      - the previous window keeps its own base and shift
    * - two slices' requests in one cycle
@@ -408,7 +409,15 @@ address or resource.
 The slice ``pge_slice`` is a hardened partition with its own sign-off. Every
 slice input is captured in a register at the slice edge and every output is
 driven from a register. The top drives the slice pair port from a register
-too. Vectors with two lanes hold lane 0 in the low half.
+too. Vectors with two lanes hold lane 0 in the low half. The pair, slot,
+bucket and close fields are one bus that the top broadcasts to all four
+slices, with a ``pair_valid`` and ``close_valid`` of their own for each
+slice. A pair keeps the lane on which it was accepted, so a slice may see a
+pair on lane 1 alone.
+
+Every slice port is registered on both sides of the hierarchy. In mode
+``func`` the top's side of each port path has 600 ps of the period and the
+slice's side 400 ps. In mode ``shift`` each side has 40% of the period.
 
 .. list-table::
    :header-rows: 1
@@ -524,7 +533,7 @@ too. Vectors with two lanes hold lane 0 in the low half.
      - in
      - 2
      - the crossbar has taken one payload from that lane's input queue; each
-       lane starts with 8 credits
+       lane starts with 4 credits
    * - ``retired``
      - in
      - 4

@@ -132,8 +132,8 @@ module pge_extractor
   // Credits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_q[0] <= 4'd8;
-      credit_q[1] <= 4'd8;
+      credit_q[0] <= 4'd4;
+      credit_q[1] <= 4'd4;
     end else begin
       for (int lane = 0; lane < 2; lane++) begin
         credit_q[lane] <= credit_q[lane] - {3'd0, lane_send[lane]} + {3'd0, pay_credit[lane]};
@@ -188,7 +188,7 @@ module pge_extractor
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (credit_q[0] <= 4'd8 && credit_q[1] <= 4'd8);
+      assert (credit_q[0] <= 4'd4 && credit_q[1] <= 4'd4);
     end
   end
 

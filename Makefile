@@ -1,0 +1,59 @@
+# ---------------------------------------------------------------------
+# Makefile  Build, test and sign-off targets of Matelasse-PGE
+# ---------------------------------------------------------------------
+
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_DIR  := build/signoff-make
+
+# =====================================================================
+# Function: testbench, coverage and mutants
+# =====================================================================
+
+# One run of the sign-off command per level and group of checks, each in
+# its own folder because a run empties its folder first.
+.PHONY: bench
+bench:
+	signoff run signoff/pge_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_DIR)/slice-bench
+	signoff run signoff/pge_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_DIR)/top-bench
+
+.PHONY: mutants
+mutants:
+	signoff run signoff/pge_slice.toml -j $(SIGNOFF_JOBS) --only mutants --out $(SIGNOFF_DIR)/slice-mutants
+	signoff run signoff/pge_top.toml -j $(SIGNOFF_JOBS) --only mutants --out $(SIGNOFF_DIR)/top-mutants
+
+# =====================================================================
+# Protocol models, outside CI
+# =====================================================================
+
+.PHONY: model
+model:
+	model/run.sh
+
+# =====================================================================
+# Early constraint checks and the floorplan check
+# =====================================================================
+
+.PHONY: early
+early: flow-slice-gplace flow-top-synth
+	signoff run signoff/pge_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_DIR)/slice-early
+	signoff run signoff/pge_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_DIR)/top-early
+
+.PHONY: check-floorplan
+check-floorplan: flow-slice-gplace
+	scripts/check_floorplan.py --level pge_slice --odb $(SLICE_RESULTS)/3_3_place_gp.odb
+
+# =====================================================================
+# Continuous integration
+# =====================================================================
+
+.PHONY: ci
+ci:
+	scripts/ci_steps bench early check-floorplan
+
+.PHONY: help
+help:
+	@echo "make bench | mutants | model | early | check-floorplan | ci | flow-slice-place | flow-top-place"
