@@ -77,7 +77,8 @@
   "macros": [
     "fakeram_256x64",
     "fakeram7_64x256",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "pge_slice"
   ],
   "platform": "asap7",
   "flow": {

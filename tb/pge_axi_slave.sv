@@ -292,13 +292,22 @@ module pge_axi_slave (
       arready_state = arready_next();
     end
 
-    // Nonblocking, so that the engine samples the old values at this edge
+    // Nonblocking, so that the engine samples the old values at this edge.
+    // The data channel lines carry noise while no beat is offered, in reset
+    // too, because the engine must ignore them without axi_rvalid.
     arready_q <= arready_state;
     rvalid_q  <= rvalid_state;
-    rdata_q   <= rdata_state;
-    rid_q     <= rid_state;
-    rresp_q   <= rresp_state;
-    rlast_q   <= rlast_state;
+    if (rvalid_state) begin
+      rdata_q <= rdata_state;
+      rid_q   <= rid_state;
+      rresp_q <= rresp_state;
+      rlast_q <= rlast_state;
+    end else begin
+      rdata_q <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      rid_q   <= 7'($urandom);
+      rresp_q <= 2'($urandom);
+      rlast_q <= 1'($urandom);
+    end
   end
 
 endmodule

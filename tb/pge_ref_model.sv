@@ -334,6 +334,17 @@ package pge_ref_model_pkg;
       return closed_windows - streamed_windows;
     endfunction
 
+    // Closed windows whose last word lies beyond the next given words of
+    // the stream, so that no output stage of that depth can hold it yet
+    function int windows_beyond(int words);
+      int count;
+      count = windows_in_flight();
+      for (int i = 0; i < words && i < expected.size(); i++)
+        if (expected[i].window_end)
+          count--;
+      return count;
+    endfunction
+
     function bit drained();
       return expected.size() == 0 && !pending_valid && window_pairs == 0;
     endfunction

@@ -165,6 +165,9 @@ module pge_tb;
   // Status causes
   bit     error_beat_seen;
 
+  // Reset synchronizer bypass
+  logic   test_mode_q;
+
   // BIST
   logic   bist_start_q;
   bit     bist_with_first_beat;
@@ -175,6 +178,7 @@ module pge_tb;
   bit     bist_fail_seen;
 
   // Most closed windows seen waiting to stream out
+  localparam int OUTPUT_STAGE_WORDS = 4;
   int     most_windows_in_flight;
   longint last_payload_cycle;
   longint sixth_close_cycle;
@@ -185,7 +189,7 @@ module pge_tb;
   assign pair_cfg      = pair_cfg_q;
   assign payload_ready = payload_ready_q && rst_n;
   assign bist_start    = bist_start_q || (bist_with_first_beat && pair_valid && pair_ready);
-  assign test_mode     = 1'b0;
+  assign test_mode     = test_mode_q;
   assign scan_en       = 1'b0;
   assign scan_in       = '0;
 
@@ -249,6 +253,8 @@ module pge_tb;
   always @(posedge clk) begin
     bit accepted;
     int in_flight_before;
+    int waiting_at_port;
+    int waiting_inside;
     accepted = 0;
     cycle++;
 
@@ -271,9 +277,19 @@ module pge_tb;
 
     if (rst_n && reset_acted) begin
 
-      // Outputs before the release has passed the synchronizer
-      if (released_edges == 1 && (pair_ready || axi_arvalid || payload_valid || status_error || bist_done))
-        fail("output high in the first cycle after reset release");
+      // Outputs until the third rising edge after a synchronized release
+      if (released_edges <= 3 && !test_mode) begin
+        if (pair_ready || axi_arvalid || axi_rready || payload_valid)
+          fail($sformatf("handshake output high at edge %0d after reset release: pair_ready %b arvalid %b rready %b payload_valid %b",
+                         released_edges, pair_ready, axi_arvalid, axi_rready, payload_valid));
+        if (status_error || bist_done || bist_fail)
+          fail($sformatf("status output high at edge %0d after reset release: status_error %b bist_done %b bist_fail %b",
+                         released_edges, status_error, bist_done, bist_fail));
+      end
+
+      // Windows waiting, before this edge's payload word is counted
+      waiting_at_port = model.windows_in_flight();
+      waiting_inside  = model.windows_beyond(OUTPUT_STAGE_WORDS);
 
       // Status, judged on causes seen at earlier edges
       if (status_error && !(model.error_at_port || error_beat_seen))
@@ -321,13 +337,17 @@ module pge_tb;
         end else begin
           if (bist_session)
             fail("beat accepted during or after a BIST session");
-          if (model.windows_in_flight() >= 6)
-            fail($sformatf("beat accepted while %0d closed windows have not streamed out (%0d closed, %0d streamed, last payload word taken at cycle %0d, sixth window closed at cycle %0d)",
-                           model.windows_in_flight(), model.closed_windows, model.streamed_windows,
+          if (waiting_at_port >= OUTPUT_STAGE_WORDS + 6)
+            fail($sformatf("beat accepted while %0d closed windows wait at the payload port (%0d closed, %0d taken, last payload word taken at cycle %0d)",
+                           waiting_at_port, model.closed_windows, model.streamed_windows,
+                           last_payload_cycle));
+          else if (waiting_inside >= 6)
+            fail($sformatf("beat accepted while %0d closed windows have not streamed out (%0d wait at the port, their last words lie past the %0d words an output stage can hold; last payload word taken at cycle %0d, sixth window held at cycle %0d)",
+                           waiting_inside, waiting_at_port, OUTPUT_STAGE_WORDS,
                            last_payload_cycle, sixth_close_cycle));
-          in_flight_before = model.windows_in_flight();
+          in_flight_before = model.windows_beyond(OUTPUT_STAGE_WORDS);
           model.accept(pair_cfg, pair_keep, pair_data);
-          if (in_flight_before < 6 && model.windows_in_flight() >= 6)
+          if (in_flight_before < 6 && model.windows_beyond(OUTPUT_STAGE_WORDS) >= 6)
             sixth_close_cycle = cycle;
           if (model.windows_in_flight() > most_windows_in_flight)
             most_windows_in_flight = model.windows_in_flight();
@@ -342,8 +362,9 @@ module pge_tb;
       if (axi_rvalid && axi_rready && axi_rresp[1])
         error_beat_seen = 1;
 
-      // BIST session
-      if (bist_start && !bist_session && !beat_accepted_since_reset && !accepted) begin
+      // BIST session. No run raises bist_start at the third edge after a
+      // release, where either outcome is allowed.
+      if (bist_start && released_edges > 3 && !bist_session && !beat_accepted_since_reset && !accepted) begin
         bist_session     = 1;
         bist_start_cycle = cycle;
       end else if (bist_session) begin
@@ -365,7 +386,7 @@ module pge_tb;
           bist_done_seen = 1;
           bist_fail_seen = bist_fail;
         end
-      end else if (bist_done && released_edges > 1) begin
+      end else if (bist_done) begin
         fail("bist_done high with no BIST session");
       end
       if (accepted)
@@ -383,22 +404,18 @@ module pge_tb;
       $finish;
     end
 
-    // Drive the next beat
-    if (!rst_n) begin
-      pair_valid_q <= stimulus.size() > 0;
-      if (stimulus.size() > 0) begin
-        pair_cfg_q  <= stimulus[0].cfg;
-        pair_keep_q <= stimulus[0].keep;
-        pair_data_q <= stimulus[0].data;
-      end
-    end else if (!(pair_valid_q && !accepted)) begin
-      if (stimulus.size() > 0 && chance(valid_permille)) begin
+    // Drive the next beat, or noise with pair_valid low
+    if (!(rst_n && pair_valid_q && !accepted)) begin
+      if (stimulus.size() > 0 && (!rst_n || chance(valid_permille))) begin
         pair_valid_q <= 1;
         pair_cfg_q   <= stimulus[0].cfg;
         pair_keep_q  <= stimulus[0].keep;
         pair_data_q  <= stimulus[0].data;
       end else begin
         pair_valid_q <= 0;
+        pair_cfg_q   <= 1'($urandom);
+        pair_keep_q  <= 2'($urandom);
+        pair_data_q  <= {$urandom, $urandom, $urandom, $urandom};
       end
     end
 
@@ -753,6 +770,13 @@ module pge_tb;
         push_data(2'b11, one_slice[i], spread[i]);
     end
     push_flush();
+
+    // A window closed at 1,024 pairs, then at once a one-pair window and its flush
+    for (int i = 0; i < 2; i++) begin
+      push_lines(1024, 4, -1, 4, 0);
+      push_lines(1, 1, -1, 4, 0);
+      push_flush();
+    end
     wait_drain(20000);
     check_status("limits");
   endtask
@@ -812,21 +836,56 @@ module pge_tb;
     payload_hold = 0;
     wait_drain(20000);
 
-    // One pair and a flush, repeated, with payload_ready low
+    // Two full windows held at the port while a third, on the same slots,
+    // gathers hot lines whose data comes back before their last pairs drain
+    set_memory(1, 2, 0, 0, 0);
     payload_hold = 1;
-    for (int i = 0; i < 24; i++) begin
-      push_lines(1, 1, -1, 4, 0);
-      push_flush();
+    push_lines(2048, 16, -1, 4, 0);
+    begin
+      logic [31:0] hot0[$];
+      logic [31:0] hot1[$];
+      logic [31:0] hot2[$];
+      logic [31:0] hot3[$];
+      make_rows(hot0, 48, 48, 0, 4);
+      make_rows(hot1, 48, 48, 1, 4);
+      make_rows(hot2, 48, 48, 2, 4);
+      make_rows(hot3, 48, 48, 3, 4);
+      for (int i = 0; i < 48; i++) begin
+        push_data(2'b11, hot0[i], hot1[i]);
+        push_data(2'b11, hot2[i], hot3[i]);
+      end
     end
-    wait_cycles(400);
-    note($sformatf("%0d closed windows waiting with payload_ready low, %0d beats left",
-                   model.windows_in_flight(), stimulus.size()));
-    if (stimulus.size() == 0)
-      fail("every small window was taken with payload_ready low");
+    push_flush();
+    start = cycle;
+    while (stimulus.size() > 0 && cycle - start < 4000)
+      wait_cycles(1);
+    if (stimulus.size() > 0)
+      fail("a third window was not taken while two full windows waited at the port");
+    wait_cycles(1500);
+    note($sformatf("%0d closed windows waiting with payload_ready low", model.windows_in_flight()));
     payload_hold = 0;
-    ready_permille = 300;
     wait_drain(20000);
-    ready_permille = 1000;
+    set_memory(96, 96, 0, 0, 0);
+
+    // Small windows with payload_ready low: one pair each, then a few words each
+    for (int size = 1; size <= 7; size += 6) begin
+      payload_hold = 1;
+      for (int i = 0; i < 24; i++) begin
+        push_lines(size == 1 ? 1 : random_range(3, size), 1, -1, 4, 0);
+        push_flush();
+      end
+      wait_cycles(400);
+      note($sformatf("windows of up to %0d pairs: %0d closed windows waiting with payload_ready low, %0d past the output stage, %0d beats left",
+                     size, model.windows_in_flight(), model.windows_beyond(OUTPUT_STAGE_WORDS), stimulus.size()));
+      if (stimulus.size() == 0)
+        fail("every small window was taken with payload_ready low");
+      if (model.windows_in_flight() < 6)
+        fail($sformatf("pair_ready held low for 400 cycles with only %0d closed windows waiting", model.windows_in_flight()));
+      payload_hold = 0;
+      ready_permille = 300;
+      wait_drain(20000);
+      ready_permille = 1000;
+    end
     check_status("backpressure");
   endtask
 
@@ -885,6 +944,20 @@ module pge_tb;
     push_flush();
     wait_drain(20000);
     check_status("reset");
+
+    // Synchronizer bypassed with test_mode high, and a reset in mid-traffic
+    reset_begin();
+    test_mode_q = 1;
+    reset_end(8);
+    push_lines(random_range(200, 800), 4, -1, 4, 1);
+    push_flush();
+    wait_cycles(random_range(20, 300));
+    reset_begin();
+    push_lines(random_range(200, 800), 4, -1, 4, 1);
+    push_flush();
+    reset_end(8);
+    wait_drain(20000);
+    check_status("reset with test_mode high");
   endtask
 
   // BIST sessions, a stuck bit in each macro kind, and bist_start during traffic
@@ -932,16 +1005,25 @@ module pge_tb;
       pge_sram_fault_pkg::clear_fault();
     end
 
-    // bist_start with the first beat, then during traffic
+    // bist_start through reset and its first two edges, then with the first beat.
+    // It is low again at the third edge, where the release may already have
+    // reached the BIST start logic.
     reset_begin();
+    bist_start_q = 1;
     bist_with_first_beat = 1;
     set_memory(96, 96, 0, 0, 0);
     push_lines(3000, 4, -1, 4, 1);
     push_flush();
     reset_end(10);
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    bist_start_q = 0;
     while (!beat_accepted_since_reset)
       wait_cycles(1);
     bist_with_first_beat = 0;
+
+    // During traffic, with and without a beat in the same cycle
+    valid_permille = 700;
     for (int i = 0; i < 6; i++) begin
       wait_cycles(random_range(20, 300));
       bist_start_q = 1;
@@ -949,6 +1031,16 @@ module pge_tb;
       bist_start_q = 0;
     end
     wait_drain(20000);
+
+    // With the input idle after traffic
+    bist_start_q = 1;
+    wait_cycles(random_range(2, 6));
+    bist_start_q = 0;
+    wait_cycles(random_range(1, 20));
+    push_lines(random_range(50, 200), 4, -1, 4, 1);
+    push_flush();
+    wait_drain(20000);
+    valid_permille = 1000;
     check_status("bist_start in traffic");
   endtask
 
@@ -1019,6 +1111,7 @@ module pge_tb;
     words_keep_high      = 0;
     beats_accepted       = 0;
     bist_start_q         = 0;
+    test_mode_q          = 0;
     bist_with_first_beat = 0;
     bist_start_cycle     = 0;
     bist_done_cycle      = 0;
