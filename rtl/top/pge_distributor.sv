@@ -35,7 +35,7 @@ module pge_distributor (
   output logic [3:0][63:0]     slice_pair_row_id,
   output logic [3:0][21:0]     slice_pair_slot,
   output logic [3:0][7:0]      slice_pair_bucket,
-  output logic                 slice_close_valid,
+  output logic [3:0]           slice_close_valid,
   output logic [3:0]           slice_close_window,
   output logic [33:0]          slice_close_base
 );
@@ -48,7 +48,6 @@ module pge_distributor (
   // ===================================================================
 
   logic [31:0]      pair_count_q;
-  logic [31:0]      pair_count_plus_one_q;
   logic [9:0]       window_pairs_q;
   logic [3:0][8:0]  slice_pairs_q;
   logic [3:0]       open_window_q;
@@ -99,7 +98,7 @@ module pge_distributor (
   end
 
   assign expected_position[0] = pair_count_q;
-  assign expected_position[1] = lane_valid[0] ? pair_count_plus_one_q : pair_count_q;
+  assign expected_position[1] = pair_count_q + 32'(lane_valid[0]);
   assign lane_slot[0]         = expected_position[0][10:0];
   assign lane_slot[1]         = expected_position[1][10:0];
 
@@ -161,21 +160,19 @@ module pge_distributor (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_count_q          <= 32'd0;
-      pair_count_plus_one_q <= 32'd1;
-      window_pairs_q        <= 10'd0;
-      open_window_q         <= 4'd0;
-      last_slot_q           <= 11'd0;
-      base_q                <= 34'd0;
-      shift_q               <= 5'd4;
-      close_due_q           <= 1'b0;
+      pair_count_q   <= 32'd0;
+      window_pairs_q <= 10'd0;
+      open_window_q  <= 4'd0;
+      last_slot_q    <= 11'd0;
+      base_q         <= 34'd0;
+      shift_q        <= 5'd4;
+      close_due_q    <= 1'b0;
     end else begin
       close_due_q <= close_after;
 
       if (lane_valid != 2'b00) begin
-        pair_count_q          <= pair_count_q + {30'd0, beat_pairs};
-        pair_count_plus_one_q <= pair_count_plus_one_q + {30'd0, beat_pairs};
-        last_slot_q           <= beat_last_slot;
+        pair_count_q <= pair_count_q + {30'd0, beat_pairs};
+        last_slot_q  <= beat_last_slot;
       end
 
       if (close_after || close_config) begin
@@ -281,9 +278,11 @@ module pge_distributor (
   logic [1:0][3:0]   dist_bucket_q;
   logic [1:0][10:0]  dist_slot_q;
   logic [1:0][31:0]  dist_row_id_q;
+  logic              close_send;
   logic              dist_close_valid_q;
   logic [3:0]        dist_close_window_q;
-  logic [33:0]       dist_close_base_q;
+
+  assign close_send = close_before | close_config | close_due_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -291,7 +290,7 @@ module pge_distributor (
       dist_close_valid_q <= 1'b0;
     end else begin
       dist_lane_valid_q  <= lane_valid;
-      dist_close_valid_q <= close_before | close_config | close_due_q;
+      dist_close_valid_q <= close_send;
     end
   end
 
@@ -313,20 +312,16 @@ module pge_distributor (
     assign {dist_slice_q[lane], dist_bucket_q[lane], dist_slot_q[lane], dist_row_id_q[lane]} = fields_q;
   end
 
-  // Close fields load every cycle and are qualified by the close valid
+  // Close window loads every cycle and is qualified by the close valid
   always_ff @(posedge clk) begin
     dist_close_window_q <= close_due_q ? open_window_q - 4'd1 : open_window_q;
-    dist_close_base_q   <= base_q;
   end
 
   // ===================================================================
   // Slice port registers
   // ===================================================================
 
-  logic [63:0] port_row_id_q;
-  logic [21:0] port_slot_q;
-  logic [7:0]  port_bucket_q;
-
+  // Valids of each slice
   for (genvar slice = 0; slice < 4; slice++) begin : g_port
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
       logic selected;
@@ -342,29 +337,41 @@ module pge_distributor (
       end
     end
 
-    assign slice_pair_row_id[slice] = port_row_id_q;
-    assign slice_pair_slot[slice]   = port_slot_q;
-    assign slice_pair_bucket[slice] = port_bucket_q;
-  end
-
-  // Pair fields are shared by the four slices and qualified by their valids
-  always_ff @(posedge clk) begin
-    port_row_id_q <= dist_row_id_q;
-    port_slot_q   <= dist_slot_q;
-    port_bucket_q <= dist_bucket_q;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slice_close_valid <= 1'b0;
-    end else begin
-      slice_close_valid <= dist_close_valid_q;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slice_close_valid[slice] <= 1'b0;
+      end else begin
+        slice_close_valid[slice] <= dist_close_valid_q;
+      end
     end
   end
 
+  // Bus broadcast to the four slices
+  logic [63:0] port_row_id_q;
+  logic [21:0] port_slot_q;
+  logic [7:0]  port_bucket_q;
+
   always_ff @(posedge clk) begin
+    port_row_id_q      <= dist_row_id_q;
+    port_slot_q        <= dist_slot_q;
+    port_bucket_q      <= dist_bucket_q;
     slice_close_window <= dist_close_window_q;
-    slice_close_base   <= dist_close_base_q;
+  end
+
+  // The close base skips the distribution register. It loads when a close
+  // is decided and holds until the slice takes it. A set-base packet carries
+  // no pair and leaves the open window empty, so no close is decided in the
+  // cycle after base_q changes and a second load keeps the same value.
+  always_ff @(posedge clk) begin
+    if (close_send) begin
+      slice_close_base <= base_q;
+    end
+  end
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_bus
+    assign slice_pair_row_id[slice] = port_row_id_q;
+    assign slice_pair_slot[slice]   = port_slot_q;
+    assign slice_pair_bucket[slice] = port_bucket_q;
   end
 
   // ===================================================================
@@ -390,6 +397,9 @@ module pge_distributor (
       end
       if (close_due_q) begin
         assert (!close_before && !close_config);
+      end
+      if (close_send && dist_close_valid_q) begin
+        assert (base_q == slice_close_base);
       end
     end
   end

@@ -163,6 +163,7 @@ module pge_output_stage (
   logic [2:0]       read_tag_bank_q;
   logic [1:0]       read_tag_halves_q;
   logic             read_data_valid_q;
+  logic             read_data_move;
   logic [63:0]      read_data_q;
   logic [1:0]       read_keep_q;
   logic [63:0]      selected_data;
@@ -173,7 +174,7 @@ module pge_output_stage (
       read_data_valid_q <= 1'b0;
     end else begin
       read_tag_valid_q  <= fire;
-      read_data_valid_q <= read_tag_valid_q;
+      read_data_valid_q <= read_tag_valid_q | (read_data_valid_q & ~read_data_move);
     end
   end
 
@@ -199,41 +200,48 @@ module pge_output_stage (
   // Output queue, the head drives the port
   // ===================================================================
 
-  // Four words cover the three-cycle loop from read to port
-  logic [3:0]       queue_valid_q;
-  logic [3:0][63:0] queue_data_q;
-  logic [3:0][1:0]  queue_keep_q;
-  logic [3:0]       take_next;
-  logic [3:0]       load_new;
+  // At most four words are in flight, so the data register waits while
+  // the three queue words are full, and the bank output is never dropped.
+  localparam int QUEUE_WORDS = 3;
+
+  logic [QUEUE_WORDS-1:0]       queue_valid_q;
+  logic [QUEUE_WORDS-1:0][63:0] queue_data_q;
+  logic [QUEUE_WORDS-1:0][1:0]  queue_keep_q;
+  logic [QUEUE_WORDS-1:0]       take_next;
+  logic [QUEUE_WORDS-1:0]       load_new;
+
+  assign read_data_move = read_data_valid_q & (~queue_valid_q[QUEUE_WORDS-1] | payload_taken);
 
   always_comb begin
-    for (int entry = 0; entry < 4; entry++) begin
-      if (entry < 3) begin
+    for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
+      if (entry < QUEUE_WORDS - 1) begin
         take_next[entry] = payload_taken & queue_valid_q[entry+1];
       end else begin
         take_next[entry] = 1'b0;
       end
       if (payload_taken) begin
-        load_new[entry] = read_data_valid_q & queue_valid_q[entry] & ((entry == 3) || !queue_valid_q[(entry+1)%4]);
+        load_new[entry] = read_data_move & queue_valid_q[entry]
+                        & ((entry == QUEUE_WORDS - 1) || !queue_valid_q[(entry+1)%QUEUE_WORDS]);
       end else begin
-        load_new[entry] = read_data_valid_q & ~queue_valid_q[entry] & ((entry == 0) || queue_valid_q[(entry+3)%4]);
+        load_new[entry] = read_data_move & ~queue_valid_q[entry]
+                        & ((entry == 0) || queue_valid_q[(entry+QUEUE_WORDS-1)%QUEUE_WORDS]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_valid_q <= 4'd0;
+      queue_valid_q <= '0;
     end else begin
-      queue_valid_q <= take_next | load_new | (queue_valid_q & {4{~payload_taken}});
+      queue_valid_q <= take_next | load_new | (queue_valid_q & {QUEUE_WORDS{~payload_taken}});
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 4; entry++) begin
+    for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
       if (take_next[entry]) begin
-        queue_data_q[entry] <= queue_data_q[(entry+1)%4];
-        queue_keep_q[entry] <= queue_keep_q[(entry+1)%4];
+        queue_data_q[entry] <= queue_data_q[(entry+1)%QUEUE_WORDS];
+        queue_keep_q[entry] <= queue_keep_q[(entry+1)%QUEUE_WORDS];
       end else if (load_new[entry]) begin
         queue_data_q[entry] <= read_data_q;
         queue_keep_q[entry] <= read_keep_q;
@@ -252,7 +260,7 @@ module pge_output_stage (
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(close_push && !retire && last_count_q == 4'd8));
-      assert (!(read_data_valid_q && !payload_taken && queue_valid_q == 4'hf));
+      assert (!(read_tag_valid_q && read_data_valid_q && !read_data_move));
       if (half_pending_q && ends_here) begin
         assert (window_last[0]);
       end

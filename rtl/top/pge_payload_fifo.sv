@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------
-// pge_payload_fifo.sv  Eight-entry payload queue of one crossbar input
+// pge_payload_fifo.sv  Four-entry payload queue of one crossbar input
 // ---------------------------------------------------------------------
 
 module pge_payload_fifo (
@@ -22,11 +22,11 @@ module pge_payload_fifo (
   output logic        credit
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 4;
 
-  logic [2:0] write_pointer_q;
-  logic [2:0] read_pointer_q;
-  logic [3:0] count_q;
+  logic [1:0] write_pointer_q;
+  logic [1:0] read_pointer_q;
+  logic [2:0] count_q;
 
   logic [DEPTH-1:0][42:0] entry;
 
@@ -42,7 +42,7 @@ module pge_payload_fifo (
 
     pge_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (push && write_pointer_q == 3'(index)),
+      .enable      (push && write_pointer_q == 2'(index)),
       .test_enable (scan_en),
       .gclk        (gclk)
     );
@@ -57,18 +57,18 @@ module pge_payload_fifo (
   // Pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer_q <= 3'd0;
-      read_pointer_q  <= 3'd0;
-      count_q         <= 4'd0;
+      write_pointer_q <= 2'd0;
+      read_pointer_q  <= 2'd0;
+      count_q         <= 3'd0;
       credit          <= 1'b0;
     end else begin
       if (push) begin
-        write_pointer_q <= write_pointer_q + 3'd1;
+        write_pointer_q <= write_pointer_q + 2'd1;
       end
       if (pop) begin
-        read_pointer_q <= read_pointer_q + 3'd1;
+        read_pointer_q <= read_pointer_q + 2'd1;
       end
-      count_q <= count_q + {3'd0, push} - {3'd0, pop};
+      count_q <= count_q + {2'd0, push} - {2'd0, pop};
       credit  <= pop;
     end
   end
@@ -76,12 +76,12 @@ module pge_payload_fifo (
   // Head as an AND-OR over the decoded read pointer
   logic [42:0] head;
 
-  assign head_valid = (count_q != 4'd0);
+  assign head_valid = (count_q != 3'd0);
 
   always_comb begin
     head = 43'd0;
     for (int index = 0; index < DEPTH; index++) begin
-      head = head | ({43{read_pointer_q == 3'(index)}} & entry[index]);
+      head = head | ({43{read_pointer_q == 2'(index)}} & entry[index]);
     end
   end
 
@@ -89,8 +89,8 @@ module pge_payload_fifo (
 
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && count_q == 4'd8));
-      assert (!(pop && count_q == 4'd0));
+      assert (!(push && count_q == 3'd4));
+      assert (!(pop && count_q == 3'd0));
     end
   end
 

@@ -32,61 +32,38 @@ module pge_response_fanout (
   localparam logic [3:0] SOUTH_ROW = 4'b0101;
 
   // ===================================================================
-  // North-edge register
+  // North-edge register, also the port register of the north row
   // ===================================================================
 
-  logic         edge_valid_q;
+  // The north row's response pins lie beside the north edge, so the edge
+  // register drives them and a single repeater serves the south row.
+  logic [3:0]   edge_valid_q;
   logic [255:0] edge_data_q;
-  logic [6:0]   edge_id_q;
+  logic [4:0]   edge_slot_q;
   logic         edge_error_q;
   logic         edge_last_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       axi_rready   <= 1'b0;
-      edge_valid_q <= 1'b0;
+      edge_valid_q <= 4'd0;
     end else begin
-      axi_rready   <= 1'b1;
-      edge_valid_q <= axi_rvalid & axi_rready;
+      axi_rready <= 1'b1;
+      for (int slice = 0; slice < 4; slice++) begin
+        edge_valid_q[slice] <= axi_rvalid & axi_rready & (axi_rid[6:5] == 2'(slice));
+      end
     end
   end
 
   // Data registers load every cycle and are qualified by the valids
   always_ff @(posedge clk) begin
     edge_data_q  <= axi_rdata;
-    edge_id_q    <= axi_rid;
+    edge_slot_q  <= axi_rid[4:0];
     edge_error_q <= axi_rresp[1];
     edge_last_q  <= axi_rlast;
   end
 
-  assign response_error = edge_valid_q & edge_error_q;
-
-  // ===================================================================
-  // Repeater register of the north slice row
-  // ===================================================================
-
-  logic [3:0]   north_valid_q;
-  logic [255:0] north_data_q;
-  logic [4:0]   north_slot_q;
-  logic         north_error_q;
-  logic         north_last_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      north_valid_q <= 4'd0;
-    end else begin
-      for (int slice = 0; slice < 4; slice++) begin
-        north_valid_q[slice] <= edge_valid_q & (edge_id_q[6:5] == 2'(slice));
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    north_data_q  <= edge_data_q;
-    north_slot_q  <= edge_id_q[4:0];
-    north_error_q <= edge_error_q;
-    north_last_q  <= edge_last_q;
-  end
+  assign response_error = (edge_valid_q != 4'd0) & edge_error_q;
 
   // ===================================================================
   // Repeater register of the south slice row
@@ -102,15 +79,15 @@ module pge_response_fanout (
     if (!rst_n) begin
       south_valid_q <= 4'd0;
     end else begin
-      south_valid_q <= north_valid_q & SOUTH_ROW;
+      south_valid_q <= edge_valid_q & SOUTH_ROW;
     end
   end
 
   always_ff @(posedge clk) begin
-    south_data_q  <= north_data_q;
-    south_slot_q  <= north_slot_q;
-    south_error_q <= north_error_q;
-    south_last_q  <= north_last_q;
+    south_data_q  <= edge_data_q;
+    south_slot_q  <= edge_slot_q;
+    south_error_q <= edge_error_q;
+    south_last_q  <= edge_last_q;
   end
 
   // ===================================================================
@@ -120,11 +97,11 @@ module pge_response_fanout (
   always_comb begin
     for (int slice = 0; slice < 4; slice++) begin
       if (NORTH_ROW[slice]) begin
-        resp_valid[slice] = north_valid_q[slice];
-        resp_slot[slice]  = north_slot_q;
-        resp_last[slice]  = north_last_q;
-        resp_error[slice] = north_error_q;
-        resp_data[slice]  = north_data_q;
+        resp_valid[slice] = edge_valid_q[slice];
+        resp_slot[slice]  = edge_slot_q;
+        resp_last[slice]  = edge_last_q;
+        resp_error[slice] = edge_error_q;
+        resp_data[slice]  = edge_data_q;
       end else begin
         resp_valid[slice] = south_valid_q[slice];
         resp_slot[slice]  = south_slot_q;

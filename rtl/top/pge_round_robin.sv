@@ -12,20 +12,39 @@ module pge_round_robin #(
   output logic [WIDTH-1:0] grant
 );
 
-  logic [WIDTH-1:0] above_last_q;
-  logic [WIDTH-1:0] masked;
-  logic [WIDTH-1:0] candidates;
+  localparam int INDEX_BITS = $clog2(WIDTH);
+
+  logic [INDEX_BITS-1:0] last_q;
+  logic [INDEX_BITS-1:0] grant_index;
+  logic [WIDTH-1:0]      above_last;
+  logic [WIDTH-1:0]      masked;
+  logic [WIDTH-1:0]      candidates;
 
   // Requesters above the last grant go first
-  assign masked     = request & above_last_q;
+  always_comb begin
+    for (int index = 0; index < WIDTH; index++) begin
+      above_last[index] = (INDEX_BITS'(index) > last_q);
+    end
+  end
+
+  assign masked     = request & above_last;
   assign candidates = (masked != '0) ? masked : request;
   assign grant      = candidates & (~candidates + WIDTH'(1));
 
+  // Index of the grant
+  always_comb begin
+    grant_index = '0;
+    for (int index = 0; index < WIDTH; index++) begin
+      grant_index = grant_index | ({INDEX_BITS{grant[index]}} & INDEX_BITS'(index));
+    end
+  end
+
+  // The last index after reset masks nothing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      above_last_q <= '0;
+      last_q <= INDEX_BITS'(WIDTH - 1);
     end else if (advance && request != '0) begin
-      above_last_q <= ~(grant | (grant - WIDTH'(1)));
+      last_q <= grant_index;
     end
   end
 

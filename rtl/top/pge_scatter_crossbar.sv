@@ -25,6 +25,11 @@ module pge_scatter_crossbar (
   // Input queues, input 2s+l is lane l of slice s
   // ===================================================================
 
+  // A credit comes back six cycles after the slice spends it, two of them
+  // here (queue write, then pop and credit register). With four credits a
+  // lane carries at most two payloads in three cycles, so a slice relies
+  // on both lanes for bursts above that.
+
   logic [7:0]       head_valid;
   logic [7:0][2:0]  head_bank;
   logic [7:0][6:0]  head_row;

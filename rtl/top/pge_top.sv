@@ -70,7 +70,7 @@ module pge_top (
   logic [3:0][63:0]  slice_pair_row_id;
   logic [3:0][21:0]  slice_pair_slot;
   logic [3:0][7:0]   slice_pair_bucket;
-  logic              slice_close_valid;
+  logic [3:0]        slice_close_valid;
   logic [3:0]        slice_close_window;
   logic [33:0]       slice_close_base;
   logic [3:0]        slice_drain_done;
@@ -321,7 +321,7 @@ module pge_top (
     .pair_row_id  (slice_pair_row_id[0]),
     .pair_slot    (slice_pair_slot[0]),
     .pair_bucket  (slice_pair_bucket[0]),
-    .close_valid  (slice_close_valid),
+    .close_valid  (slice_close_valid[0]),
     .close_window (slice_close_window),
     .close_base   (slice_close_base),
     .drain_done   (slice_drain_done[0]),
@@ -356,7 +356,7 @@ module pge_top (
     .pair_row_id  (slice_pair_row_id[1]),
     .pair_slot    (slice_pair_slot[1]),
     .pair_bucket  (slice_pair_bucket[1]),
-    .close_valid  (slice_close_valid),
+    .close_valid  (slice_close_valid[1]),
     .close_window (slice_close_window),
     .close_base   (slice_close_base),
     .drain_done   (slice_drain_done[1]),
@@ -391,7 +391,7 @@ module pge_top (
     .pair_row_id  (slice_pair_row_id[2]),
     .pair_slot    (slice_pair_slot[2]),
     .pair_bucket  (slice_pair_bucket[2]),
-    .close_valid  (slice_close_valid),
+    .close_valid  (slice_close_valid[2]),
     .close_window (slice_close_window),
     .close_base   (slice_close_base),
     .drain_done   (slice_drain_done[2]),
@@ -426,7 +426,7 @@ module pge_top (
     .pair_row_id  (slice_pair_row_id[3]),
     .pair_slot    (slice_pair_slot[3]),
     .pair_bucket  (slice_pair_bucket[3]),
-    .close_valid  (slice_close_valid),
+    .close_valid  (slice_close_valid[3]),
     .close_window (slice_close_window),
     .close_base   (slice_close_base),
     .drain_done   (slice_drain_done[3]),
