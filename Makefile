@@ -13,17 +13,13 @@ SIGNOFF_DIR  := build/signoff-make
 # Function: testbench, coverage and mutants
 # =====================================================================
 
-# One run of the sign-off command per level and group of checks, each in
-# its own folder because a run empties its folder first.
+# One run of the sign-off command per level, each in its own folder
+# because a run empties its folder first. Mutants and coverage rerun the
+# bench many times, so they go with it.
 .PHONY: bench
 bench:
-	signoff run signoff/pge_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_DIR)/slice-bench
-	signoff run signoff/pge_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(SIGNOFF_DIR)/top-bench
-
-.PHONY: mutants
-mutants:
-	signoff run signoff/pge_slice.toml -j $(SIGNOFF_JOBS) --only mutants --out $(SIGNOFF_DIR)/slice-mutants
-	signoff run signoff/pge_top.toml -j $(SIGNOFF_JOBS) --only mutants --out $(SIGNOFF_DIR)/top-mutants
+	signoff run signoff/pge_slice.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/slice-bench
+	signoff run signoff/pge_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_DIR)/top-bench
 
 # =====================================================================
 # Protocol models, outside CI
@@ -56,4 +52,4 @@ ci:
 
 .PHONY: help
 help:
-	@echo "make bench | mutants | model | early | check-floorplan | ci | flow-slice-place | flow-top-place"
+	@echo "make bench | model | early | check-floorplan | ci | flow-slice-place | flow-top-place"

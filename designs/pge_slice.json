@@ -34,6 +34,8 @@
   "bench": {
     "top": "pge_tb",
     "files": [
+      "rtl/common/pge_reset_sync.sv",
+      "rtl/common/pge_window_ram.sv",
       "rtl/top/pge_bist_control.sv",
       "rtl/top/pge_distributor.sv",
       "rtl/top/pge_output_stage.sv",

@@ -70,3 +70,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped to scan flops and stitched after the floorplan"
+
+# ---------------------------------------------------------------------
+# Unread ports
+# ---------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the slice's reset register is a scan flop, so test mode needs no bypass inside the slice; the pin keeps the slice's test ports alike with the top's"

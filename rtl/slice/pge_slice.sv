@@ -75,13 +75,13 @@ module pge_slice
   logic [3:0]    retired_q;
   logic          bist_start_q;
 
-  // In test mode the reset register is bypassed so that the tester
-  // controls the reset of every scan flop directly.
+  // The reset register is a scan flop, so the tester sets the slice's
+  // reset through the chain, and test_mode needs no bypass here.
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
   end
 
-  assign reset_n = test_mode ? rst_n : rst_n_q;
+  assign reset_n = rst_n_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
