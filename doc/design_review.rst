@@ -182,3 +182,32 @@ Matelasse-PGE Design Specification.
        and fails an assertion on a read and a write of one address.
      - ``even_window`` (windows ending on an even slot, each followed at once
        by the next, which is gathered while the first streams out)
+   * - R16
+     - The first top RTL held 7,917 flops, because the crossbar's eight
+       queues of eight 43-bit entries (2,840 flops) were not in the plan's
+       estimate. Eight chains of at most 800 flops hold 6,400, so the scan
+       stitch stopped.
+     - high
+     - Four-entry queues with four credits per lane, one broadcast pair and
+       close bus to the slices, the north slices fed from the north-edge
+       response register with one repeater for the south row, and a
+       three-word output queue: 6,085 flops. A lane still carries 0.67
+       payloads per cycle, above a slice's mean share of 0.5.
+     - run record r03; ``workload`` (1.9687)
+   * - R17
+     - At the planned ``WAIT_DEPTH`` of 64 the sustained run gave 1.853
+       payloads per cycle against the goal of 1.96, which R2 had put at risk.
+     - high
+     - ``WAIT_DEPTH`` is 96, the top of the accepted range. The slice then
+       synthesizes to 33,196 cells against the estimate of 24,000, within the
+       ceiling of 48,000.
+     - run record r02; ``workload``, ``uneven``
+   * - R18
+     - The slice bypassed its reset register when ``test_mode`` was high, so
+       the ``rst_n`` port reached every slice flop with a reset in one cycle.
+       Where ``test_mode`` is not held, as in the flow, that path missed
+       setup by 79 ps.
+     - medium
+     - The bypass is removed. The reset register is a scan flop, so the
+       tester sets it through the chain.
+     - run record r05; ``reset``

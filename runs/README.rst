@@ -1,0 +1,78 @@
+.. ---------------------------------------------------------------------
+.. README.rst  Run table of Matelasse-PGE
+.. ---------------------------------------------------------------------
+
+==============
+Run Table
+==============
+
+Each row is one run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with ideal clocks before the clock tree, 30 ps setup
+uncertainty and 5% derates, 10% on the SRAM macros, whose typical-only views
+make every figure that rests on them an estimate. Cells are the flow's
+synthesis count, buffers included. A dash means that the stage did not
+produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - r01
+     - slice
+     - synthesis, WAIT_DEPTH 64
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 29,861 cells, 8,010 um2
+     - :doc:`r01_first_synthesis`
+   * - r02
+     - both
+     - RTL bench, WAIT_DEPTH 64 then 96
+     - -
+     - -
+     - -
+     - -
+     - -
+     - rate 1.853, then 1.972
+     - :doc:`r02_queue_depth`
+   * - r03
+     - top
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7,917 flops, then 6,085
+     - :doc:`r03_top_flops`
+   * - r04
+     - slice
+     - detailed placement
+     - -1,103
+     - -2,160,845
+     - -
+     - -
+     - -
+     - 8,970 um2
+     - :doc:`r04_slice_place_scan_en`
+   * - r05
+     - slice
+     - detailed placement
+     - -79
+     - -7,231
+     - -
+     - 28.8% of tiles (placer estimate)
+     - -
+     - 8,964 um2, 33,196 cells
+     - :doc:`r05_slice_place_reset`
