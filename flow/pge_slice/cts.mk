@@ -1,0 +1,7 @@
+# ---------------------------------------------------------------------
+# cts.mk  Slice clock tree and repair settings
+# ---------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PGE_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10

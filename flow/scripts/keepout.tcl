@@ -1,0 +1,67 @@
+# ---------------------------------------------------------------------
+# keepout.tcl  Blocking the sensor keep-out at either level
+# ---------------------------------------------------------------------
+
+# block_keepout box halo ?clip?
+#   box   {x_lo y_lo x_hi y_hi} in um, this level's part of the keep-out
+#   halo  cell-free margin around it in um
+#   clip  region that the halo may not leave, the die by default
+#
+# No cell may sit in the keep-out and no M1 to M4 wire may cross it. A
+# placement blockage alone leaves the rows in place, and the tap cells and
+# the M1 and M2 followpins would still be drawn there, so the rows are cut
+# around the box as well.
+proc block_keepout {box halo {clip {}}} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set dbu   [$block getDbUnitsPerMicron]
+
+    if {![llength $clip]} {
+        set die  [$block getDieArea]
+        set clip [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
+    }
+    lassign $box x_lo y_lo x_hi y_hi
+    lassign $clip clip_lo_x clip_lo_y clip_hi_x clip_hi_y
+    set halo_lo_x [expr {round(max($x_lo - $halo, $clip_lo_x) * $dbu)}]
+    set halo_lo_y [expr {round(max($y_lo - $halo, $clip_lo_y) * $dbu)}]
+    set halo_hi_x [expr {round(min($x_hi + $halo, $clip_hi_x) * $dbu)}]
+    set halo_hi_y [expr {round(min($y_hi + $halo, $clip_hi_y) * $dbu)}]
+
+    # Cells
+    odb::dbBlockage_create $block $halo_lo_x $halo_lo_y $halo_hi_x $halo_hi_y
+
+    # Wires on M1 to M4
+    foreach layer_name {M1 M2 M3 M4} {
+        odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+            [expr {round($x_lo * $dbu)}] [expr {round($y_lo * $dbu)}] \
+            [expr {round($x_hi * $dbu)}] [expr {round($y_hi * $dbu)}]
+    }
+
+    # Rows, split at the halo
+    set cut 0
+    foreach row [$block getRows] {
+        set bbox [$row getBBox]
+        if {[$bbox yMax] <= $halo_lo_y || [$bbox yMin] >= $halo_hi_y
+            || [$bbox xMax] <= $halo_lo_x || [$bbox xMin] >= $halo_hi_x} {
+            continue
+        }
+        set site      [$row getSite]
+        set site_step [$row getSpacing]
+        set name      [$row getName]
+        set orient    [$row getOrient]
+        lassign [$row getOrigin] row_x row_y
+        set sites_left  [expr {($halo_lo_x - $row_x) / $site_step}]
+        set right_x     [expr {$row_x + (($halo_hi_x - $row_x + $site_step - 1) / $site_step) * $site_step}]
+        set sites_right [expr {([$bbox xMax] - $right_x) / $site_step}]
+        odb::dbRow_destroy $row
+        if {$sites_left > 0} {
+            odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $sites_left $site_step
+        }
+        if {$sites_right > 0} {
+            odb::dbRow_create $block ${name}_east $site $right_x $row_y $orient HORIZONTAL $sites_right $site_step
+        }
+        incr cut
+    }
+
+    puts [format "keepout: box %.3f %.3f %.3f %.3f, halo %.3f, %d rows cut" {*}$box $halo $cut]
+}
