@@ -34,13 +34,13 @@ model:
 # =====================================================================
 
 .PHONY: early
-early: flow-slice-gplace flow-top-synth
-	signoff run signoff/pge_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_DIR)/slice-early
+early: flow-slice-views flow-top-synth
+	signoff run signoff/pge_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE_RESULTS)/3_place.odb --out $(SIGNOFF_DIR)/slice-early
 	signoff run signoff/pge_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_DIR)/top-early
 
 .PHONY: check-floorplan
-check-floorplan: flow-slice-gplace
-	scripts/check_floorplan.py --level pge_slice --odb $(SLICE_RESULTS)/3_3_place_gp.odb
+check-floorplan: flow-slice-place
+	scripts/check_floorplan.py --level pge_slice --odb $(SLICE_RESULTS)/3_place.odb --pending signoff/pending
 
 # =====================================================================
 # Continuous integration

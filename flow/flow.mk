@@ -186,7 +186,7 @@ $(pge_slice_KEYS)/views.key: $(pge_slice_KEYS)/place.done pge-always
 $(pge_slice_KEYS)/views.done: $(pge_slice_KEYS)/views.key
 	rm -rf $(SLICE_VIEWS)
 	mkdir -p $(SLICE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	    $(call pge_orfs,pge_slice,$(PGE_DONT_USE),run \
 	        RUN_SCRIPT=$(PGE_FLOW)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	        PGE_VIEW_CORNER=$$corner PGE_VIEW_DIR=$(SLICE_VIEWS) PGE_VIEW_SOURCE=3_place) || exit 1; \

@@ -12,6 +12,9 @@ database (.odb) or a DEF (.def, read with the ASAP7 LEFs and any --lef).
   --params FILE   floorplan parameters (default flow/floorplan.tcl)
   --config FILE   the level's ORFS configuration (default flow/LEVEL/config.mk)
   --lef FILE      another LEF for a DEF, such as the slice abstract at the top
+  --pending FILE  open items; a row 'check_floorplan.LEVEL.CHECK reason'
+                  turns that failure into an open item, and a row under
+                  which nothing fails is itself a failure
 
 The exit status is 0 only when every check passes. A file that is missing or
 cannot be read, or a parameter that is absent, fails the run.
@@ -113,6 +116,12 @@ def read_config(path):
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$", raw)
             if match:
                 settings[match.group(1)] = match.group(2)
+                continue
+            # Stage files that the configuration includes from the flow folder
+            match = re.match(r"\s*-?include\s+\$\(PGE_FLOW_DIR\)/(\S+)\s*$", raw)
+            if match:
+                flow_dir = os.path.dirname(os.path.dirname(os.path.abspath(path)))
+                settings.update(read_config(os.path.join(flow_dir, match.group(1))))
     return settings
 
 
@@ -672,7 +681,8 @@ def check_layers(report, block, level, config):
 
 def main(argv):
     args = argv[1:]
-    options = {"--params": "flow/floorplan.tcl", "--config": None, "--level": None, "--odb": None, "--def": None}
+    options = {"--params": "flow/floorplan.tcl", "--config": None, "--level": None, "--odb": None, "--def": None,
+               "--pending": None}
     extra_lefs = []
     positional = []
     while args:
@@ -716,11 +726,43 @@ def main(argv):
     check_macros(report, block, level, params, die, dbu)
     check_chains(report, block, level)
 
-    if report.failures:
-        print(f"check_floorplan FAIL ({len(report.failures)} failures)")
+    pending = read_pending(options["--pending"], level)
+    open_items = [check for check in report.failures if check in pending]
+    failures = [check for check in report.failures if check not in pending]
+    for check in sorted(set(pending) - set(report.failures)):
+        print(f"check_floorplan: FAIL pending row check_floorplan.{level}.{check}: nothing fails under it")
+        failures.append(check)
+    for check in open_items:
+        print(f"check_floorplan: OPEN {check}: {pending[check]}")
+    if failures:
+        print(f"check_floorplan FAIL ({len(failures)} failures)")
         return 1
+    if open_items:
+        print(f"check_floorplan OPEN ({len(open_items)} open items)")
+        return 0
     print("check_floorplan PASS")
     return 0
+
+
+def read_pending(path, level):
+    """Rows of the pending list that belong to this check and level."""
+    rows = {}
+    if path is None:
+        return rows
+    if not os.path.isfile(path):
+        raise CheckError(f"pending list {path} is missing")
+    prefix = f"check_floorplan.{level}."
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            key, _, reason = text.partition(" ")
+            if key.startswith(prefix):
+                if not reason.strip():
+                    raise CheckError(f"pending row {key} gives no reason")
+                rows[key[len(prefix):]] = reason.strip()
+    return rows
 
 
 if __name__ == "__main__":

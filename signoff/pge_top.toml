@@ -30,7 +30,7 @@ model = ["models/pge_sram_fault_pkg.sv", "models/fakeregfile_128x64.sv"]
 name = "pge_slice"
 lef  = "build/flow/pge_slice/views/pge_slice.lef"
 gds  = "build/flow/pge_slice/results/asap7/pge_slice/base/6_final.gds"
-lib  = { slow = "build/flow/pge_slice/views/pge_slice_slow.lib", fast = "build/flow/pge_slice/views/pge_slice_fast.lib" }
+lib  = { slow = "build/flow/pge_slice/views/pge_slice_slow.lib", fast = "build/flow/pge_slice/views/pge_slice_fast.lib", typical = "build/flow/pge_slice/views/pge_slice_typical.lib" }
 
 # ---------------------------------------------------------------------
 # Modes

@@ -33,6 +33,8 @@ export ADDITIONAL_LIBS  = $(PGE_MACRO_LIBS)
 export CORNERS          = slow fast
 export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(PGE_MACRO_LIBS)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PGE_MACRO_LIBS)
+# The typical view serves the top-level power and IR runs
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PGE_MACRO_LIBS)
 
 # =====================================================================
 # Stages
