@@ -1,0 +1,60 @@
+# ---------------------------------------------------------------------
+# layout_picture.py  Draws the boxes of layout_rects.tcl as a PNG
+# ---------------------------------------------------------------------
+# Run as: RECTS=FILE OUT=PNG klayout -zz -r scripts/layout_picture.py
+
+import os
+import tempfile
+
+import pya
+
+STYLE = {
+    "DIE":   (0x000000, 1),
+    "MACRO": (0x3050c0, 5),
+    "CELL":  (0x30a030, 0),
+    "TAP":   (0xb0b0b0, 0),
+    "PBLK":  (0xff8000, 9),
+    "OBS":   (0xff00ff, 1),
+    "PIN":   (0xe00000, 0),
+    "VDD":   (0xd04040, 1),
+    "VSS":   (0x4040d0, 1),
+}
+
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("PICTURE")
+names = []
+
+# Boxes by tag
+with open(os.environ["RECTS"]) as handle:
+    for line in handle:
+        tag, *values = line.split()
+        x0, y0, x1, y1 = map(float, values)
+        if tag not in names:
+            names.append(tag)
+        layer = layout.layer(names.index(tag) + 1, 0)
+        top.shapes(layer).insert(pya.DBox(x0, y0, x1, y1))
+
+gds = os.path.join(tempfile.mkdtemp(), "picture.gds")
+layout.write(gds)
+
+# View with one colour a tag
+view = pya.LayoutView()
+view.load_layout(gds, True)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.add_missing_layers()
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current().dup()
+    name = names[properties.source_layer - 1]
+    colour, dither = STYLE.get(name, (0x808080, 1))
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = dither
+    properties.name = name
+    view.set_layer_properties(layers, properties)
+    layers.next()
+view.max_hier_levels = 1
+view.zoom_fit()
+view.save_image(os.environ["OUT"], int(os.environ.get("WIDTH", "900")), int(os.environ.get("HEIGHT", "640")))
