@@ -119,8 +119,9 @@ package pge_ref_model_pkg;
     longint        words_checked;
     longint        payloads_checked;
 
-    // Lines that the engine may read
+    // Lines that the engine may read, and those needed since it was last idle
     bit lines_used[bit [39:0]];
+    bit lines_since_idle[bit [39:0]];
 
     function new();
       error_permille = 0;
@@ -152,6 +153,7 @@ package pge_ref_model_pkg;
       words_checked     = 0;
       payloads_checked  = 0;
       lines_used.delete();
+      lines_since_idle.delete();
     endfunction
 
     // Close rules
@@ -235,6 +237,7 @@ package pge_ref_model_pkg;
       line    = {address[39:6], 6'd0};
       beat    = row_id[3];
       lines_used[line] = 1;
+      lines_since_idle[line] = 1;
       if (response_error(line, 0, error_permille) || response_error(line, 1, error_permille)) begin
         error_expected = 1;
         line_errors++;

@@ -165,6 +165,9 @@ module pge_tb;
   // Status causes
   bit     error_beat_seen;
 
+  // Lines read since the engine was last idle
+  bit     lines_read_since_idle[bit [39:0]];
+
   // Reset synchronizer bypass
   logic   test_mode_q;
 
@@ -238,6 +241,7 @@ module pge_tb;
     window_count_before.delete();
     window_count_after.delete();
     error_beat_seen           = 0;
+    lines_read_since_idle.delete();
     bist_session              = 0;
     bist_done_seen            = 0;
     bist_fail_seen            = 0;
@@ -359,6 +363,8 @@ module pge_tb;
       // Read requests and error responses
       if (axi_arvalid && axi_arready && !model.line_needed(axi_araddr))
         fail($sformatf("read of line %h that no accepted pair needs", axi_araddr));
+      if (axi_arvalid && axi_arready)
+        lines_read_since_idle[{axi_araddr[39:6], 6'd0}] = 1;
       if (axi_rvalid && axi_rready && axi_rresp[1])
         error_beat_seen = 1;
 
@@ -586,7 +592,28 @@ module pge_tb;
       end
     end
     wait_cycles(64);
+    check_lines_read();
   endtask
+
+  // Every staging slot is free once the engine is idle, so a line needed
+  // since the last idle point must have been read again since then.
+  function void check_lines_read();
+    int missing;
+    if (model.window_pairs > 0)
+      return;
+    missing = 0;
+    foreach (model.lines_since_idle[line]) begin
+      if (!lines_read_since_idle.exists(line)) begin
+        if (missing < 4)
+          fail($sformatf("line %h needed since the engine was last idle but not read since then", line));
+        missing++;
+      end
+    end
+    if (missing > 4)
+      fail($sformatf("%0d lines in all needed since the engine was last idle but not read", missing));
+    model.lines_since_idle.delete();
+    lines_read_since_idle.delete();
+  endfunction
 
   task automatic check_status(string phase);
     wait_cycles(8);
@@ -662,6 +689,19 @@ module pge_tb;
     set_memory(40, 120, 0, 0, 1);
     valid_permille = 900;
     ready_permille = 800;
+
+    // The same lines again once the engine is idle, one burst per line each time
+    base = random_base();
+    push_set_base(base, 4);
+    begin
+      logic [31:0] rows[$];
+      make_rows(rows, 256, 4, -1, 4);
+      for (int round = 0; round < 2; round++) begin
+        push_rows(rows, 1);
+        push_flush();
+        wait_drain(10000);
+      end
+    end
 
     // Flushes of an empty window and base changes with no pair
     push_flush();
@@ -960,14 +1000,31 @@ module pge_tb;
     check_status("reset with test_mode high");
   endtask
 
+  // A staging fault that appears after the third March C- element has read
+  // the top row (op 320 of 640 at one op per cycle) and before the session
+  // can have ended, so that only the final read element can find it
+  task automatic late_fault(int bit_number);
+    fork
+      begin
+        wait_cycles(451);
+        pge_sram_fault_pkg::set_fault(pge_sram_fault_pkg::FAKERAM7_64X256, 63, bit_number, 1'b1);
+      end
+    join_none
+  endtask
+
   // BIST sessions, a stuck bit in each macro kind, and bist_start during traffic
   task automatic test_bist();
-    for (int session = 0; session < 4; session++) begin
+    for (int session = 0; session < 5; session++) begin
       bit expect_fail;
       reset_engine(10);
       wait_cycles(random_range(12, 40));
       expect_fail = session > 0;
-      if (expect_fail) begin
+      if (session == 4) begin
+        int bit_number;
+        bit_number = random_range(0, 255);
+        note($sformatf("stuck-at-1 in macro kind 1 at address 63 bit %0d from cycle 450 of the session", bit_number));
+        late_fault(bit_number);
+      end else if (expect_fail) begin
         int kind;
         int row;
         int bit_number;
