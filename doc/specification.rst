@@ -52,11 +52,11 @@ figure                             value                 status
 =================================  ====================  ====================
 clock                              1.0 GHz at SS         target
 rate, pairs in and payloads out    2 per cycle           target
-instances per slice                about 24,000          first estimate
-top instances (own logic)          about 21,000          first estimate
-instances in all                   about 117,000         first estimate
+instances per slice                33,196                synthesis, run r05
+top cells (own logic)              24,731                synthesis, run r03
+cells in all                       about 157,500         synthesis, r03, r05
 SRAM macros                        28                    fixed
-``WAIT_DEPTH``                     64 (legal 32 to 96)   first estimate
+``WAIT_DEPTH``                     96 (legal 32 to 96)   set by rate, r02
 slice outline                      130.032 x 86.400 um   first estimate
 spine width                        40.176 um             first estimate
 channel width                      9.720 um              limit 10 um
@@ -356,10 +356,12 @@ At 64 the mean share is carried up to the required 100 cycles, while the
 heaviest slice of a window binds at about 94. At a 96-cycle round trip its
 270 or so pairs take about 523 cycles against the window's 512, which puts the
 rate near 1.96, the goal itself. The bypass of pairs whose line
-has arrived shortens the residence below this estimate. ``WAIT_DEPTH`` is set
-after the first synthesis, within 32 to 96, to the value that brings the slice
-nearest its size estimate, and the sustained-workload and uneven-split runs
-then show whether it binds the rate. With 30% of the pairs sent to one slice
+has arrived shortens the residence below this estimate. The plan set
+``WAIT_DEPTH`` from the first synthesis, within 32 to 96, to bring the slice
+nearest its size estimate. No depth does (the flow gives about 27,000 cells
+at 32 and 29,861 at 64), and at 64 the sustained run gave 1.853, so the depth
+is 96, where the run gives 1.9687 (run r02). The slice then has 33,196 cells,
+under the ceiling of 48,000. With 30% of the pairs sent to one slice
 that slice needs 0.6 pairs per cycle, so at a depth of 64 the uneven-split
 run is expected near 0.52 / 0.3 = 1.7 payloads per cycle.
 
