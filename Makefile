@@ -35,12 +35,12 @@ model:
 
 .PHONY: early
 early: flow-slice-views flow-top-synth
-	signoff run signoff/pge_slice.toml -j $(SIGNOFF_JOBS) --early $(SLICE_RESULTS)/3_place.odb --out $(SIGNOFF_DIR)/slice-early
-	signoff run signoff/pge_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_DIR)/top-early
+	signoff run signoff/pge_slice.toml -j $(SIGNOFF_JOBS) --early $(pge_slice_RESULTS)/3_place.odb --out $(SIGNOFF_DIR)/slice-early
+	signoff run signoff/pge_top.toml -j $(SIGNOFF_JOBS) --early $(pge_top_RESULTS)/1_2_yosys.v --out $(SIGNOFF_DIR)/top-early
 
 .PHONY: check-floorplan
 check-floorplan: flow-slice-place
-	scripts/check_floorplan.py --level pge_slice --odb $(SLICE_RESULTS)/3_place.odb --pending signoff/pending
+	scripts/check_floorplan.py --level pge_slice --odb $(pge_slice_RESULTS)/3_place.odb --pending signoff/pending
 
 # =====================================================================
 # Continuous integration
