@@ -76,3 +76,13 @@ produce the figure.
      - -
      - 8,964 um2, 33,196 cells
      - :doc:`r05_slice_place_reset`
+   * - r06
+     - slice
+     - detailed placement
+     - -54
+     - -2,741
+     - -
+     - 30.1% of tiles (placer estimate)
+     - -
+     - 4,537 um2 of cells, 65.5% of free rows
+     - :doc:`r06_slice_place_coalescer`

@@ -8,7 +8,7 @@ two per cycle. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as a
 top level, `pge_top`, holding four copies of the hardened slice `pge_slice`
 and 28 SRAM macros.
 
-![Placed slice: bucket SRAMs along the outer edges, staging SRAM at the spine edge, keep-out corner hatched](doc/images/pge_slice_placed.png)
+![Placed slice of run r06: bucket SRAMs along the outer edges, staging SRAM at the spine edge, keep-out corner hatched](doc/images/pge_slice_placed.png)
 
 The design is not signed off. The RTL and its testbench pass, both levels
 are constrained and the slice is placed; the top is not yet placed, and
@@ -25,12 +25,12 @@ an estimate.
 | sustained rate, payloads per cycle | at least 1.96 | 1.9687 | sign-off bench, `+test=workload +seed=1`, commit of this README |
 | uneven split (30% to one slice) | printed | 1.831 | same bench, `+test=uneven` |
 | testbench runs | all pass | 12 of 12, both levels | `make bench` |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | top 28 / 20; slice see `signoff/pending` | `make bench` |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | slice 27 / pass, top 27 / 19 of 20 | `make bench` |
 | line and branch coverage | 90% | 99.8% / 99.7% | `make bench` |
 | slice cells (flow synthesis) | at most 48,000 | 33,196 at `WAIT_DEPTH` 96 | r05 |
 | top flops in eight chains of 800 | at most 6,400 | 6,085 | r03 |
-| slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -79 ps before the reset fix | r05 |
-| slice utilization of free rows | 54% | 65.5% (open) | r05, `make check-floorplan` |
+| slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -54 ps (coalescer compare into the skid buffer) | r06 |
+| slice utilization of free rows | 54% | 65.5% (open) | r06, `make check-floorplan` |
 | top placed WNS | no worse than -50 ps | not placed yet | |
 | SLVT share | at most 28% | 0.1% of the placed slice | `scripts/slvt_share` |
 | static IR drop, top / slice | 2.0% / 0.4% | not run | |
