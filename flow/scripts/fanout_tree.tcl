@@ -4,7 +4,7 @@
 
 # build_fanout_tree net_name buffer_cells max_fanout
 #   Splits the loads into groups of at most max_fanout by halving the
-#   placement along its longer side, drives each group from a buffer at
+#   placement along its longer side, drives each group from a buffer near
 #   its centre, and repeats on the new buffers until the net itself has
 #   no more than max_fanout loads. Level k of the tree takes the k-th
 #   buffer cell of the list, or the last one.
@@ -55,7 +55,8 @@ proc build_fanout_tree {net_name buffer_cells max_fanout} {
             lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
         }
 
-        # One buffer a group, at the group's centre
+        # One buffer a group, at the load nearest the group's centre, which
+        # lies on rows even where the centre falls on a macro
         set buffer_cell [lindex $buffer_cells [expr {min($level, [llength $buffer_cells]) - 1}]]
         set index 0
         foreach group $groups {
@@ -68,8 +69,19 @@ proc build_fanout_tree {net_name buffer_cells max_fanout} {
                 incr sum_x $x
                 incr sum_y $y
             }
-            set location [list [expr {$sum_x / double([llength $group]) / $dbu}] \
-                              [expr {$sum_y / double([llength $group]) / $dbu}]]
+            set centre_x [expr {$sum_x / double([llength $group])}]
+            set centre_y [expr {$sum_y / double([llength $group])}]
+            set nearest {}
+            set best_distance inf
+            foreach load $group {
+                lassign $load x y
+                set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set nearest [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+                }
+            }
+            set location $nearest
             insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins $pins \
                 -location $location \
                 -buffer_name ${net_name}_tree_${level}_$index \

@@ -17,11 +17,9 @@ switch -- $level/$area {
     pge_slice/halo {
         puts $macro_halo
     }
-    pge_top/die {
-        puts "0 0 $die_width $die_height"
-    }
+    pge_top/die -
     pge_top/core {
-        puts [format "0 %.3f %.3f %.3f" $top_row_margin $die_width [expr {$die_height - $top_row_margin}]]
+        puts "0 0 $die_width $die_height"
     }
     pge_top/halo {
         puts $top_halo

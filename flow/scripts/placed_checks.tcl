@@ -34,6 +34,31 @@ if {!$setup_clean} {
     fail "check_setup reports [llength [split [string trim $setup_report] \n]] lines"
 }
 
+# Data endpoints without a required time. OpenSTA's check_setup leaves
+# out an output port that lost its output delay, so the paths are asked
+# directly. Clock pins are left out: the clock reaches them as data.
+set data_pins {}
+foreach pin [all_registers -data_pins] {
+    dict set data_pins [get_full_name $pin] 1
+}
+set unconstrained 0
+foreach path_end [find_timing_paths -unconstrained -path_delay max \
+                      -group_path_count 10000000 -endpoint_path_count 1 -slack_min 1e30] {
+    if {![$path_end is_unconstrained]} {
+        continue
+    }
+    set name [get_full_name [$path_end pin]]
+    if {[string first / $name] < 0 || [dict exists $data_pins $name]} {
+        incr unconstrained
+        if {$unconstrained <= 20} {
+            fail "endpoint $name is unconstrained"
+        }
+    }
+}
+if {$unconstrained > 20} {
+    fail "[expr {$unconstrained - 20}] more endpoints are unconstrained"
+}
+
 # Each name in the constraints matches something
 set sdc_file $::env(PGE_FLOW_DIR)/constraints/$level.flow.sdc
 if {![file exists $sdc_file]} {

@@ -14,7 +14,7 @@ estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-detailed_placement
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

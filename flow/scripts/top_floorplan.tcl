@@ -5,6 +5,27 @@
 source $::env(PGE_FLOW_DIR)/floorplan.tcl
 source $::env(PGE_SCRIPTS)/keepout.tcl
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# =====================================================================
+# Rows at the die edge
+# =====================================================================
+
+# The core is the die, so that the slices sit inside it at the corners.
+# The rows along the north and south edges go, because their outer
+# followpin would lie half outside the die.
+set edge_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < round($top_row_margin * $dbu)
+        || [$box yMax] > round(($die_height - $top_row_margin) * $dbu)} {
+        odb::dbRow_destroy $row
+        incr edge_rows
+    }
+}
+puts "top_floorplan: $edge_rows rows at the north and south edges removed"
+
 # =====================================================================
 # Keep-out
 # =====================================================================

@@ -83,3 +83,37 @@ foreach name $banks index {0 1 2 3 4 5 6 7} {
 
 puts [format "top_macros: bank columns at x %.3f and %.3f, %.3f apart" $west_x $east_x \
     [expr {$east_x - $west_x - $bank_width}]]
+
+# =====================================================================
+# Distributor region
+# =====================================================================
+
+# The distributor feeds the four slices' pair ports, which lie above and
+# below mid-die on both spine edges, and left alone the placer pulls it
+# into the west end of the channel beside the pair input. An inclusive
+# region holds it between the bank columns at mid-die, where its paths
+# to the four slices are equal. Other cells may share the region.
+set region_x_lo [expr {$west_x + $bank_width + $top_halo}]
+set region_x_hi [expr {$east_x - $top_halo}]
+set region_y_lo [expr {$die_height / 2.0 - 30.0}]
+set region_y_hi [expr {$die_height / 2.0 + 30.0}]
+
+set region [odb::dbRegion_create $block distributor]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+    [expr {round($region_x_lo * $dbu)}] [expr {round($region_y_lo * $dbu)}] \
+    [expr {round($region_x_hi * $dbu)}] [expr {round($region_y_hi * $dbu)}]
+set group [odb::dbGroup_create $region distributor]
+
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match u_distributor/* [$inst getName]]} {
+        $group addInst $inst
+        incr members
+    }
+}
+if {!$members} {
+    error "top_macros: no instance of u_distributor for its region"
+}
+puts [format "top_macros: %d distributor cells in region %.3f %.3f %.3f %.3f" $members \
+    $region_x_lo $region_y_lo $region_x_hi $region_y_hi]

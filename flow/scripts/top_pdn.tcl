@@ -44,12 +44,14 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 \
 
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.320 -pitch 5.400 -offset 1.000
 
-# Mesh straps centred on the bump origin, VDD first
+# Mesh straps with a VDD strap centred on every bump pitch from the bump
+# origin and a VSS strap halfway between. pdngen's offset is the centre
+# of the first strap.
 set mesh_spacing [expr {$mesh_pitch / 2.0 - $mesh_width}]
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-    -offset [format %.3f [expr {fmod($bump_y_origin, $mesh_pitch) - $mesh_width / 2.0}]]
+    -offset [format %.3f [expr {fmod($bump_y_origin, $mesh_pitch)}]] -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-    -offset [format %.3f [expr {fmod($bump_x_origin, $mesh_pitch) - $mesh_width / 2.0}]]
+    -offset [format %.3f [expr {fmod($bump_x_origin, $mesh_pitch)}]] -starts_with POWER
 
 # Cut pitches keep the V6 and V8 arrays at the deck's spacing.
 add_pdn_connect -grid top -layers {M1 M2}

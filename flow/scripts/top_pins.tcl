@@ -30,13 +30,14 @@ place_edge_pins [ordered_ports $block $east_ports] M4 east [tracks_between M4 $c
 # Spine ends
 # =====================================================================
 
-# M5 tracks at least 0.1 um clear of each strap pair
+# M5 tracks at least 0.1 um clear of each strap pair. pdngen's offset is
+# the centre of a pair's first strap.
 set spine_lo [expr {$slice_width + 1.0}]
 set spine_hi [expr {$slice_width + $spine_width - 1.0}]
 set pair_width [expr {2 * $top_m5_width + $top_m5_spacing}]
 set spine_tracks {}
 foreach x [tracks_between M5 $spine_lo $spine_hi] {
-    set phase [expr {fmod($x - $top_m5_offset, $top_m5_pitch)}]
+    set phase [expr {fmod($x - $top_m5_offset + $top_m5_width / 2.0, $top_m5_pitch)}]
     if {$phase < 0} {
         set phase [expr {$phase + $top_m5_pitch}]
     }
