@@ -86,3 +86,23 @@ produce the figure.
      - -
      - 4,537 um2 of cells, 65.5% of free rows
      - :doc:`r06_slice_place_coalescer`
+   * - r07
+     - slice
+     - detailed placement
+     - -13
+     - -36
+     - -
+     - none at global route
+     - -
+     - 53.5% of free rows
+     - :doc:`r07_resized_placement`
+   * - r07
+     - top
+     - detailed placement
+     - -328
+     - -155,169
+     - -
+     - 81.8% of tiles (placer estimate)
+     - -
+     - 54.7% of free rows
+     - :doc:`r07_resized_placement`

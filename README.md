@@ -8,11 +8,11 @@ two per cycle. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as a
 top level, `pge_top`, holding four copies of the hardened slice `pge_slice`
 and 28 SRAM macros.
 
-![Placed slice of run r06: bucket SRAMs along the outer edges, staging SRAM at the spine edge, keep-out corner hatched](doc/images/pge_slice_placed.png)
+![Placed slice of run r07: bucket SRAMs along the outer edges, staging SRAM at the spine edge, keep-out corner hatched](doc/images/pge_slice_placed.png)
 
 The design is not signed off. The RTL and its testbench pass, both levels
-are constrained and the slice is placed; the top is not yet placed, and
-nothing is routed.
+are constrained and placed (the top misses timing by 328 ps), and nothing
+is routed.
 
 ## Targets and measured results
 
@@ -29,9 +29,11 @@ an estimate.
 | line and branch coverage | 90% | 99.8% / 99.7% | `make bench` |
 | slice cells (flow synthesis) | at most 48,000 | 33,196 at `WAIT_DEPTH` 96 | r05 |
 | top flops in eight chains of 800 | at most 6,400 | 6,085 | r03 |
-| slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -54 ps (coalescer compare into the skid buffer) | r06 |
-| slice utilization of free rows | 54% | 65.5% (open) | r06, `make check-floorplan` |
-| top placed WNS | no worse than -50 ps | not placed yet | |
+| slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
+| slice utilization of free rows | 54% | 53.5% | r07, `make check-floorplan` |
+| top placed WNS | no worse than -50 ps | -327.9 ps (slot-valid lookup) | r07 |
+| top utilization of free rows | 52% | 54.7% | r07 |
+| die outline | | 345.600 x 210.600 um | r07 |
 | SLVT share | at most 28% | 0.1% of the placed slice | `scripts/slvt_share` |
 | static IR drop, top / slice | 2.0% / 0.4% | not run | |
 | DRC, LVS, timing at both corners | clean | not run | |
@@ -74,7 +76,6 @@ link to a cache folder.
 
 ## Open
 
-Open items with their figures are in `signoff/pending`. The RTL is not
-frozen. The slice outline must grow for the 96-entry queue, the top is to be
-placed, and clock trees, routing, GDS, the IR runs, flat timing, scan and
+`signoff/pending` is empty, because every check that CI runs passes. The
+RTL is not frozen. The top's slot-valid lookup must be pipelined, and clock trees, routing, GDS, the IR runs, flat timing, scan and
 BIST simulation on the final netlist and the hand-off views follow.
