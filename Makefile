@@ -42,13 +42,16 @@ early: flow-slice-views flow-top-synth
 check-floorplan: flow-slice-place
 	scripts/check_floorplan.py --level pge_slice --odb $(pge_slice_RESULTS)/3_place.odb --pending signoff/pending
 
+# CI stops the slice at placement, so its views for the top's early check
+# come from the placed database there.
+
 # =====================================================================
 # Continuous integration
 # =====================================================================
 
 .PHONY: ci
 ci:
-	scripts/ci_steps bench early check-floorplan
+	SLICE_VIEW_SOURCE=3_place scripts/ci_steps bench early check-floorplan
 
 .PHONY: help
 help:

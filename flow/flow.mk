@@ -137,7 +137,7 @@ $$($(1)_KEYS)/place.done: $$($(1)_KEYS)/place.key
 	touch $$@
 
 $$($(1)_KEYS)/cts.key: $$($(1)_KEYS)/place.done pge-always
-	$$(call pge_key,$$($(1)_KEYS)/place.key $$($(1)_CONFIG)/cts.mk $(PGE_FLOW)/scripts/post_cts.tcl,$(PGE_DONT_USE))
+	$$(call pge_key,$$($(1)_KEYS)/place.key $$($(1)_CONFIG)/cts.mk $(PGE_FLOW)/scripts/pre_cts.tcl $(PGE_FLOW)/scripts/post_cts.tcl,$(PGE_DONT_USE))
 
 $$($(1)_KEYS)/cts.done: $$($(1)_KEYS)/cts.key
 	rm -f $$($(1)_RESULTS)/[4-6]_*
@@ -178,10 +178,15 @@ SLICE_VIEWS := $(PGE_BUILD)/pge_slice/views
 
 $(eval $(call pge_stages,pge_slice,slice,PGE_SLICE_RTL,,))
 
-# The views come from the placed database for now, in one session a
-# corner, from the constraints without their port drivers.
-$(pge_slice_KEYS)/views.key: $(pge_slice_KEYS)/place.done pge-always
-	$(call pge_key,$(pge_slice_KEYS)/place.key $(PGE_FLOW)/scripts/write_views.tcl,3_place)
+# The views come from the final database with its extracted parasitics,
+# in one session a corner, from the constraints without their port
+# drivers. CI, which stops the slice at placement, takes them from the
+# placed database (SLICE_VIEW_SOURCE=3_place) for the top's early check.
+SLICE_VIEW_SOURCE ?= 6_final
+SLICE_VIEW_STAGE  := $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),final,place)
+
+$(pge_slice_KEYS)/views.key: $(pge_slice_KEYS)/$(SLICE_VIEW_STAGE).done pge-always
+	$(call pge_key,$(pge_slice_KEYS)/$(SLICE_VIEW_STAGE).key $(PGE_FLOW)/scripts/write_views.tcl,$(SLICE_VIEW_SOURCE))
 
 $(pge_slice_KEYS)/views.done: $(pge_slice_KEYS)/views.key
 	rm -rf $(SLICE_VIEWS)
@@ -189,7 +194,7 @@ $(pge_slice_KEYS)/views.done: $(pge_slice_KEYS)/views.key
 	for corner in slow fast typical; do \
 	    $(call pge_orfs,pge_slice,$(PGE_DONT_USE),run \
 	        RUN_SCRIPT=$(PGE_FLOW)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	        PGE_VIEW_CORNER=$$corner PGE_VIEW_DIR=$(SLICE_VIEWS) PGE_VIEW_SOURCE=3_place) || exit 1; \
+	        PGE_VIEW_CORNER=$$corner PGE_VIEW_DIR=$(SLICE_VIEWS) PGE_VIEW_SOURCE=$(SLICE_VIEW_SOURCE)) || exit 1; \
 	done
 	touch $@
 

@@ -24,8 +24,17 @@ read_sdc $::env(PGE_FLOW_DIR)/constraints/$::env(DESIGN_NAME).flow.sdc
 rename set_driving_cell {}
 rename set_driving_cell_skipped set_driving_cell
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# Extracted parasitics where the source is routed, else the placement
+# estimate
+set spef $::env(RESULTS_DIR)/$source.spef
+if {[file exists $spef]} {
+    read_spef $spef
+} elseif {$source eq "6_final"} {
+    error "write_views: $spef is missing"
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # The top adds the source latency itself.
 set_clock_latency -source 0 [all_clocks]

@@ -15,13 +15,11 @@ module pge_output_stage (
   output logic             read_valid,
   output logic [9:0]       read_word,
   output logic [1:0]       read_halves,
+  output logic             read_advance,
   input  logic [7:0][63:0] read_data,
 
-  // Valid bits at the read pointer
-  output logic [9:0]       current_word,
-  input  logic [1:0]       current_sets,
-  output logic [9:0]       next_word,
-  input  logic [1:0]       next_word_valid,
+  // Valid bits of the word at the read pointer
+  input  logic [1:0]       current_valid,
 
   // Windows streamed out since reset
   output logic [3:0]       retired,
@@ -92,13 +90,8 @@ module pge_output_stage (
   // Read decision
   // ===================================================================
 
-  // current_valid_q follows the valid bits of the word at the pointer,
-  // loaded from the array when the pointer moves and updated by the bank
-  // writes of each edge.
   logic [9:0] pointer_q;
-  logic [9:0] pointer_next_q;
   logic       half_pending_q;
-  logic [1:0] current_valid_q;
   logic [2:0] in_flight_q;
   logic [3:0] retired_q;
   logic       ends_here;
@@ -109,42 +102,35 @@ module pge_output_stage (
   logic       advance;
   logic       payload_taken;
 
-  assign current_word = pointer_q;
-  assign next_word    = pointer_next_q;
-  assign ends_here    = window_known & (window_last[10:1] == pointer_q);
+  assign ends_here = window_known & (window_last[10:1] == pointer_q);
 
   // Keep rules at a window end
   assign ends_even  = ends_here & ~window_last[0];
   assign halves     = half_pending_q ? 2'b10 : (ends_even ? 2'b01 : 2'b11);
-  assign word_ready = half_pending_q ? current_valid_q[1]
-                    : (ends_even ? current_valid_q[0] : (current_valid_q[0] & current_valid_q[1]));
+  assign word_ready = half_pending_q ? current_valid[1]
+                    : (ends_even ? current_valid[0] : (current_valid[0] & current_valid[1]));
 
   assign fire          = word_ready & (in_flight_q != 3'd4);
   assign advance       = fire & halves[1];
   assign retire        = fire & ends_here;
   assign payload_taken = payload_valid & payload_ready;
 
-  assign read_valid  = fire;
-  assign read_word   = pointer_q;
-  assign read_halves = halves;
+  assign read_valid   = fire;
+  assign read_word    = pointer_q;
+  assign read_halves  = halves;
+  assign read_advance = advance;
   assign retired     = retired_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer_q       <= 10'd0;
-      pointer_next_q  <= 10'd1;
-      half_pending_q  <= 1'b0;
-      current_valid_q <= 2'b00;
-      in_flight_q     <= 3'd0;
-      retired_q       <= 4'd0;
+      pointer_q      <= 10'd0;
+      half_pending_q <= 1'b0;
+      in_flight_q    <= 3'd0;
+      retired_q      <= 4'd0;
     end else begin
       in_flight_q <= in_flight_q + {2'd0, fire} - {2'd0, payload_taken};
       if (advance) begin
-        pointer_q       <= pointer_next_q;
-        pointer_next_q  <= pointer_next_q + 10'd1;
-        current_valid_q <= next_word_valid;
-      end else begin
-        current_valid_q <= (current_valid_q | current_sets) & ~({2{fire}} & halves);
+        pointer_q <= pointer_q + 10'd1;
       end
       if (fire) begin
         half_pending_q <= ~halves[1];

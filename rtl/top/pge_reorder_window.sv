@@ -18,13 +18,11 @@ module pge_reorder_window (
   input  logic             read_valid,
   input  logic [9:0]       read_word,
   input  logic [1:0]       read_halves,
+  input  logic             read_advance,
   output logic [7:0][63:0] read_data,
 
-  // Valid bits at the read pointer
-  input  logic [9:0]       current_word,
-  output logic [1:0]       current_sets,
-  input  logic [9:0]       next_word,
-  output logic [1:0]       next_word_valid,
+  // Valid bits of the word at the read pointer
+  output logic [1:0]       current_valid,
 
   // Memory BIST
   input  logic             bist_start,
@@ -108,14 +106,11 @@ module pge_reorder_window (
     .set_valid         (write_enable),
     .set_row           (write_row),
     .set_half          (write_half),
-    .clear_valid       (read_valid),
-    .clear_bank        (read_bank),
-    .clear_row         (read_row),
-    .clear_halves      (read_halves),
-    .current_word      (current_word),
-    .current_sets      (current_sets),
-    .next_word         (next_word),
-    .next_word_valid   (next_word_valid)
+    .read_valid        (read_valid),
+    .read_word         (read_word),
+    .read_halves       (read_halves),
+    .advance           (read_advance),
+    .current_valid     (current_valid)
   );
 
 endmodule

@@ -210,10 +210,8 @@ module pge_top (
   logic [9:0]       read_word;
   logic [1:0]       read_halves;
   logic [7:0][63:0] read_data;
-  logic [9:0]       current_word;
-  logic [1:0]       current_sets;
-  logic [9:0]       next_word;
-  logic [1:0]       next_word_valid;
+  logic             read_advance;
+  logic [1:0]       current_valid;
   logic             window_bist_done;
   logic             window_bist_fail;
 
@@ -244,11 +242,9 @@ module pge_top (
     .read_valid        (read_valid),
     .read_word         (read_word),
     .read_halves       (read_halves),
+    .read_advance      (read_advance),
     .read_data         (read_data),
-    .current_word      (current_word),
-    .current_sets      (current_sets),
-    .next_word         (next_word),
-    .next_word_valid   (next_word_valid),
+    .current_valid     (current_valid),
     .bist_start        (bist_pulse),
     .bist_done         (window_bist_done),
     .bist_fail         (window_bist_fail)
@@ -263,11 +259,9 @@ module pge_top (
     .read_valid        (read_valid),
     .read_word         (read_word),
     .read_halves       (read_halves),
+    .read_advance      (read_advance),
     .read_data         (read_data),
-    .current_word      (current_word),
-    .current_sets      (current_sets),
-    .next_word         (next_word),
-    .next_word_valid   (next_word_valid),
+    .current_valid     (current_valid),
     .retired           (retired),
     .payload_valid     (payload_valid),
     .payload_ready     (payload_ready),
