@@ -258,6 +258,19 @@ because a window occupies the ring from its first write until it has streamed
 out, well after its pairs arrived. The RTL asserts that a write never hits a
 slot whose valid bit is set.
 
+The output stage needs the two bits of the word at its pointer in the cycle
+in which it decides to read, and a look-up of 2,048 bits in that cycle did
+not fit the period (run r07). The pointer walks one row of eight words, one in
+each bank, and spends at least eight cycles in a row. Registers therefore hold
+the 16 bits of the pointer's row and of the next row, and the row after them
+is fetched from the flops in two registered stages (a 32:1 selection within
+each quarter of a bank, then the quarter). Bank writes and output reads reach
+the flops through a register, one cycle after the bank access, and every
+stage folds in the registered writes that hit its row, so the fetched row is
+exact two cycles after the pointer enters a new row. A payload is read at the
+earliest two cycles after its bank write, one cycle later than before, and
+the sustained run fell from 1.9687 to 1.9673 payloads per cycle (run r08).
+
 4.3 Bucket halves
 -----------------
 
@@ -360,7 +373,8 @@ has arrived shortens the residence below this estimate. The plan set
 ``WAIT_DEPTH`` from the first synthesis, within 32 to 96, to bring the slice
 nearest its size estimate. No depth does (the flow gives about 27,000 cells
 at 32 and 29,861 at 64), and at 64 the sustained run gave 1.853, so the depth
-is 96, where the run gives 1.9687 (run r02). The slice then has 33,196 cells,
+is 96, where the run gives 1.9687 (run r02), and 1.9673 since the valid
+bits are fetched a row ahead (section 4.2, run r08). The slice then has 33,196 cells,
 under the ceiling of 48,000. With 30% of the pairs sent to one slice
 that slice needs 0.6 pairs per cycle, so at a depth of 64 the uneven-split
 run is expected near 0.52 / 0.3 = 1.7 payloads per cycle.

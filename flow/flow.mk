@@ -61,6 +61,10 @@ PGE_CHECKS      := $(PGE_FLOW)/scripts/post_global_place.tcl $(PGE_FLOW)/scripts
 # ORFS call
 # =====================================================================
 
+# The SRAMs and register files have no layout in the platform, so the GDS
+# merge leaves them as empty cells.
+PGE_GDS_ALLOW_EMPTY := fake.*
+
 # $(1) level, $(2) barred cells, $(3) ORFS targets
 pge_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(PGE_FLOW)/$(1)/config.mk \
@@ -71,6 +75,7 @@ pge_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
     PGE_SCAN=$(SCAN) \
     NUM_CORES=$(FLOW_CORES) \
     DONT_USE_CELLS='$(2)' \
+    GDS_ALLOW_EMPTY='$(PGE_GDS_ALLOW_EMPTY)' \
     $(3)
 
 pge_results = $(PGE_BUILD)/$(1)/results/asap7/$(1)/base
@@ -88,6 +93,9 @@ pge-always:
 # =====================================================================
 # Stages of one level
 # =====================================================================
+
+# Routing settings of each level, passed to the routing stage alone
+-include $(PGE_FLOW)/pge_slice/route.mk $(PGE_FLOW)/pge_top/route.mk
 
 # $(1) level (pge_slice, pge_top), $(2) short name (slice, top),
 # $(3) name of the variable holding the sources, $(4) further floorplan
@@ -137,7 +145,7 @@ $$($(1)_KEYS)/place.done: $$($(1)_KEYS)/place.key
 	touch $$@
 
 $$($(1)_KEYS)/cts.key: $$($(1)_KEYS)/place.done pge-always
-	$$(call pge_key,$$($(1)_KEYS)/place.key $$($(1)_CONFIG)/cts.mk $(PGE_FLOW)/scripts/pre_cts.tcl $(PGE_FLOW)/scripts/post_cts.tcl,$(PGE_DONT_USE))
+	$$(call pge_key,$$($(1)_KEYS)/place.key $$($(1)_CONFIG)/cts.mk $(PGE_FLOW)/scripts/pre_cts.tcl $(PGE_FLOW)/scripts/post_cts.tcl $$(wildcard $(PGE_FLOW)/scripts/*_cts_$(2).tcl),$(PGE_DONT_USE))
 
 $$($(1)_KEYS)/cts.done: $$($(1)_KEYS)/cts.key
 	rm -f $$($(1)_RESULTS)/[4-6]_*
@@ -145,15 +153,15 @@ $$($(1)_KEYS)/cts.done: $$($(1)_KEYS)/cts.key
 	touch $$@
 
 $$($(1)_KEYS)/route.key: $$($(1)_KEYS)/cts.done pge-always
-	$$(call pge_key,$$($(1)_KEYS)/cts.key,$(PGE_DONT_USE))
+	$$(call pge_key,$$($(1)_KEYS)/cts.key $$(wildcard $$($(1)_CONFIG)/route.mk),$(PGE_DONT_USE))
 
 $$($(1)_KEYS)/route.done: $$($(1)_KEYS)/route.key
 	rm -f $$($(1)_RESULTS)/[5-6]_*
-	$$(call pge_orfs,$(1),$(PGE_DONT_USE),do-route)
+	$$(call pge_orfs,$(1),$(PGE_DONT_USE),do-route $$($(1)_ROUTE_SETTINGS))
 	touch $$@
 
 $$($(1)_KEYS)/final.key: $$($(1)_KEYS)/route.done pge-always
-	$$(call pge_key,$$($(1)_KEYS)/route.key $$(wildcard $$($(1)_CONFIG)/final.mk $(PGE_FLOW)/scripts/final_rc.tcl),$(PGE_DONT_USE))
+	$$(call pge_key,$$($(1)_KEYS)/route.key $$(wildcard $$($(1)_CONFIG)/final.mk $(PGE_FLOW)/scripts/final_rc.tcl),$(PGE_DONT_USE) empty=$(PGE_GDS_ALLOW_EMPTY))
 
 $$($(1)_KEYS)/final.done: $$($(1)_KEYS)/final.key
 	rm -f $$($(1)_RESULTS)/6_*

@@ -14,7 +14,9 @@ proc write_box {out tag box} {
         [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-# Outline and instances
+# Outline and instances. With PICTURE_GROUPS set, standard cells are tagged by
+# the top-level module that holds them, the first part of their name.
+set groups [expr {[info exists ::env(PICTURE_GROUPS)] && $::env(PICTURE_GROUPS)}]
 write_box $out DIE [$block getDieArea]
 foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
@@ -25,6 +27,12 @@ foreach inst [$block getInsts] {
         write_box $out MACRO [$inst getBBox]
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
         write_box $out TAP [$inst getBBox]
+    } elseif {$groups} {
+        set group [lindex [split [$inst getName] "/."] 0]
+        if {![string match u_* $group]} {
+            set group other
+        }
+        write_box $out CELL:$group [$inst getBBox]
     } else {
         write_box $out CELL [$inst getBBox]
     }
@@ -47,8 +55,9 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Supply straps above the rails
-foreach net [$block getNets] {
+# Supply straps above the rails, unless STRAPS is 0
+set straps [expr {![info exists ::env(STRAPS)] || $::env(STRAPS)}]
+foreach net [expr {$straps ? [$block getNets] : {}}] {
     if {![$net isSpecial]} {
         continue
     }

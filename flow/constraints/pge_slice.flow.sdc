@@ -26,14 +26,6 @@ set typical_only_macros {fakeram_256x64 fakeram7_64x256}
 source $constraints_dir/derate.sdc
 
 # =====================================================================
-# Ports
-# =====================================================================
-
-set budget_clock core_clk
-set slice_budget [expr {0.60 * [clock_period core_clk]}]
-source $constraints_dir/pge_slice.ports.sdc
-
-# =====================================================================
 # Test ports against the shift clock
 # =====================================================================
 
@@ -42,15 +34,20 @@ source $constraints_dir/pge_slice.ports.sdc
 # gate missed by about 1.1 ns and the repairs went into that tree, so here
 # the test ports are moved to scan_clk, which runs on the same port and
 # never together with core_clk. Sign-off's own mode files hold scan_en and
-# test_mode by case analysis instead.
+# test_mode by case analysis instead. The port file reads test_clock and
+# test_budget.
 create_clock -name scan_clk -period 10000 -add [input_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks scan_clk]
 set_clock_uncertainty -hold   8 [get_clocks scan_clk]
 set_clock_groups -physically_exclusive -group [get_clocks core_clk] -group [get_clocks scan_clk]
 
-set shift_outside [at_mean_arrival scan_clk]
-set shift_budget  [expr {0.40 * 10000}]
-set_input_delay  {*}$shift_outside -max $shift_budget [input_ports test_mode scan_en scan_in*]
-set_input_delay  {*}$shift_outside -min 0             [input_ports test_mode scan_en scan_in*]
-set_output_delay {*}$shift_outside -max $shift_budget [output_ports scan_out*]
-set_output_delay {*}$shift_outside -min 0             [output_ports scan_out*]
+set test_clock  scan_clk
+set test_budget [expr {0.40 * 10000}]
+
+# =====================================================================
+# Ports
+# =====================================================================
+
+set budget_clock core_clk
+set slice_budget [expr {0.60 * [clock_period core_clk]}]
+source $constraints_dir/pge_slice.ports.sdc

@@ -68,7 +68,19 @@ set_input_delay  {*}$outside -min 0             [input_ports pay_credit retired]
 # Reset, test and BIST
 # =====================================================================
 
-set_input_delay  {*}$outside -max $slice_budget [input_ports rst_n test_mode scan_en scan_in* bist_start]
-set_input_delay  {*}$outside -min 0             [input_ports rst_n test_mode scan_en scan_in* bist_start]
-set_output_delay {*}$outside -max $slice_budget [output_ports scan_out* bist_done bist_fail]
-set_output_delay {*}$outside -min 0             [output_ports scan_out* bist_done bist_fail]
+set_input_delay  {*}$outside -max $slice_budget [input_ports rst_n bist_start]
+set_input_delay  {*}$outside -min 0             [input_ports rst_n bist_start]
+set_output_delay {*}$outside -max $slice_budget [output_ports bist_done bist_fail]
+set_output_delay {*}$outside -min 0             [output_ports bist_done bist_fail]
+
+# The flow's file times the test ports on scan_clk
+if {[info exists test_clock]} {
+    set test_outside [at_mean_arrival $test_clock]
+} else {
+    set test_outside $outside
+    set test_budget  $slice_budget
+}
+set_input_delay  {*}$test_outside -max $test_budget [input_ports test_mode scan_en scan_in*]
+set_input_delay  {*}$test_outside -min 0            [input_ports test_mode scan_en scan_in*]
+set_output_delay {*}$test_outside -max $test_budget [output_ports scan_out*]
+set_output_delay {*}$test_outside -min 0            [output_ports scan_out*]

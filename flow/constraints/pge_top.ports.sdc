@@ -47,7 +47,19 @@ set_output_delay {*}$outside -min 0           [output_ports axi_*]
 # Test, BIST and status, south edge
 # =====================================================================
 
-set_input_delay  {*}$outside -max $general_budget [input_ports test_mode scan_en scan_in* bist_start]
-set_input_delay  {*}$outside -min 0               [input_ports test_mode scan_en scan_in* bist_start]
-set_output_delay {*}$outside -max $general_budget [output_ports scan_out* bist_done bist_fail status_error]
-set_output_delay {*}$outside -min 0               [output_ports scan_out* bist_done bist_fail status_error]
+set_input_delay  {*}$outside -max $general_budget [input_ports bist_start]
+set_input_delay  {*}$outside -min 0               [input_ports bist_start]
+set_output_delay {*}$outside -max $general_budget [output_ports bist_done bist_fail status_error]
+set_output_delay {*}$outside -min 0               [output_ports bist_done bist_fail status_error]
+
+# The flow's file times the test ports on scan_clk
+if {[info exists test_clock]} {
+    set test_outside [at_mean_arrival $test_clock]
+} else {
+    set test_outside $outside
+    set test_budget  $general_budget
+}
+set_input_delay  {*}$test_outside -max $test_budget [input_ports test_mode scan_en scan_in*]
+set_input_delay  {*}$test_outside -min 0            [input_ports test_mode scan_en scan_in*]
+set_output_delay {*}$test_outside -max $test_budget [output_ports scan_out*]
+set_output_delay {*}$test_outside -min 0            [output_ports scan_out*]

@@ -6,6 +6,9 @@
 #   tclsh bumps.tcl DIR
 # it writes DIR/bumps.csv (one row a bump) and DIR/bump_points.csv (the
 # points on the M9 straps under each pad where the IR run feeds the grid).
+# Run as
+#   tclsh bumps.tcl -toml
+# it prints the same points as the sign-off configuration's power sources.
 
 # The procedures read the parameter file themselves, because ORFS sources
 # its hooks inside a procedure.
@@ -58,8 +61,30 @@ proc pad_straps {centre origin net} {
 if {[info exists argv0] && [file tail $argv0] eq "bumps.tcl"} {
     source [file join [file dirname [file normalize [info script]]] .. floorplan.tcl]
     if {[llength $argv] != 1} {
-        puts stderr "bumps: usage: tclsh bumps.tcl OUTPUT_DIR"
+        puts stderr "bumps: usage: tclsh bumps.tcl OUTPUT_DIR | -toml"
         exit 1
+    }
+    if {[lindex $argv 0] eq "-toml"} {
+        foreach net {VDD VSS} {
+            set entries {}
+            foreach site [bump_sites] {
+                lassign $site name site_net x y
+                if {$site_net ne $net} {
+                    continue
+                }
+                foreach px [pad_straps $x $bump_x_origin $net] {
+                    foreach py [pad_straps $y $bump_y_origin $net] {
+                        lappend entries "\[\"M9\", $px, $py\]"
+                    }
+                }
+            }
+            puts "sources.$net = \["
+            foreach entry $entries {
+                puts "    $entry,"
+            }
+            puts "\]"
+        }
+        exit 0
     }
     set out_dir [lindex $argv 0]
     file mkdir $out_dir

@@ -85,35 +85,56 @@ puts [format "top_macros: bank columns at x %.3f and %.3f, %.3f apart" $west_x $
     [expr {$east_x - $west_x - $bank_width}]]
 
 # =====================================================================
-# Distributor region
+# Module regions
 # =====================================================================
 
-# The distributor feeds the four slices' pair ports, which lie above and
-# below mid-die on both spine edges, and left alone the placer pulls it
-# into the west end of the channel beside the pair input. An inclusive
-# region holds it between the bank columns at mid-die, where its paths
-# to the four slices are equal. Other cells may share the region.
-set region_x_lo [expr {$west_x + $bank_width + $top_halo}]
-set region_x_hi [expr {$east_x - $top_halo}]
-set region_y_lo [expr {$die_height / 2.0 - 30.0}]
-set region_y_hi [expr {$die_height / 2.0 + 30.0}]
-
-set region [odb::dbRegion_create $block distributor]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region \
-    [expr {round($region_x_lo * $dbu)}] [expr {round($region_y_lo * $dbu)}] \
-    [expr {round($region_x_hi * $dbu)}] [expr {round($region_y_hi * $dbu)}]
-set group [odb::dbGroup_create $region distributor]
-
-set members 0
-foreach inst [$block getInsts] {
-    if {[string match u_distributor/* [$inst getName]]} {
-        $group addInst $inst
-        incr members
+# Inclusive regions: the module's standard cells stay inside, and other
+# cells may share the space.
+proc module_region {block name pattern boxes} {
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign $box x_lo y_lo x_hi y_hi
+        odb::dbBox_create $region [expr {round($x_lo * $dbu)}] [expr {round($y_lo * $dbu)}] \
+            [expr {round($x_hi * $dbu)}] [expr {round($y_hi * $dbu)}]
+        puts [format "top_macros: region %s box %.3f %.3f %.3f %.3f" $name $x_lo $y_lo $x_hi $y_hi]
     }
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && ![[$inst getMaster] isBlock]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    if {!$members} {
+        error "top_macros: no instance matches $pattern for region $name"
+    }
+    puts "top_macros: $members cells of $pattern in region $name"
 }
-if {!$members} {
-    error "top_macros: no instance of u_distributor for its region"
-}
-puts [format "top_macros: %d distributor cells in region %.3f %.3f %.3f %.3f" $members \
-    $region_x_lo $region_y_lo $region_x_hi $region_y_hi]
+
+set spine_x_lo   $slice_width
+set spine_x_hi   [expr {$slice_width + $spine_width}]
+set column_y_hi  [expr {$bottom_y + $column_height}]
+set channel_y_lo $slice_height
+set channel_y_hi [expr {$slice_height + $channel_width}]
+
+# The reorder window's valid bits and their row fetch, 1,860 um2 of cells
+# in run r08, sit between the bank columns over their height and across
+# the spine for 15 um beyond them, close to the banks that they track and
+# to the output stage's read decision. Left alone they spread along the
+# channel.
+set band 15.0
+module_region $block reorder_window u_reorder_window/* [list \
+    [list [expr {$west_x + $bank_width + $top_halo}] $bottom_y [expr {$east_x - $top_halo}] $column_y_hi] \
+    [list $spine_x_lo [expr {$bottom_y - $band}] $spine_x_hi [expr {$bottom_y - $top_halo}]] \
+    [list $spine_x_lo [expr {$column_y_hi + $top_halo}] $spine_x_hi [expr {$column_y_hi + $band}]]]
+
+# The distributor feeds the four slices' pair ports, which face the bank
+# columns just above and below the channel. It sits in the channel on
+# both sides of the spine, 320 um2 of cells in 770 um2.
+set reach 39.5
+module_region $block distributor u_distributor/* [list \
+    [list [expr {$spine_x_lo - $reach}] $channel_y_lo $spine_x_lo $channel_y_hi] \
+    [list $spine_x_hi $channel_y_lo [expr {$spine_x_hi + $reach}] $channel_y_hi]]

@@ -11,11 +11,16 @@ module pge_output_stage (
   input  logic             close_push,
   input  logic [10:0]      close_last_slot,
 
-  // Reorder window read
+  // Read decision at the pointer
   output logic             read_valid,
   output logic [9:0]       read_word,
   output logic [1:0]       read_halves,
   output logic             read_advance,
+
+  // Bank read, one cycle after the decision
+  output logic             bank_read_valid,
+  output logic [9:0]       bank_read_word,
+  output logic [1:0]       bank_read_halves,
   input  logic [7:0][63:0] read_data,
 
   // Valid bits of the word at the read pointer
@@ -142,27 +147,46 @@ module pge_output_stage (
   end
 
   // ===================================================================
-  // Bank read data register
+  // Bank read
   // ===================================================================
 
+  // The banks are read from registers one cycle after the decision, so
+  // that the crossbar's write hold and the bank pins see no decision logic.
+  // The read word goes straight to the output queue at the east edge in
+  // the cycle after the read.
+  logic             bank_read_valid_q;
+  logic [9:0]       bank_read_word_q;
+  logic [1:0]       bank_read_halves_q;
   logic             read_tag_valid_q;
   logic [2:0]       read_tag_bank_q;
   logic [1:0]       read_tag_halves_q;
-  logic             read_data_valid_q;
-  logic             read_data_move;
-  logic [63:0]      read_data_q;
-  logic [1:0]       read_keep_q;
   logic [63:0]      selected_data;
+  logic [63:0]      read_word_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      bank_read_valid_q <= 1'b0;
       read_tag_valid_q  <= 1'b0;
-      read_data_valid_q <= 1'b0;
     end else begin
-      read_tag_valid_q  <= fire;
-      read_data_valid_q <= read_tag_valid_q | (read_data_valid_q & ~read_data_move);
+      bank_read_valid_q <= fire;
+      read_tag_valid_q  <= bank_read_valid_q;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      bank_read_word_q   <= pointer_q;
+      bank_read_halves_q <= halves;
+    end
+    if (bank_read_valid_q) begin
+      read_tag_bank_q   <= bank_read_word_q[2:0] ^ bank_read_word_q[5:3] ^ bank_read_word_q[8:6];
+      read_tag_halves_q <= bank_read_halves_q;
+    end
+  end
+
+  assign bank_read_valid  = bank_read_valid_q;
+  assign bank_read_word   = bank_read_word_q;
+  assign bank_read_halves = bank_read_halves_q;
 
   always_comb begin
     selected_data = 64'd0;
@@ -171,32 +195,21 @@ module pge_output_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      read_tag_bank_q   <= pointer_q[2:0] ^ pointer_q[5:3] ^ pointer_q[8:6];
-      read_tag_halves_q <= halves;
-    end
-    if (read_tag_valid_q) begin
-      read_data_q <= selected_data & {{32{read_tag_halves_q[1]}}, {32{read_tag_halves_q[0]}}};
-      read_keep_q <= read_tag_halves_q;
-    end
-  end
+  assign read_word_data = selected_data & {{32{read_tag_halves_q[1]}}, {32{read_tag_halves_q[0]}}};
 
   // ===================================================================
-  // Output queue, the head drives the port
+  // Output queue at the east edge, the head drives the port
   // ===================================================================
 
-  // At most four words are in flight, so the data register waits while
-  // the three queue words are full, and the bank output is never dropped.
-  localparam int QUEUE_WORDS = 3;
+  // At most four words are in flight from the decision to the port, and
+  // the queue holds four, so a word read from the banks always has room.
+  localparam int QUEUE_WORDS = 4;
 
   logic [QUEUE_WORDS-1:0]       queue_valid_q;
   logic [QUEUE_WORDS-1:0][63:0] queue_data_q;
   logic [QUEUE_WORDS-1:0][1:0]  queue_keep_q;
   logic [QUEUE_WORDS-1:0]       take_next;
   logic [QUEUE_WORDS-1:0]       load_new;
-
-  assign read_data_move = read_data_valid_q & (~queue_valid_q[QUEUE_WORDS-1] | payload_taken);
 
   always_comb begin
     for (int entry = 0; entry < QUEUE_WORDS; entry++) begin
@@ -206,10 +219,10 @@ module pge_output_stage (
         take_next[entry] = 1'b0;
       end
       if (payload_taken) begin
-        load_new[entry] = read_data_move & queue_valid_q[entry]
+        load_new[entry] = read_tag_valid_q & queue_valid_q[entry]
                         & ((entry == QUEUE_WORDS - 1) || !queue_valid_q[(entry+1)%QUEUE_WORDS]);
       end else begin
-        load_new[entry] = read_data_move & ~queue_valid_q[entry]
+        load_new[entry] = read_tag_valid_q & ~queue_valid_q[entry]
                         & ((entry == 0) || queue_valid_q[(entry+QUEUE_WORDS-1)%QUEUE_WORDS]);
       end
     end
@@ -229,8 +242,8 @@ module pge_output_stage (
         queue_data_q[entry] <= queue_data_q[(entry+1)%QUEUE_WORDS];
         queue_keep_q[entry] <= queue_keep_q[(entry+1)%QUEUE_WORDS];
       end else if (load_new[entry]) begin
-        queue_data_q[entry] <= read_data_q;
-        queue_keep_q[entry] <= read_keep_q;
+        queue_data_q[entry] <= read_word_data;
+        queue_keep_q[entry] <= read_tag_halves_q;
       end
     end
   end
@@ -246,7 +259,7 @@ module pge_output_stage (
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(close_push && !retire && last_count_q == 4'd8));
-      assert (!(read_tag_valid_q && read_data_valid_q && !read_data_move));
+      assert (!(read_tag_valid_q && queue_valid_q[QUEUE_WORDS-1] && !payload_taken));
       if (half_pending_q && ends_here) begin
         assert (window_last[0]);
       end

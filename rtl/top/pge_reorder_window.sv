@@ -14,11 +14,16 @@ module pge_reorder_window (
   input  logic [7:0][31:0] write_data,
   output logic [7:0]       write_hold,
 
-  // Word read by the output stage
+  // Read decision of the output stage
   input  logic             read_valid,
   input  logic [9:0]       read_word,
   input  logic [1:0]       read_halves,
   input  logic             read_advance,
+
+  // Bank read, a cycle after the decision
+  input  logic             bank_read_valid,
+  input  logic [9:0]       bank_read_word,
+  input  logic [1:0]       bank_read_halves,
   output logic [7:0][63:0] read_data,
 
   // Valid bits of the word at the read pointer
@@ -34,14 +39,14 @@ module pge_reorder_window (
   logic [6:0] read_row;
   logic [7:0] write_enable;
 
-  assign read_bank = read_word[2:0] ^ read_word[5:3] ^ read_word[8:6];
-  assign read_row  = read_word[9:3];
+  assign read_bank = bank_read_word[2:0] ^ bank_read_word[5:3] ^ bank_read_word[8:6];
+  assign read_row  = bank_read_word[9:3];
 
   // The register file leaves a read and a write of one word in one cycle
   // undefined. A write waits a cycle in its register whenever its bank is
   // read, which covers that case and keeps each slot valid bit to one gate.
   for (genvar bank = 0; bank < 8; bank++) begin : g_hold
-    assign write_hold[bank]   = write_valid[bank] & read_valid & (read_bank == 3'(bank));
+    assign write_hold[bank]   = write_valid[bank] & bank_read_valid & (read_bank == 3'(bank));
     assign write_enable[bank] = write_valid[bank] & ~write_hold[bank];
   end
 
@@ -83,7 +88,7 @@ module pge_reorder_window (
       .waddr       (write_row[bank]),
       .wdata       ({2{write_data[bank]}}),
       .wmask       (write_half[bank] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}}),
-      .ren         (read_valid && read_bank == 3'(bank)),
+      .ren         (bank_read_valid && read_bank == 3'(bank)),
       .raddr       (read_row),
       .rdata       (read_data[bank]),
       .bist_active (bist_active),
@@ -110,6 +115,9 @@ module pge_reorder_window (
     .read_word         (read_word),
     .read_halves       (read_halves),
     .advance           (read_advance),
+    .bank_read_valid   (bank_read_valid),
+    .bank_read_word    (bank_read_word),
+    .bank_read_halves  (bank_read_halves),
     .current_valid     (current_valid)
   );
 

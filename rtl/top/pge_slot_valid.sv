@@ -12,11 +12,16 @@ module pge_slot_valid (
   input  logic [7:0][6:0] set_row,
   input  logic [7:0]      set_half,
 
-  // Output read of this cycle, at the read pointer
+  // Read decision of this cycle, at the read pointer
   input  logic            read_valid,
   input  logic [9:0]      read_word,
   input  logic [1:0]      read_halves,
   input  logic            advance,
+
+  // Bank read of this cycle, one cycle after its decision
+  input  logic            bank_read_valid,
+  input  logic [9:0]      bank_read_word,
+  input  logic [1:0]      bank_read_halves,
 
   // Valid bits of the word at the read pointer
   output logic [1:0]      current_valid
@@ -40,7 +45,8 @@ module pge_slot_valid (
   // Sets and clears reach the bit array one cycle after the bank write
   // and read, so that the array's decode and its clock gates are fed from
   // registers. A bank is never written in a cycle in which it is read, so
-  // the registered set and clear of one bank never meet either.
+  // the registered set and clear of one bank never meet either. The row
+  // registers below take the read decision itself, a cycle earlier.
   logic [7:0]      set_q;
   logic [7:0][6:0] set_row_q;
   logic [7:0]      set_half_q;
@@ -55,16 +61,16 @@ module pge_slot_valid (
       clear_q <= 1'b0;
     end else begin
       set_q   <= set_valid;
-      clear_q <= read_valid;
+      clear_q <= bank_read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     set_row_q      <= set_row;
     set_half_q     <= set_half;
-    clear_bank_q   <= read_bank;
-    clear_row_q    <= read_row;
-    clear_halves_q <= read_halves;
+    clear_bank_q   <= bank_read_word[2:0] ^ bank_read_word[5:3] ^ bank_read_word[8:6];
+    clear_row_q    <= bank_read_word[9:3];
+    clear_halves_q <= bank_read_halves;
   end
 
   // ===================================================================

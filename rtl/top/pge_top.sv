@@ -211,6 +211,9 @@ module pge_top (
   logic [1:0]       read_halves;
   logic [7:0][63:0] read_data;
   logic             read_advance;
+  logic             bank_read_valid;
+  logic [9:0]       bank_read_word;
+  logic [1:0]       bank_read_halves;
   logic [1:0]       current_valid;
   logic             window_bist_done;
   logic             window_bist_fail;
@@ -243,6 +246,9 @@ module pge_top (
     .read_word         (read_word),
     .read_halves       (read_halves),
     .read_advance      (read_advance),
+    .bank_read_valid   (bank_read_valid),
+    .bank_read_word    (bank_read_word),
+    .bank_read_halves  (bank_read_halves),
     .read_data         (read_data),
     .current_valid     (current_valid),
     .bist_start        (bist_pulse),
@@ -260,6 +266,9 @@ module pge_top (
     .read_word         (read_word),
     .read_halves       (read_halves),
     .read_advance      (read_advance),
+    .bank_read_valid   (bank_read_valid),
+    .bank_read_word    (bank_read_word),
+    .bank_read_halves  (bank_read_halves),
     .read_data         (read_data),
     .current_valid     (current_valid),
     .retired           (retired),
