@@ -15,6 +15,11 @@ module fakeram_256x64 (
 
   logic [63:0] memory [WORDS];
 
+  // Fault selection by instance
+  int fault_number;
+
+  initial fault_number = pge_sram_fault_pkg::register_instance(pge_sram_fault_pkg::FAKERAM_256X64, $sformatf("%m"));
+
   // Access
   // A write cycle leaves rd_out at the data of the last read, because the
   // macro has one port and a write does not drive the read path.
@@ -28,7 +33,7 @@ module fakeram_256x64 (
     end else if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end else if (ce_in) begin
-      rd_out <= 64'(pge_sram_fault_pkg::apply(pge_sram_fault_pkg::FAKERAM_256X64, int'(addr_in), 256'(memory[addr_in])));
+      rd_out <= 64'(pge_sram_fault_pkg::apply(pge_sram_fault_pkg::FAKERAM_256X64, fault_number, int'(addr_in), 256'(memory[addr_in])));
     end
   end
 

@@ -18,6 +18,11 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [WORDS];
 
+  // Fault selection by instance
+  int fault_number;
+
+  initial fault_number = pge_sram_fault_pkg::register_instance(pge_sram_fault_pkg::FAKEREGFILE_128X64, $sformatf("%m"));
+
   // Write port
   always @(posedge wclk) begin
     if ($isunknown(wen_in) || (wen_in && $isunknown(waddr_in))) begin
@@ -37,7 +42,7 @@ module fakeregfile_128x64 (
     end else if (ren_in && wen_in && raddr_in == waddr_in) begin
       rdata_out <= 'x;
     end else if (ren_in) begin
-      rdata_out <= 64'(pge_sram_fault_pkg::apply(pge_sram_fault_pkg::FAKEREGFILE_128X64, int'(raddr_in), 256'(memory[raddr_in])));
+      rdata_out <= 64'(pge_sram_fault_pkg::apply(pge_sram_fault_pkg::FAKEREGFILE_128X64, fault_number, int'(raddr_in), 256'(memory[raddr_in])));
     end
   end
 

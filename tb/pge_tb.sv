@@ -123,6 +123,14 @@ module pge_tb;
     logic [127:0] data;
   } beat_t;
 
+  // BIST session: stuck bit, placed late, macro kind, instance or -1 for all
+  typedef struct {
+    bit fault;
+    bit late;
+    int kind;
+    int number;
+  } session_t;
+
   pge_ref_model model;
 
   longint cycle;
@@ -907,6 +915,33 @@ module pge_tb;
     wait_drain(20000);
     set_memory(96, 96, 0, 0, 0);
 
+    // The same with a pause, so that both full windows are in the reorder
+    // window and every slice is idle when the third window drains. Each
+    // slice then gets pairs of a line that has already arrived, and none of
+    // them may be extracted before the window on their slots streams out.
+    set_memory(1, 2, 0, 0, 0);
+    payload_hold = 1;
+    push_lines(2048, 16, -1, 4, 0);
+    wait_until_taken(4000);
+    wait_cycles(600);
+    begin
+      logic [31:0] hot[4][$];
+      for (int slice = 0; slice < 4; slice++)
+        make_rows(hot[slice], 80, 80, slice, 4);
+      for (int i = 0; i < 80; i++) begin
+        push_data(2'b11, hot[0][i], hot[1][i]);
+        push_data(2'b11, hot[2][i], hot[3][i]);
+      end
+    end
+    push_flush();
+    wait_until_taken(4000);
+    wait_cycles(600);
+    note($sformatf("%0d closed windows waiting with payload_ready low, the last on the slots of the first",
+                   model.windows_in_flight()));
+    payload_hold = 0;
+    wait_drain(20000);
+    set_memory(96, 96, 0, 0, 0);
+
     // Small windows with payload_ready low: one pair each, then a few words each
     for (int size = 1; size <= 7; size += 6) begin
       payload_hold = 1;
@@ -1012,29 +1047,63 @@ module pge_tb;
     join_none
   endtask
 
-  // BIST sessions, a stuck bit in each macro kind, and bist_start during traffic
+  // Random stuck bit in one macro kind, in one instance or in all (-1)
+  task automatic place_fault(int kind, int number);
+    int row;
+    int bit_number;
+    bit value;
+    row        = kind == 0 ? random_range(0, 255) : kind == 1 ? random_range(0, 63) : random_range(0, 127);
+    bit_number = kind == 1 ? random_range(0, 255) : random_range(0, 63);
+    value      = 1'($urandom);
+    if (number < 0)
+      pge_sram_fault_pkg::set_fault(kind, row, bit_number, value);
+    else
+      pge_sram_fault_pkg::set_instance_fault(kind, number, row, bit_number, value);
+    note($sformatf("stuck-at-%0d in macro kind %0d (%s) at address %0d bit %0d", value, kind,
+                   pge_sram_fault_pkg::instance_path(kind, number), row, bit_number));
+  endtask
+
+  // BIST sessions, a stuck bit in each macro kind and in each macro alone,
+  // and bist_start during traffic
   task automatic test_bist();
-    for (int session = 0; session < 5; session++) begin
+    session_t sessions[$];
+    session_t instance_sessions[$];
+    int       expected_count[3];
+
+    // Every macro model must have registered by the first clock edge, or a
+    // missed instance would go untested
+    wait_cycles(1);
+    expected_count = '{16, 4, 8};
+    foreach (expected_count[kind])
+      if (pge_sram_fault_pkg::instance_count(kind) != expected_count[kind])
+        fail($sformatf("%0d macro models of kind %0d registered, expected %0d",
+                       pge_sram_fault_pkg::instance_count(kind), kind, expected_count[kind]));
+
+    // Fault-free, every macro of a kind, a late staging fault, then one
+    // macro at a time, because the result is an OR over 28 fail bits
+    sessions.push_back('{fault: 0, late: 0, kind: 0, number: -1});
+    for (int kind = 0; kind < 3; kind++)
+      sessions.push_back('{fault: 1, late: 0, kind: kind, number: -1});
+    sessions.push_back('{fault: 1, late: 1, kind: 1, number: -1});
+    foreach (expected_count[kind])
+      for (int number = 0; number < pge_sram_fault_pkg::instance_count(kind); number++)
+        instance_sessions.push_back('{fault: 1, late: 0, kind: kind, number: number});
+    instance_sessions.shuffle();
+    foreach (instance_sessions[i])
+      sessions.push_back(instance_sessions[i]);
+
+    foreach (sessions[session]) begin
       bit expect_fail;
       reset_engine(10);
       wait_cycles(random_range(12, 40));
-      expect_fail = session > 0;
-      if (session == 4) begin
+      expect_fail = sessions[session].fault;
+      if (sessions[session].late) begin
         int bit_number;
         bit_number = random_range(0, 255);
         note($sformatf("stuck-at-1 in macro kind 1 at address 63 bit %0d from cycle 450 of the session", bit_number));
         late_fault(bit_number);
       end else if (expect_fail) begin
-        int kind;
-        int row;
-        int bit_number;
-        bit value;
-        kind       = session - 1;
-        row        = kind == 0 ? random_range(0, 255) : kind == 1 ? random_range(0, 63) : random_range(0, 127);
-        bit_number = kind == 1 ? random_range(0, 255) : random_range(0, 63);
-        value      = 1'($urandom);
-        pge_sram_fault_pkg::set_fault(kind, row, bit_number, value);
-        note($sformatf("stuck-at-%0d in macro kind %0d at address %0d bit %0d", value, kind, row, bit_number));
+        place_fault(sessions[session].kind, sessions[session].number);
       end
       bist_start_q = 1;
       wait_cycles(1);
@@ -1184,8 +1253,9 @@ module pge_tb;
       period_ns = 1.0;
     if (!$value$plusargs("windows=%d", workload_windows))
       workload_windows = 16;
+    // The BIST run holds 33 sessions of about 2,700 cycles each
     if (!$value$plusargs("max_cycles=%d", max_cycles))
-      max_cycles = 60000;
+      max_cycles = test_name == "bist" ? 150000 : 60000;
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 10;
     void'($urandom(seed));
