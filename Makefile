@@ -5,6 +5,7 @@
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include scripts/netsim/netsim.mk
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR  := build/signoff-make
@@ -51,7 +52,15 @@ check-floorplan: flow-slice-place
 
 .PHONY: ci
 ci:
-	SLICE_VIEW_SOURCE=3_place scripts/ci_steps bench early check-floorplan
+	SLICE_VIEW_SOURCE=3_place scripts/ci_steps bench early check-floorplan own-check-cases
+
+# The project's own checks on their bad inputs, each of which must fail
+.PHONY: own-check-cases
+own-check-cases:
+	tests/cases/check_floorplan/run
+	tests/cases/slvt_share/run
+	tests/cases/netsim/run
+	tests/cases/flat_timing/run
 
 .PHONY: help
 help:
