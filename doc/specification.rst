@@ -100,15 +100,23 @@ its own ``resp_valid``, decoded from ``axi_rid[6:5]``, and shares the 256-bit
 data. This bus is the widest net group of the design.
 
 **Scatter crossbar.** It has eight inputs (two payload lanes per slice), each
-with an eight-entry FIFO returned to the slice as credits (``pay_credit``),
+with a four-entry FIFO returned to the slice as credits (``pay_credit``),
 and eight outputs, one per window bank. Each bank takes one write per cycle
-with round-robin arbitration, through a bank write register.
+with round-robin arbitration, through a bank write register. The FIFOs sit
+by their slices' payload pins at the two ends of the spine, so each FIFO
+keeps its head's valid bit and bank in registers of their own, and the
+request crosses the spine to the arbiters without the read pointer's
+multiplexer (run r10).
 
 **Reorder window and output stage.** The window is eight two-port banks with
-a valid bit per slot (section 4). The output stage reads one word per cycle in
-slot order, registers the bank read data, and muxes it to the output register
-at the east edge. It also counts the windows streamed out (``retired``,
-modulo 16) for the slices and the distributor.
+a valid bit per slot (section 4). The output stage decides one word read per
+cycle in slot order, and the banks are read from registers in the next cycle,
+so that the crossbar's write hold depends on registers only. The read word
+goes from the bank multiplexer to a four-word queue at the east edge, whose
+head drives the payload port, and ``payload_ready`` reaches only that queue
+and the count of words in flight (at most four, run r09). The output stage
+also counts the windows streamed out (``retired``, modulo 16) for the slices
+and the distributor.
 
 **Reset, test and BIST.** These are the reset synchronizer and the reset
 distribution register (section 8), the BIST controller of the eight banks,
@@ -405,65 +413,52 @@ spine, and so stays clear of the keep-out corner.
 6.2 Sizes
 ---------
 
-All sizes in this section are first estimates, sized again from the cell
-area of the first synthesis. The targets are 54% utilization in the slice and
-52% at the top, of the area left by macros, halos and the keep-out. The
-estimate assumes about 0.11 um2 per instance and a 2 um halo around each
-macro or column of macros. Heights are rounded up to a multiple of 2.16 um
-(eight rows of 0.270 um, 45 M4 tracks) and widths to a multiple of 0.432 um
-(eight sites of 0.054 um, nine M5 tracks).
+The outlines were first estimated at about 0.11 um2 per instance and then
+sized again from the flow's synthesis of the complete RTL (run r07), with
+every flop counted at its scan size (0.073 um2 more than the plain flop). The
+targets are 54% utilization in the slice and 52% at the top, of the area left
+by macros, halos and the keep-out. Slice heights are multiples of 1.080 um
+(four rows) and widths multiples of 0.432 um, the common period of the sites
+and of the M4 and M5 tracks.
 
-The slice height is set by the two bucket macros stacked on its west edge,
-2 x 42.00 um plus a 1.08 um margin at each edge, which rounds up to 86.40 um.
 The slice area follows from the terms below.
 
-=========================================  ==============
-slice area term                            um2
-=========================================  ==============
-logic, 24,000 x 0.11 um2 / 0.54            4,889
-macros, 4 x 702.2 + 1,556.1                4,365
-halos, 2 um around each of five macros     1,340
-keep-out (section 6.4)                     625
-total                                      11,219
-=========================================  ==============
+=================================================  ==============
+slice term                                         um2
+=================================================  ==============
+cells at synthesis (``WAIT_DEPTH`` 96)             4,221.1
+scan flops, 5,420 x 0.073                          395.1
+free rows needed at 54%, 4,616.2 / 0.54            8,548.6
+core, 147.312 x 98.280 (1.080 margin each side)    14,477.8
+macros, 4 x 702.2 + 1,556.1                        4,365.1
+macro halos inside the core                        923.5
+keep-out with its halo                             638.6
+free rows left                                     8,550.7 (54.0%)
+=================================================  ==============
 
-At 86.40 um height this gives 129.85 um, so the slice outline is
-130.032 x 86.400 um.
+The slice outline is therefore 149.472 x 100.440 um. The channel is
+9.720 um wide, 36 rows, the most within the 10 um limit of a plain channel.
 
-The channel is 9.720 um wide, the widest even number of rows (36 of
-0.270 um) within the 10 um limit for a plain channel. At each of its ends
-every second track of M4 (0.096 um) and M6 (0.128 um) gives 101 and 75 pins,
-which hold the 133 pair-stream pins at the west end and the 68 payload pins at
-the east end.
-
-The top's own logic is estimated at about 21,000 instances and 2,800 um2,
-more than the 16,000 instances first expected, because its flops raise the
-mean cell size. At 52% this needs 5,385 um2 of free area. The channel gives
-9.72 x 2 x 130.032 = 2,528 um2. The banks take 2,247 um2 and the halos of
-the two bank columns 1,174 um2. The spine must then supply
-5,385 + 2,247 + 1,174 - 2,528 = 6,278 um2 over the die height of 182.52 um,
-a width of 34.4 um. The spine is made 40.176 um wide instead, so that the
-strip between the bank columns, 40.176 - 2 x (8.36 + 4) = 15.5 um wide and
-about 2,140 um2, holds the crossbar, the valid bits and the distributor at
-52%. The top's utilization over its whole region is then 2,800 / 6,439 = 43%.
-
-The flop count behind the top estimate is low. The crossbar FIFOs (eight
-inputs of eight 43-bit entries, 2,752 bits) and the window valid bits (2,048)
-alone come to 4,800 flops, before the response, request and port registers.
-The first synthesis is therefore likely to widen the spine and to lengthen the
-top's scan chains towards their limit (section 9).
+At the top the cells at synthesis come to 3,981.0 um2 besides the eight
+register files, of which 6,083 flops, so 4,424.5 um2 with scan and
+8,508.6 um2 of free rows at 52%. The spine and channel, less one row at the
+north and south die edges, cover 46.656 x 210.060 + 2 x 149.472 x 9.720 =
+12,706.3 um2. The register files take 2,247.2 um2, the halos of the slices
+and register files 1,845.5 um2 and the keep-out with its halo 32.1 um2, which
+leaves 8,581.5 um2 (51.6%) at a spine width of 46.656 um.
 
 The die follows from these figures.
 
-=============  =====================  ==========
+=============  =====================  ===================
 dimension      derivation             um
-=============  =====================  ==========
-slice          section 6.2            130.032 x 86.400
-spine width    section 6.2            40.176
+=============  =====================  ===================
+slice          above                  149.472 x 100.440
+spine width    above                  46.656
 channel width  36 rows                9.720
-die width      2 x 130.032 + 40.176   300.240
-die height     2 x 86.400 + 9.720     182.520
-=============  =====================  ==========
+die width      2 x 149.472 + 46.656   345.600
+die height     2 x 100.440 + 9.720    210.600
+die area                              72,783 um2
+=============  =====================  ===================
 
 One parameter file gives both levels' floorplan scripts these dimensions.
 
@@ -477,12 +472,14 @@ outline in the die frame (x east, y north, from the die's south-west corner).
 instance      position    orientation  corner (um)
 ============  ==========  ===========  ==================
 ``u_slice0``  SW          R0           (0, 0)
-``u_slice1``  NW          MX           (0, 96.120)
-``u_slice2``  SE          MY           (170.208, 0)
-``u_slice3``  NE          R180         (170.208, 96.120)
+``u_slice1``  NW          MX           (0, 110.160)
+``u_slice2``  SE          MY           (196.128, 0)
+``u_slice3``  NE          R180         (196.128, 110.160)
 ============  ==========  ===========  ==================
 
-The mirrored copies are placed on the routing tracks of the die.
+The mirrored copies are placed on the routing tracks of the die. The die
+height is 0.024 um above a multiple of the 0.048 um M4 pitch, so a pin of a
+mirrored copy stays on its track.
 
 6.4 Keep-out
 ------------
@@ -490,28 +487,28 @@ The mirrored copies are placed on the routing tracks of the die.
 The chip's thermal and droop sensor needs a 25 x 25 um keep-out, centred 40%
 of the die width in from the east edge and 40% of the die height in from the
 north edge. It holds no cells and no M1 to M4 routing. Its centre lies at
-(0.6 x 300.24, 0.6 x 182.52) = (180.144, 109.512) um, and it spans x 167.644
-to 192.644 and y 97.012 to 122.012. The NE slice starts at x 170.208 and
-y 96.120, so the keep-out lies in the inner corner of that slice, 0.892 um
-north of the channel and 2.564 um into the spine.
+(0.6 x 345.600, 0.6 x 210.600) = (207.360, 126.360) um, and it spans x 194.860
+to 219.860 and y 113.860 to 138.860. The NE slice starts at x 196.128 and
+y 110.160, so the keep-out lies in the inner corner of that slice, 3.700 um
+north of the channel and 1.268 um into the spine.
 
 Each level blocks its own part with a placement blockage, an M1 to M4 routing
 blockage and a 1 um halo. The parts are listed below.
 
-=============  ==================  ========================================
+=============  ==================  ==========================================
 level          frame               blocked region (um)
-=============  ==================  ========================================
-``pge_top``    die                 x 167.644 to 170.208, y 97.012 to 122.012
-``pge_slice``  slice local (R0)    x 107.596 to 130.032, y 60.508 to 85.508
-=============  ==================  ========================================
+=============  ==================  ==========================================
+``pge_top``    die                 x 194.860 to 196.128, y 113.860 to 138.860
+``pge_slice``  slice local (R0)    x 125.740 to 149.472, y 71.740 to 96.740
+=============  ==================  ==========================================
 
-The slice's part is the NE copy's part mapped through R180
-(x' = 300.240 - x, y' = 182.520 - y). It lies at the local north-east corner,
-and every copy blocks it at the same place in its local frame. The other three
-copies leave that corner empty, which costs about 3 x 560 um2 of slice area,
-far less than a spine wide enough to hold the keep-out. The slice pins on the
-local east edge stay below y = 59.5 um, clear of the keep-out and its halo,
-and the east bank column stays clear of the top's part.
+The slice's part is the NE copy's part mapped through R180 about its origin
+(x' = 149.472 - (x - 196.128), y' = 100.440 - (y - 110.160)). It lies at the
+local north-east corner, and every copy blocks it at the same place in its
+local frame. The other three copies leave that corner empty, which costs
+about 3 x 640 um2 of slice area, far less than a spine wide enough to hold the
+keep-out. The slice pins on the local east edge stay below the keep-out and
+its halo, and the east bank column stays clear of the top's part.
 
 Every resize of either level moves the keep-out relative to the NE slice. The
 die outline is therefore fixed before the slice is hardened, and a CI check

@@ -27,6 +27,7 @@ module pge_payload_fifo (
   logic [1:0] write_pointer_q;
   logic [1:0] read_pointer_q;
   logic [2:0] count_q;
+  logic [2:0] count_next;
 
   logic [DEPTH-1:0][42:0] entry;
 
@@ -55,6 +56,8 @@ module pge_payload_fifo (
   end
 
   // Pointers
+  assign count_next = count_q + {2'd0, push} - {2'd0, pop};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer_q <= 2'd0;
@@ -68,29 +71,59 @@ module pge_payload_fifo (
       if (pop) begin
         read_pointer_q <= read_pointer_q + 2'd1;
       end
-      count_q <= count_q + {2'd0, push} - {2'd0, pop};
+      count_q <= count_next;
       credit  <= pop;
     end
   end
 
   // Head as an AND-OR over the decoded read pointer
   logic [42:0] head;
-
-  assign head_valid = (count_q != 3'd0);
+  logic [42:0] after_head;
 
   always_comb begin
-    head = 43'd0;
+    head       = 43'd0;
+    after_head = 43'd0;
     for (int index = 0; index < DEPTH; index++) begin
-      head = head | ({43{read_pointer_q == 2'(index)}} & entry[index]);
+      head       = head | ({43{read_pointer_q == 2'(index)}} & entry[index]);
+      after_head = after_head | ({43{read_pointer_q + 2'd1 == 2'(index)}} & entry[index]);
     end
   end
 
-  assign {head_bank, head_row, head_half, head_data} = head;
+  assign {head_row, head_half, head_data} = head[39:0];
+
+  // The head's valid bit and bank, which start the bank arbitration, are
+  // kept in registers of their own, so that the request reaches the
+  // arbiters across the spine without the read pointer's multiplexer.
+  logic       head_valid_q;
+  logic [2:0] head_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_q <= 1'b0;
+    end else begin
+      head_valid_q <= (count_next != 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && count_q >= 3'd2) begin
+      head_bank_q <= after_head[42:40];
+    end else if ((pop && count_q == 3'd1) || count_q == 3'd0) begin
+      head_bank_q <= push_bank;
+    end
+  end
+
+  assign head_valid = head_valid_q;
+  assign head_bank  = head_bank_q;
 
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(push && count_q == 3'd4));
       assert (!(pop && count_q == 3'd0));
+      assert (head_valid_q == (count_q != 3'd0));
+      if (count_q != 3'd0) begin
+        assert (head_bank_q == head[42:40]);
+      end
     end
   end
 
