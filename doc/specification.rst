@@ -43,26 +43,28 @@ reset port                     ``rst_n``, active low
 queue sizing parameter         ``WAIT_DEPTH``, waiting-pair queue entries per slice
 =============================  ================================================
 
-The main figures are listed below. A first estimate is derived in this
-document from estimated instance counts and is replaced by the measured
-figure, with the run that produced it, after the first synthesis.
+The main figures are listed below. A figure measured in a run names that
+run, and the others are targets or estimates.
 
-=================================  ====================  ====================
+=================================  ====================  ==========================
 figure                             value                 status
-=================================  ====================  ====================
+=================================  ====================  ==========================
 clock                              1.0 GHz at SS         target
 rate, pairs in and payloads out    2 per cycle           target
-instances per slice                33,196                synthesis, run r05
-top cells (own logic)              24,731                synthesis, run r03
-cells in all                       about 157,500         synthesis, r03, r05
+sustained rate, ``workload`` run   1.9684 per cycle      RTL bench, run r08
+cells per slice                    33,143                synthesis, run r07
+top cells (own logic)              28,096                synthesis, run r07
+top flops                          6,083                 synthesis, run r07
+cells in all                       about 160,700         synthesis, run r07
 SRAM macros                        28                    fixed
-``WAIT_DEPTH``                     96 (legal 32 to 96)   set by rate, r02
-slice outline                      130.032 x 86.400 um   first estimate
-spine width                        40.176 um             first estimate
+``WAIT_DEPTH``                     96 (legal 32 to 96)   set by rate, run r02
+slice outline                      149.472 x 100.440 um  sized in run r07
+spine width                        46.656 um             sized in run r07
 channel width                      9.720 um              limit 10 um
-die                                300.240 x 182.520 um  first estimate
-peak power                         about 100 mW          first estimate
-=================================  ====================  ====================
+die                                345.600 x 210.600 um  sized in run r07
+peak power                         about 100 mW          estimate, not run
+static IR drop at peak             2.4%                  target, not run
+=================================  ====================  ==========================
 
 2 Units and Pipelines
 =====================
@@ -94,19 +96,20 @@ to the slice as credits (``req_credit``). A round-robin arbiter over the four
 queues drives the ``axi_ar*`` register at the north edge, which holds
 ``axi_arvalid``, address and ID until the handshake.
 
-**Response fan-out.** ``axi_r*`` is registered at the north edge and
-broadcast down the spine, registered again once per slice row. Each slice gets
-its own ``resp_valid``, decoded from ``axi_rid[6:5]``, and shares the 256-bit
-data. This bus is the widest net group of the design.
+**Response fan-out.** ``axi_r*`` is registered at the north edge. That
+register drives the north row of slices directly, because their response pins
+lie near the north edge, and one repeater register drives the south row. Each
+slice gets its own ``resp_valid``, decoded from ``axi_rid[6:5]``, and shares
+the 256-bit data. This bus is the widest net group of the design.
 
 **Scatter crossbar.** It has eight inputs (two payload lanes per slice), each
 with a four-entry FIFO returned to the slice as credits (``pay_credit``),
 and eight outputs, one per window bank. Each bank takes one write per cycle
 with round-robin arbitration, through a bank write register. The FIFOs sit
-by their slices' payload pins at the two ends of the spine, so each FIFO
-keeps its head's valid bit and bank in registers of their own, and the
-request crosses the spine to the arbiters without the read pointer's
-multiplexer (run r10).
+by their slices' payload pins in the north and south halves of the spine,
+so each FIFO keeps its head's valid bit and bank in registers of their own,
+and the request crosses the spine to the arbiters without the read pointer's
+multiplexer.
 
 **Reorder window and output stage.** The window is eight two-port banks with
 a valid bit per slot (section 4). The output stage decides one word read per
@@ -114,7 +117,7 @@ cycle in slot order, and the banks are read from registers in the next cycle,
 so that the crossbar's write hold depends on registers only. The read word
 goes from the bank multiplexer to a four-word queue at the east edge, whose
 head drives the payload port, and ``payload_ready`` reaches only that queue
-and the count of words in flight (at most four, run r09). The output stage
+and the count of words in flight (at most four, run r08). The output stage
 also counts the windows streamed out (``retired``, modulo 16) for the slices
 and the distributor.
 
@@ -176,7 +179,7 @@ extractor reads. A beat with ``resp_error`` is written as zeros.
 window is eligible (section 4.4), reads the staging row, selects the 32-bit
 word with an 8:1 mux on word index bits 2:0 (bit 3 selects the row) and
 registers it. It sends two payloads in a cycle when both lie in the row just
-read. Payloads leave on ``pay_*`` under the crossbar's eight credits per lane.
+read. Payloads leave on ``pay_*`` under the crossbar's four credits per lane.
 
 **Slice BIST.** March C- controllers cover the five macros through the
 wrappers' BIST muxes (section 9).
@@ -275,9 +278,11 @@ is fetched from the flops in two registered stages (a 32:1 selection within
 each quarter of a bank, then the quarter). Bank writes and output reads reach
 the flops through a register, one cycle after the bank access, and every
 stage folds in the registered writes that hit its row, so the fetched row is
-exact two cycles after the pointer enters a new row. A payload is read at the
-earliest two cycles after its bank write, one cycle later than before, and
-the sustained run fell from 1.9687 to 1.9673 payloads per cycle (run r08).
+exact two cycles after the pointer enters a new row. The read decision for a
+payload comes at the earliest two cycles after its bank write, and the bank
+is read one cycle after the decision (section 2.1). With both changes the
+sustained run gives 1.9684 payloads per cycle, against 1.9687 before them
+(runs r02 and r08).
 
 4.3 Bucket halves
 -----------------
@@ -311,10 +316,10 @@ At most six closed windows may wait to stream out. The distributor holds
 ``pair_ready`` low at that count, so six closed windows and the open one are
 in flight at most. The bound keeps the 4-bit window numbers unambiguous (7 of
 16 values in use), both in the ``retired`` count and in the waiting-pair
-queue, where every entry carries its window number. It also sizes the queue of
-last slots between the distributor and the output stage at six entries or
-more. The cap binds only while the output is held back or windows are a few
-pairs long.
+queue, where every entry carries its window number. It also bounds the queue
+of last slots between the distributor and the output stage, which holds
+eight entries. The cap binds only while the output is held back or windows
+are a few pairs long.
 
 4.6 Window ends and shared words
 --------------------------------
@@ -328,7 +333,8 @@ next one.
 Such a word is shared by two windows, so one bank word can be read and written
 in one cycle. This happens when the 2'b01 read meets the write of slot 2k+1,
 or the 2'b10 read meets the write of slot 2k by a later window. A payload
-write to the word being read in the same cycle is delayed by one cycle.
+write to a bank that is read in the same cycle waits one cycle in the bank
+write register, which covers the shared word.
 
 5 Rate and Queue Sizing
 =======================
@@ -381,11 +387,13 @@ has arrived shortens the residence below this estimate. The plan set
 ``WAIT_DEPTH`` from the first synthesis, within 32 to 96, to bring the slice
 nearest its size estimate. No depth does (the flow gives about 27,000 cells
 at 32 and 29,861 at 64), and at 64 the sustained run gave 1.853, so the depth
-is 96, where the run gives 1.9687 (run r02), and 1.9673 since the valid
-bits are fetched a row ahead (section 4.2, run r08). The slice then has 33,196 cells,
-under the ceiling of 48,000. With 30% of the pairs sent to one slice
-that slice needs 0.6 pairs per cycle, so at a depth of 64 the uneven-split
-run is expected near 0.52 / 0.3 = 1.7 payloads per cycle.
+is 96, where the run gives 1.9687 (run r02), and 1.9684 since the valid
+bits are fetched a row ahead and the banks are read a cycle after the
+decision (section 4.2, run r08). The slice then has 33,143 cells (run r07),
+under the ceiling of 48,000. With 30% of the pairs sent to one slice that
+slice needs 0.6 pairs per cycle, so at a depth of 64 the uneven-split run
+would be near 0.52 / 0.3 = 1.7 payloads per cycle. At 96 it gives 1.831
+(run r02).
 
 6 Floorplan
 ===========
@@ -397,7 +405,7 @@ The die is a 2 x 2 array of slices around a vertical spine and a horizontal
 channel. The slices are mirrored so that each has its local east and north
 edges facing inward. The spine holds the read merge and response fan-out at
 its north end, the eight window banks in two columns of four at mid-die with
-the crossbar and distributor between them, and the test logic at its south
+their pins facing the crossbar between them, and the test logic at its south
 end. The channel carries the pair input from the west edge to the spine and
 the payload output from the spine to the east edge. Slice signals use M1 to M5
 and the slice grid M6, so the top crosses a slice only on M7, which is
@@ -407,8 +415,28 @@ slices' inner edges.
 In each slice the four bucket macros sit along the local west and south
 edges, two on each. They are mirrored (MY) so that their pins, all on the
 macro's west edge on M4, face the logic. The staging macro sits on the south
-edge next to the local east edge, because its data comes from and goes to the
-spine, and so stays clear of the keep-out corner.
+edge near the local east edge, because its data comes from and goes to the
+spine. A 14 um strip between it and the core's east edge holds the port
+registers and the extractor, and the macro stays clear of the keep-out
+corner.
+
+The east bank column stands clear of the keep-out and its halo, and the west
+column keeps the same distance (about 3.35 um) from its own spine edge, which
+leaves 23.230 um between the columns. The macros are placed as listed below,
+with the lower-left corner of each slice macro in the slice frame and the
+west edge of each bank column in the die frame.
+
+======================  ======================  ===========  ========================
+instance                macro                   orientation  corner (um)
+======================  ======================  ===========  ========================
+bucket SRAM 0           ``fakeram_256x64``      MY           (1.080, 1.104)
+bucket SRAM 1           ``fakeram_256x64``      MY           (1.080, 57.360)
+bucket SRAM 2           ``fakeram_256x64``      MY           (34.398, 1.104)
+bucket SRAM 3           ``fakeram_256x64``      MY           (67.770, 1.104)
+staging SRAM            ``fakeram7_64x256``     MY           (101.142, 1.104)
+banks 0 to 3            ``fakeregfile_128x64``  MY           x 152.820 (west column)
+banks 4 to 7            ``fakeregfile_128x64``  R0           x 184.410 (east column)
+======================  ======================  ===========  ========================
 
 6.2 Sizes
 ---------
@@ -517,21 +545,46 @@ holds each level's placed design to the keep-out.
 6.5 Pins
 --------
 
-The top pins are placed by interface as listed below.
+The top pins are placed by interface as listed below. Their positions are
+given in the Matelasse-PGE Integration Notes, section 2.
 
-======  ===============================================================
-side    ports
-======  ===============================================================
-west    ``pair_*``, at the channel
-north   ``axi_*`` and ``clk``, at the spine
-east    ``payload_*``, at the channel
-south   ``scan_*``, ``test_mode``, ``bist_*``, ``status_error`` and
-        ``rst_n``, at the spine
-======  ===============================================================
+======  =====  ===============================================================
+side    layer  ports
+======  =====  ===============================================================
+west    M4     ``pair_*``, at the channel
+north   M5     ``axi_*`` and ``clk``, at the spine
+east    M4     ``payload_*``, at the channel
+south   M5     ``scan_*``, ``test_mode``, ``bist_*``, ``status_error`` and
+               ``rst_n``, at the spine
+======  =====  ===============================================================
 
-The slice has 559 pins, ``clk`` included, all on its local east edge, which
-faces the spine. At every second M4 track they take 54 um of the 59.5 um
-below the keep-out corner.
+The north and south pins use only the M5 tracks that lie at least 0.1 um
+clear of the spine's M5 strap pairs, 809 of them.
+
+The slice has 559 pins, ``clk`` included, all on M4 on its local east edge,
+which faces the spine. The edge offers 1,450 M4 tracks (69.6 um) between the
+core's lower edge and one track below the keep-out halo. Each pin takes two
+tracks, 53.7 um in all, and the remaining tracks are shared out as equal gaps
+between the seven groups. The groups run from south to north as listed
+below, in the slice frame.
+
+==========================  ==================================================  =====  =================
+group                       ports                                               pins   y (um)
+==========================  ==================================================  =====  =================
+responses                   ``resp_*``                                          264    1.164 to 26.412
+payloads                    ``pay_*``                                           90     29.148 to 37.692
+requests                    ``req_*``                                           41     40.428 to 44.268
+clock, reset, test, BIST    ``clk``, ``rst_n``, ``scan_*``, ``test_mode``,      23     47.004 to 49.116
+                            ``bist_*``
+drain and retired windows   ``drain_*``, ``retired``                            6      51.852 to 52.332
+pairs                       ``pair_*``                                          96     55.068 to 64.188
+window close                ``close_*``                                         39     66.924 to 70.572
+==========================  ==================================================  =====  =================
+
+In the die frame the pins of the west copies lie at x 149.472 and those of
+the east copies at x 196.128. The north copies put a pin at local height y on
+die height 210.600 - y, so in the NE copy every pin lies north of the
+keep-out.
 
 7 Clocking and Modes
 ====================
@@ -553,9 +606,13 @@ The top's tree is driven from ``clk`` at the north end of the spine and runs
 down the spine to the four slice clock pins, the top's flops and the bank
 macros. It is balanced against the slices' insertion delay from their timing
 views, so that the registered ports between top and slice see matched clocks.
+The slice's tree was first built in run r08, with setup at +0.2 ps and hold
+at +9.4 ps at the flow's view after repair. The top's tree has not been run.
+
 Clock gates (``pge_clock_gate`` around the ASAP7 ICG cell) serve the
-waiting-pair queue, the tag table, the crossbar FIFOs and the window valid
-bits. Their test enable is ``scan_en``.
+waiting-pair queue, the tag table, the crossbar FIFOs and bank write
+registers, the window valid bits, the request queues, the distributor's lane
+registers and the queue of last slots. Their test enable is ``scan_en``.
 
 Setup is checked at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps
 uncertainty, hold at the slow and fast corners with 8 ps.
@@ -594,12 +651,12 @@ slice s        8         ``scan_in[8s+7:8s]``      800 at most
 =============  ========  ========================  ================
 
 The eight chains of a level hold up to 6,400 flops, 40 chains in all. The
-top's estimate of 4,300 flops gives about 540 per chain, but the crossbar
-FIFOs and valid bits alone reach 4,800 (section 6.2), so the top's chain
-lengths are checked against the limit from the first synthesis. The ASAP7 scan flop has only an inverted output, so
-values invert from flop to flop along a chain. The reset synchronizer is in no
-chain, and no chain ends on its first stage. A full load of 800 shifts takes
-8 us at 100 MHz.
+slice synthesizes to 5,420 flops, about 680 a chain, and the top to 6,083,
+about 760 a chain (run r07), so the top's chains are within 5% of the limit
+and every flop added at the top is checked against it. The ASAP7 scan flop
+has only an inverted output, so values invert from flop to flop along a
+chain. The reset synchronizer is in no chain, and no chain ends on its first
+stage. A full load of 800 shifts takes 8 us at 100 MHz.
 
 The memory BIST runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1,
 down r1 w0, down r0) over all 28 macros in parallel, one operation per cycle,
@@ -613,8 +670,9 @@ BIST is a test session, not a background task. The conditions under which it
 starts, its bound in cycles and what it does to the ports are given in the
 Matelasse-PGE Interface Specification, section 8. A reset ends the session,
 because the sweep leaves the bucket links and staging contents meaningless.
-The BIST and a shift through every chain are shown working in simulation on
-the final netlist.
+The BIST and a shift through every chain must be shown working in simulation
+on the final netlist. No level has a final netlist yet, so neither has been
+run on one.
 
 10 Power Grid and Bumps
 =======================
@@ -624,11 +682,13 @@ the final netlist.
 
 Supply enters from bumps on a 50 um pitch, alternating VDD and VSS as a
 checkerboard over the whole die. M8 and M9 carry power only, as an
-interleaved mesh aligned to the bump rows and columns. M7 straps connect that
-mesh to the slices' M6 grid and to the top's own M5 and M6 straps over the
-spine and channel. The straps are densest over the spine's mid-die section,
-where the crossbar and banks switch most and the missing bump leaves the least
-supply.
+interleaved mesh aligned to the bump rows and columns. Its straps are 1.6 um
+wide on a 5 um pitch, a VDD strap on every pitch from the bump origin and a
+VSS strap halfway between, so every pad covers straps of its own net. M7
+straps connect that mesh to the slices' M6 grid and to the top's own M5 and
+M6 straps over the spine and channel. The straps are densest over the
+spine's mid-die section, where the crossbar and banks switch most and the
+missing bump leaves the least supply.
 
 The slice grid has M1 and M2 followpins, M5 straps, M5 over the macros' M4
 supply pins, and M6 straps that are also the slice's supply pins.
@@ -636,12 +696,15 @@ supply pins, and M6 straps that are also the slice's supply pins.
 10.2 Bump map
 -------------
 
-On the first-estimate die the bump sites form an array of 6 columns and 4 rows
-centred on the die, at x = 25.12 + 50 i and y = 16.26 + 50 j um (i from 0 to
-5, j from 0 to 3). Site (i, j) carries VDD when i + j is even and VSS
-otherwise. The site (3, 2) at (175.12, 116.26) lies over the keep-out and is
-left out, which leaves 12 VDD and 11 VSS bumps. Each pad is 16 um square.
-The map is regenerated from the final die.
+The bump array is anchored on the keep-out centre, so that one site lies
+exactly over it, and holds every site whose whole pad lies inside the die.
+On the die of 345.600 x 210.600 um this gives 7 columns and 4 rows at
+x = 7.360 + 50 i and y = 26.360 + 50 j um (i from 0 to 6, j from 0 to 3).
+Site (i, j) carries VDD when i + j is even and VSS otherwise. The site (4, 2)
+at (207.360, 126.360) lies over the keep-out and is left out, which leaves
+13 VDD and 14 VSS bumps. Each pad is 14 um square, which keeps the west
+column inside the die. ``make flow-bumps`` writes the map from the parameter
+file.
 
 10.3 IR budget
 --------------
@@ -663,22 +726,24 @@ total           2.4%        16.8
 A block's own grid typically drops about 0.2%, so the slice keeps twice that.
 The top's share is the larger one because the checkerboard gives each rail one
 bump per 5,000 um2, twice the current per bump of a same-rail array at 50 um,
-and one site is missing near the crossbar. A rough peak of 100 mW on 0.055
-mm2 is about 1.8 W/mm2, or about 8.3 mW per VDD bump and 9.1 mW per VSS bump.
+and one site is missing near the crossbar. A rough peak of 100 mW on 0.073
+mm2 is about 1.4 W/mm2, or about 7.7 mW per VDD bump and 7.1 mW per VSS bump.
 The macros account for at most 20 x 2.0 + 8 x 1.5 = 52 mW of it. These power
 figures are estimates on abstract models.
 
 The IR check is fed at the populated bump sites only, each as points on the
 M9 straps under its pad. The top's IR run on the real bump map is made at the
-first full pass through the flow.
+first full pass through the flow. No IR run has been made at either level.
 
 11 Timing Budget
 ================
 
 The port budgets below are counted from the mean register clock arrival and
 apply to inputs and outputs alike. Every pair, payload and AXI port meets its
-first register within its own region, with no logic between port and
-register.
+first register within its own region. Data inputs are captured directly, and
+the handshake inputs (``pair_valid``, ``pair_cfg``, ``payload_ready``,
+``axi_arready``, ``axi_rvalid``, ``axi_rid``) pass only the few gates of
+their registers' enable, decode or count logic.
 
 ========================  ======  =======  ======  ======
 ports                     side    outside  inside  load
@@ -687,10 +752,13 @@ ports                     side    outside  inside  load
 ``payload_*``             east    450 ps   550 ps  4 fF
 ``axi_*``                 north   550 ps   450 ps  8 fF
 other ports in ``func``   south   50%      50%     4 fF
-other ports in ``shift``  south   40%      60%     4 fF
+every port in ``shift``   all     40%      60%     as above
 ========================  ======  =======  ======  ======
 
-Every input is driven by a ``BUFx2_ASAP7_75t_R``.
+Every input is driven by a ``BUFx2_ASAP7_75t_R``. In mode ``func``
+``rst_n`` has no input delay, because it is asserted asynchronously. The
+wire from the pin to the synchronizer's clears is held to 1,000 ps instead,
+and removal is not checked.
 
 The critical paths are listed below with their first estimates at the slow
 corner.
@@ -710,11 +778,19 @@ corner.
      - 240 ps clock-to-output with the 10% derate
      - only the mux and a register after the macro output
    * - 256-bit response bus down the spine
-     - 183 um of spine
-     - registered at the north edge and once per slice row
+     - 184 to 209 um from the north edge to the south row's response pins
+     - registered at the north edge, which drives the north row, and once
+       more for the south row
    * - crossbar arbitration into the banks
      - 8 requests per bank
-     - round-robin, registered bank write
+     - round-robin, head valid and bank of each FIFO from registers of their
+       own, registered bank write
+   * - read decision at the reorder window
+     - 2,048-bit valid look-up in the decision's cycle missed by 328 ps
+       when placed (run r07)
+     - valid bits of the pointer's row from registers (section 4.2), banks
+       read a cycle after the decision, ``payload_ready`` only into the
+       east-edge queue
 
 Placed timing at the slow corner, with scan flops, clock gates, 5% OCV and
 30 ps setup uncertainty, must come within 5% of the period before routing
@@ -747,14 +823,16 @@ run               content
                   beat followed by full beats across a close, a beat that
                   would pass a limit
 ``axi``           error responses, interleaved beats, ``axi_arready`` patterns
-``backpressure``  ``payload_ready`` low for 2,000 cycles in mid-stream, and
+``backpressure``  ``payload_ready`` low for 2,000 cycles in mid-stream,
                   one-pair windows with ``payload_ready`` low against the cap
-                  of six closed windows
+                  of six closed windows, and two full windows held at the
+                  port while a third is gathered on the same slots
 ``even_window``   windows ending on an even slot, each followed at once by the
                   next
 ``reset``         resets alone in mid-traffic, at the minimum length and at
                   random points, with a beat in the first cycle after each
-``bist``          sessions after reset, a stuck bit in each macro kind,
+``bist``          sessions after reset, a stuck bit in each macro kind and
+                  in each of the 28 macros alone, a late staging fault,
                   ``bist_start`` during traffic
 ``random``        all of the above mixed at random
 ================  ==============================================================
