@@ -225,16 +225,21 @@ Windows are numbered modulo 16 from 0 after reset, in closing order.
 * during a BIST session and after it, until the next reset;
 * while the bucket half of the open window is still being drained in some
   slice (the half last held the window two before the open one);
-* while the next beat may close the open window and the other half is still
-  being drained in some slice;
+* while a beat that may close the open window is in flight, and either the
+  other half is still being drained in some slice or four closed windows have
+  not yet streamed out. A beat may close the window when it is a
+  configuration packet accepted in the last two cycles, or when the open
+  window holds 1,019 pairs or more, or 507 or more in one slice;
+* for one cycle after a configuration packet is accepted while the open
+  window is that near a limit, because the next beat could close a second
+  window;
 * while six closed windows have not yet streamed out.
 
-A window has streamed out when the word holding its last slot has been read
-out of the reorder window into the output stage. The output stage holds at
-most four words between the reorder window and the payload port, so at the
-port at most ten closed windows can wait for ``payload_ready``. The engine
-may lower ``pair_ready`` earlier than these rules require, but only for a few
-cycles at a time while it decides whether a beat closes a window.
+A window has streamed out when the output stage has decided to read the word
+holding its last slot. The bank read follows in the next cycle. The output
+stage holds at most four words between that decision and the payload port, so
+at the port at most ten closed windows can wait for ``payload_ready``. Outside
+these cases ``pair_ready`` is high.
 
 The reorder window itself never holds back acceptance.
 
