@@ -153,7 +153,7 @@ $$($(1)_KEYS)/cts.done: $$($(1)_KEYS)/cts.key
 	touch $$@
 
 $$($(1)_KEYS)/route.key: $$($(1)_KEYS)/cts.done pge-always
-	$$(call pge_key,$$($(1)_KEYS)/cts.key $$(wildcard $$($(1)_CONFIG)/route.mk $(PGE_FLOW)/scripts/*_route_$(2).tcl),$(PGE_DONT_USE))
+	$$(call pge_key,$$($(1)_KEYS)/cts.key $$(wildcard $$($(1)_CONFIG)/route.mk $(PGE_FLOW)/scripts/*route_$(2).tcl),$(PGE_DONT_USE))
 
 $$($(1)_KEYS)/route.done: $$($(1)_KEYS)/route.key
 	rm -f $$($(1)_RESULTS)/[5-6]_*

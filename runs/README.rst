@@ -106,3 +106,43 @@ produce the figure.
      - -
      - 54.7% of free rows
      - :doc:`r07_resized_placement`
+   * - r08
+     - top
+     - detailed placement
+     - -594
+     - -200,465
+     - -
+     - -
+     - -
+     - 4,634 um2 of cells
+     - :doc:`r08_top_read_path`
+   * - r08
+     - slice
+     - clock tree, global route
+     - +0.2 after repair
+     - 0
+     - +9.4 (5,666 hold buffers)
+     - 10 tracks, keep-out edge
+     - -
+     - 64% of the core after the tree
+     - :doc:`r08_top_read_path`
+   * - r09
+     - top
+     - detailed placement
+     - -80
+     - -924
+     - -
+     - 1,618 tracks (trial route)
+     - -
+     - -
+     - :doc:`r09_top_regions`
+   * - r10
+     - top
+     - detailed placement
+     - 0
+     - 0
+     - -
+     - 98 tracks (trial route)
+     - -
+     - 6,343 flops
+     - :doc:`r10_top_split_columns`

@@ -51,6 +51,15 @@ for index, name in enumerate(groups):
     text.size = die.height() / 30
     top.shapes(layer).insert(text)
 
+# A hidden frame wide enough for the legend's names, so that the view
+# takes them in
+if groups:
+    if "LEGEND" not in names:
+        names.append("LEGEND")
+    width = max(len(name) for name in groups) * die.height() / 45
+    top.shapes(layout.layer(names.index("LEGEND") + 1, 0)).insert(
+        pya.DBox(die.right, die.bottom, die.right + 24 + width, die.top))
+
 gds = os.path.join(tempfile.mkdtemp(), "picture.gds")
 layout.write(gds)
 
@@ -72,6 +81,7 @@ while not layers.at_end():
     properties.frame_color = colour
     properties.dither_pattern = dither
     properties.name = name
+    properties.visible = name != "LEGEND"
     view.set_layer_properties(layers, properties)
     layers.next()
 view.set_config("text-visible", "true")

@@ -4,9 +4,10 @@
 
 # The slices go to the die corners, mirrored so that each has its local
 # east edge on the spine and its local north edge on the channel. The
-# eight reorder banks stand in two columns of four at mid-die, pins facing
-# the crossbar between the columns. The east column keeps clear of the
-# keep-out, and the west column mirrors its distance from the spine edge.
+# eight reorder banks stand in two columns at mid-die, pins facing the
+# crossbar between the columns, split by the channel. The east column
+# keeps clear of the keep-out, and the west column mirrors its distance
+# from the spine edge.
 
 source $::env(PGE_FLOW_DIR)/floorplan.tcl
 
@@ -28,6 +29,10 @@ proc instances_of {block master_name count} {
 
 proc snap_down {value pitch} {
     return [format %.3f [expr {floor($value / $pitch + 1e-6) * $pitch}]]
+}
+
+proc snap_up {value pitch} {
+    return [format %.3f [expr {ceil($value / $pitch - 1e-6) * $pitch}]]
 }
 
 proc place_and_check {block name xy orient} {
@@ -68,12 +73,20 @@ set east_x [snap_down [expr {$keepout_x_lo - $keepout_halo - $top_halo - $bank_w
 set strip  [expr {$slice2_x - ($east_x + $bank_width)}]
 set west_x [snap_down [expr {$slice_width + $strip}] $site_width]
 
-set column_height [expr {4 * $bank_height + 3 * 2 * $top_halo}]
-set bottom_y [expr {$die_height / 2.0 - $column_height / 2.0}]
+# Two banks of each column stand below the channel and two above it, so
+# that the channel's east-west routes cross the spine below M5 too. With
+# the columns unbroken the channel met a 2.2 um gap between banks there,
+# and the global route overflowed on both spine edges at mid-die (run r09).
+set channel_y_lo $slice_height
+set channel_y_hi [expr {$slice_height + $channel_width}]
+set bank_y [list \
+    [snap_down [expr {$channel_y_lo - $top_halo - 2 * $bank_height - 2 * $top_halo}] $m4_pitch] \
+    [snap_down [expr {$channel_y_lo - $top_halo - $bank_height}] $m4_pitch] \
+    [snap_up [expr {$channel_y_hi + $top_halo}] $m4_pitch] \
+    [snap_up [expr {$channel_y_hi + $top_halo + $bank_height + 2 * $top_halo}] $m4_pitch]]
 
 foreach name $banks index {0 1 2 3 4 5 6 7} {
-    set row [expr {$index % 4}]
-    set y [snap_down [expr {$bottom_y + $row * ($bank_height + 2 * $top_halo)}] $m4_pitch]
+    set y [lindex $bank_y [expr {$index % 4}]]
     if {$index < 4} {
         place_and_check $block $name [list $west_x $y] MY
     } else {

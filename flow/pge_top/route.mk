@@ -1,0 +1,8 @@
+# ---------------------------------------------------------------------
+# route.mk  Top routing settings
+# ---------------------------------------------------------------------
+
+# Read by flow/flow.mk and passed to the routing stage alone, so that a
+# change here reruns routing and not the stages before it.
+pge_top_ROUTE_SETTINGS := \
+    FASTROUTE_TCL=$(PGE_FLOW)/scripts/fastroute_top.tcl
