@@ -47,6 +47,43 @@ check-floorplan: flow-slice-place
 # come from the placed database there.
 
 # =====================================================================
+# Full sign-off, outside CI
+# =====================================================================
+
+# Both levels to GDS, the sign-off command at each level (the slice first,
+# because the top's levels check reads its report), then the project's own
+# scripts on the final databases and netlists. Every step runs even after
+# a failure, and the summary counts them.
+SIGNOFF_FULL := build/signoff-full
+
+.PHONY: signoff signoff-slice signoff-top own-checks flat-timing
+signoff:
+	scripts/ci_steps flow-slice-final flow-slice-views flow-top-final \
+	    signoff-slice signoff-top own-checks
+
+signoff-slice: flow-slice-final
+	signoff run signoff/pge_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FULL)/pge_slice
+
+signoff-top: flow-top-final
+	signoff run signoff/pge_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FULL)/pge_top
+
+flat-timing:
+	scripts/flat_timing $(SIGNOFF_FULL)/pge_top $(SIGNOFF_FULL)/pge_slice build/flat-timing
+
+own-checks: flow-slice-final flow-top-final
+	scripts/ci_steps netsim flat-timing own-floorplan-final own-slvt-final
+
+.PHONY: own-floorplan-final own-slvt-final
+own-floorplan-final:
+	scripts/check_floorplan.py --level pge_slice --odb $(pge_slice_RESULTS)/6_final.odb --pending signoff/pending
+	scripts/check_floorplan.py --level pge_top --odb $(pge_top_RESULTS)/6_final.odb \
+	    --lef $(SLICE_VIEWS)/pge_slice.lef --pending signoff/pending
+
+own-slvt-final:
+	scripts/slvt_share $(pge_slice_RESULTS)/6_final.odb
+	scripts/slvt_share $(pge_top_RESULTS)/6_final.odb
+
+# =====================================================================
 # Continuous integration
 # =====================================================================
 
@@ -64,4 +101,4 @@ own-check-cases:
 
 .PHONY: help
 help:
-	@echo "make bench | model | early | check-floorplan | ci | flow-slice-place | flow-top-place"
+	@echo "make bench | model | early | check-floorplan | own-check-cases | ci | signoff | flow-LEVEL-STAGE"

@@ -5,4 +5,4 @@
 # Read by flow/flow.mk and passed to the routing stage alone, so that a
 # change here reruns routing and not the stages before it.
 pge_top_ROUTE_SETTINGS := \
-    FASTROUTE_TCL=$(PGE_FLOW)/scripts/fastroute_top.tcl
+    PRE_GLOBAL_ROUTE_TCL=$(PGE_FLOW)/scripts/pre_global_route_top.tcl

@@ -14,13 +14,13 @@ proc pge_centre {box} {
 # A net is on the free tree when buffers alone lead from the clock port to
 # it, with no clock gate on the way.
 proc pge_ungated {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
+    for {set depth 0} {$depth < 4096} {incr depth} {
         if {[llength [$net getBTerms]]} {
             return 1
         }
         set driver {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
+            if {[$iterm getIoType] eq "OUTPUT"} {
                 set driver [$iterm getInst]
             }
         }
@@ -34,7 +34,7 @@ proc pge_ungated {net} {
         }
         set input {}
         foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
                 set input [$iterm getNet]
             }
         }
