@@ -189,9 +189,11 @@ $(eval $(call pge_stages,pge_slice,slice,PGE_SLICE_RTL,,))
 # The views come from the final database with its extracted parasitics,
 # in one session a corner, from the constraints without their port
 # drivers. CI, which stops the slice at placement, takes them from the
-# placed database (SLICE_VIEW_SOURCE=3_place) for the top's early check.
+# placed database (SLICE_VIEW_SOURCE=3_place) for the top's early check,
+# and SLICE_VIEW_SOURCE=4_cts lets the top start before the slice is
+# routed.
 SLICE_VIEW_SOURCE ?= 6_final
-SLICE_VIEW_STAGE  := $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),final,place)
+SLICE_VIEW_STAGE  := $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),final,$(if $(filter 4_cts,$(SLICE_VIEW_SOURCE)),cts,place))
 
 $(pge_slice_KEYS)/views.key: $(pge_slice_KEYS)/$(SLICE_VIEW_STAGE).done pge-always
 	$(call pge_key,$(pge_slice_KEYS)/$(SLICE_VIEW_STAGE).key $(PGE_FLOW)/scripts/write_views.tcl,$(SLICE_VIEW_SOURCE))

@@ -18,6 +18,13 @@ foreach lib_file $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/$source.odb
 
+# With a clock tree the constraints read the mean arrival at the
+# registers, and the view carries the tree's insertion delay.
+set has_tree [expr {$source ne "3_place"}]
+if {$has_tree} {
+    set ::clock_tree_built 1
+}
+
 rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
 read_sdc $::env(PGE_FLOW_DIR)/constraints/$::env(DESIGN_NAME).flow.sdc
@@ -34,6 +41,10 @@ if {[file exists $spef]} {
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
+}
+
+if {$has_tree} {
+    set_propagated_clock [all_clocks]
 }
 
 # The top adds the source latency itself.
