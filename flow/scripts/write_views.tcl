@@ -50,8 +50,56 @@ if {$has_tree} {
 # The top adds the source latency itself.
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-    $out/$::env(DESIGN_NAME)_$corner.lib
+set lib_file $out/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib_file
+
+# The model carries the tree's insertion delay in its arcs but gives the
+# clock pin no clock tree path, so the top's tree builder would clock the
+# slices' pins with the top's registers and every slice register about
+# 300 ps later (RSZ-0060 after 6,702 hold buffers at the top, run r11).
+# The mean arrival at the slice's registers is added as the clock pin's
+# clock tree path.
+if {$has_tree} {
+    set count 0
+    set late_sum 0.0
+    set early_sum 0.0
+    foreach pin [all_registers -clock_pins] {
+        set late [get_property $pin arrival_max_rise]
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $late] || ![string is double -strict $early]} {
+            continue
+        }
+        set late_sum [expr {$late_sum + $late}]
+        set early_sum [expr {$early_sum + $early}]
+        incr count
+    }
+    if {$count < 1000} {
+        error "write_views: only $count register clock pins have an arrival"
+    }
+    set late_mean [format %.3f [expr {$late_sum / $count}]]
+    set early_mean [format %.3f [expr {$early_sum / $count}]]
+
+    set handle [open $lib_file]
+    set text [read $handle]
+    close $handle
+    set paths ""
+    foreach {type value} [list max_clock_tree_path $late_mean min_clock_tree_path $early_mean] {
+        append paths "      timing() \{\n        timing_type : $type;\n        timing_sense : positive_unate;\n"
+        append paths "        cell_rise(scalar) \{\n          values(\"$value\");\n        \}\n"
+        append paths "        cell_fall(scalar) \{\n          values(\"$value\");\n        \}\n      \}\n"
+    }
+    set pattern "pin(\"clk\") \{\n      direction : input;\n      clock : true;\n"
+    set at [string first $pattern $text]
+    if {$at < 0} {
+        error "write_views: no clock pin in $lib_file"
+    }
+    set at [expr {$at + [string length $pattern]}]
+    set text "[string range $text 0 [expr {$at - 1}]][subst -nocommands -novariables $paths][string range $text $at end]"
+    set handle [open $lib_file w]
+    puts -nonewline $handle $text
+    close $handle
+    puts "write_views: $corner clock tree path $early_mean to $late_mean ps over $count registers"
+}
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
 }
