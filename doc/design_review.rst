@@ -211,3 +211,44 @@ Matelasse-PGE Design Specification.
      - The bypass is removed. The reset register is a scan flop, so the
        tester sets it through the chain.
      - run record r05; ``reset``
+   * - R19
+     - Top placement missed by 328 ps (r07) and then 594 ps (r08): the read
+       decision looked up 2,048 valid bits in one cycle, ``payload_ready``
+       crossed 150 um into the output queue, and the decision fed the
+       crossbar's write hold in the same cycle.
+     - high
+     - The valid bits of the pointer's row and the next are held in
+       registers and the row after is fetched in two registered stages; the
+       banks are read from registers a cycle after the decision into a
+       four-word queue at the east edge. Worked through cycle by cycle for
+       writes to the current, next, fetched and following rows around a
+       crossing, the window-end word and long ``payload_ready`` stalls; the
+       queue's room and the FIFO head registers proved for all reachable
+       states, the row registers checked to 30 cycles. No fault found.
+     - run records r08 to r10; ``workload`` (1.9684), ``backpressure``,
+       ``even_window``
+   * - R20
+     - A crossbar FIFO's read pointer selected the head's bank and the
+       request crossed 112 um of spine to the bank arbiters in the same
+       cycle (-80 ps, r09).
+     - medium
+     - Each FIFO keeps the head's valid bit and bank in registers of their
+       own (32 flops); an assertion checks them against the head entry.
+     - run record r10; every bench run
+   * - R21
+     - The unbroken bank columns left the channel a 2.2 um gap to cross the
+       spine, and a trial global route overflowed by 1,618 tracks there.
+     - medium
+     - The columns are split by the channel, two banks below and two above
+       (98 tracks of overflow left, with 25% of each layer reserved). The
+       doubled M6 band of the grid is still sized for the unbroken columns
+       and leaves 7 to 10 um of the outer banks outside it.
+     - run records r09, r10
+   * - R22
+     - The slices' timing views carried the tree's insertion delay only in
+       their arcs, so the top's tree clocked the slice pins with the top's
+       registers and hold repair stopped at 6,702 buffers.
+     - high
+     - The views' clock pin gets the slices' mean register arrival as its
+       clock tree path, which the tree builder balances against.
+     - run record r11

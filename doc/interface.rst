@@ -399,8 +399,9 @@ address or resource.
    * - two payloads to one reorder bank in a cycle
      - round-robin arbitration, one write per bank per cycle, order free
    * - a payload write to a reorder bank that is being read in the same cycle
-     - the write is delayed by one cycle (this covers a write and a read of
-       the same word, whose outcome the two-port macro leaves undefined)
+     - the write waits while its bank is read, at most three cycles (this
+       covers a write and a read of the same word, whose outcome the
+       two-port macro leaves undefined)
    * - a set-base packet while the previous window is still being gathered
      - the previous window keeps its own base and shift
    * - two slices' requests in one cycle

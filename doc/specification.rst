@@ -54,7 +54,7 @@ rate, pairs in and payloads out    2 per cycle           target
 sustained rate, ``workload`` run   1.9684 per cycle      RTL bench, run r08
 cells per slice                    33,143                synthesis, run r07
 top cells (own logic)              28,096                synthesis, run r07
-top flops                          6,083                 synthesis, run r07
+top flops                          6,343                 synthesis, run r10
 cells in all                       about 160,700         synthesis, run r07
 SRAM macros                        28                    fixed
 ``WAIT_DEPTH``                     96 (legal 32 to 96)   set by rate, run r02
@@ -253,8 +253,9 @@ half       ``s[0]`` (s mod 2)
 =========  ===========================
 
 Slots 2k and 2k+1 share a word, so the read port streams one 64-bit word, two
-payloads, per cycle in slot order. Eight consecutive words lie in eight
-different banks. The XOR spreads regular row IDs over the banks. With a
+payloads, per cycle in slot order. The eight words of one row lie in eight
+different banks, and a bank can be read in up to three cycles in a row only
+at a window end split over a row boundary. The XOR spreads regular row IDs over the banks. With a
 plain ``s[3:1]``, pairs with row IDs ``16 x (i mod 64)`` and shift 4 would
 send all four slices, which drain bucket b at the same time, to one bank, and
 the rate would fall to one payload per cycle.
@@ -404,8 +405,9 @@ would be near 0.52 / 0.3 = 1.7 payloads per cycle. At 96 it gives 1.831
 The die is a 2 x 2 array of slices around a vertical spine and a horizontal
 channel. The slices are mirrored so that each has its local east and north
 edges facing inward. The spine holds the read merge and response fan-out at
-its north end, the eight window banks in two columns of four at mid-die with
-their pins facing the crossbar between them, and the test logic at its south
+its north end, the eight window banks in two columns at mid-die with their
+pins facing the crossbar between them, each column split by the channel into
+two banks below it and two above (run r10), and the test logic at its south
 end. The channel carries the pair input from the west edge to the spine and
 the payload output from the spine to the east edge. Slice signals use M1 to M5
 and the slice grid M6, so the top crosses a slice only on M7, which is

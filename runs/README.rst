@@ -146,3 +146,23 @@ produce the figure.
      - -
      - 6,343 flops
      - :doc:`r10_top_split_columns`
+   * - r11
+     - slice
+     - global and detailed route (running)
+     - -14.9 at the global route before its repair was dropped
+     - -
+     - -
+     - none at global route
+     - 1,808 after the fourth router iteration
+     - -
+     - :doc:`r11_clock_trees_routes`
+   * - r11
+     - top
+     - clock tree, global route
+     - -1.0 after the tree
+     - -
+     - -70.0 (repair stalled)
+     - none at global route
+     - -
+     - 94% of the core with the slices
+     - :doc:`r11_clock_trees_routes`
