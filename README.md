@@ -8,11 +8,13 @@ two per cycle. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as a
 top level, `pge_top`, holding four copies of the hardened slice `pge_slice`
 and 28 SRAM macros.
 
-![Placed slice of run r07: bucket SRAMs along the outer edges, staging SRAM at the spine edge, keep-out corner hatched](doc/images/pge_slice_placed.png)
+![Placed top of run r10: slices at the corners, bank columns split by the channel, cells coloured by unit](doc/images/pge_top_placed.png)
 
-The design is not signed off. The RTL and its testbench pass, both levels
-are constrained and placed (the top misses timing by 328 ps), and nothing
-is routed.
+The design is not signed off. The RTL and its testbench pass at both levels,
+both levels place within the timing goal at 1.0 GHz (r07, r10), both have
+clock trees and global routes without overflow (r11), and the first detailed
+routes are running. No level has reached GDS or a full sign-off run yet, and
+the RTL is not frozen.
 
 ## Targets and measured results
 
@@ -22,18 +24,21 @@ an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate, payloads per cycle | at least 1.96 | 1.9687 | sign-off bench, `+test=workload +seed=1`, commit of this README |
-| uneven split (30% to one slice) | printed | 1.831 | same bench, `+test=uneven` |
-| testbench runs | all pass | 12 of 12, both levels | `make bench` |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | slice 27 / pass, top 27 / 19 of 20 | `make bench` |
-| line and branch coverage | 90% | 99.8% / 99.7% | `make bench` |
-| slice cells (flow synthesis) | at most 48,000 | 33,196 at `WAIT_DEPTH` 96 | r05 |
-| top flops in eight chains of 800 | at most 6,400 | 6,085 | r03 |
+| sustained rate, payloads per cycle | at least 1.96 | 1.9684 | sign-off bench, `+test=workload +seed=1`, commit `0370882` |
+| uneven split (30% to one slice) | printed | 1.831 | same bench, `+test=uneven` (r02) |
+| testbench runs | all pass | 12 of 12, both levels | `make bench`, commit `e32f4c5` |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | slice 28 / 17, top 28 / 19 | `make bench`, commit `e32f4c5` |
+| line and branch coverage | 90% | slice 99.5% / 99.6%, top 99.8% / 99.8% | `make bench`, commit `e32f4c5` |
+| slice cells (flow synthesis) | at most 48,000 | 33,143 at `WAIT_DEPTH` 96 | r07 |
+| top flops in eight chains of 800 | at most 6,400 | 6,343 (chains of 792 and 793) | r10 |
 | slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
+| top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
 | slice utilization of free rows | 54% | 53.5% | r07, `make check-floorplan` |
-| top placed WNS | no worse than -50 ps | -327.9 ps (slot-valid lookup) | r07 |
-| top utilization of free rows | 52% | 54.7% | r07 |
-| die outline | | 345.600 x 210.600 um | r07 |
+| top utilization of free rows | 52% | 51.6% planned | parameter file, r07 |
+| global route overflow, slice / top | none | none / none | r11 |
+| setup / hold after the clock tree, slice | 0 / 0 | +0.2 / +9.4 ps (flow's view) | r08 |
+| setup / hold after the clock tree, top | 0 / 0 | -1.0 / -70.0 ps (flow's view) | r11 |
+| die outline | | 345.600 x 210.600 um (72,783 um2) | r07 |
 | SLVT share | at most 28% | 0.1% of the placed slice | `scripts/slvt_share` |
 | static IR drop, top / slice | 2.0% / 0.4% | not run | |
 | DRC, LVS, timing at both corners | clean | not run | |
@@ -52,7 +57,8 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, mutant and coverage
 checks at both levels, takes the slice through placement and writes its
 views, synthesizes the top, runs `signoff run --early` on both levels, and
-holds the placed slice to the floorplan and scan targets. Other targets:
+holds the placed slice to the floorplan and scan targets, and runs the
+project's own checks on their bad inputs (each must fail). Other targets:
 
 | target | what it does |
 |---|---|
@@ -61,6 +67,10 @@ holds the placed slice to the floorplan and scan targets. Other targets:
 | `make flow-slice-place`, `make flow-top-place` | each level through detailed placement, under `build/flow/` |
 | `make early` | constraint checks of both levels before routing |
 | `make check-floorplan` | the placed slice against the floorplan and scan targets |
+| `make own-check-cases` | the floorplan check, SLVT share, netlist simulations and flat timing on their bad inputs |
+| `make flow-LEVEL-STAGE` | a level (`slice`, `top`) through a stage (`synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `final`) |
+| `make signoff` | both levels to GDS, the sign-off command at each level, then `make netsim`, flat timing, floorplan check and SLVT share on the final databases (hours, outside CI) |
+| `make netsim` | scan shift through every chain, four-state reset and BIST over all 28 macros on the final netlists |
 
 Stages redo when the content of their inputs changes. `build/` may be a
 link to a cache folder.
@@ -76,6 +86,32 @@ link to a cache folder.
 
 ## Open
 
-`signoff/pending` is empty, because every check that CI runs passes. The
-RTL is not frozen. The top's slot-valid lookup must be pipelined, and clock trees, routing, GDS, the IR runs, flat timing, scan and
-BIST simulation on the final netlist and the hand-off views follow.
+- Neither level has reached GDS. The slice's first detailed route was
+  still iterating (1,808 violations after four iterations) and the top's
+  had started when this README was written (r11).
+- The top ran on slice views written from the slice's clock-tree database.
+  Its hold repair stopped at -70 ps on scan paths into the distributor
+  (r11); it must be rerun on the routed slice's views.
+- The repair at the global route is skipped at both levels (r11), so the
+  timing after routing still needs its repair on the routed database, as a
+  scripted stage, which is not written yet.
+- The top grid's doubled M6 band is sized for the unbroken bank columns
+  (review row R21).
+- The full sign-off command, flat timing (`scripts/flat_timing`), the
+  netlist simulations on the final netlists (`make netsim`) and the IR runs
+  have not run on final databases. The netlist simulations passed on the
+  placed netlists.
+- The RTL is not frozen. `rtl/top/pge_slot_valid.sv` does not compile in
+  Icarus (the sign-off bench uses Verilator), and RTL assertions are gated
+  only by the internal reset, so they can fire before a first reset from a
+  random start.
+- Surviving mutants, not killed: the request credit count (three credits
+  used instead of four), the coalescer's stall on a hit with every slot
+  open, the reset synchronizer's first stage stuck at 1 (release one edge
+  earlier, inside the interface's range), the crossbar arbiter's grant
+  order (order free) and three slice control mutants that change pins only
+  while their valid is low or lengthen BIST within its bound. Each changes
+  only timing or something that the interface leaves free, so no port-level
+  test can tell it from the design; the rates are unchanged.
+
+`signoff/pending` is empty, because every check that CI runs passes.
