@@ -153,7 +153,7 @@ produce the figure.
      - -
      - -
      - none at global route
-     - 1,808 after the fourth router iteration
+     - 233 after the tenth router iteration, still running
      - -
      - :doc:`r11_clock_trees_routes`
    * - r11
@@ -163,6 +163,6 @@ produce the figure.
      - -
      - -70.0 (repair stalled)
      - none at global route
-     - -
+     - 7,672 after the second router iteration, still running
      - 94% of the core with the slices
      - :doc:`r11_clock_trees_routes`

@@ -26,7 +26,8 @@ the incremental route after it stayed in
 run was stopped, and both levels now skip that repair
 (``SKIP_INCREMENTAL_REPAIR``); the timing left after routing is judged at
 sign-off. The detailed router's violation counts by iteration were 25,679,
-7,658, 6,338 and 1,808.
+7,658, 6,338, 1,808, 997, 728, 436, 344, 294 and 233, when the session
+ended with the route still running; the slice has not reached GDS.
 
 Top
 ===
@@ -64,6 +65,9 @@ buffers without progress. The global route then had no overflow::
     M5   317979   134164   42.19%   0 / 0 / 0
     M6   213601    74635   34.94%   0 / 0 / 0
     M7   229332    84055   36.65%   0 / 0 / 0
+
+The detailed router's counts were 25,824 and 7,672 after its first two
+iterations, when the session ended with the route still running.
 
 Open: the top's hold at the distributor's scan inputs, the rerun of the
 top on the routed slice's views, and the M6 band of the top grid, which

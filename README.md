@@ -86,9 +86,9 @@ link to a cache folder.
 
 ## Open
 
-- Neither level has reached GDS. The slice's first detailed route was
-  still iterating (1,808 violations after four iterations) and the top's
-  had started when this README was written (r11).
+- Neither level has reached GDS. The first detailed routes were still
+  iterating when this README was written: the slice at 233 violations after
+  ten iterations, the top at 7,672 after two (r11).
 - The top ran on slice views written from the slice's clock-tree database.
   Its hold repair stopped at -70 ps on scan paths into the distributor
   (r11); it must be rerun on the routed slice's views.
