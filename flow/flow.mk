@@ -15,7 +15,8 @@
 #                         constraint, macro, supply checks
 #   flow-LEVEL-place      repair and detailed placement    3_place.odb
 #   flow-LEVEL-cts        clock tree and timing repair     4_cts.odb
-#   flow-LEVEL-route      global and detailed routing      5_route.odb
+#   flow-LEVEL-grt        global routing                   5_1_grt.odb
+#   flow-LEVEL-route      detailed routing                 5_route.odb
 #   flow-LEVEL-final      fill, final report, GDS          6_final.odb
 #   flow-slice-views      slice LEF and Liberty (slow, fast) for the top
 #   flow-bumps            bump map and IR feed points
@@ -152,12 +153,20 @@ $$($(1)_KEYS)/cts.done: $$($(1)_KEYS)/cts.key
 	$$(call pge_orfs,$(1),$(PGE_DONT_USE),do-cts)
 	touch $$@
 
-$$($(1)_KEYS)/route.key: $$($(1)_KEYS)/cts.done pge-always
-	$$(call pge_key,$$($(1)_KEYS)/cts.key $$(wildcard $$($(1)_CONFIG)/route.mk $(PGE_FLOW)/scripts/*route_$(2).tcl),$(PGE_DONT_USE))
+$$($(1)_KEYS)/grt.key: $$($(1)_KEYS)/cts.done pge-always
+	$$(call pge_key,$$($(1)_KEYS)/cts.key $$(wildcard $(PGE_FLOW)/scripts/*route_$(2).tcl),$(PGE_DONT_USE) $$(subst $(PGE_ROOT)/,,$$($(1)_GRT_SETTINGS)))
+
+$$($(1)_KEYS)/grt.done: $$($(1)_KEYS)/grt.key
+	rm -f $$($(1)_RESULTS)/[5-6]_* $$($(1)_RESULTS)/route.guide
+	$$(call pge_orfs,$(1),$(PGE_DONT_USE),do-5_1_grt $$($(1)_GRT_SETTINGS))
+	touch $$@
+
+$$($(1)_KEYS)/route.key: $$($(1)_KEYS)/grt.done pge-always
+	$$(call pge_key,$$($(1)_KEYS)/grt.key,$(PGE_DONT_USE) $$(subst $(PGE_ROOT)/,,$$($(1)_DRT_SETTINGS)))
 
 $$($(1)_KEYS)/route.done: $$($(1)_KEYS)/route.key
-	rm -f $$($(1)_RESULTS)/[5-6]_*
-	$$(call pge_orfs,$(1),$(PGE_DONT_USE),do-route $$($(1)_ROUTE_SETTINGS))
+	rm -f $$($(1)_RESULTS)/5_2_* $$($(1)_RESULTS)/5_3_* $$($(1)_RESULTS)/5_route.* $$($(1)_RESULTS)/6_*
+	$$(call pge_orfs,$(1),$(PGE_DONT_USE),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $$($(1)_DRT_SETTINGS))
 	touch $$@
 
 $$($(1)_KEYS)/final.key: $$($(1)_KEYS)/route.done pge-always
@@ -168,12 +177,13 @@ $$($(1)_KEYS)/final.done: $$($(1)_KEYS)/final.key
 	$$(call pge_orfs,$(1),$(PGE_DONT_USE),do-finish do-gds)
 	touch $$@
 
-.PHONY: $(foreach stage,synth floorplan gplace place cts route final,flow-$(2)-$(stage))
+.PHONY: $(foreach stage,synth floorplan gplace place cts grt route final,flow-$(2)-$(stage))
 flow-$(2)-synth:     $$($(1)_KEYS)/synth.done
 flow-$(2)-floorplan: $$($(1)_KEYS)/floorplan.done
 flow-$(2)-gplace:    $$($(1)_KEYS)/gplace.done
 flow-$(2)-place:     $$($(1)_KEYS)/place.done
 flow-$(2)-cts:       $$($(1)_KEYS)/cts.done
+flow-$(2)-grt:       $$($(1)_KEYS)/grt.done
 flow-$(2)-route:     $$($(1)_KEYS)/route.done
 flow-$(2)-final:     $$($(1)_KEYS)/final.done
 endef

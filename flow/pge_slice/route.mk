@@ -2,13 +2,25 @@
 # route.mk  Slice routing settings
 # ---------------------------------------------------------------------
 
-# Read by flow/flow.mk and passed to the routing stage alone, so that a
-# change here reruns routing and not the stages before it.
+# Read by flow/flow.mk. The global route settings are passed to the global
+# route alone and the detailed route settings to the detailed route
+# alone, and each stage reruns only when its own settings change.
 #
 # The repair at the global route added 756 hold buffers, and the
 # incremental route after it then ripped up congested nets for over 30
 # minutes without an end (run r11). The repair there is skipped, and the
 # timing left after routing is repaired on the routed database.
-pge_slice_ROUTE_SETTINGS := \
+pge_slice_GRT_SETTINGS := \
     PRE_GLOBAL_ROUTE_TCL=$(PGE_FLOW)/scripts/pre_global_route_slice.tcl \
     SKIP_INCREMENTAL_REPAIR=1
+
+# Detailed routing took 16 to 26 minutes an iteration at first and 8 at
+# the end, and stood at 233 violations after ten iterations, most of them
+# in the strip between the staging SRAM's pins and the east edge (run
+# r11). For the first pass it stops after eight iterations and leaves the
+# rest to sign-off's DRC report. ASAP7 has no antenna diode, so the
+# antenna repair after it, which would route again up to five times, is
+# skipped; check_antennas still reports.
+pge_slice_DRT_SETTINGS := \
+    DETAILED_ROUTE_END_ITERATION=8 \
+    SKIP_ANTENNA_REPAIR_POST_DRT=1
