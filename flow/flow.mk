@@ -16,7 +16,8 @@
 #   flow-LEVEL-place      repair and detailed placement    3_place.odb
 #   flow-LEVEL-cts        clock tree and timing repair     4_cts.odb
 #   flow-LEVEL-grt        global routing                   5_1_grt.odb
-#   flow-LEVEL-route      detailed routing                 5_route.odb
+#   flow-LEVEL-route      detailed routing                 5_3_fillcell.odb
+#   flow-LEVEL-eco        timing repair, routing on        5_route.odb
 #   flow-LEVEL-final      fill, final report, GDS          6_final.odb
 #   flow-slice-views      slice LEF and Liberty (slow, fast) for the top
 #   flow-bumps            bump map and IR feed points
@@ -169,15 +170,25 @@ $$($(1)_KEYS)/route.done: $$($(1)_KEYS)/route.key
 	$$(call pge_orfs,$(1),$(PGE_DONT_USE),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc $$($(1)_DRT_SETTINGS))
 	touch $$@
 
-$$($(1)_KEYS)/final.key: $$($(1)_KEYS)/route.done pge-always
-	$$(call pge_key,$$($(1)_KEYS)/route.key $$(wildcard $$($(1)_CONFIG)/final.mk $(PGE_FLOW)/scripts/final_rc.tcl),$(PGE_DONT_USE) empty=$(PGE_GDS_ALLOW_EMPTY))
+# Timing repair and further routing on the routed database, which rewrites
+# 5_route.odb from 5_3_fillcell.odb
+$$($(1)_KEYS)/eco.key: $$($(1)_KEYS)/route.done pge-always
+	$$(call pge_key,$$($(1)_KEYS)/route.key $(PGE_FLOW)/scripts/eco.tcl,$(PGE_DONT_USE) $$($(1)_ECO_SETTINGS))
+
+$$($(1)_KEYS)/eco.done: $$($(1)_KEYS)/eco.key
+	rm -f $$($(1)_RESULTS)/5_4_* $$($(1)_RESULTS)/6_*
+	$$(call pge_orfs,$(1),$(PGE_DONT_USE),run RUN_SCRIPT=$(PGE_FLOW)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $$($(1)_ECO_SETTINGS))
+	touch $$@
+
+$$($(1)_KEYS)/final.key: $$($(1)_KEYS)/eco.done pge-always
+	$$(call pge_key,$$($(1)_KEYS)/eco.key $$(wildcard $$($(1)_CONFIG)/final.mk $(PGE_FLOW)/scripts/final_rc.tcl),$(PGE_DONT_USE) empty=$(PGE_GDS_ALLOW_EMPTY))
 
 $$($(1)_KEYS)/final.done: $$($(1)_KEYS)/final.key
 	rm -f $$($(1)_RESULTS)/6_*
 	$$(call pge_orfs,$(1),$(PGE_DONT_USE),do-finish do-gds)
 	touch $$@
 
-.PHONY: $(foreach stage,synth floorplan gplace place cts grt route final,flow-$(2)-$(stage))
+.PHONY: $(foreach stage,synth floorplan gplace place cts grt route eco final,flow-$(2)-$(stage))
 flow-$(2)-synth:     $$($(1)_KEYS)/synth.done
 flow-$(2)-floorplan: $$($(1)_KEYS)/floorplan.done
 flow-$(2)-gplace:    $$($(1)_KEYS)/gplace.done
@@ -185,6 +196,7 @@ flow-$(2)-place:     $$($(1)_KEYS)/place.done
 flow-$(2)-cts:       $$($(1)_KEYS)/cts.done
 flow-$(2)-grt:       $$($(1)_KEYS)/grt.done
 flow-$(2)-route:     $$($(1)_KEYS)/route.done
+flow-$(2)-eco:       $$($(1)_KEYS)/eco.done
 flow-$(2)-final:     $$($(1)_KEYS)/final.done
 endef
 

@@ -24,3 +24,9 @@ pge_slice_GRT_SETTINGS := \
 pge_slice_DRT_SETTINGS := \
     DETAILED_ROUTE_END_ITERATION=8 \
     SKIP_ANTENNA_REPAIR_POST_DRT=1
+
+# Timing repair on the routed database, then more detailed routing on
+# what is left (flow/scripts/eco.tcl)
+pge_slice_ECO_SETTINGS := \
+    PGE_ECO_ITERATIONS=4 \
+    PGE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R

@@ -21,3 +21,9 @@ pge_top_GRT_SETTINGS := \
 pge_top_DRT_SETTINGS := \
     DETAILED_ROUTE_END_ITERATION=6 \
     SKIP_ANTENNA_REPAIR_POST_DRT=1
+
+# Timing repair on the routed database, then more detailed routing on
+# what is left (flow/scripts/eco.tcl)
+pge_top_ECO_SETTINGS := \
+    PGE_ECO_ITERATIONS=3 \
+    PGE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
