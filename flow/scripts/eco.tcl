@@ -101,6 +101,10 @@ foreach inst [$block getInsts] {
 
 if {$repair} {
     remove_fillers
+
+    # Layers and reserve of the level's global route
+    regsub {^pge_} $::env(DESIGN_NAME) "" level
+    source $::env(PGE_FLOW_DIR)/scripts/pre_global_route_$level.tcl
     global_route -start_incremental
 
     repair_timing_helper -setup

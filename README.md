@@ -68,7 +68,7 @@ project's own checks on their bad inputs (each must fail). Other targets:
 | `make early` | constraint checks of both levels before routing |
 | `make check-floorplan` | the placed slice against the floorplan and scan targets |
 | `make own-check-cases` | the floorplan check, SLVT share, netlist simulations and flat timing on their bad inputs |
-| `make flow-LEVEL-STAGE` | a level (`slice`, `top`) through a stage (`synth`, `floorplan`, `gplace`, `place`, `cts`, `route`, `final`) |
+| `make flow-LEVEL-STAGE` | a level (`slice`, `top`) through a stage (`synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `final`) |
 | `make signoff` | both levels to GDS, the sign-off command at each level, then `make netsim`, flat timing, floorplan check and SLVT share on the final databases (hours, outside CI) |
 | `make netsim` | scan shift through every chain, four-state reset and BIST over all 28 macros on the final netlists |
 
