@@ -180,8 +180,8 @@ $$($(1)_KEYS)/eco.done: $$($(1)_KEYS)/eco.key
 	$$(call pge_orfs,$(1),$(PGE_DONT_USE),run RUN_SCRIPT=$(PGE_FLOW)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $$($(1)_ECO_SETTINGS))
 	touch $$@
 
-$$($(1)_KEYS)/final.key: $$($(1)_KEYS)/eco.done pge-always
-	$$(call pge_key,$$($(1)_KEYS)/eco.key $$(wildcard $$($(1)_CONFIG)/final.mk $(PGE_FLOW)/scripts/final_rc.tcl),$(PGE_DONT_USE) empty=$(PGE_GDS_ALLOW_EMPTY))
+$$($(1)_KEYS)/final.key: $$($(1)_KEYS)/eco.done $$($(1)_FINAL_NEEDS) pge-always
+	$$(call pge_key,$$($(1)_KEYS)/eco.key $$($(1)_FINAL_INPUTS) $$(wildcard $$($(1)_CONFIG)/final.mk $(PGE_FLOW)/scripts/final_rc.tcl),$(PGE_DONT_USE) empty=$(PGE_GDS_ALLOW_EMPTY))
 
 $$($(1)_KEYS)/final.done: $$($(1)_KEYS)/final.key
 	rm -f $$($(1)_RESULTS)/6_*
@@ -237,7 +237,11 @@ flow-slice-views: $(pge_slice_KEYS)/views.done
 # Top
 # =====================================================================
 
-# The top's synthesis keeps the slice a black box and needs no views.
+# The top's synthesis keeps the slice a black box and needs no views. Its
+# GDS merge takes the slice's final layout.
+pge_top_FINAL_NEEDS  = $(pge_slice_KEYS)/final.done
+pge_top_FINAL_INPUTS = $(pge_slice_KEYS)/final.key
+
 $(eval $(call pge_stages,pge_top,top,PGE_TOP_RTL,$(SLICE_VIEWS)/* $(PGE_FLOW)/scripts/bumps.tcl,$(pge_slice_KEYS)/views.done))
 
 # =====================================================================
