@@ -25,5 +25,6 @@ pge_top_DRT_SETTINGS := \
 # Timing repair on the routed database, then more detailed routing on
 # what is left (flow/scripts/eco.tcl)
 pge_top_ECO_SETTINGS := \
+    PGE_ECO_REPAIR=0 \
     PGE_ECO_ITERATIONS=3 \
     PGE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R

@@ -11,8 +11,13 @@
 # resized cells legalised (the others locked), the wires of every net
 # whose pins were added or moved destroyed, an incremental global route
 # for those nets and a detailed route that also works on the violations
-# the detailed route stage left. PGE_ECO_REPAIR=0 skips the repair and only
-# routes on. PGE_ECO_ITERATIONS caps the detailed route.
+# the detailed route stage left. PGE_ECO_ITERATIONS caps that route.
+#
+# With PGE_ECO_REPAIR=0 the stage only reports the timing on the extracted
+# wires and passes the database on. In run r12 the detailed route of this
+# stage routed every net again over the wires already there (770,458
+# violations at 30% of its first iteration, at the top), so the repair is
+# off until the round is mended.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
@@ -107,8 +112,16 @@ if {$repair} {
     source $::env(PGE_FLOW_DIR)/scripts/pre_global_route_$level.tcl
     global_route -start_incremental
 
-    repair_timing_helper -setup
-    repair_timing_helper -hold
+    # Rebuffering builds its trees from the global routes and stopped on a
+    # net whose route reached one of its two pins (RSZ-0074, the top, run
+    # r12), so setup is repaired by sizing and the repairs go on past an
+    # error.
+    if {[catch {repair_timing_helper -setup -skip_buffering -skip_gate_cloning} message]} {
+        puts "eco: setup repair stopped: $message"
+    }
+    if {[catch {repair_timing_helper -hold} message]} {
+        puts "eco: hold repair stopped: $message"
+    }
     eco_hold_buffers
 
     # Only new and resized cells move in legalisation
@@ -158,17 +171,18 @@ if {$repair} {
 # =====================================================================
 
 set iterations [expr {[info exists ::env(PGE_ECO_ITERATIONS)] ? $::env(PGE_ECO_ITERATIONS) : 4}]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter $iterations -verbose 1
+if {$repair} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+        -droute_end_iter $iterations -verbose 1
+    if {[env_var_exists_and_non_empty FILL_CELLS]} {
+        filler_placement $::env(FILL_CELLS)
+    }
+    global_connect
+    check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-    filler_placement $::env(FILL_CELLS)
+    eco_extract 5_4_eco_after
+    eco_report "after"
 }
-global_connect
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-eco_extract 5_4_eco_after
-eco_report "after"
 
 orfs_write_db $results/5_route.odb
 write_sdc -no_timestamp $results/5_route.sdc
