@@ -174,8 +174,21 @@ module pge_bucket_writer
     check_word_q <= lane_word;
   end
 
+`ifndef SYNTHESIS
+  // The checks start after the first reset, so that a random start
+  // state is not reported
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       for (int lane = 0; lane < 2; lane++) begin
         if (check_valid_q[lane]) begin
           // The link field of a bucket's first entry is left unknown
@@ -192,5 +205,6 @@ module pge_bucket_writer
       end
     end
   end
+`endif
 
 endmodule

@@ -213,8 +213,21 @@ module pge_coalescer
   // Assertions
   // ===================================================================
 
+`ifndef SYNTHESIS
+  // The checks start after the first reset, so that a random start
+  // state is not reported
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       // Open tags are unique
       if (compare_valid_q) begin
         assert ((hit & (hit - 32'd1)) == 32'd0);
@@ -232,5 +245,6 @@ module pge_coalescer
       end
     end
   end
+`endif
 
 endmodule

@@ -175,10 +175,24 @@ module pge_drainer
   assign pair.line = base_q[half_q] + {6'd0, read_word[ENTRY_ROW_LSB + 4 +: 28]};
 
   // Windows close in turn on the two halves
+`ifndef SYNTHESIS
+  // The checks start after the first reset, so that a random start
+  // state is not reported
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && close_valid) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && close_valid) begin
       assert (!pending_q[close_half]);
     end
   end
+`endif
 
 endmodule

@@ -186,10 +186,24 @@ module pge_extractor
   assign pay_slot = pay_slot_q;
   assign pay_data = pay_data_q;
 
+`ifndef SYNTHESIS
+  // The checks start after the first reset, so that a random start
+  // state is not reported
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (credit_q[0] <= 4'd4 && credit_q[1] <= 4'd4);
     end
   end
+`endif
 
 endmodule

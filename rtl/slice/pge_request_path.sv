@@ -117,8 +117,21 @@ module pge_request_path (
   // Assertions
   // ===================================================================
 
+`ifndef SYNTHESIS
+  // The checks start after the first reset, so that a random start
+  // state is not reported
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (credit_q <= 3'd4 && count_q <= 6'd32);
 
       // A response beat belongs to a request that has left the slice
@@ -127,5 +140,6 @@ module pge_request_path (
       end
     end
   end
+`endif
 
 endmodule

@@ -52,13 +52,27 @@ module pge_skid_buffer #(
   end
 
   // The producer only sends while room is left
+`ifndef SYNTHESIS
+  // The checks start after the first reset, so that a random start
+  // state is not reported
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (count_q != 2'd3);
       if (count_q == 2'd2 && in_valid) begin
         assert (out_take);
       end
     end
   end
+`endif
 
 endmodule

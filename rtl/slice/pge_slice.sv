@@ -389,8 +389,21 @@ module pge_slice
   // Port assertions
   // ===================================================================
 
+`ifndef SYNTHESIS
+  // The checks start after the first reset, so that a random start
+  // state is not reported
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && reset_n) begin
       // The slice's own window count follows the closes
       if (close_valid_q) begin
         assert (close_window_q == open_window);
@@ -402,5 +415,6 @@ module pge_slice
       end
     end
   end
+`endif
 
 endmodule

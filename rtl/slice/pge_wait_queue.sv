@@ -139,13 +139,27 @@ module pge_wait_queue
   // The coalescer stops while the queue could not take its next pair
   assign full = COUNT_BITS'(head_count_q) + store_count_q + COUNT_BITS'(reserve) >= COUNT_BITS'(DEPTH);
 
+`ifndef SYNTHESIS
+  // The checks start after the first reset, so that a random start
+  // state is not reported
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (pop_count <= head_count_q);
       if (push_store) begin
         assert (store_count_q < COUNT_BITS'(STORE));
       end
     end
   end
+`endif
 
 endmodule

@@ -386,8 +386,21 @@ module pge_distributor (
     check_lane_valid_q <= dist_lane_valid_q;
   end
 
+`ifndef SYNTHESIS
+  // The checks start after the first reset, so that a random start
+  // state is not reported
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       for (int lane = 0; lane < 2; lane++) begin
         assert (check_lane_valid_q[lane] == (slice_pair_valid[0][lane] | slice_pair_valid[1][lane]
                                            | slice_pair_valid[2][lane] | slice_pair_valid[3][lane]));
@@ -403,5 +416,6 @@ module pge_distributor (
       end
     end
   end
+`endif
 
 endmodule

@@ -256,8 +256,21 @@ module pge_output_stage (
   // Assertions
   // ===================================================================
 
+`ifndef SYNTHESIS
+  // The checks start after the first reset, so that a random start
+  // state is not reported
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(close_push && !retire && last_count_q == 4'd8));
       assert (!(read_tag_valid_q && queue_valid_q[QUEUE_WORDS-1] && !payload_taken));
       if (half_pending_q && ends_here) begin
@@ -265,5 +278,6 @@ module pge_output_stage (
       end
     end
   end
+`endif
 
 endmodule

@@ -116,8 +116,21 @@ module pge_payload_fifo (
   assign head_valid = head_valid_q;
   assign head_bank  = head_bank_q;
 
+`ifndef SYNTHESIS
+  // The checks start after the first reset, so that a random start
+  // state is not reported
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(push && count_q == 3'd4));
       assert (!(pop && count_q == 3'd0));
       assert (head_valid_q == (count_q != 3'd0));
@@ -126,5 +139,6 @@ module pge_payload_fifo (
       end
     end
   end
+`endif
 
 endmodule

@@ -129,10 +129,24 @@ module pge_read_merge (
   assign axi_arsize  = 3'd5;
   assign axi_arburst = 2'b01;
 
+`ifndef SYNTHESIS
+  // The checks start after the first reset, so that a random start
+  // state is not reported
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(chosen_valid && address_valid_q && spare_valid_q));
     end
   end
+`endif
 
 endmodule

@@ -75,10 +75,24 @@ module pge_request_queue (
   assign head_valid             = (count_q != 3'd0);
   assign {head_line, head_slot} = head;
 
+`ifndef SYNTHESIS
+  // The checks start after the first reset, so that a random start
+  // state is not reported
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
       assert (!(push && count_q == 3'd4));
     end
   end
+`endif
 
 endmodule
