@@ -75,9 +75,9 @@ own-checks: flow-slice-final flow-top-final
 
 .PHONY: own-floorplan-final own-slvt-final
 own-floorplan-final:
-	scripts/check_floorplan.py --level pge_slice --odb $(pge_slice_RESULTS)/6_final.odb --pending signoff/pending
+	scripts/check_floorplan.py --level pge_slice --odb $(pge_slice_RESULTS)/6_final.odb --pending signoff/pending --stage final
 	scripts/check_floorplan.py --level pge_top --odb $(pge_top_RESULTS)/6_final.odb \
-	    --lef $(SLICE_VIEWS)/pge_slice.lef --pending signoff/pending
+	    --lef $(SLICE_VIEWS)/pge_slice.lef --pending signoff/pending --stage final
 
 own-slvt-final:
 	scripts/slvt_share $(pge_slice_RESULTS)/6_final.odb

@@ -15,6 +15,9 @@ database (.odb) or a DEF (.def, read with the ASAP7 LEFs and any --lef).
   --pending FILE  open items; a row 'check_floorplan.LEVEL.CHECK reason'
                   turns that failure into an open item, and a row under
                   which nothing fails is itself a failure
+  --stage STAGE   placed (default) or final; a row
+                  'check_floorplan.LEVEL.STAGE.CHECK reason' holds for
+                  that stage only
 
 The exit status is 0 only when every check passes. A file that is missing or
 cannot be read, or a parameter that is absent, fails the run.
@@ -682,7 +685,7 @@ def check_layers(report, block, level, config):
 def main(argv):
     args = argv[1:]
     options = {"--params": "flow/floorplan.tcl", "--config": None, "--level": None, "--odb": None, "--def": None,
-               "--pending": None}
+               "--pending": None, "--stage": "placed"}
     extra_lefs = []
     positional = []
     while args:
@@ -726,7 +729,9 @@ def main(argv):
     check_macros(report, block, level, params, die, dbu)
     check_chains(report, block, level)
 
-    pending = read_pending(options["--pending"], level)
+    if options["--stage"] not in STAGES:
+        raise CheckError(f"unknown stage {options['--stage']}, expected one of {' '.join(STAGES)}")
+    pending = read_pending(options["--pending"], level, options["--stage"])
     open_items = [check for check in report.failures if check in pending]
     failures = [check for check in report.failures if check not in pending]
     for check in sorted(set(pending) - set(report.failures)):
@@ -744,8 +749,11 @@ def main(argv):
     return 0
 
 
-def read_pending(path, level):
-    """Rows of the pending list that belong to this check and level."""
+STAGES = ("placed", "final")
+
+
+def read_pending(path, level, stage):
+    """Rows of the pending list that belong to this check, level and stage."""
     rows = {}
     if path is None:
         return rows
@@ -761,7 +769,13 @@ def read_pending(path, level):
             if key.startswith(prefix):
                 if not reason.strip():
                     raise CheckError(f"pending row {key} gives no reason")
-                rows[key[len(prefix):]] = reason.strip()
+                check = key[len(prefix):]
+                row_stage, _, rest = check.partition(".")
+                if row_stage in STAGES:
+                    if row_stage != stage:
+                        continue
+                    check = rest
+                rows[check] = reason.strip()
     return rows
 
 
