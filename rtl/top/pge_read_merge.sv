@@ -130,14 +130,25 @@ module pge_read_merge (
   assign axi_arburst = 2'b01;
 
 `ifndef SYNTHESIS
-  // The checks start after the first reset, so that a random start
-  // state is not reported
-  logic reset_seen;
+  // The checks start after the first reset, so that a random start state
+  // is not reported. A reset counts once it has been low for three edges,
+  // because the reset registers ahead of this one can give a pulse of one
+  // or two cycles from a random start.
+  logic       reset_seen;
+  logic [1:0] reset_edges;
 
-  initial reset_seen = 1'b0;
+  initial begin
+    reset_seen  = 1'b0;
+    reset_edges = 2'd0;
+  end
 
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_edges <= 2'd0;
+    end else if (reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+    if (!rst_n && reset_edges >= 2'd2) begin
       reset_seen <= 1'b1;
     end
   end
