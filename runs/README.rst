@@ -166,3 +166,23 @@ produce the figure.
      - 7,672 after the second router iteration, still running
      - 94% of the core with the slices
      - :doc:`r11_clock_trees_routes`
+   * - r12
+     - slice
+     - GDS, full sign-off run
+     - -280 at SS (extracted, sign-off)
+     - -19,860 (flow's report)
+     - -44 at FF
+     - none at global route
+     - 294 router violations after nine iterations
+     - 62.2% of free rows
+     - :doc:`r12_first_pass`
+   * - r12
+     - top
+     - GDS, full sign-off run
+     - -669 at SS (extracted, sign-off)
+     - -28,060 (sign-off, func SS)
+     - -117 at FF
+     - none at global route
+     - 114 router violations after seven iterations
+     - 66.7% of free rows
+     - :doc:`r12_first_pass`

@@ -53,9 +53,9 @@ if {[llength $slices] != 4} {
     error "flat_timing: [llength $slices] slice instances found, 4 expected"
 }
 
-read_spef [required_file $top_dir/parasitics/$corner.spef]
+read_spef [required_file $top_dir/parasitics/$corner_tag.spef]
 foreach slice $slices {
-    read_spef -path [get_full_name $slice] [required_file $slice_dir/parasitics/$corner.spef]
+    read_spef -path [get_full_name $slice] [required_file $slice_dir/parasitics/$corner_tag.spef]
 }
 
 # =====================================================================

@@ -8,13 +8,15 @@ two per cycle. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as a
 top level, `pge_top`, holding four copies of the hardened slice `pge_slice`
 and 28 SRAM macros.
 
-![Placed top of run r10: slices at the corners, bank columns split by the channel, cells coloured by unit](doc/images/pge_top_placed.png)
+![Routed top of run r12: slices at the corners, bank columns split by the channel, cells coloured by unit](doc/images/pge_top_routed.png)
 
-The design is not signed off. The RTL and its testbench pass at both levels,
-both levels place within the timing goal at 1.0 GHz (r07, r10), both have
-clock trees and global routes without overflow (r11), and the first detailed
-routes are running. No level has reached GDS or a full sign-off run yet, and
-the RTL is not frozen.
+The design is not signed off. Both levels have been taken to GDS once and
+through a full run of the sign-off command (r12), which lists every class
+of miss in `signoff/pending`. The routed timing is far from the goal at
+both levels (slice -280 ps, top -669 ps setup at the slow corner), because
+the repair at the global route is skipped and the repair on the routed
+database does not work yet, and the detailed routes were capped and are
+not clean. The RTL is frozen (see below).
 
 ## Targets and measured results
 
@@ -33,15 +35,20 @@ an estimate.
 | top flops in eight chains of 800 | at most 6,400 | 6,343 (chains of 792 and 793) | r10 |
 | slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
 | top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
-| slice utilization of free rows | 54% | 53.5% | r07, `make check-floorplan` |
-| top utilization of free rows | 52% | 51.6% planned | parameter file, r07 |
-| global route overflow, slice / top | none | none / none | r11 |
+| slice utilization of free rows | 54% | 53.5% placed, 62.2% routed | r07; r12, `scripts/check_floorplan.py --stage final` |
+| top utilization of free rows | 52% | 66.7% routed | r12, same check |
+| global route overflow, slice / top | none | none / none | r11, r12 |
 | setup / hold after the clock tree, slice | 0 / 0 | +0.2 / +9.4 ps (flow's view) | r08 |
 | setup / hold after the clock tree, top | 0 / 0 | -1.0 / -70.0 ps (flow's view) | r11 |
+| setup / hold, routed slice, sign-off | 0 / 0 | -280 ps (SS) / -44 ps (FF) | r12, full sign-off run |
+| setup / hold, routed top, sign-off | 0 / 0 | -669 ps (SS) / -117 ps (FF) | r12, full sign-off run |
+| detailed-route violations left, slice / top | 0 | 294 / 114 (routes capped) | r12 |
 | die outline | | 345.600 x 210.600 um (72,783 um2) | r07 |
-| SLVT share | at most 28% | 0.1% of the placed slice | `scripts/slvt_share` |
-| static IR drop, top / slice | 2.0% / 0.4% | not run | |
-| DRC, LVS, timing at both corners | clean | not run | |
+| SLVT share of cells, slice / top | at most 28% | 0.5% / 0.4% routed | r12, `scripts/slvt_share` |
+| static IR drop, top VDD / VSS | 2.0% | 1.71% / 2.03% (estimate) | r12, full sign-off run |
+| static IR drop, slice VDD / VSS | 0.4% | 4.80% / 0.53% (estimate) | r12, full sign-off run |
+| scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r12, `scripts/netsim` |
+| DRC, LVS | clean | not clean (capped routes), see `signoff/pending` | r12 |
 
 ## Use
 
@@ -84,27 +91,56 @@ link to a cache folder.
 - `doc/integration.rst`: notes for chip integration
 - `runs/README.rst`: the run table
 
+## RTL freeze
+
+The RTL is frozen at commit `df507d3`. The first full pass (r12) called
+for one RTL change, in simulation-only code: every assertion block now
+starts after a reset that has been low for three edges, because the
+gate-level runs from random starts failed on checks that ran before the
+first reset. The final netlists still match the RTL (sign-off's rtl and
+equiv checks). A later RTL change needs a reason from a report, a review
+or a failing test.
+
+The die outline that the utilization targets give stays as placed: 345.600
+x 210.600 um (72,783 um2) at the top, with each slice 149.472 x 100.440 um,
+the spine 46.656 um wide and the channel 9.720 um high.
+
+The r12 layouts were built from the RTL before that change (commit
+`ce36c15`). Their netlists are the same, but the flow's stage keys hash the
+RTL, so `make flow-LEVEL-STAGE` now rebuilds both levels from synthesis.
+
 ## Open
 
-- Neither level has reached GDS. The first detailed routes were still
-  iterating when this README was written: the slice at 233 violations after
-  ten iterations, the top at 7,672 after two (r11).
-- The top ran on slice views written from the slice's clock-tree database.
-  Its hold repair stopped at -70 ps on scan paths into the distributor
-  (r11); it must be rerun on the routed slice's views.
-- The repair at the global route is skipped at both levels (r11), so the
-  timing after routing still needs its repair on the routed database, as a
-  scripted stage, which is not written yet.
-- The top grid's doubled M6 band is sized for the unbroken bank columns
-  (review row R21).
-- The full sign-off command, flat timing (`scripts/flat_timing`), the
-  netlist simulations on the final netlists (`make netsim`) and the IR runs
-  have not run on final databases. The netlist simulations passed on the
-  placed netlists.
-- The RTL is not frozen. `rtl/top/pge_slot_valid.sv` does not compile in
-  Icarus (the sign-off bench uses Verilator), and RTL assertions are gated
-  only by the internal reset, so they can fire before a first reset from a
-  random start.
+Every miss of the r12 sign-off runs and of the project's own checks on the
+routed databases stands in `signoff/pending` with its figure and cause.
+The main ones, with the changes planned for the next pass (analyses in the
+r12 record):
+
+- Routed timing (slice -280 ps, top -669 ps setup): the repair at the
+  global route is skipped, and the repair on the routed database (the
+  `eco` stage) is off, because its detailed route routes every net that
+  has a guide again over the existing wires. It needs guides on the
+  touched nets only. At the top, long nets run on M2 and M3 through the
+  channel; a resistance-aware global route with more reserve on M2 and M3
+  is to be judged at the global route.
+- Detailed routes capped at nine (slice) and seven (top) iterations, with
+  294 and 114 violations left. The slice's east strip between the staging
+  SRAM and its ports is at 75% cell density, a third of it hold buffers.
+  Planned: strip widened to 20 um, response pins opposite the SRAM's write
+  data, a minimum input delay from the top's launching register, per-layer
+  reserve on M2 to M5.
+- Top hold and port skew: scan links cross clock-gate branches that the
+  tree leaves 128 ps apart. Planned: chains stitched by clock branch.
+- Slice IR drop 4.80% (limit 0.4%): the SRAM grid's halo cuts the core M5
+  straps, which leaves the first VDD rail above the staging SRAM untied for
+  43 um. Planned: no halo on the SRAM grid and a denser M5 pitch.
+- Top IR drop on VSS 2.03% against the 2.0% share; the doubled M6 band is
+  still sized for the unbroken bank columns (review row R21).
+- Utilization after the tree: slice 62.2% (target 54%), top 66.7% (52%).
+- The top was built on slice views from the slice's clock-tree database;
+  the routed slice's views differ and the top must be rebuilt on them.
+- `rtl/top/pge_slot_valid.sv` does not compile in Icarus (the sign-off
+  bench uses Verilator).
 - Surviving mutants, not killed: the request credit count (three credits
   used instead of four), the coalescer's stall on a hit with every slot
   open, the reset synchronizer's first stage stuck at 1 (release one edge
@@ -113,5 +149,3 @@ link to a cache folder.
   while their valid is low or lengthen BIST within its bound. Each changes
   only timing or something that the interface leaves free, so no port-level
   test can tell it from the design; the rates are unchanged.
-
-`signoff/pending` is empty, because every check that CI runs passes.
