@@ -65,7 +65,11 @@ and the run was stopped. Two trials on a copy of the routed top showed the
 cause: ``detailed_route`` routes every net that has a guide in the
 database, whatever wires it has, and stops with ``DRT-0626 Guide loading
 failed`` when no net has one. An ECO round therefore needs guides on the
-touched nets only, which is not tried yet. For this pass the stage only
+touched nets only. A trial of that on a copy of the routed slice
+(placement parasitics, guides cleared on every net that kept its wires)
+did not reach the detailed route: the setup repair stopped on RSZ-0074
+again, and the incremental global route ended with ``GRT-0116 Global
+routing finished with congestion`` for the 4,083 nets it had to route. For this pass the stage only
 reports the timing on the extracted wires (``PGE_ECO_REPAIR=0``):
 
 .. list-table::
