@@ -44,3 +44,13 @@ name           = "scan_clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# ---------------------------------------------------------------
+# Outline at RTL freeze
+# ---------------------------------------------------------------
+
+# 149.472 x 100.440 um, sized for 54% starting utilization of the
+# rows left by macros, halos and the keep-out.
+[[goal]]
+figure = "die_area_um2"
+max    = 15013.0

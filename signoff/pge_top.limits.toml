@@ -97,3 +97,13 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_payloads_per_cycle"
 min    = 1.96
+
+# ---------------------------------------------------------------
+# Outline at RTL freeze
+# ---------------------------------------------------------------
+
+# 345.600 x 210.600 um, sized for 52% starting utilization of the
+# rows left by the slices, macros, halos and the keep-out.
+[[goal]]
+figure = "die_area_um2"
+max    = 72784.0
