@@ -47,8 +47,10 @@ set core_x_hi [expr {$slice_width - $slice_margin}]
 set core_y_hi [expr {$slice_height - $slice_margin}]
 
 # Room between the staging SRAM and the east edge for the port registers
-# and the extractor, which read and write its pins
-set staging_strip 14.000
+# and the extractor, which read and write its pins. At 14 um the strip
+# held 4,210 cells at 75% density (89% against the pins) and most of the
+# routing violations of run r12.
+set staging_strip 20.000
 
 # =====================================================================
 # Positions

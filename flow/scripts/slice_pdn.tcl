@@ -23,7 +23,9 @@ define_pdn_grid -name slice -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.540 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.540 -offset 0 -followpins
-add_pdn_stripe -grid slice -layer M5 -width 0.120 -spacing 0.072 -pitch 4.320 -offset 0.300
+# At a 4.32 um pitch the M5 straps left VDD at 4.8% (run r12); 2.16 um
+# halves the rail length between vias.
+add_pdn_stripe -grid slice -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 0.300
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 0.513
 
 add_pdn_connect -grid slice -layers {M1 M2}
@@ -35,9 +37,11 @@ add_pdn_connect -grid slice -layers {M5 M6}
 # =====================================================================
 
 # The SRAMs' supply rails are horizontal M4 across the whole macro, so
-# M5 straps at twice the core density cross them and step up to M6.
+# M5 straps cross them and step up to M6. The grid has no halo, because a
+# 2 um halo cut the core's M5 straps short of the macro and left the first
+# VDD rail above the staging SRAM without a via for 43 um (run r12).
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_64x256} \
-    -voltage_domains CORE -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
+    -voltage_domains CORE -halo {0 0 0 0} -grid_over_boundary
 
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 1.000
 

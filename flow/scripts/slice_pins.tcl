@@ -4,9 +4,11 @@
 
 # Every signal goes to or comes from the spine, so all pins sit on the
 # local east edge, on M4 tracks, below the keep-out corner. The groups run
-# from south to north in the order of the logic behind them: responses
-# beside the staging buffer, then payloads, requests, clock and test,
-# and the pair and window ports nearest the bucket writer.
+# from south to north in the order of the logic behind them: payloads
+# opposite the staging SRAM's read data (its lowest 12 um), responses
+# opposite its write data, then requests, clock and test, and the pair and
+# window ports nearest the bucket writer. With the responses first (run
+# r12) both flows crossed the strip beside the SRAM.
 
 source $::env(PGE_FLOW_DIR)/floorplan.tcl
 source $::env(PGE_SCRIPTS)/pins.tcl
@@ -14,8 +16,8 @@ source $::env(PGE_SCRIPTS)/pins.tcl
 set block [ord::get_db_block]
 
 set pin_groups {
-    {resp_data* resp_slot* resp_last resp_error resp_valid}
     {pay_data* pay_slot* pay_valid* pay_credit*}
+    {resp_data* resp_slot* resp_last resp_error resp_valid}
     {req_line* req_slot* req_valid req_credit}
     {scan_in* scan_out* scan_en test_mode clk rst_n bist_start bist_done bist_fail}
     {drain_done drain_half retired*}
