@@ -44,16 +44,18 @@ sdc  = ["flow/constraints/pge_slice.shift.sdc"]
 
 # Both sides of every slice port are registered. The top's side crosses up
 # to 200 um of spine and channel, so it gets 600 ps and the slice 400 ps.
+# The inputs' least delay is 25 ps, below the fastest top flop's clock to
+# output at the fast corner (26.8 ps, LVT SDFHx1, no load), in both modes.
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.60]
+input_ns  = [0.025, 0.60]
 output_ns = [0.0, 0.60]
 
 [[timing.port]]
 name       = ["*"]
 modes      = ["shift"]
-input_pct  = [0.0, 40.0]
+input_pct  = [0.25, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]

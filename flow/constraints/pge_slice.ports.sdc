@@ -14,6 +14,16 @@
 # also holds the 30 ps uncertainty. In shift both sides take the 40% of the
 # period that the top ports have.
 
+# The shortest path into the slice starts at a top register's clock pin.
+# The fastest top flop (SDFHx1 in LVT) takes 26.8 ps from clock to QN at
+# the fast corner with the sharpest clock edge and no load, before any wire
+# or buffer, so 25 ps is the least that any input sees after the clock
+# edge. With 0 here (run r12) the slice carried 1,056 hold buffers behind
+# its inputs. On the way out, every top register that captures a slice
+# output is a scan flop, whose hold time at the fast corner is at most
+# -1.8 ps, so outputs keep 0. Flat timing at the fast corner checks both.
+set input_floor 25
+
 # =====================================================================
 # Drivers and loads
 # =====================================================================
@@ -30,7 +40,7 @@ set outside [at_mean_arrival $budget_clock]
 # =====================================================================
 
 set_input_delay  {*}$outside -max $slice_budget [input_ports pair_* close_*]
-set_input_delay  {*}$outside -min 0             [input_ports pair_* close_*]
+set_input_delay  {*}$outside -min $input_floor  [input_ports pair_* close_*]
 
 # =====================================================================
 # Drain report to the distributor
@@ -46,14 +56,14 @@ set_output_delay {*}$outside -min 0             [output_ports drain_*]
 set_output_delay {*}$outside -max $slice_budget [output_ports req_*]
 set_output_delay {*}$outside -min 0             [output_ports req_*]
 set_input_delay  {*}$outside -max $slice_budget [input_ports req_credit]
-set_input_delay  {*}$outside -min 0             [input_ports req_credit]
+set_input_delay  {*}$outside -min $input_floor  [input_ports req_credit]
 
 # =====================================================================
 # Responses from the fan-out
 # =====================================================================
 
 set_input_delay  {*}$outside -max $slice_budget [input_ports resp_*]
-set_input_delay  {*}$outside -min 0             [input_ports resp_*]
+set_input_delay  {*}$outside -min $input_floor  [input_ports resp_*]
 
 # =====================================================================
 # Payloads to the scatter crossbar
@@ -62,14 +72,14 @@ set_input_delay  {*}$outside -min 0             [input_ports resp_*]
 set_output_delay {*}$outside -max $slice_budget [output_ports pay_*]
 set_output_delay {*}$outside -min 0             [output_ports pay_*]
 set_input_delay  {*}$outside -max $slice_budget [input_ports pay_credit retired]
-set_input_delay  {*}$outside -min 0             [input_ports pay_credit retired]
+set_input_delay  {*}$outside -min $input_floor  [input_ports pay_credit retired]
 
 # =====================================================================
 # Reset, test and BIST
 # =====================================================================
 
 set_input_delay  {*}$outside -max $slice_budget [input_ports rst_n bist_start]
-set_input_delay  {*}$outside -min 0             [input_ports rst_n bist_start]
+set_input_delay  {*}$outside -min $input_floor  [input_ports rst_n bist_start]
 set_output_delay {*}$outside -max $slice_budget [output_ports bist_done bist_fail]
 set_output_delay {*}$outside -min 0             [output_ports bist_done bist_fail]
 
