@@ -53,7 +53,8 @@ PGE_SYNTH_DONT_USE := $(PGE_DONT_USE) *_ASAP7_75t_SL
 # =====================================================================
 
 PGE_PARAMETERS  := $(PGE_FLOW)/floorplan.tcl $(PGE_FLOW)/scripts/outline.tcl \
-                   $(PGE_FLOW)/scripts/pins.tcl $(PGE_FLOW)/scripts/keepout.tcl
+                   $(PGE_FLOW)/scripts/pins.tcl $(PGE_FLOW)/scripts/keepout.tcl \
+                   $(PGE_FLOW)/scripts/wire_rc.tcl
 PGE_CONSTRAINTS  = $(wildcard $(PGE_FLOW)/constraints/*.tcl $(PGE_FLOW)/constraints/*.sdc)
 PGE_SCAN_FILES   = $(if $(filter 1,$(SCAN)),$(PGE_FLOW)/scan/scan_swap.tcl $(PGE_FLOW)/scan/scan_stitch.tcl)
 PGE_CHECKS      := $(PGE_FLOW)/scripts/post_global_place.tcl $(PGE_FLOW)/scripts/placed_checks.tcl \

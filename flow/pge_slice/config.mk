@@ -36,6 +36,9 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PGE_MACRO_LIBS)
 # The typical view serves the top-level power and IR runs
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PGE_MACRO_LIBS)
 
+# Signal wires are estimated from the routes of run r12 (wire_rc.tcl).
+export LAYER_PARASITICS_FILE = $(PGE_SCRIPTS)/wire_rc.tcl
+
 # =====================================================================
 # Stages
 # =====================================================================

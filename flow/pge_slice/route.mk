@@ -6,13 +6,16 @@
 # route alone and the detailed route settings to the detailed route
 # alone, and each stage reruns only when its own settings change.
 #
-# The repair at the global route added 756 hold buffers, and the
-# incremental route after it then ripped up congested nets for over 30
-# minutes without an end (run r11). The repair there is skipped, and the
-# timing left after routing is repaired on the routed database.
+# The repair at the global route runs again. In run r11 it added 756 hold
+# buffers, most of them in the crowded east strip, and its incremental
+# route did not end in 30 minutes; the strip is wider now and the inputs'
+# least delay is set, which removes most of those buffers.
+#
+# The global route's wire estimate came within 6 ps of the extracted
+# routes at the median (run r12), so its repair keeps a margin of 20 ps.
 pge_slice_GRT_SETTINGS := \
     PRE_GLOBAL_ROUTE_TCL=$(PGE_FLOW)/scripts/pre_global_route_slice.tcl \
-    SKIP_INCREMENTAL_REPAIR=1
+    SETUP_SLACK_MARGIN=20
 
 # Detailed routing took 16 to 26 minutes an iteration at first and 8 at
 # the end, and stood at 233 violations after ten iterations, most of them

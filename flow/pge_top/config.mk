@@ -42,6 +42,9 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(PGE_MACRO_LIBS) $(PGE_SLICE_VIE
 # The register file has no layout.
 export GDS_ALLOW_EMPTY  = fake.*
 
+# Signal wires are estimated from the routes of run r12 (wire_rc.tcl).
+export LAYER_PARASITICS_FILE = $(PGE_SCRIPTS)/wire_rc.tcl
+
 # =====================================================================
 # Stages
 # =====================================================================

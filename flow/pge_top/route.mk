@@ -6,11 +6,12 @@
 # route alone and the detailed route settings to the detailed route
 # alone, and each stage reruns only when its own settings change.
 #
-# As in the slice (run r11), the repair at the global route is skipped and
-# the timing left after routing is repaired on the routed database.
+# The repair at the global route runs, on the global route's own wire
+# estimate, which came within 11 ps of the extracted routes at the median
+# in run r12; it keeps a margin of 20 ps.
 pge_top_GRT_SETTINGS := \
     PRE_GLOBAL_ROUTE_TCL=$(PGE_FLOW)/scripts/pre_global_route_top.tcl \
-    SKIP_INCREMENTAL_REPAIR=1
+    SETUP_SLACK_MARGIN=20
 
 # Detailed routing took 24 and 32 minutes for the first two iterations
 # at six threads and stood at 7,672 violations (run r11). For the first

@@ -2,11 +2,16 @@
 # pre_global_route_slice.tcl  Global routing layers and adjustment
 # ---------------------------------------------------------------------
 
-# The platform reserves 25% of every layer at the floorplan, and this
-# hook sets the share again before the global route. With it, ten tracks of
-# overflow stayed at the keep-out's edge, where the M1 to M4 blockage
-# covers a grid cell in part, and the router asked for 22% (GRT-0704,
-# run r08). The slice uses 47% of its resources on average.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.20
+# A flat 0.20 on M2 to M5 (run r12) left M2 and M3 crowded against the
+# port wall and the staging SRAM's pins, where the detailed route left most
+# of its violations. The lower layers keep more in reserve for the
+# detailed router's pin access, and M4 and M5 take the long wires. In a
+# trial global route on the r11 placement this lowered M2 demand by 19%
+# and M3 by 10%, without overflow.
+set_global_routing_layer_adjustment M2 0.35
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.05
+
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
