@@ -3,7 +3,11 @@
 # ---------------------------------------------------------------------
 
 # The scan flops are split into eight groups of equal count by recursive
-# bisection of the placement, and each group is chained in a serpentine.
+# bisection of the placement. Within a group the flops of one clock gate
+# are chained together, each gate's run in a serpentine, because the tree
+# leaves gated branches up to 128 ps apart and a scan link across two of
+# them needed hold buffers (3,503 of 4,529 such links at the top in run
+# r12, none of 1,814 links inside a branch).
 # Chain k runs from scan_in[first+k] to scan_out[first+k], where the top's
 # own chains take bits 39:32 and the slice's bits 7:0. SDFH has only QN, so
 # every stage inverts the shifted data.
@@ -182,6 +186,50 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# Clock gate that drives the flop, or an empty name on the free tree
+proc clock_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                return [[$iterm getInst] getName]
+            }
+        }
+    }
+    return {}
+}
+
+# One run a clock branch, the runs in a serpentine of their centres, each
+# run turned to start near the end of the one before
+proc branch_order {items} {
+    set runs [dict create]
+    foreach item $items {
+        dict lappend runs [lindex $item 3] $item
+    }
+    set centres {}
+    dict for {branch members} $runs {
+        set sum_x 0
+        set sum_y 0
+        foreach item $members {
+            incr sum_x [lindex $item 1]
+            incr sum_y [lindex $item 2]
+        }
+        lappend centres [list $branch [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    }
+    set ordered {}
+    foreach centre [serpentine $centres] {
+        set run [serpentine [dict get $runs [lindex $centre 0]]]
+        if {[llength $ordered]} {
+            set last [lrange [lindex $ordered end] 1 2]
+            if {[distance $last [lrange [lindex $run end] 1 2]] < [distance $last [lrange [lindex $run 0] 1 2]]} {
+                set run [lreverse $run]
+            }
+        }
+        lappend ordered {*}$run
+    }
+    return $ordered
+}
+
 # Port location, or an empty list while pins are unplaced
 proc port_location {bterm} {
     foreach bpin [$bterm getBPins] {
@@ -206,7 +254,7 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
         error "scan_stitch: [$inst getName] is not placed, so chains cannot follow placement"
     }
-    lappend flops [list $inst {*}[center $inst]]
+    lappend flops [list $inst {*}[center $inst] [clock_branch $inst]]
 }
 set flop_count [llength $flops]
 if {$flop_count == 0} {
@@ -281,7 +329,7 @@ foreach item $flops {
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [expr {$first_port + $chain}]
-    set ordered [serpentine [lindex $groups [dict get $assigned $chain]]]
+    set ordered [branch_order [lindex $groups [dict get $assigned $chain]]]
 
     # Start at the end nearer scan_in
     set place [port_location [port_term $block "scan_in\[$port\]"]]
@@ -335,7 +383,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
 
-    puts "scan_stitch: chain $chain scan_in\[$port\] to scan_out\[$port\], [llength $ordered] flops"
+    set crossings 0
+    for {set index 1} {$index < [llength $ordered]} {incr index} {
+        if {[lindex $ordered $index 3] ne [lindex $ordered [expr {$index - 1}] 3]} {
+            incr crossings
+        }
+    }
+    puts "scan_stitch: chain $chain scan_in\[$port\] to scan_out\[$port\], [llength $ordered] flops, $crossings links between clock branches"
 }
 
 # =====================================================================
