@@ -30,11 +30,18 @@ proc block_keepout {box halo {clip {}}} {
     # Cells
     odb::dbBlockage_create $block $halo_lo_x $halo_lo_y $halo_hi_x $halo_hi_y
 
-    # Wires on M1 to M4
+    # Wires on M1 to M4. The obstruction reaches 0.6 um (one global-route
+    # cell) past the box, because the global router plans by cells that
+    # straddle the box's edge, and three nets of run r12 dropped from M5 to
+    # M4 on tracks just inside it. The margin lies within the cell-free halo.
+    set wire_margin 0.6
+    set wire_lo_x [expr {round(max($x_lo - $wire_margin, $clip_lo_x) * $dbu)}]
+    set wire_lo_y [expr {round(max($y_lo - $wire_margin, $clip_lo_y) * $dbu)}]
+    set wire_hi_x [expr {round(min($x_hi + $wire_margin, $clip_hi_x) * $dbu)}]
+    set wire_hi_y [expr {round(min($y_hi + $wire_margin, $clip_hi_y) * $dbu)}]
     foreach layer_name {M1 M2 M3 M4} {
         odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-            [expr {round($x_lo * $dbu)}] [expr {round($y_lo * $dbu)}] \
-            [expr {round($x_hi * $dbu)}] [expr {round($y_hi * $dbu)}]
+            $wire_lo_x $wire_lo_y $wire_hi_x $wire_hi_y
     }
 
     # Rows, split at the halo
