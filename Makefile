@@ -6,6 +6,7 @@
 
 include flow/flow.mk
 include scripts/netsim/netsim.mk
+include flow/handoff.mk
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_DIR  := build/signoff-make
@@ -98,7 +99,9 @@ own-check-cases:
 	tests/cases/slvt_share/run
 	tests/cases/netsim/run
 	tests/cases/flat_timing/run
+	tests/cases/ir_report/run
 
 .PHONY: help
 help:
 	@echo "make bench | model | early | check-floorplan | own-check-cases | ci | signoff | flow-LEVEL-STAGE"
+	@echo "make views | bump-map | ir-report | timing | handoff-pictures"
