@@ -85,10 +85,9 @@ The block has one clock port, ``clk``. In functional use it carries
 ``core_clk`` at 1.0 GHz. For scan shift a tester drives the same port at
 100 MHz (``scan_clk``). The block has no clock multiplexer and generates no
 clock of its own. Its clock tree starts at the ``clk`` pin and is balanced
-inside, and the Liberty view of the block is to carry the insertion delay in
-its arcs. The block's own tree has not been run yet, and no Liberty view of
-the block exists (section 6). Setup is to be signed off at SS, 0.63 V, 100 C
-with 5% OCV and 30 ps uncertainty, and hold at SS and FF with 8 ps.
+inside, and the Liberty views of the block carry the insertion delay in
+their arcs (section 6). Setup is to be signed off at SS, 0.63 V, 100 C with
+5% OCV and 30 ps uncertainty, and hold at SS and FF with 8 ps.
 
 The two modes are set by ``scan_en`` and ``test_mode``, both 0 in functional
 use and both 1 for shift.
@@ -122,12 +121,50 @@ abstract are the M9 straps under the bump sites of the map in section 5.2,
 and the block is fed through those bumps alone. The grid inside reaches M7,
 the slices' M6 grid and the standard-cell rails from the M8 and M9 mesh.
 
-The peak is the sustained workload at full rate, estimated at about 100 mW,
-of which the macros account for at most 52 mW. The block's static drop is to
-be held to 2.4% of the supply at peak (2.0% in the top, 0.4% in the slices),
-which is 3% at 1.25 times peak. No power or IR run has been made yet. The
-drop in the package and bumps is outside that figure. These power figures are
-estimates on abstract SRAM models with a typical-only view.
+The peak is the sustained workload at full rate. The block's static drop is
+to be held to 3% of the supply on each rail at 1.25 times peak power. The
+drops of the two levels add, so at peak the top is given 2.0% and the slices
+0.4%, which is 2.5% and 0.5% at 1.25 times peak. The drop in the package and
+bumps is outside that figure.
+
+``make ir-report`` takes the per-net voltage files of the full sign-off runs
+of both levels, which are made at the peak power at TT, and scales every
+drop by 1.25. Static drop is linear in the load current, so no solver is run
+again. At each slice it adds the top's drop at the slice's supply pins to
+the slice's own worst drop. The report fails when an input is missing or
+cannot be read, and when any slice is over 3%.
+
+The figures of run r12 at 1.25 times peak are listed below. The top's run
+counts 218 mW at peak, of which each slice is 36.2 mW. They rest on abstract
+SRAM models with a typical-only view, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - rail
+     - top, worst
+     - slice, worst
+     - sum at the slices
+     - limit
+   * - VDD
+     - 2.14%
+     - 6.01%
+     - 7.84% to 8.14%
+     - 3%
+   * - VSS
+     - 2.53%
+     - 0.66%
+     - 2.57% to 3.20%
+     - 3%
+
+The limit is not met. The slice's VDD drop lies on the first rail above its
+staging SRAM, and the top's worst VSS drop lies at the supply pins of
+``u_slice1``. The map below shows the top's drop around the depopulated
+bump and the bank columns at 1.25 times peak (run r12).
+
+.. image:: images/pge_top_ir.png
+   :width: 100%
 
 5.2 Bump map
 ------------
@@ -136,9 +173,18 @@ The bumps are on a 50 um pitch, alternating VDD and VSS as a checkerboard
 over the whole block, and the array is anchored on the keep-out centre. Site
 (i, j) lies at x = 7.360 + 50 i and y = 26.360 + 50 j um (i from 0 to 6,
 j from 0 to 3) and carries VDD when i + j is even. Each pad is 14 um square.
-The site (4, 2) at (207.360, 126.360) lies over the keep-out and is left out,
-which leaves 13 VDD and 14 VSS bumps. The package's bump array must match
-these sites. ``make flow-bumps`` writes them to ``bumps.csv`` (section 6).
+The site (4, 2) at (207.360, 126.360), named ``B2_4``, lies over the keep-out
+and is depopulated, which leaves 13 VDD and 14 VSS bumps. The package's bump
+array must match these sites.
+
+The map is kept as ``doc/bump_map.txt``, one row a site with its name, net,
+centre in the block's frame and pitch. It is generated from the floorplan
+parameters, and ``make bump-map`` generates it again and fails when the
+committed copy differs. ``make flow-bumps`` writes the same sites, with the
+IR feed points on the M9 straps under each pad, for the flow.
+
+.. image:: images/bump_map.png
+   :width: 80%
 
 5.3 Keep-out
 ------------
@@ -155,62 +201,103 @@ its wiring on M1 to M4 belong to the chip.
 6 Hand-off Views
 ================
 
-The views are built under ``build/`` of the block's own checkout, never
-committed. The table below gives each view, the make target that produces it
-and where it is written. ``LEVEL`` is ``pge_top`` or ``pge_slice``.
+6.1 Views
+---------
+
+``make views`` writes the views of each level into ``build/views/LEVEL/``
+(``LEVEL`` is ``pge_top`` or ``pge_slice``) from the level's final database
+and GDS with the committed scripts and constraints. A key file in
+``build/views/keys/`` holds the hashes of that database, its GDS, the view
+scripts, the constraints and the level's settings, so a level's views are
+written again whenever the content of one of them changes. The views are
+never committed. They are listed in the table below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 38 26
+   :widths: 18 24 58
 
    * - view
-     - make target
-     - location
-     - status
+     - file
+     - how it is made
    * - GDS
-     - ``flow-slice-final``, ``flow-top-final``
-     - ``build/flow/LEVEL/results/asap7/LEVEL/base/6_final.gds``
-     - not built, because neither level is routed
-   * - LEF
-     - ``flow-slice-views`` (slice abstract for the top)
-     - ``build/flow/pge_slice/views/``
-     - written from the placed slice (``SLICE_VIEW_SOURCE=3_place``) for the
-       top's placement and early check, and by default taken from the final
-       database, which does not exist yet
-   * - Liberty, slow, fast and typical
-     - ``flow-slice-views`` (slice)
-     - ``build/flow/pge_slice/views/``
-     - as the LEF
-   * - LEF and Liberty of ``pge_top``
-     - not yet defined
-     - not yet defined
-     - not built
-   * - synthesized netlist
-     - ``flow-slice-synth``, ``flow-top-synth``
-     - ``build/flow/LEVEL/results/asap7/LEVEL/base/1_2_yosys.v``
-     - built by the synthesis targets, without scan
-   * - final netlist
-     - ``signoff run signoff/LEVEL.toml``
-     - ``build/signoff/LEVEL/layout/final.v``
-     - not built
-   * - SPEF, per corner
-     - ``signoff run signoff/LEVEL.toml``
-     - ``build/signoff/LEVEL/parasitics/``
-     - not built
+     - ``LEVEL.gds``
+     - The final stage's ``6_final.gds``. The top's already holds the slice's
+       final layout. The SRAM and register file macros have no layout in the
+       platform and stay empty cells.
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database.
+   * - Liberty, slow, typical and fast
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - ``write_timing_model`` in one OpenROAD session a corner, on the final
+       database with the final stage's extracted parasitics and propagated
+       clocks, from ``LEVEL.flow.sdc`` without its port drivers. The clock
+       pin carries the mean clock arrival at the level's registers as its
+       clock tree path.
+   * - gate netlist
+     - ``LEVEL.v``, ``LEVEL.pg.v``
+     - ``write_verilog`` on the final database, without the physical-only
+       cells, the second with supply pins.
+   * - SPEF
+     - ``LEVEL_rc0.spef``
+     - OpenRCX on the final database with the platform's extraction rules.
+       These hold one process corner, ``rc0``, which serves every timing
+       corner.
    * - SDC, modes ``func`` and ``shift``
-     - none (source files)
-     - ``flow/constraints/LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - written
-   * - bump map
-     - ``flow-bumps``
-     - ``build/flow/pge_top/bumps/bumps.csv``, with the IR feed points in
-       ``bump_points.csv``
-     - written from the parameter file
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``flow/constraints/LEVEL.MODE.sdc`` read on the final database with
+       its extracted wires at the slow corner, written with ``write_sdc``.
 
-The block is not signed off. The slice has reached its clock tree and a
-global route (run r08), and the top detailed placement (runs r07 and r08).
-No view above comes from a routed database yet, so every timing or power
-figure taken from them is preliminary.
+A session with several corners loaded gives the fast view the slow corner's
+clock-to-output, which hides hold misses above the block, so each Liberty
+view is written alone. A port driver in the constraints would be counted
+into every arc of the model, so the views are written without one. The port
+budgets in the written SDC refer to the register clock pin nearest the mean
+clock arrival of that database (``-reference_pin``), so the SDC holds for
+the database that it was written from only.
+
+Every timing view rests on the SRAM and register file macros' typical-only
+Liberty, which stands in at every corner with a 10% derate. Timing figures
+taken from the views are therefore estimates. The block is not signed off,
+and its open items stand in ``signoff/pending``.
+
+6.2 Reports
+-----------
+
+The reports of the hand-off are written under ``build/`` by the targets in
+this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - target
+     - output
+     - contents
+   * - ``make bump-map``
+     - ``build/handoff/bump_map.txt``
+     - the map of section 5.2, compared with ``doc/bump_map.txt``
+   * - ``make ir-report``
+     - ``build/handoff/ir_report.txt``
+     - static drop per level and rail at 1.25 times peak, and the sum at
+       each slice (section 5.1)
+   * - ``make timing``
+     - ``build/timing/LEVEL/MODE.CORNER.log``, ``build/timing/summary.txt``
+     - setup and hold figures, the worst paths, and slew, capacitance and
+       fanout violators of each level and mode at SS and FF, on the views'
+       extracted wires
+   * - ``make timing``
+     - ``build/timing/flat/``
+     - flat setup and hold of the top with its four slices
+       (``scripts/flat_timing``) on the views' netlists and SPEF
+   * - ``make handoff-pictures``
+     - ``doc/images/bump_map.png``, ``doc/images/pge_top_ir.png``
+     - the pictures of section 5
+
+``scripts/timing_excerpt`` prints a short table of the timing figures and
+the worst path of each session, for a run record. The timing target fails
+when a session does not end with its figures. Negative slack is left to the
+sign-off run and ``scripts/flat_timing``.
 
 7 What the Chip Must Provide
 ============================

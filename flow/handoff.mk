@@ -105,7 +105,8 @@ timing: timing-levels timing-flat
 
 timing-levels: views
 	@mkdir -p $(HANDOFF_TIMING)
-	scripts/level_timing $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF_CORES)
+	scripts/level_timing $(HANDOFF_VIEWS) $(HANDOFF_TIMING) $(HANDOFF_CORES) \
+	    $(pge_slice_RESULTS)/6_final.odb $(pge_top_RESULTS)/6_final.odb
 
 # scripts/flat_timing reads the layout of a sign-off run's folder. The
 # views stand in for it here.
