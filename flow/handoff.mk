@@ -109,7 +109,8 @@ timing-levels: views
 	    $(pge_slice_RESULTS)/6_final.odb $(pge_top_RESULTS)/6_final.odb
 
 # scripts/flat_timing reads the layout of a sign-off run's folder. The
-# views stand in for it here.
+# views stand in for it here. It also fails on negative slack, so the
+# target asks only that its four sessions ended with their figures.
 timing-flat: views
 	for level in $(HANDOFF_LEVELS); do \
 	    mkdir -p $(HANDOFF_FLAT)/$$level/layout $(HANDOFF_FLAT)/$$level/parasitics; \
