@@ -27,6 +27,17 @@ name  = "fakeregfile_128x64"
 model = ["models/pge_sram_fault_pkg.sv", "models/fakeregfile_128x64.sv"]
 
 # ---------------------------------------------------------------------
+# Bench of the slice ports
+# ---------------------------------------------------------------------
+
+# The top's bench cannot see the slice ports, so the request credits and
+# the payload lane credits are checked here with the slice alone.
+[[extra_bench]]
+top      = "pge_slice_tb"
+files    = ["tb/pge_ref_model.sv", "tb/pge_slice_tb.sv"]
+plusargs = ["+test=credits +seed=1", "+test=random +seed=2"]
+
+# ---------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------
 
