@@ -212,7 +212,34 @@ global route (run r08), and the top detailed placement (runs r07 and r08).
 No view above comes from a routed database yet, so every timing or power
 figure taken from them is preliminary.
 
-7 What the Chip Must Provide
+7 Simulation
+============
+
+The RTL and the netlists are simulated with the tools below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - simulator
+     - reads
+     - use
+   * - Verilator 5
+     - RTL, SRAM models, testbench
+     - the self-checking testbench, coverage and mutants
+   * - Icarus 13
+     - final netlists, SRAM models
+     - four-state reset, scan shift through every chain, memory BIST
+
+The RTL does not elaborate in Icarus 13. Icarus accepts a variable index in
+a select of a packed array only on the last dimension selected, and
+``pge_slot_valid`` indexes ``quarter_valid`` and ``quarter_valid_q``
+(8 x 4 x 2 bits) with the loop variables ``bank`` and ``quarter`` inside an
+``always_comb`` loop. Every other RTL file elaborates. A chip simulation that
+reads the RTL in Icarus must index these two arrays as one dimension of 32
+entries (entry 4 x bank + quarter), or use the netlist instead.
+
+8 What the Chip Must Provide
 ============================
 
 The block relies on the following from its surroundings:

@@ -139,13 +139,27 @@ r12 record):
 - Utilization after the tree: slice 62.2% (target 54%), top 66.7% (52%).
 - The top was built on slice views from the slice's clock-tree database;
   the routed slice's views differ and the top must be rebuilt on them.
-- `rtl/top/pge_slot_valid.sv` does not compile in Icarus (the sign-off
-  bench uses Verilator).
-- Surviving mutants, not killed: the request credit count (three credits
-  used instead of four), the coalescer's stall on a hit with every slot
-  open, the reset synchronizer's first stage stuck at 1 (release one edge
-  earlier, inside the interface's range), the crossbar arbiter's grant
-  order (order free) and three slice control mutants that change pins only
-  while their valid is low or lengthen BIST within its bound. Each changes
-  only timing or something that the interface leaves free, so no port-level
-  test can tell it from the design; the rates are unchanged.
+- The RTL does not elaborate in Icarus 13. `rtl/top/pge_slot_valid.sv`
+  selects `quarter_valid[bank][quarter]` and `quarter_valid_q[bank][quarter]`
+  with the loop variable `bank` on the leading packed dimension, and Icarus
+  takes a variable index only on the last dimension of a packed select. No
+  simulation of the project needs it, because the testbench runs the RTL in
+  Verilator and `scripts/netsim` runs Icarus on netlists only. The
+  Matelasse-PGE Integration Notes, section 7, give the limit to users of
+  the RTL.
+- Surviving mutants. Each changes only something that the interface
+  leaves free, so no test at the ports can tell it from the design:
+  the reset synchronizer's first stage stuck at 1 (`pair_ready` and
+  `axi_rready` rise at the fourth edge after the release instead of the
+  fifth, and the interface holds them low only to the third), the
+  coalescer's stall on a hit with every slot open (the pair merges once a
+  slot is freed), the crossbar arbiter's grant order (order free), and
+  three slice control mutants that reload registers while their valid is
+  low (`pay_slot` and `pay_data` of lane 0, the coalescer's decision
+  register) or lengthen a BIST session within its 3,000-cycle bound.
+  The request credit count (three credits used instead of four) is killed
+  by the slice-port testbench `tb/pge_slice_tb.sv`, whose `credits` run
+  holds the top's request queue for 300 cycles and requires the slice to
+  hold four requests and never five. It is an extra bench of the slice's
+  sign-off configuration and does not count at a release, where the
+  top-level bench alone catches 28 of 30 and 17 of 20 slice mutants.
