@@ -299,7 +299,34 @@ the worst path of each session, for a run record. The timing target fails
 when a session does not end with its figures. Negative slack is left to the
 sign-off run and ``scripts/flat_timing``.
 
-7 What the Chip Must Provide
+7 Simulation
+============
+
+The RTL and the netlists are simulated with the tools below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - simulator
+     - reads
+     - use
+   * - Verilator 5
+     - RTL, SRAM models, testbench
+     - the self-checking testbench, coverage and mutants
+   * - Icarus 13
+     - final netlists, SRAM models
+     - four-state reset, scan shift through every chain, memory BIST
+
+The RTL does not elaborate in Icarus 13. Icarus accepts a variable index in
+a select of a packed array only on the last dimension selected, and
+``pge_slot_valid`` indexes ``quarter_valid`` and ``quarter_valid_q``
+(8 x 4 x 2 bits) with the loop variables ``bank`` and ``quarter`` inside an
+``always_comb`` loop. Every other RTL file elaborates. A chip simulation that
+reads the RTL in Icarus must index these two arrays as one dimension of 32
+entries (entry 4 x bank + quarter), or use the netlist instead.
+
+8 What the Chip Must Provide
 ============================
 
 The block relies on the following from its surroundings:
