@@ -30,15 +30,17 @@ proc block_keepout {box halo {clip {}}} {
     # Cells
     odb::dbBlockage_create $block $halo_lo_x $halo_lo_y $halo_hi_x $halo_hi_y
 
-    # Wires on M1 to M4. The obstruction reaches 0.6 um (one global-route
-    # cell) past the box, because the global router plans by cells that
-    # straddle the box's edge, and three nets of run r12 dropped from M5 to
-    # M4 on tracks just inside it. The margin lies within the cell-free halo.
-    set wire_margin 0.6
-    set wire_lo_x [expr {round(max($x_lo - $wire_margin, $clip_lo_x) * $dbu)}]
-    set wire_lo_y [expr {round(max($y_lo - $wire_margin, $clip_lo_y) * $dbu)}]
-    set wire_hi_x [expr {round(min($x_hi + $wire_margin, $clip_hi_x) * $dbu)}]
-    set wire_hi_y [expr {round(min($y_hi + $wire_margin, $clip_hi_y) * $dbu)}]
+    # Wires on M1 to M4. The obstruction is widened to the global router's
+    # 0.570 um cells, because a cell that straddles its edge keeps part of
+    # its capacity, and three nets of run r12 then dropped from M5 to M4 on
+    # tracks just inside the box. A fixed 0.6 um margin (run r13) left a
+    # straddled cell of no capacity beside it instead. The widening stays
+    # inside the cell-free halo.
+    set route_cell 0.570
+    set wire_lo_x [expr {round(max(floor($x_lo / $route_cell) * $route_cell, $clip_lo_x) * $dbu)}]
+    set wire_lo_y [expr {round(max(floor($y_lo / $route_cell) * $route_cell, $clip_lo_y) * $dbu)}]
+    set wire_hi_x [expr {round(min(ceil($x_hi / $route_cell) * $route_cell, $clip_hi_x) * $dbu)}]
+    set wire_hi_y [expr {round(min(ceil($y_hi / $route_cell) * $route_cell, $clip_hi_y) * $dbu)}]
     foreach layer_name {M1 M2 M3 M4} {
         odb::dbObstruction_create $block [$tech findLayer $layer_name] \
             $wire_lo_x $wire_lo_y $wire_hi_x $wire_hi_y

@@ -47,10 +47,12 @@ set core_x_hi [expr {$slice_width - $slice_margin}]
 set core_y_hi [expr {$slice_height - $slice_margin}]
 
 # Room between the staging SRAM and the east edge for the port registers
-# and the extractor, which read and write its pins. At 14 um the strip
-# held 4,210 cells at 75% density (89% against the pins) and most of the
-# routing violations of run r12.
-set staging_strip 20.000
+# and the extractor, which read and write its pins. A 20 um strip (run
+# r13) narrowed the channels between the south SRAMs by 2 um, and the
+# global route overflowed over bucket SRAM 3 and did not converge, so the
+# strip stays at 14 um and the port hold buffers that crowded it in run
+# r12 are removed at their cause instead.
+set staging_strip 14.000
 
 # =====================================================================
 # Positions
