@@ -25,9 +25,14 @@ pge_slice_DRT_SETTINGS := \
     DETAILED_ROUTE_END_ITERATION=8 \
     SKIP_ANTENNA_REPAIR_POST_DRT=1
 
-# Timing repair on the routed database, then more detailed routing on
-# what is left (flow/scripts/eco.tcl)
+# Timing repair on the routed database and a detailed route of the nets
+# it changed, the others held as they are (flow/scripts/eco.tcl). The
+# router's violations name the nets that a second round routes again. The
+# full repair of run r12's slice ended its first round with 4,952
+# violations and its second in DRT-0218, so the stage reports only.
 pge_slice_ECO_SETTINGS := \
     PGE_ECO_REPAIR=0 \
+    PGE_ECO_THREADS=3 \
+    PGE_ECO_ROUNDS=2 \
     PGE_ECO_ITERATIONS=4 \
     PGE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R

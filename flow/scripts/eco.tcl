@@ -1,26 +1,14 @@
 # ---------------------------------------------------------------------
-# eco.tcl  Timing repair and further detailed routing on the routed database
+# eco.tcl  Timing repair and incremental routing on the routed database
 # ---------------------------------------------------------------------
-
-# Run by the eco stage of flow/flow.mk through ORFS's run target, between
-# the detailed route (5_3_fillcell.odb) and the final stage, which reads
-# the 5_route.odb written here.
-#
-# One round: parasitics extracted from the routed wires, setup and hold
-# repair at both corners, the fill taken out and put back, only new and
-# resized cells legalised (the others locked), the wires of every net
-# whose pins were added or moved destroyed, an incremental global route
-# for those nets and a detailed route that also works on the violations
-# the detailed route stage left. PGE_ECO_ITERATIONS caps that route.
-#
-# With PGE_ECO_REPAIR=0 the stage only reports the timing on the extracted
-# wires and passes the database on. In run r12 the detailed route of this
-# stage routed every net again over the wires already there (770,458
-# violations at 30% of its first iteration, at the top), so the repair is
-# off until the round is mended.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
+
+# The detailed route repeats exactly only at one thread count
+if {[env_var_exists_and_non_empty PGE_ECO_THREADS]} {
+    set_thread_count $::env(PGE_ECO_THREADS)
+}
 
 # 5_route.sdc was written after the constraints were read again behind the
 # tree, so its port delays already count from the registers' clock pins.
@@ -29,7 +17,8 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set results $::env(RESULTS_DIR)
-set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set block   [ord::get_db_block]
 
 proc eco_extract {stem} {
     global results
@@ -42,10 +31,15 @@ proc eco_extract {stem} {
 }
 
 proc eco_report {label} {
-    puts "eco: $label"
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > /dev/null
+    set figures {}
+    foreach value [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
+                       [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]] {
+        lappend figures [sta::format_time $value 1]
+    }
+    puts [format "eco: %-6s setup %8s %10s  hold %7s %9s  slew %5d  cap %3d  fanout %3d" \
+              $label {*}$figures [sta::max_slew_violation_count] \
+              [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
     foreach corner {slow fast} {
         report_checks -corner $corner -path_delay max -group_path_count 1 -digits 1
         report_checks -corner $corner -path_delay min -group_path_count 1 -digits 1
@@ -85,26 +79,115 @@ proc eco_hold_buffers {} {
     puts "eco: $count hold buffers inserted ahead of single pins"
 }
 
+# Pin and blockage shapes on the routing and cut layers. The threshold
+# voltage flavours of a cell differ only in their implant layers, so a swap
+# between them keeps every wire.
+proc eco_footprint {master} {
+    set key [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [$box getTechLayer]
+                if {[$layer getType] ni {ROUTING CUT}} continue
+                lappend key [list [$mterm getName] [$layer getName] \
+                                 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ni {ROUTING CUT}} continue
+        lappend key [list {} [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [lsort $key]
+}
+
+proc eco_net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+proc eco_save_guides {net} {
+    global saved_guides
+    set name [$net getName]
+    if {[dict exists $saved_guides $name]} return
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+                            [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set saved_guides $name $guides
+}
+
+proc eco_restore_guides {net} {
+    global saved_guides
+    if {[llength [$net getGuides]] > 0} return
+    foreach guide [dict get $saved_guides [$net getName]] {
+        lassign $guide layer via x1 y1 x2 y2 congested term jumper
+        set new [odb::dbGuide_create $net $layer $via [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+        $new setIsConnectedToTerm $term
+        $new setIsJumper $jumper
+    }
+}
+
+# Nets named in a detailed route report
+proc eco_report_nets {file} {
+    global block
+    set nets {}
+    set stream [open $file]
+    while {[gets $stream line] >= 0} {
+        foreach word [regexp -all -inline {net:\S+} $line] {
+            set name [string range $word 4 end]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set nets [$net getName] $net }
+        }
+    }
+    close $stream
+    return $nets
+}
+
+proc eco_violation_count {file} {
+    if {![file exists $file]} { return 0 }
+    set stream [open $file]
+    set count [regexp -all -line {^violation type:} [read $stream]]
+    close $stream
+    return $count
+}
+
 # =====================================================================
 # Timing on the routed wires
 # =====================================================================
 
 eco_extract 5_4_eco_before
-eco_report "before"
-
-# =====================================================================
-# Repair
-# =====================================================================
+eco_report before
 
 set repair [expr {![info exists ::env(PGE_ECO_REPAIR)] || $::env(PGE_ECO_REPAIR)}]
 
-# Where each cell stood before the repair
-array set before {}
-foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
-}
-
 if {$repair} {
+
+    # =================================================================
+    # Repair
+    # =================================================================
+
+    array set before {}
+    foreach inst [$block getInsts] {
+        set before([$inst getName]) [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    array set pins_before {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set pins_before([$net getName]) [eco_net_pins $net]
+    }
+
     remove_fillers
 
     # Layers and reserve of the level's global route
@@ -112,11 +195,15 @@ if {$repair} {
     source $::env(PGE_FLOW_DIR)/scripts/pre_global_route_$level.tcl
     global_route -start_incremental
 
-    # Rebuffering builds its trees from the global routes and stopped on a
-    # net whose route reached one of its two pins (RSZ-0074, the top, run
-    # r12), so setup is repaired by sizing and the repairs go on past an
-    # error.
-    if {[catch {repair_timing_helper -setup -skip_buffering -skip_gate_cloning} message]} {
+    # The incremental global route makes the repairs estimate the nets they
+    # change from its routes, and rebuffering then stopped on a net whose
+    # route reached only some of its pins (RSZ-0074, run r12). Changed nets
+    # are estimated from placement instead, and every other net keeps its
+    # extracted parasitics.
+    est::set_parasitics_src placement
+
+    repair_design_helper
+    if {[catch {repair_timing_helper -setup} message]} {
         puts "eco: setup repair stopped: $message"
     }
     if {[catch {repair_timing_helper -hold} message]} {
@@ -124,12 +211,30 @@ if {$repair} {
     }
     eco_hold_buffers
 
-    # Only new and resized cells move in legalisation
-    set locked {}
+    # New, moved and resized cells; a threshold voltage swap is neither
+    array set footprints {}
+    set changed {}
+    set kept {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[info exists before($name)] && [lindex $before($name) 0] eq [$inst getMaster]
-            && [$inst getPlacementStatus] eq "PLACED"} {
+        set master [$inst getMaster]
+        if {[info exists before($name)]} {
+            lassign $before($name) old_master x y orient
+            if {[list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+                if {$old_master eq $master} { lappend kept $inst; continue }
+                foreach cell [list $old_master $master] {
+                    if {![info exists footprints($cell)]} { set footprints($cell) [eco_footprint $cell] }
+                }
+                if {$footprints($old_master) eq $footprints($master)} { lappend kept $inst; continue }
+            }
+        }
+        lappend changed $inst
+    }
+
+    # Only new and resized cells move in legalisation
+    set locked {}
+    foreach inst $kept {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -138,50 +243,233 @@ if {$repair} {
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -verbose
 
-    # Nets whose pins were added, resized or moved lose their wires
+    set moved {}
+    foreach inst $kept {
+        lassign $before([$inst getName]) old_master x y orient
+        if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} { lappend moved $inst }
+    }
+    lappend changed {*}$moved
+
+    # =================================================================
+    # Nets to route again
+    # =================================================================
+
+    # Nets on changed cells, and nets whose pins differ (a removed buffer,
+    # swapped pins), lose their wires.
     set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[info exists before($name)]
-            && $before($name) eq [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]} {
-            continue
-        }
+    foreach inst $changed {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
         }
     }
-    # Nets that lost a pin (a removed buffer) too
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} { dict set touched [$net getName] $net }
+        set name [$net getName]
+        if {![info exists pins_before($name)] || $pins_before($name) ne [eco_net_pins $net]} {
+            dict set touched $name $net
+        }
     }
     set destroyed 0
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
     }
-    puts "eco: [dict size $touched] nets to route again, $destroyed wires destroyed"
-    global_route -end_incremental
-}
+    puts "eco: [llength $changed] cells changed ([llength $moved] moved in legalisation),\
+          [dict size $touched] nets to route, $destroyed wires destroyed"
 
-# =====================================================================
-# Detailed route, fill, supplies
-# =====================================================================
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $reports/5_4_eco_congestion.rpt
 
-set iterations [expr {[info exists ::env(PGE_ECO_ITERATIONS)] ? $::env(PGE_ECO_ITERATIONS) : 4}]
-if {$repair} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-        -droute_end_iter $iterations -verbose 1
+    # =================================================================
+    # Detailed route of the changed nets
+    # =================================================================
+
+    # detailed_route routes every net that has a guide and rips up every
+    # wire in its windows, whether its net has a guide or not (at the top
+    # in run r12, 770,458 violations at 30% of the first iteration; on the
+    # slice, 13.8 GB at 3 threads before a fifth of it). The nets that stay
+    # are therefore held as special wiring, which the router keeps as fixed
+    # shapes, with their guides cleared and their own wires detached until
+    # the route is over. Their cell pins are disconnected meanwhile, because
+    # the router crashes when it writes the access points of a special
+    # net's signal pins (SIGSEGV in dbITerm::setAccessPoint). Ports stay
+    # connected, since the router crashes on a port without a net as well
+    # (processBTermsAboveTopLayer).
+    #
+    # Wires on the lower layers over a changed cell block its pins, and a
+    # held wire cannot give way, so those nets are routed again as well.
+    set margin 100
+    set bin 2000
+    array set cells_in_bin {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set x1 [expr {[$box xMin] - $margin}]
+        set y1 [expr {[$box yMin] - $margin}]
+        set x2 [expr {[$box xMax] + $margin}]
+        set y2 [expr {[$box yMax] + $margin}]
+        for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+            for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+                lappend cells_in_bin($i,$j) [list $x1 $y1 $x2 $y2]
+            }
+        }
+    }
+    set pin_layers {M1 M2}
+
+    set saved_guides {}
+    set route $touched
+    set rounds [expr {[info exists ::env(PGE_ECO_ROUNDS)] ? $::env(PGE_ECO_ROUNDS) : 2}]
+    set iterations [expr {[info exists ::env(PGE_ECO_ITERATIONS)] ? $::env(PGE_ECO_ITERATIONS) : 4}]
+    set rerouted $touched
+    set itr    [odb::dbWirePathItr]
+    set path   [odb::dbWirePath]
+    set pshape [odb::dbWirePathShape]
+
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set held {}
+        set neighbours 0
+        set shapes 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set name [$net getName]
+            set wire [$net getWire]
+            if {[dict exists $route $name] || $wire eq "NULL"} continue
+
+            # Shapes of the wire, and whether one covers a changed cell
+            set boxes {}
+            set covers 0
+            $itr begin $wire
+            while {[$itr getNextPath $path]} {
+                while {[$itr getNextShape $pshape]} {
+                    set shape [$pshape cget -shape]
+                    if {[$shape isVia]} {
+                        set via [$shape getTechVia]
+                        if {$via eq "NULL"} { set via [$shape getVia] }
+                        set point [$pshape cget -point]
+                        lappend boxes [list via $via [$point getX] [$point getY]]
+                        set layer [[$via getBottomLayer] getName]
+                    } else {
+                        set layer [$shape getTechLayer]
+                        lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                        set layer [$layer getName]
+                    }
+                    if {$round > 1 || $covers || $layer ni $pin_layers} continue
+                    set x1 [$shape xMin]; set y1 [$shape yMin]
+                    set x2 [$shape xMax]; set y2 [$shape yMax]
+                    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin && !$covers} {incr i} {
+                        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin && !$covers} {incr j} {
+                            if {![info exists cells_in_bin($i,$j)]} continue
+                            foreach cell $cells_in_bin($i,$j) {
+                                lassign $cell cx1 cy1 cx2 cy2
+                                if {$x1 < $cx2 && $cx1 < $x2 && $y1 < $cy2 && $cy1 < $y2} { set covers 1; break }
+                            }
+                        }
+                    }
+                }
+            }
+            if {$covers} {
+                dict set route $name $net
+                incr neighbours
+                continue
+            }
+
+            # Held as special wiring
+            eco_save_guides $net
+            $net clearGuides
+            set swire [odb::dbSWire_create $net ROUTED]
+            foreach box $boxes {
+                if {[lindex $box 0] eq "via"} {
+                    odb::dbSBox_create $swire [lindex $box 1] [lindex $box 2] [lindex $box 3] NONE
+                } else {
+                    odb::dbSBox_create $swire {*}$box NONE
+                }
+                incr shapes
+            }
+            set terms {}
+            foreach iterm [$net getITerms] {
+                lappend terms $iterm [$iterm getModNet]
+                $iterm disconnect
+            }
+            $wire detach
+            $net setSpecial
+            lappend held $net $wire $terms
+        }
+
+        dict for {name net} $route {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            if {[dict exists $saved_guides $name]} { eco_restore_guides $net }
+            dict set rerouted $name $net
+        }
+        puts "eco: route round $round, [dict size $route] nets routed\
+              ($neighbours over changed cells), [expr {[llength $held] / 3}] held with $shapes shapes"
+
+        set drc $reports/5_4_eco_drc_$round.rpt
+        detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1
+
+        foreach {net wire terms} $held {
+            $net destroySWires
+            $net clearSpecial
+            foreach {iterm modnet} $terms {
+                $iterm connect $net
+                if {$modnet ne "NULL"} { $iterm connect $modnet }
+            }
+            $wire attach $net
+        }
+
+        set violations [eco_violation_count $drc]
+        puts "eco: route round $round ends with $violations violations"
+        if {$violations == 0 || $round == $rounds} break
+
+        # Nets in a violation, held ones too, are routed again
+        set route [eco_report_nets $drc]
+    }
+
+    # Violations of the detailed route stage between nets never routed here
+    set kept_violations 0
+    set stage_drc $reports/5_route_drc.rpt
+    if {[file exists $stage_drc]} {
+        set stream [open $stage_drc]
+        set text [read $stream]
+        close $stream
+        set started [regexp -all -line {^violation type:} $text]
+        foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+            set clear 1
+            foreach word [regexp -all -inline {net:\S+} $entry] {
+                set name [string range $word 4 end]
+                if {[dict exists $rerouted $name] || [dict exists $rerouted [string map {\\ {}} $name]]} {
+                    set clear 0
+                }
+            }
+            incr kept_violations $clear
+        }
+        puts "eco: violations before $started, after [expr {$violations + $kept_violations}]\
+              ($kept_violations of the detailed route stage on nets not routed again)"
+    } else {
+        puts "eco: no report of the detailed route stage ($stage_drc), $violations violations on the routed nets"
+    }
+
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[$net getITermCount] + [$net getBTermCount] > 1} { incr unrouted }
+    }
+    if {$unrouted > 0} {
+        error "eco: $unrouted nets are left without wires"
+    }
+
+    # =================================================================
+    # Fill, supplies, timing after the round
+    # =================================================================
+
     if {[env_var_exists_and_non_empty FILL_CELLS]} {
         filler_placement $::env(FILL_CELLS)
     }
     global_connect
-    check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+    check_antennas -report_file $reports/5_4_eco_antennas.log
 
     eco_extract 5_4_eco_after
-    eco_report "after"
+    eco_report after
 }
 
 orfs_write_db $results/5_route.odb
