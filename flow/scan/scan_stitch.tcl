@@ -7,20 +7,29 @@
 # Chain k runs from scan_in[first+k] to scan_out[first+k], where the top's
 # own chains take bits 39:32 and the slice's bits 7:0. SDFH has only QN, so
 # every stage inverts the shifted data.
+#
+# At the top, the registers behind one clock gate are kept together in one
+# chain. Links between clock branches are where the tree leaves the most
+# skew, so the chains cross between branches once for each gate only.
 
 set block [ord::get_db_block]
 set level [$block getName]
 
 set chain_count 8
 set chain_limit 800
-set first_ports {
-    pge_top   32
-    pge_slice 0
+
+# First chain port, registers kept together by clock gate, and the
+# synchronizer flops on which no chain may end
+set level_settings {
+    pge_top   {first 32 by_gate 1 synchronizer {*u_reset_sync*}}
+    pge_slice {first 0  by_gate 0 synchronizer {}}
 }
-if {![dict exists $first_ports $level]} {
+if {![dict exists $level_settings $level]} {
     error "scan_stitch: no scan settings for design $level"
 }
-set first_port [dict get $first_ports $level]
+set first_port   [dict get $level_settings $level first]
+set by_gate      [dict get $level_settings $level by_gate]
+set synchronizer [dict get $level_settings $level synchronizer]
 
 set hold_net [$block findNet scan_hold]
 if {$hold_net eq "NULL"} {
@@ -132,25 +141,95 @@ proc center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Split into equal counts across the longer side of the spread, recursively
-proc bisect {items depth} {
+# Clock gate that drives a flop, or an empty name on the free tree
+proc clock_branch {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return {}
+}
+
+# A unit is one free flop or one gate's flops: {kind x y flops}, with the
+# centre of its flops
+proc make_unit {kind flops} {
+    set sum_x 0
+    set sum_y 0
+    foreach item $flops {
+        incr sum_x [lindex $item 1]
+        incr sum_y [lindex $item 2]
+    }
+    set count [llength $flops]
+    return [list $kind [expr {$sum_x / $count}] [expr {$sum_y / $count}] $flops]
+}
+
+proc flop_count {units} {
+    set count 0
+    foreach unit $units {
+        incr count [llength [lindex $unit 3]]
+    }
+    return $count
+}
+
+# Split into equal flop counts across the longer side of the spread,
+# recursively. A gate's flops stay whole, so the count is evened out with
+# the free flops nearest the cut.
+proc bisect {units depth} {
     if {$depth == 0} {
-        return [list $items]
+        return [list $units]
     }
     set xs {}
     set ys {}
-    foreach item $items {
-        lappend xs [lindex $item 1]
-        lappend ys [lindex $item 2]
+    foreach unit $units {
+        lappend xs [lindex $unit 1]
+        lappend ys [lindex $unit 2]
     }
     set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set axis [expr {$width >= $height ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $items]
-    set half [expr {([llength $sorted] + 1) / 2}]
-    return [concat \
-        [bisect [lrange $sorted 0 [expr {$half - 1}]] [expr {$depth - 1}]] \
-        [bisect [lrange $sorted $half end] [expr {$depth - 1}]]]
+    set sorted [lsort -integer -index $axis $units]
+    set half [expr {([flop_count $sorted] + 1) / 2}]
+
+    set count 0
+    set cut 0
+    set best_gap $half
+    for {set index 0} {$index < [llength $sorted]} {incr index} {
+        incr count [llength [lindex $sorted $index 3]]
+        if {abs($half - $count) < $best_gap} {
+            set best_gap [expr {abs($half - $count)}]
+            set cut [expr {$index + 1}]
+        }
+    }
+    set low  [lrange $sorted 0 [expr {$cut - 1}]]
+    set high [lrange $sorted $cut end]
+
+    # Even out with free flops
+    set low_count [flop_count $low]
+    while {$low_count != $half} {
+        if {$low_count < $half} {
+            set index [lsearch -index 0 -exact $high free]
+            if {$index < 0} {
+                error "scan_stitch: no free flop left to even out a cut"
+            }
+            lappend low [lindex $high $index]
+            set high [lreplace $high $index $index]
+            incr low_count
+        } else {
+            set index [lindex [lsearch -all -index 0 -exact $low free] end]
+            if {$index eq ""} {
+                error "scan_stitch: no free flop left to even out a cut"
+            }
+            set high [linsert $high 0 [lindex $low $index]]
+            set low [lreplace $low $index $index]
+            incr low_count -1
+        }
+    }
+    return [concat [bisect $low [expr {$depth - 1}]] [bisect $high [expr {$depth - 1}]]]
 }
 
 # Serpentine in bands about one flop pitch high
@@ -182,6 +261,35 @@ proc distance {a b} {
     return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
+# The gates' flops and the free flops of a chain, each in a serpentine of
+# their own, in a serpentine of their centres
+proc chain_order {units} {
+    set free {}
+    set parts {}
+    foreach unit $units {
+        if {[lindex $unit 0] eq "free"} {
+            lappend free {*}[lindex $unit 3]
+        } else {
+            lappend parts $unit
+        }
+    }
+    if {[llength $free]} {
+        lappend parts [make_unit free $free]
+    }
+    set ordered {}
+    foreach part [serpentine $parts] {
+        set flops [serpentine [lindex $part 3]]
+        if {[llength $ordered]} {
+            set end [lrange [lindex $ordered end] 1 2]
+            if {[distance $end [lrange [lindex $flops end] 1 2]] < [distance $end [lrange [lindex $flops 0] 1 2]]} {
+                set flops [lreverse $flops]
+            }
+        }
+        lappend ordered {*}$flops
+    }
+    return $ordered
+}
+
 # Port location, or an empty list while pins are unplaced
 proc port_location {bterm} {
     foreach bpin [$bterm getBPins] {
@@ -206,7 +314,7 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
         error "scan_stitch: [$inst getName] is not placed, so chains cannot follow placement"
     }
-    lappend flops [list $inst {*}[center $inst]]
+    lappend flops [list $inst {*}[center $inst] [expr {$by_gate ? [clock_branch $inst] : {}}]]
 }
 set flop_count [llength $flops]
 if {$flop_count == 0} {
@@ -227,9 +335,28 @@ foreach iterm [$hold_net getITerms] {
 # Groups to ports
 # =====================================================================
 
-set groups [bisect $flops [expr {int(log($chain_count) / log(2))}]]
+set units {}
+set gate_flops [dict create]
+foreach item $flops {
+    set branch [lindex $item 3]
+    if {$branch eq ""} {
+        lappend units [make_unit free [list $item]]
+    } else {
+        dict lappend gate_flops $branch $item
+    }
+}
+dict for {branch members} $gate_flops {
+    lappend units [make_unit gate $members]
+}
+
+set groups [bisect $units [expr {int(log($chain_count) / log(2))}]]
 if {[llength $groups] != $chain_count} {
     error "scan_stitch: bisection gave [llength $groups] groups for $chain_count chains"
+}
+foreach group $groups {
+    if {[flop_count $group] > $chain_limit} {
+        error "scan_stitch: a chain of [flop_count $group] flops exceeds $chain_limit"
+    }
 }
 
 # Each chain port takes the nearest free group once the pins are placed.
@@ -245,14 +372,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {[llength $place]} {
         set best_distance inf
         foreach index $free {
-            set group [lindex $groups $index]
             set sum_x 0.0
             set sum_y 0.0
-            foreach item $group {
-                set sum_x [expr {$sum_x + [lindex $item 1]}]
-                set sum_y [expr {$sum_y + [lindex $item 2]}]
+            set count 0
+            foreach unit [lindex $groups $index] {
+                foreach item [lindex $unit 3] {
+                    set sum_x [expr {$sum_x + [lindex $item 1]}]
+                    set sum_y [expr {$sum_y + [lindex $item 2]}]
+                    incr count
+                }
             }
-            set centroid [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+            set centroid [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
             set gap [distance $place $centroid]
             if {$gap < $best_distance} {
                 set best_distance $gap
@@ -281,7 +411,7 @@ foreach item $flops {
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [expr {$first_port + $chain}]
-    set ordered [serpentine [lindex $groups [dict get $assigned $chain]]]
+    set ordered [chain_order [lindex $groups [dict get $assigned $chain]]]
 
     # Start at the end nearer scan_in
     set place [port_location [port_term $block "scan_in\[$port\]"]]
@@ -291,6 +421,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         if {[distance $place $tail] < [distance $place $head]} {
             set ordered [lreverse $ordered]
         }
+    }
+
+    # A chain that ends on a synchronizer's first stage fails the crossing
+    # check, so no synchronizer flop may take the end.
+    set last [[lindex $ordered end 0] getName]
+    if {$synchronizer ne "" && [string match $synchronizer $last]} {
+        error "scan_stitch: chain $chain would end on the synchronizer flop $last"
     }
 
     # Input port through a buffer of its own, unless the flow buffered it
@@ -335,7 +472,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
 
-    puts "scan_stitch: chain $chain scan_in\[$port\] to scan_out\[$port\], [llength $ordered] flops"
+    set summary "[llength $ordered] flops"
+    if {$by_gate} {
+        set crossings 0
+        for {set index 1} {$index < [llength $ordered]} {incr index} {
+            if {[lindex $ordered $index 3] ne [lindex $ordered [expr {$index - 1}] 3]} {
+                incr crossings
+            }
+        }
+        append summary ", $crossings links between clock branches"
+    }
+    puts "scan_stitch: chain $chain scan_in\[$port\] to scan_out\[$port\], $summary"
 }
 
 # =====================================================================
