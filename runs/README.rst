@@ -10,8 +10,9 @@ Each row is one run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) with ideal clocks before the clock tree, 30 ps setup
 uncertainty and 5% derates, 10% on the SRAM macros, whose typical-only views
 make every figure that rests on them an estimate. Cells are the flow's
-synthesis count, buffers included. A dash means that the stage did not
-produce the figure.
+synthesis count, buffers included. From r13 on, the area column gives the
+hold buffers that the repair after the tree inserted, from its log. A dash
+means that the stage did not produce the figure.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +187,23 @@ produce the figure.
      - 114 router violations after seven iterations
      - 66.7% of free rows
      - :doc:`r12_first_pass`
+   * - r13c
+     - slice
+     - global route, stopped after 2 h without converging
+     - -22.1 after the tree (fitted wire estimate)
+     - -
+     - +9.4 after the tree
+     - 1,790 at the last report, over bucket SRAM 3
+     - -
+     - 1,419 hold buffers at the tree (r12: 5,666)
+     - :doc:`r13_tree_and_global_route`
+   * - r13
+     - top
+     - global route, GRT-0116 after 2 h 17 min
+     - -23.2 after the tree (fitted wire estimate)
+     - -
+     - +7.9 after the tree
+     - 126
+     - -
+     - 2,825 hold buffers at the tree (r12: about 9,830)
+     - :doc:`r13_tree_and_global_route`
