@@ -12,11 +12,13 @@ and 28 SRAM macros.
 
 The design is not signed off. Both levels have been taken to GDS once and
 through a full run of the sign-off command (r12), which lists every class
-of miss in `signoff/pending`. The routed timing is far from the goal at
-both levels (slice -280 ps, top -669 ps setup at the slow corner), because
-the repair at the global route is skipped and the repair on the routed
-database does not work yet, and the detailed routes were capped and are
-not clean. The RTL is frozen (see below).
+of miss in `signoff/pending`; every sign-off figure below is still from
+that run. Run r13 cut the hold buffers at the clock tree from 5,666 to
+1,419 (slice) and from about 9,830 to 2,825 (top) and brought the repair at
+the global route back, but neither level's global route converged, so no
+new routed database exists. The routed timing of r12 is far from the goal
+(slice -280 ps, top -669 ps setup at the slow corner), and its detailed
+routes were capped and are not clean. The RTL is frozen (see below).
 
 ## Targets and measured results
 
@@ -29,7 +31,7 @@ an estimate.
 | sustained rate, payloads per cycle | at least 1.96 | 1.9684 | sign-off bench, `+test=workload +seed=1`, commit `0370882` |
 | uneven split (30% to one slice) | printed | 1.831 | same bench, `+test=uneven` (r02) |
 | testbench runs | all pass | 12 of 12, both levels | `make bench`, commit `e32f4c5` |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | slice 28 / 17, top 28 / 19 | `make bench`, commit `e32f4c5` |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | slice 28 / 17 (29 / 17 with the slice testbench), top 28 / 19 | `make bench`, commit `e32f4c5`; slice testbench: sign-off mutant run of commit `62bed6a` |
 | line and branch coverage | 90% | slice 99.5% / 99.6%, top 99.8% / 99.8% | `make bench`, commit `e32f4c5` |
 | slice cells (flow synthesis) | at most 48,000 | 33,143 at `WAIT_DEPTH` 96 | r07 |
 | top flops in eight chains of 800 | at most 6,400 | 6,343 (chains of 792 and 793) | r10 |
@@ -37,9 +39,10 @@ an estimate.
 | top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
 | slice utilization of free rows | 54% | 53.5% placed, 62.2% routed | r07; r12, `scripts/check_floorplan.py --stage final` |
 | top utilization of free rows | 52% | 66.7% routed | r12, same check |
-| global route overflow, slice / top | none | none / none | r11, r12 |
+| global route overflow, slice / top | none | none / none (r11, r12); 1,790 stopped / 126 (r13) | r11, r12, r13 |
 | setup / hold after the clock tree, slice | 0 / 0 | +0.2 / +9.4 ps (flow's view) | r08 |
 | setup / hold after the clock tree, top | 0 / 0 | -1.0 / -70.0 ps (flow's view) | r11 |
+| hold buffers inserted after the clock tree, slice / top | | 1,419 / 2,825 (r12: 5,666 / about 9,830) | r13 |
 | setup / hold, routed slice, sign-off | 0 / 0 | -280 ps (SS) / -44 ps (FF) | r12, full sign-off run |
 | setup / hold, routed top, sign-off | 0 / 0 | -669 ps (SS) / -117 ps (FF) | r12, full sign-off run |
 | detailed-route violations left, slice / top | 0 | 294 / 114 (routes capped) | r12 |
@@ -113,27 +116,36 @@ RTL, so `make flow-LEVEL-STAGE` now rebuilds both levels from synthesis.
 
 Every miss of the r12 sign-off runs and of the project's own checks on the
 routed databases stands in `signoff/pending` with its figure and cause.
-The main ones, with the changes planned for the next pass (analyses in the
-r12 record):
+Run r13 (record in `runs/`) changed the causes that r12 found and stopped
+at the global route:
 
-- Routed timing (slice -280 ps, top -669 ps setup): the repair at the
-  global route is skipped, and the repair on the routed database (the
-  `eco` stage) is off, because its detailed route routes every net that
-  has a guide again over the existing wires. It needs guides on the
-  touched nets only. At the top, long nets run on M2 and M3 through the
-  channel; a resistance-aware global route with more reserve on M2 and M3
-  is to be judged at the global route.
-- Detailed routes capped at nine (slice) and seven (top) iterations, with
-  294 and 114 violations left. The slice's east strip between the staging
-  SRAM and its ports is at 75% cell density, a third of it hold buffers.
-  Planned: strip widened to 20 um, response pins opposite the SRAM's write
-  data, a minimum input delay from the top's launching register, per-layer
-  reserve on M2 to M5.
-- Top hold and port skew: scan links cross clock-gate branches that the
-  tree leaves 128 ps apart. Planned: chains stitched by clock branch.
-- Slice IR drop 4.80% (limit 0.4%): the SRAM grid's halo cuts the core M5
-  straps, which leaves the first VDD rail above the staging SRAM untied for
-  43 um. Planned: no halo on the SRAM grid and a denser M5 pitch.
+- Global route. Neither level's route converged in r13: the slice left
+  1,790 overflow over bucket SRAM 3 after two hours, the top 126
+  (`GRT-0116`). The slice's routing resources fell 5.1% on M3 and 7.7% on
+  M5 against r12, where the M5 straps at 2.16 um double the M2-to-M5 via
+  stacks, and the smaller clock buffers add clock nets with a non-default
+  rule. Next: trial global routes on copies of the r13 tree database with
+  the M5 pitch back at 4.32 um and the grid halo kept at 0, then with the
+  r12 clock buffers.
+- Routed timing (slice -280 ps, top -669 ps setup, r12). The repair at the
+  global route is back, the placement wire estimate is fitted to the r12
+  routes and the tree repair keeps 80 ps (slice) and 90 ps (top) of
+  margin; none of it has reached a routed database yet. The eco stage now
+  routes only the changed nets, but the full repair on r12's slice left
+  4,952 router violations and stopped on `DRT-0218`, so its repair stays
+  off.
+- Detailed routes capped at nine (slice) and seven (top) iterations in
+  r12. The slice's east strip fell from 77% to 69% density after the tree
+  in r13 with the inputs' 25 ps least delay; the wider strip was dropped
+  (see the r13 record).
+- Top clock tree: a designed tree (clock gates at their registers, slice
+  pins on their own branch, short leaves) gave 5,851 hold buffers and a
+  38 ps worst clock slew at TT in a run through the tree, but port
+  registers still lie up to 69 ps from the mean (limit 50 ps). It is
+  merged and has not run with the project's stitching.
+- Slice IR drop 4.80% (limit 0.4%, r12). The SRAM grid has no halo and
+  the M5 straps are at 2.16 um, unmeasured and suspected in the global
+  route above.
 - Top IR drop on VSS 2.03% against the 2.0% share; the doubled M6 band is
   still sized for the unbroken bank columns (review row R21).
 - Utilization after the tree: slice 62.2% (target 54%), top 66.7% (52%).
