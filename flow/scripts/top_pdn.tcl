@@ -34,15 +34,37 @@ add_pdn_stripe -grid top -layer M5 -width $top_m5_width -spacing $top_m5_spacing
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 0.513
 
 # The crossbar and the banks switch most and the missing bump leaves the
-# least supply at mid-die, so M6 is doubled over the bank columns' height.
-set bank_column [expr {4 * 33.600 + 6 * $top_halo}]
-set band_lo     [expr {$die_height / 2.0 - $bank_column / 2.0}]
-set band_count  [expr {int($bank_column / 4.320)}]
+# least supply at mid-die, so M6 is doubled over the bank columns. The band
+# is taken from the placed banks and their halos, because the columns are
+# split by the channel and reach past a band sized for unbroken columns.
+set block     [ord::get_db_block]
+set dbu       [$block getDbUnitsPerMicron]
+set bank_y_lo $die_height
+set bank_y_hi 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+        set box [$inst getBBox]
+        set bank_y_lo [expr {min($bank_y_lo, [$box yMin] / double($dbu) - $top_halo)}]
+        set bank_y_hi [expr {max($bank_y_hi, [$box yMax] / double($dbu) + $top_halo)}]
+    }
+}
+if {$bank_y_hi <= $bank_y_lo} {
+    error "top_pdn: no reorder banks placed, so the M6 band has no extent"
+}
+set band_first [expr {int(floor(($bank_y_lo - 2.673) / 4.320))}]
+set band_last  [expr {int(ceil(($bank_y_hi - 2.673) / 4.320))}]
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 \
-    -offset [format %.3f [expr {floor($band_lo / 4.320) * 4.320 + 0.513 + 2.160}]] \
-    -number_of_straps $band_count
+    -offset [format %.3f [expr {$band_first * 4.320 + 2.673}]] \
+    -number_of_straps [expr {$band_last - $band_first + 1}]
+puts [format "top_pdn: doubled M6 band from y %.3f to %.3f over the banks at %.3f to %.3f" \
+    [expr {$band_first * 4.320 + 2.673}] [expr {$band_last * 4.320 + 2.673 + 0.672}] $bank_y_lo $bank_y_hi]
 
+# The worst VSS drop lies in the slices midway between VSS bumps, where M7
+# is the only top layer under the mesh (2.0% in run r12, at u_slice1). An
+# extra VSS strap between the pairs takes it to about 1.6% for one M7
+# track in eight.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.320 -pitch 5.400 -offset 1.000
+add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 5.400 -offset 3.700 -nets VSS
 
 # Mesh straps with a VDD strap centred on every bump pitch from the bump
 # origin and a VSS strap halfway between. pdngen's offset is the centre
