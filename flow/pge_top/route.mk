@@ -8,10 +8,14 @@
 #
 # The repair at the global route runs, on the global route's own wire
 # estimate, which came within 11 ps of the extracted routes at the median
-# in run r12; it keeps a margin of 20 ps.
+# in run r12; it keeps a margin of 20 ps. The long nets go by slack and
+# resistance, so that the most critical tenth of the nets is given the
+# upper layers.
 pge_top_GRT_SETTINGS := \
     PRE_GLOBAL_ROUTE_TCL=$(PGE_FLOW)/scripts/pre_global_route_top.tcl \
-    SETUP_SLACK_MARGIN=20
+    SETUP_SLACK_MARGIN=20 \
+    ENABLE_RESISTANCE_AWARE=1 \
+    GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 10 -verbose'
 
 # Detailed routing took 24 and 32 minutes for the first two iterations
 # at six threads and stood at 7,672 violations (run r11). For the first
