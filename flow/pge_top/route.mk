@@ -8,14 +8,9 @@
 #
 # As in the slice (run r11), the repair at the global route is skipped and
 # the timing left after routing is repaired on the routed database.
-#
-# The long nets go by slack and resistance, so that the most critical
-# tenth of the nets is given the upper layers.
 pge_top_GRT_SETTINGS := \
     PRE_GLOBAL_ROUTE_TCL=$(PGE_FLOW)/scripts/pre_global_route_top.tcl \
-    SKIP_INCREMENTAL_REPAIR=1 \
-    ENABLE_RESISTANCE_AWARE=1 \
-    GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 10 -verbose'
+    SKIP_INCREMENTAL_REPAIR=1
 
 # Detailed routing took 24 and 32 minutes for the first two iterations
 # at six threads and stood at 7,672 violations (run r11). For the first
