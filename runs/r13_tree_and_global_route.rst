@@ -167,6 +167,25 @@ buffers went to D pins, which was not analysed. The project's stitching
 keeps its own per-gate order; the trial's gate-unit bisection is in commit
 29b2078.
 
+Top grid and channel
+====================
+
+On the r12 placement, the top's VSS drop (a Liberty-free
+``analyze_power_grid`` session fed at the sign-off feed points, which
+reads r12's 2.03% exactly) lies over the slices midway between VSS bumps,
+where M7 is the only top layer under the mesh. An extra M7 VSS strap
+between the pairs and the M6 band sized from the placed banks (review row
+R21) read 1.63% VSS and 1.70% VDD on a placed design, at peak and as an
+estimate. A channel plan (cross-die buses on M4 to M7, 50% of M2 and M3
+reserved in the channel, resistance-aware routing of the critical tenth,
+1,193 repeaters from ``repair_design -max_wire_length 100``) did not
+converge at the global route in 2.5 hours and was backed out. The west
+channel holds the whole distributor, and about 426 slice-port bits and
+the 132-bit pair stream run along it, about as many as its horizontal
+tracks. A region adjustment that touches the gcells on the slice edges
+made the router read near-unlimited M3 capacity there ("Underflow in
+reduce"); stopping the region one row short avoided it.
+
 Routed-database ECO
 ===================
 

@@ -146,8 +146,17 @@ at the global route:
 - Slice IR drop 4.80% (limit 0.4%, r12). The SRAM grid has no halo and
   the M5 straps are at 2.16 um, unmeasured and suspected in the global
   route above.
-- Top IR drop on VSS 2.03% against the 2.0% share; the doubled M6 band is
-  still sized for the unbroken bank columns (review row R21).
+- Top IR drop on VSS 2.03% against the 2.0% share (r12). The worst point
+  lies over the slices midway between VSS bumps, where M7 is the only top
+  layer under the mesh; an extra M7 VSS strap and the M6 band sized from
+  the placed banks (review row R21) read 1.63% on a placed design
+  (estimate), not yet routed.
+- Top channel: the distributor sits in the west channel, and about 426
+  slice-port bits and the 132-bit pair stream run along it, about as many
+  as its horizontal tracks. A 50% channel reserve on M2 and M3 with
+  repeaters every 100 um did not converge at the global route (r13).
+  The reorder window was not fenced beside its banks: the band there has
+  about 4,090 um2 of free rows, of which the crossbar and window need 75%.
 - Utilization after the tree: slice 62.2% (target 54%), top 66.7% (52%).
 - The top was built on slice views from the slice's clock-tree database;
   the routed slice's views differ and the top must be rebuilt on them.
