@@ -48,10 +48,11 @@ set core_y_hi [expr {$slice_height - $slice_margin}]
 
 # Room between the staging SRAM and the east edge for the port registers
 # and the extractor, which read and write its pins. A 20 um strip (run
-# r13) narrowed the channels between the south SRAMs by 2 um, and the
-# global route overflowed over bucket SRAM 3 and did not converge, so the
-# strip stays at 14 um and the port hold buffers that crowded it in run
-# r12 are removed at their cause instead.
+# r13) narrowed the channels between the south SRAMs by 2 um; its global
+# route did not converge, as did none of run r13's, whose cause was the
+# pin order (see slice_pins.tcl). The strip stays at 14 um, and the port
+# hold buffers that crowded it in run r12 are removed at their cause
+# instead.
 set staging_strip 14.000
 
 # =====================================================================

@@ -23,9 +23,12 @@ define_pdn_grid -name slice -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.540 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.540 -offset 0 -followpins
-# At a 4.32 um pitch the M5 straps left VDD at 4.8% (run r12); 2.16 um
-# halves the rail length between vias.
-add_pdn_stripe -grid slice -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 0.300
+# At 2.16 um (run r13) the straps and their M2-M5 via stacks took 5% of
+# the M3 and 8% of the M5 routing resources, and the global route
+# overflowed on M3 at the mouth of the channel beside bucket SRAM 3 (126
+# overflow on the placed database; 0 at 4.32 um, run r14). The 4.8% VDD
+# drop of run r12 came from the SRAM grid's halo, removed below.
+add_pdn_stripe -grid slice -layer M5 -width 0.120 -spacing 0.072 -pitch 4.320 -offset 0.300
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 0.513
 
 add_pdn_connect -grid slice -layers {M1 M2}

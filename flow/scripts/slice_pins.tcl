@@ -4,11 +4,15 @@
 
 # Every signal goes to or comes from the spine, so all pins sit on the
 # local east edge, on M4 tracks, below the keep-out corner. The groups run
-# from south to north in the order of the logic behind them: payloads
-# opposite the staging SRAM's read data (its lowest 12 um), responses
-# opposite its write data, then requests, clock and test, and the pair and
-# window ports nearest the bucket writer. With the responses first (run
-# r12) both flows crossed the strip beside the SRAM.
+# from south to north in the order of the logic behind them: responses
+# beside the staging buffer, then payloads, requests, clock and test, and
+# the pair and window ports nearest the bucket writer. Run r13 put the
+# payloads first, opposite the staging SRAM's read data, to keep the two
+# flows from crossing the strip beside it; the placer then moved the
+# request, coalescer and drainer logic by 18 to 23 um, spread the
+# coalescer over both sides of bucket SRAM 3, and the global route did not
+# converge (1,371 overflow on the placed database, 126 with this order,
+# run r14).
 
 source $::env(PGE_FLOW_DIR)/floorplan.tcl
 source $::env(PGE_SCRIPTS)/pins.tcl
@@ -16,8 +20,8 @@ source $::env(PGE_SCRIPTS)/pins.tcl
 set block [ord::get_db_block]
 
 set pin_groups {
-    {pay_data* pay_slot* pay_valid* pay_credit*}
     {resp_data* resp_slot* resp_last resp_error resp_valid}
+    {pay_data* pay_slot* pay_valid* pay_credit*}
     {req_line* req_slot* req_valid req_credit}
     {scan_in* scan_out* scan_en test_mode clk rst_n bist_start bist_done bist_fail}
     {drain_done drain_half retired*}
