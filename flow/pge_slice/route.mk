@@ -20,12 +20,17 @@ pge_slice_GRT_SETTINGS := \
 # Detailed routing took 16 to 26 minutes an iteration at first and 8 at
 # the end, and stood at 233 violations after ten iterations, most of them
 # in the strip between the staging SRAM's pins and the east edge (run
-# r11). For the first pass it stops after eight iterations and leaves the
-# rest to sign-off's DRC report. ASAP7 has no antenna diode, so the
-# antenna repair after it, which would route again up to five times, is
-# skipped; check_antennas still reports.
+# r11); run r12 stopped after iteration 8 with 294. From run r14 the
+# global route keeps more of M2 and M3 for the detailed router, and the
+# route may run to iteration 20, a limit on run time (about
+# three hours at r12's rate), not by the router, which stops by itself
+# once no violation is left. The thread count is pinned here, so that the
+# route repeats exactly. ASAP7 has no antenna diode, so the antenna repair
+# after it, which would route again up to five times, is skipped;
+# check_antennas still reports.
 pge_slice_DRT_SETTINGS := \
-    DETAILED_ROUTE_END_ITERATION=8 \
+    DETAILED_ROUTE_END_ITERATION=20 \
+    NUM_CORES=11 \
     SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 # Timing repair on the routed database and a detailed route of the nets
