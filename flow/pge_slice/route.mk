@@ -13,9 +13,17 @@
 #
 # The global route's wire estimate came within 6 ps of the extracted
 # routes at the median (run r12), so its repair keeps a margin of 20 ps.
+#
+# A few overflowing cells are left to the detailed router (run r14: 16
+# overflow in 10 cells in the trial) rather than to the global router's
+# further rounds, which give up the clock nets' spacing rule one net at a
+# time, 30 iterations a net (three rounds in 25 minutes without clearing
+# the overflow). The overflow left is in the stage's log and the run
+# record.
 pge_slice_GRT_SETTINGS := \
     PRE_GLOBAL_ROUTE_TCL=$(PGE_FLOW)/scripts/pre_global_route_slice.tcl \
-    SETUP_SLACK_MARGIN=20
+    SETUP_SLACK_MARGIN=20 \
+    GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
 
 # Detailed routing took 16 to 26 minutes an iteration at first and 8 at
 # the end, and stood at 233 violations after ten iterations, most of them

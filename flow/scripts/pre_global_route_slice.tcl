@@ -8,7 +8,13 @@
 # detailed router's pin access, and M4 and M5 take the long wires. In a
 # trial global route on the r11 placement this lowered M2 demand by 19%
 # and M3 by 10%, without overflow.
-set_global_routing_layer_adjustment M2 0.35
+#
+# From run r14, M2 keeps 0.25: at 0.35 the tree database's global route
+# left horizontal overflow along the keep-out's west and north sides,
+# where north-south nets detour over the keep-out on M5 and step into its
+# blocked cells (180 cells after 25 iterations); at 0.25, 10 cells with
+# 16 overflow in a trial on the same database.
+set_global_routing_layer_adjustment M2 0.25
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.05
