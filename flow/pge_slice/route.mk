@@ -15,11 +15,9 @@
 # routes at the median (run r12), so its repair keeps a margin of 20 ps.
 #
 # A few overflowing cells are left to the detailed router (run r14: 16
-# overflow in 10 cells in the trial) rather than to the global router's
-# further rounds, which give up the clock nets' spacing rule one net at a
-# time, 30 iterations a net (three rounds in 25 minutes without clearing
-# the overflow). The overflow left is in the stage's log and the run
-# record.
+# overflow in 10 cells in the trial); the overflow left is in the stage's
+# log and the run record. The clock nets' spacing rule is taken off
+# before the route (pre_global_route_slice.tcl).
 pge_slice_GRT_SETTINGS := \
     PRE_GLOBAL_ROUTE_TCL=$(PGE_FLOW)/scripts/pre_global_route_slice.tcl \
     SETUP_SLACK_MARGIN=20 \

@@ -21,3 +21,17 @@ set_global_routing_layer_adjustment M5 0.05
 
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# The tree gives its clock nets double spacing. With overflow left, the
+# global router gives up that rule one clock net at a time and runs 30
+# more iterations for each, with or without -allow_congestion (run r14:
+# three rounds in 25 minutes, then another after a restart), so the rule
+# is taken off every net here, and clock nets route at normal spacing.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "pre_global_route: non-default rule taken off $ndr_nets nets"
