@@ -35,3 +35,21 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "pre_global_route: non-default rule taken off $ndr_nets nets"
+
+# With overflow allowed at the first route, the flow's incremental routes
+# after its repairs stop on the overflow that is already there (GRT-0116
+# at the route after repair_design, run r14), since the flow passes them
+# no -allow_congestion. They get it here, only when the first route has
+# it.
+if {[info exists ::env(GLOBAL_ROUTE_ARGS)]
+    && [lsearch -exact $::env(GLOBAL_ROUTE_ARGS) -allow_congestion] >= 0
+    && [info commands ::pge_global_route] eq ""} {
+    rename ::global_route ::pge_global_route
+    proc ::global_route {args} {
+        if {[lsearch -exact $args -end_incremental] >= 0
+            && [lsearch -exact $args -allow_congestion] < 0} {
+            lappend args -allow_congestion
+        }
+        uplevel 1 [list ::pge_global_route {*}$args]
+    }
+}
