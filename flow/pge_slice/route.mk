@@ -17,25 +17,30 @@
 # A few overflowing cells are left to the detailed router (run r14: 16
 # overflow in 10 cells in the trial); the overflow left is in the stage's
 # log and the run record. The clock nets' spacing rule is taken off
-# before the route (pre_global_route_slice.tcl).
+# before the route (pre_global_route_slice.tcl). ASAP7 has no antenna
+# diode, and the antenna repair at the end of the stage left no global
+# routes behind it when overflow was left (EST-0005 at the parasitics
+# estimate that follows, run r14), so it is skipped; check_antennas
+# still reports after the detailed route.
 pge_slice_GRT_SETTINGS := \
     PRE_GLOBAL_ROUTE_TCL=$(PGE_FLOW)/scripts/pre_global_route_slice.tcl \
     SETUP_SLACK_MARGIN=20 \
-    GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
+    GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion' \
+    SKIP_ANTENNA_REPAIR=1
 
 # Detailed routing took 16 to 26 minutes an iteration at first and 8 at
 # the end, and stood at 233 violations after ten iterations, most of them
 # in the strip between the staging SRAM's pins and the east edge (run
 # r11); run r12 stopped after iteration 8 with 294. From run r14 the
 # global route keeps more of M2 and M3 for the detailed router, and the
-# route may run to iteration 20, a limit on run time (about
-# three hours at r12's rate), not by the router, which stops by itself
+# route may run to iteration 10, a limit on run time (about two and a
+# half hours at r12's rate), not by the router, which stops by itself
 # once no violation is left. The thread count is pinned here, so that the
 # route repeats exactly. ASAP7 has no antenna diode, so the antenna repair
 # after it, which would route again up to five times, is skipped;
 # check_antennas still reports.
 pge_slice_DRT_SETTINGS := \
-    DETAILED_ROUTE_END_ITERATION=20 \
+    DETAILED_ROUTE_END_ITERATION=10 \
     NUM_CORES=11 \
     SKIP_ANTENNA_REPAIR_POST_DRT=1
 
