@@ -207,3 +207,23 @@ means that the stage did not produce the figure.
      - -
      - 2,825 hold buffers at the tree (r12: about 9,830)
      - :doc:`r13_tree_and_global_route`
+   * - r14
+     - slice
+     - DRTSTAGE
+     - -88.3 at the global route (its parasitics)
+     - -1,595 at the global route
+     - -3.6 at the global route
+     - 39, passed to the detailed router
+     - DRTCOUNT
+     - 1,085 hold buffers at the tree, about 2,000 at the global route
+     - :doc:`r14_pin_order_and_route`
+   * - r14
+     - top
+     - tree, on the slice's tree views; trial global route only
+     - -7.0 after the tree
+     - -
+     - -15.0 after the tree
+     - 206 in a trial (32 with M5 and M7 reserve 0.10)
+     - -
+     - about 1,560 hold buffers at the tree
+     - :doc:`r14_pin_order_and_route`

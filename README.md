@@ -119,14 +119,17 @@ routed databases stands in `signoff/pending` with its figure and cause.
 Run r13 (record in `runs/`) changed the causes that r12 found and stopped
 at the global route:
 
-- Global route. Neither level's route converged in r13: the slice left
-  1,790 overflow over bucket SRAM 3 after two hours, the top 126
-  (`GRT-0116`). The slice's routing resources fell 5.1% on M3 and 7.7% on
-  M5 against r12, where the M5 straps at 2.16 um double the M2-to-M5 via
-  stacks, and the smaller clock buffers add clock nets with a non-default
-  rule. Next: trial global routes on copies of the r13 tree database with
-  the M5 pitch back at 4.32 um and the grid halo kept at 0, then with the
-  r12 clock buffers.
+- Global route. The cause of r13's failures was found (run r14): the
+  payload-first slice pin order made the placer spread the coalescer and
+  drainer over both sides of bucket SRAM 3, which nothing can cross below
+  M5, and the 2.16 um M5 straps took 5% of M3. With r12's pin order and
+  4.32 um straps the placed slice routes without overflow. After the tree
+  the slice still leaves 39 overflow (M3 6, M4 28, M5 5) in cells along
+  the keep-out and at the mouth of the channel beside bucket SRAM 3,
+  which the detailed router was given. The top on the new slice views
+  leaves 206 overflow in a trial, nearly all vertical, in the spine beside
+  and just north of the window banks, which block M1 to M4; its flow
+  route was not run.
 - Routed timing (slice -280 ps, top -669 ps setup, r12). The repair at the
   global route is back, the placement wire estimate is fitted to the r12
   routes and the tree repair keeps 80 ps (slice) and 90 ps (top) of
@@ -143,9 +146,9 @@ at the global route:
   38 ps worst clock slew at TT in a run through the tree, but port
   registers still lie up to 69 ps from the mean (limit 50 ps). It is
   merged and has not run with the project's stitching.
-- Slice IR drop 4.80% (limit 0.4%, r12). The SRAM grid has no halo and
-  the M5 straps are at 2.16 um, unmeasured and suspected in the global
-  route above.
+- Slice IR drop 4.80% (limit 0.4%, r12). The SRAM grid has no halo now,
+  so the rail above the staging SRAM is tied; the core M5 straps are back
+  at 4.32 um (see the global route above).
 - Top IR drop on VSS 2.03% against the 2.0% share (r12). The worst point
   lies over the slices midway between VSS bumps, where M7 is the only top
   layer under the mesh; an extra M7 VSS strap and the M6 band sized from
