@@ -209,12 +209,12 @@ means that the stage did not produce the figure.
      - :doc:`r13_tree_and_global_route`
    * - r14
      - slice
-     - DRTSTAGE
-     - -88.3 at the global route (its parasitics)
-     - -1,595 at the global route
-     - -3.6 at the global route
+     - final, detailed route stopped after iteration 10; sign-off slack, electrical, clocks, ir, routing only
+     - -41.1 routed (sign-off, SS); -88.3 at the global route
+     - -384 routed; -1,595 at the global route
+     - +0.3 routed (sign-off, FF)
      - 39, passed to the detailed router
-     - DRTCOUNT
+     - 1,211 router violations
      - 1,085 hold buffers at the tree, about 2,000 at the global route
      - :doc:`r14_pin_order_and_route`
    * - r14

@@ -155,7 +155,87 @@ counts only its last pass), leaving -3.6 ps. The setup miss is far from
 the 20 ps at which a detailed route should start; the route was started
 anyway, for run time, and its figures below are judged with that in mind.
 
-DRTRESULT
+The detailed route (11 threads, pinned in ``route.mk``, limited to
+iteration 10 for run time) took 2 h 11 min, about 6 to 15 minutes an
+iteration against r12's 10 to 29. Violations by iteration: 23,362,
+8,474, 8,128, 2,955, 2,284, 2,061, 1,981, 1,937, 1,857, 1,464, 1,211
+(r12 at eight threads: 25,679 down to 294 after iteration 8). The last
+iteration's report::
+
+    Viol/Layer     M2   V2   M3   V3   M4   V4   M5
+    CutSpcTbl       0    0    0   38    0   30    0
+    EOL            41    0   43    0   30    0    7
+    Metal Spacing  32    0   53    0   17    0    7
+    Recheck        10    0    6    0    1    0    0
+    Short         182   18  100    2   81    1    5
+    eolKeepOut    153    0  140    0  190    0   24
+
+1,145 of the 1,211 lie in one 20 um square, x 140 to 160 and y 0 to 20
+um: the south end of the east strip, between the staging SRAM's pins and
+the port wall, where r12's order puts the response pins. Another 56 lie
+at x 120 to 140, y 60 to 100, along the keep-out's west edge (30 of them
+against its obstruction), and the rest, 10, beside bucket SRAM 3's pins.
+The route is therefore not clean. ``check_antennas`` found no violation.
+The corner is where the r13 pin order had moved the responses away from
+the SRAM's read data; that order spread the placement over the SRAMs, so
+the next attempt at the corner keeps r12's order and widens what the
+strip's south end can carry (the strip itself, or fewer hold buffers
+there), judged at the global route by the overflow in that square.
+
+The eco stage (report only) and the final stage followed, then the
+project's floorplan and SLVT checks on ``6_final.odb`` and the sign-off
+command with ``--only slack,electrical,clocks,ir,routing`` (verdict
+PARTIAL; drc, lvs, gatesim and the rest were not run, for run time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r14
+     - r12
+   * - setup, SS, routed (sign-off)
+     - -41.1 ps, 19 of 11,526 endpoints, -384 ps in all
+     - -280 ps, 363 endpoints
+   * - hold, FF, routed (sign-off)
+     - +0.3 ps, met in both modes
+     - -44 ps, 289 endpoints
+   * - slew misses SS / TT / FF, capacitance misses
+     - 134 / 8 / 13, 0
+     - 1,054 at SS, 3
+   * - port registers from the mean arrival (limit 50 ps)
+     - 84 ps at SS (53 of 554 over), worst ``resp_data_q[180]``
+     - 51.8 ps
+   * - worst clock slew at TT (limit 60 ps)
+     - 96 ps, one pin (``u_drainer/base_q[12]``)
+     - 110 ps
+   * - static IR drop VDD (share 0.4%)
+     - 0.483% at (148.149, 18.63); VSS within its share
+     - 4.80%
+   * - utilization of the free rows, final
+     - 60.2%
+     - 62.2%
+   * - SLVT share
+     - 4.9%
+     - 0.5%
+   * - nets with M1 to M4 wires in the keep-out
+     - 6
+     - 3
+
+The worst setup path is the one of the global route (bucket SRAM 1's read
+data into ``u_coalescer/compare_line[33]``). The port-register skew comes
+from the response input registers (``resp_data_q``), which the tree clocks
+up to 84 ps after the mean; their hold from the ``resp_data`` inputs was
+what the repair at the global route buffered (worst -50.7 ps before it).
+Sign-off's routing check reads 843, 4,980 and 2,222 corner-spacing markers
+on M2 to M4, most of the listed ones in the east strip's south end; they
+are to be read on a clean route. The grid without the SRAM halo brought
+the slice's VDD drop from 4.80% to 0.483%; its worst point is now the
+strip's south end as well. A routed picture with cells coloured by unit is
+``doc/images/pge_slice_r14_routed.png``.
+
+Not run in r14: the slice's views, the top on them, drc, lvs, gatesim,
+flat timing, the net-level simulations on the final netlist, and the full
+sign-off run.
 
 Top
 ===

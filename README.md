@@ -10,15 +10,17 @@ and 28 SRAM macros.
 
 ![Routed top of run r12: slices at the corners, bank columns split by the channel, cells coloured by unit](doc/images/pge_top_routed.png)
 
-The design is not signed off. Both levels have been taken to GDS once and
-through a full run of the sign-off command (r12), which lists every class
-of miss in `signoff/pending`; every sign-off figure below is still from
-that run. Run r13 cut the hold buffers at the clock tree from 5,666 to
-1,419 (slice) and from about 9,830 to 2,825 (top) and brought the repair at
-the global route back, but neither level's global route converged, so no
-new routed database exists. The routed timing of r12 is far from the goal
-(slice -280 ps, top -669 ps setup at the slow corner), and its detailed
-routes were capped and are not clean. The RTL is frozen (see below).
+The design is not signed off. Both levels were taken to GDS and through a
+full run of the sign-off command in r12, which lists every class of miss in
+`signoff/pending`. Run r14 found why r13's global routes did not converge
+(the slice's pin order and its 2.16 um M5 straps) and routed the slice
+again: on its routed wires setup is -41 ps at the slow corner (r12: -280
+ps), hold is met at the fast corner, and the VDD drop is 0.483% (r12:
+4.80%), but its detailed route stopped after iteration 10 with 1,211
+violations, nearly all at the south end of the east strip, and only part
+of the sign-off checks ran on it. The top still stands at r12's routed
+figures (setup -669 ps); on the new slice views it was taken to the clock
+tree only. The RTL is frozen (see below).
 
 ## Targets and measured results
 
@@ -37,19 +39,19 @@ an estimate.
 | top flops in eight chains of 800 | at most 6,400 | 6,343 (chains of 792 and 793) | r10 |
 | slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
 | top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
-| slice utilization of free rows | 54% | 53.5% placed, 62.2% routed | r07; r12, `scripts/check_floorplan.py --stage final` |
+| slice utilization of free rows | 54% | 53.5% placed, 60.2% routed | r07; r14, `scripts/check_floorplan.py --stage final` |
 | top utilization of free rows | 52% | 66.7% routed | r12, same check |
-| global route overflow, slice / top | none | none / none (r11, r12); 1,790 stopped / 126 (r13) | r11, r12, r13 |
+| global route overflow, slice / top | none | 39, left to the detailed router / 206 in a trial (32 with M5 and M7 reserve 0.10) | r14 |
 | setup / hold after the clock tree, slice | 0 / 0 | +0.2 / +9.4 ps (flow's view) | r08 |
 | setup / hold after the clock tree, top | 0 / 0 | -1.0 / -70.0 ps (flow's view) | r11 |
-| hold buffers inserted after the clock tree, slice / top | | 1,419 / 2,825 (r12: 5,666 / about 9,830) | r13 |
-| setup / hold, routed slice, sign-off | 0 / 0 | -280 ps (SS) / -44 ps (FF) | r12, full sign-off run |
+| hold buffers inserted after the clock tree, slice / top | | 1,085 / about 1,560 (r12: 5,666 / about 9,830); slice about 2,000 more at the global route | r14 |
+| setup / hold, routed slice, sign-off | 0 / 0 | -41 ps (SS) / +0.3 ps (FF) | r14, sign-off `--only slack,electrical,clocks,ir,routing`, commit `9fdc143` |
 | setup / hold, routed top, sign-off | 0 / 0 | -669 ps (SS) / -117 ps (FF) | r12, full sign-off run |
-| detailed-route violations left, slice / top | 0 | 294 / 114 (routes capped) | r12 |
+| detailed-route violations left, slice / top | 0 | 1,211 after iteration 10 / 114 after iteration 6 | r14 / r12 |
 | die outline | | 345.600 x 210.600 um (72,783 um2) | r07 |
-| SLVT share of cells, slice / top | at most 28% | 0.5% / 0.4% routed | r12, `scripts/slvt_share` |
+| SLVT share of cells, slice / top | at most 28% | 4.9% (r14) / 0.4% (r12) routed | `scripts/slvt_share` |
 | static IR drop, top VDD / VSS | 2.0% | 1.71% / 2.03% (estimate) | r12, full sign-off run |
-| static IR drop, slice VDD / VSS | 0.4% | 4.80% / 0.53% (estimate) | r12, full sign-off run |
+| static IR drop, slice VDD / VSS | 0.4% | 0.483% / within 0.4% (estimate) | r14, sign-off `--only ... ir` |
 | scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r12, `scripts/netsim` |
 | DRC, LVS | clean | not clean (capped routes), see `signoff/pending` | r12 |
 
@@ -130,17 +132,18 @@ at the global route:
   leaves 206 overflow in a trial, nearly all vertical, in the spine beside
   and just north of the window banks, which block M1 to M4; its flow
   route was not run.
-- Routed timing (slice -280 ps, top -669 ps setup, r12). The repair at the
-  global route is back, the placement wire estimate is fitted to the r12
-  routes and the tree repair keeps 80 ps (slice) and 90 ps (top) of
-  margin; none of it has reached a routed database yet. The eco stage now
-  routes only the changed nets, but the full repair on r12's slice left
-  4,952 router violations and stopped on `DRT-0218`, so its repair stays
-  off.
-- Detailed routes capped at nine (slice) and seven (top) iterations in
-  r12. The slice's east strip fell from 77% to 69% density after the tree
-  in r13 with the inputs' 25 ps least delay; the wider strip was dropped
-  (see the r13 record).
+- Routed timing. The slice reads -41 ps setup (19 endpoints) and met hold
+  on its r14 routes, with the repair at the global route back; 134 pins
+  miss the slew limit at SS, and 53 of 554 port registers lie up to 84 ps
+  from the mean arrival (the response input registers, which also took
+  most of the about 2,000 hold buffers at the global route). The top
+  reads r12's -669 ps. The eco stage routes only the changed nets, but its
+  full repair on r12's slice left 4,952 router violations and stopped on
+  `DRT-0218`, so its repair stays off.
+- Detailed routes: the slice's r14 route stopped after iteration 10 (a
+  run-time limit) with 1,211 violations, 1,145 of them in one 20 um square
+  at the south end of the east strip, between the staging SRAM's pins and
+  the response pins; the top's r12 route was capped at seven.
 - Top clock tree: a designed tree (clock gates at their registers, slice
   pins on their own branch, short leaves) gave 5,851 hold buffers and a
   38 ps worst clock slew at TT in a run through the tree, but port
@@ -160,7 +163,7 @@ at the global route:
   repeaters every 100 um did not converge at the global route (r13).
   The reorder window was not fenced beside its banks: the band there has
   about 4,090 um2 of free rows, of which the crossbar and window need 75%.
-- Utilization after the tree: slice 62.2% (target 54%), top 66.7% (52%).
+- Utilization at the end: slice 60.2% (r14, target 54%), top 66.7% (r12, 52%).
 - The top was built on slice views from the slice's clock-tree database;
   the routed slice's views differ and the top must be rebuilt on them.
 - The RTL does not elaborate in Icarus 13. `rtl/top/pge_slot_valid.sv`
