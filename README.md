@@ -42,7 +42,7 @@ an estimate.
 | slice utilization of free rows | 54% | 53.5% placed, 60.2% routed | r07; r14, `scripts/check_floorplan.py --stage final` |
 | top utilization of free rows | 52% | 66.7% routed | r12, same check |
 | global route overflow, slice / top | none | 39, left to the detailed router / 206 in a trial (32 with M5 and M7 reserve 0.10) | r14 |
-| setup / hold after the clock tree, slice | 0 / 0 | +0.2 / +9.4 ps (flow's view) | r08 |
+| setup / hold after the clock tree, slice | 0 / 0 | +50.0 / +9.8 ps (flow's view, fitted wire estimate) | r14 |
 | setup / hold after the clock tree, top | 0 / 0 | -1.0 / -70.0 ps (flow's view) | r11 |
 | hold buffers inserted after the clock tree, slice / top | | 1,085 / about 1,560 (r12: 5,666 / about 9,830); slice about 2,000 more at the global route | r14 |
 | setup / hold, routed slice, sign-off | 0 / 0 | -41 ps (SS) / +0.3 ps (FF) | r14, sign-off `--only slack,electrical,clocks,ir,routing`, commit `9fdc143` |
