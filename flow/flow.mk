@@ -148,7 +148,8 @@ $$($(1)_KEYS)/place.done: $$($(1)_KEYS)/place.key
 	touch $$@
 
 $$($(1)_KEYS)/cts.key: $$($(1)_KEYS)/place.done pge-always
-	$$(call pge_key,$$($(1)_KEYS)/place.key $$($(1)_CONFIG)/cts.mk $(PGE_FLOW)/scripts/pre_cts.tcl $(PGE_FLOW)/scripts/post_cts.tcl $$(wildcard $(PGE_FLOW)/scripts/*_cts_$(2).tcl),$(PGE_DONT_USE))
+	$$(call pge_key,$$($(1)_KEYS)/place.key $$($(1)_CONFIG)/cts.mk $(PGE_FLOW)/scripts/pre_cts.tcl $(PGE_FLOW)/scripts/post_cts.tcl \
+	    $(PGE_FLOW)/scripts/clock_sinks.tcl $(PGE_FLOW)/scripts/hold_cells.tcl $$(wildcard $(PGE_FLOW)/scripts/*_cts_$(2).tcl),$(PGE_DONT_USE))
 
 $$($(1)_KEYS)/cts.done: $$($(1)_KEYS)/cts.key
 	rm -f $$($(1)_RESULTS)/[4-6]_*
@@ -156,7 +157,8 @@ $$($(1)_KEYS)/cts.done: $$($(1)_KEYS)/cts.key
 	touch $$@
 
 $$($(1)_KEYS)/grt.key: $$($(1)_KEYS)/cts.done pge-always
-	$$(call pge_key,$$($(1)_KEYS)/cts.key $$(wildcard $(PGE_FLOW)/scripts/*route_$(2).tcl),$(PGE_DONT_USE) $$(subst $(PGE_ROOT)/,,$$($(1)_GRT_SETTINGS)))
+	$$(call pge_key,$$($(1)_KEYS)/cts.key $$(wildcard $(PGE_FLOW)/scripts/*route_$(2).tcl) \
+	    $(PGE_FLOW)/scripts/global_route_common.tcl $(PGE_FLOW)/scripts/hold_cells.tcl,$(PGE_DONT_USE) $$(subst $(PGE_ROOT)/,,$$($(1)_GRT_SETTINGS)))
 
 $$($(1)_KEYS)/grt.done: $$($(1)_KEYS)/grt.key
 	rm -f $$($(1)_RESULTS)/[5-6]_* $$($(1)_RESULTS)/route.guide

@@ -31,16 +31,15 @@ pge_slice_GRT_SETTINGS := \
 # Detailed routing took 16 to 26 minutes an iteration at first and 8 at
 # the end, and stood at 233 violations after ten iterations, most of them
 # in the strip between the staging SRAM's pins and the east edge (run
-# r11); run r12 stopped after iteration 8 with 294. From run r14 the
-# global route keeps more of M2 and M3 for the detailed router, and the
-# route may run to iteration 10, a limit on run time (about two and a
-# half hours at r12's rate), not by the router, which stops by itself
-# once no violation is left. The thread count is pinned here, so that the
-# route repeats exactly. ASAP7 has no antenna diode, so the antenna repair
-# after it, which would route again up to five times, is skipped;
-# check_antennas still reports.
+# r11); run r12 stopped after iteration 8 with 294, run r14 after
+# iteration 10 with 1,211, 1,145 of them at the strip's south end, which
+# its hold buffers had taken from 50% to 80% of its rows. From run r15
+# the hold repair uses delay cells (hold_cells.tcl), and the route runs
+# until the router stops by itself, once no violation is left. The
+# thread count is pinned here, so that the route repeats exactly. ASAP7
+# has no antenna diode, so the antenna repair after it, which would route
+# again up to five times, is skipped; check_antennas still reports.
 pge_slice_DRT_SETTINGS := \
-    DETAILED_ROUTE_END_ITERATION=10 \
     NUM_CORES=11 \
     SKIP_ANTENNA_REPAIR_POST_DRT=1
 

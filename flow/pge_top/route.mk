@@ -10,19 +10,26 @@
 # estimate, which came within 11 ps of the extracted routes at the median
 # in run r12; it keeps a margin of 20 ps. A channel reserve of 50% on M2
 # and M3 with resistance-aware routing did not converge in 2.5 hours (run
-# r13), so the reserve is r12's.
+# r13), so the reserve is r12's, with M5 and M7 at 10% from run r15
+# (pre_global_route_top.tcl). As at the slice (run r14), a few
+# overflowing cells are left to the detailed router, in the first route
+# and in the flow's incremental routes after repair, and the antenna
+# repair at the global route, which has no diode to insert in ASAP7, is
+# skipped.
 pge_top_GRT_SETTINGS := \
     PRE_GLOBAL_ROUTE_TCL=$(PGE_FLOW)/scripts/pre_global_route_top.tcl \
-    SETUP_SLACK_MARGIN=20
+    SETUP_SLACK_MARGIN=20 \
+    GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion' \
+    SKIP_ANTENNA_REPAIR=1
 
 # Detailed routing took 24 and 32 minutes for the first two iterations
-# at six threads and stood at 7,672 violations (run r11). For the first
-# pass it stops after six iterations and leaves the rest to sign-off's DRC
-# report. ASAP7 has no antenna diode, so the antenna repair after it,
-# which would route again up to five times, is skipped; check_antennas
-# still reports.
+# at six threads and stood at 7,672 violations (run r11); run r12 stopped
+# after iteration 7 with 114. From run r15 it runs until the router stops
+# by itself, at a pinned seven threads. ASAP7 has no antenna diode, so the
+# antenna repair after it, which would route again up to five times, is
+# skipped; check_antennas still reports.
 pge_top_DRT_SETTINGS := \
-    DETAILED_ROUTE_END_ITERATION=6 \
+    NUM_CORES=7 \
     SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 # Timing repair on the routed database, then more detailed routing on

@@ -5,107 +5,11 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc pge_centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# A net is on the free tree when buffers alone lead from the clock port to
-# it, with no clock gate on the way.
-proc pge_ungated {net} {
-    for {set depth 0} {$depth < 4096} {incr depth} {
-        if {[llength [$net getBTerms]]} {
-            return 1
-        }
-        set driver {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT"} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq {}} {
-            return 0
-        }
-        set master [[$driver getMaster] getName]
-        if {![string match {BUF*} $master] && ![string match {CKINV*} $master]
-            && ![string match {INV*} $master]} {
-            return 0
-        }
-        set input {}
-        foreach iterm [$driver getITerms] {
-            if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-                set input [$iterm getNet]
-            }
-        }
-        if {$input eq {}} {
-            return 0
-        }
-        set net $input
-    }
-    return 0
-}
-
-# Buffer named name at x y (um) on input_net, driving the pins in loads
-proc pge_clock_buffer {name master_name x y input_net loads} {
-    set block  [ord::get_db_block]
-    set dbu    [$block getDbUnitsPerMicron]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} {
-        error "post_cts_top: library cell $master_name is not loaded"
-    }
-    set buffer [odb::dbInst_create $block $master $name]
-    if {$buffer eq "NULL"} {
-        error "post_cts_top: instance $name exists already"
-    }
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    [$buffer findITerm A] connect $input_net
-    [$buffer findITerm Y] connect $output
-    return $buffer
-}
+source $::env(PGE_SCRIPTS)/clock_sinks.tcl
 
 # =====================================================================
 # Free tree repairs
 # =====================================================================
-
-proc pge_is_clock_buffer {inst} {
-    return [string match {BUF*} [[$inst getMaster] getName]]
-}
-
-proc pge_register_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "CLK"
-            && ([string match {*DFF*} $master] || [string match {SDF*} $master])} {
-            lappend pins $iterm
-        }
-    }
-    return $pins
-}
-
-# Buffers that the net drives, leaving out the tree builder's dummy loads,
-# whose outputs are open
-proc pge_buffer_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm getIoType] eq "INPUT" && [pge_is_clock_buffer $inst]
-            && [[$inst findITerm Y] getNet] ne "NULL"} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
-proc pge_pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
 
 # The constraints are read again with the tree in post_cts.tcl only. A
 # second read on top of them crashes the timer
@@ -215,76 +119,24 @@ for {set round 0} {$round < 3} {incr round} {
 # Register files
 # =====================================================================
 
-# Each register file is clocked by a buffer of its own, driven from the
-# same net as the leaf buffer of the flop nearest to it, so that it is
-# clocked with the registers around it. Its two clock pins on the leaf net
+# Each register file is clocked by a buffer of its own, beside the flop
+# nearest to it (clock_sinks.tcl). Its two clock pins on the leaf net
 # itself raised that leaf's slew to 125 ps.
-set flops {}
+pge_attach_detached_clocks BUFx24_ASAP7_75t_L register_file_clock
+set ::pge_detached_clock_pins {}
+
+# Every flop's clock pin, for the slice branch's balance below
 set registers {}
-set leaf_free [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match {*DFF*} $master] && ![string match {SDF*} $master]} {
         continue
     }
     set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-        continue
-    }
-    lappend registers "[$inst getName]/CLK"
-    set net [$clock getNet]
-    if {![dict exists $leaf_free [$net getName]]} {
-        dict set leaf_free [$net getName] [pge_ungated $net]
-    }
-    if {[dict get $leaf_free [$net getName]]} {
-        lappend flops [list {*}[pge_centre [$inst getBBox]] $net]
+    if {$clock ne "NULL" && [$clock getNet] ne "NULL"} {
+        lappend registers "[$inst getName]/CLK"
     }
 }
-if {![llength $flops]} {
-    error "post_cts_top: no flops found on the free clock tree"
-}
-
-set register_files [dict create]
-foreach pin $::pge_detached_clock_pins {
-    lassign $pin name pin_name
-    dict lappend register_files $name $pin_name
-}
-set file_buffers {}
-dict for {name pin_names} $register_files {
-    set inst [$block findInst $name]
-    set iterms {}
-    set sum_x 0
-    set sum_y 0
-    foreach pin_name $pin_names {
-        set iterm [$inst findITerm $pin_name]
-        lappend iterms $iterm
-        lassign [pge_centre [$iterm getBBox]] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set x [expr {$sum_x / [llength $iterms]}]
-    set y [expr {$sum_y / [llength $iterms]}]
-    set best {}
-    set best_distance {}
-    foreach flop $flops {
-        lassign $flop flop_x flop_y net
-        set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
-        if {$best_distance eq {} || $distance < $best_distance} {
-            set best_distance $distance
-            set best $net
-        }
-    }
-    set leaf_driver [[$best getFirstOutput] getInst]
-    set parent [[$leaf_driver findITerm A] getNet]
-    lappend file_buffers [list register_file_clock_[llength $file_buffers] $x $y $parent $iterms]
-    puts [format "post_cts_top: %s beside %s, %.1f um from its flop" $name [$leaf_driver getName] \
-        [expr {$best_distance / double($dbu)}]]
-}
-foreach buffer $file_buffers {
-    lassign $buffer name x y parent iterms
-    pge_clock_buffer $name BUFx24_ASAP7_75t_L [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $parent $iterms
-}
-global_connect
 
 # =====================================================================
 # Slice branch
