@@ -40,7 +40,7 @@ pge_slice_GRT_SETTINGS := \
 # has no antenna diode, so the antenna repair after it, which would route
 # again up to five times, is skipped; check_antennas still reports.
 pge_slice_DRT_SETTINGS := \
-    NUM_CORES=11 \
+    NUM_CORES=8 \
     SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 # Timing repair on the routed database and a detailed route of the nets
