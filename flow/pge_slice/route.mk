@@ -47,7 +47,9 @@ pge_slice_DRT_SETTINGS := \
 # it changed, the others held as they are (flow/scripts/eco.tcl). The
 # router's violations name the nets that a second round routes again. The
 # full repair of run r12's slice ended its first round with 4,952
-# violations and its second in DRT-0218, so the stage reports only.
+# violations and its second in DRT-0218, so the repair stays off; the
+# nets in the violations that the detailed route stage left are routed
+# again here all the same, with M5 blocked over the keep-out meanwhile.
 pge_slice_ECO_SETTINGS := \
     PGE_ECO_REPAIR=0 \
     PGE_ECO_THREADS=3 \

@@ -172,7 +172,16 @@ eco_report before
 
 set repair [expr {![info exists ::env(PGE_ECO_REPAIR)] || $::env(PGE_ECO_REPAIR)}]
 
-if {$repair} {
+# Nets in the violations that the detailed route stage left. They lose
+# their wires and are routed again below, with or without repair.
+set stage_drc $reports/5_route_drc.rpt
+if {![file exists $stage_drc]} {
+    error "eco: no report of the detailed route stage ($stage_drc)"
+}
+set leftover [eco_report_nets $stage_drc]
+puts "eco: [eco_violation_count $stage_drc] violations of the detailed route stage on [dict size $leftover] nets"
+
+if {$repair || [dict size $leftover] > 0} {
 
     # =================================================================
     # Repair
@@ -193,6 +202,24 @@ if {$repair} {
     # Layers and reserve of the level's global route
     regsub {^pge_} $::env(DESIGN_NAME) "" level
     source $::env(PGE_FLOW_DIR)/scripts/pre_global_route_$level.tcl
+
+    # The keep-out's obstruction covers M1 to M4 and leaves M5 free, and
+    # the global router counts part of the tracks that cross its edge. The
+    # routes that the detailed router could not clear (runs r14 and r15)
+    # came down from M5 just inside the edge to leave on M2 to M4. While
+    # the nets of this stage are routed, M5 is blocked over the keep-out
+    # as well, so they go round it. The guard is set before the global
+    # router reads the layout, and removed after the detailed route.
+    set guards {}
+    set tech [ord::get_db_tech]
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] ne "M4"} continue
+        lappend guards [odb::dbObstruction_create $block [$tech findLayer M5] \
+                            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    puts "eco: M5 guarded over [llength $guards] keep-out obstructions"
+
     global_route -start_incremental
 
     # The incremental global route makes the repairs estimate the nets they
@@ -202,14 +229,16 @@ if {$repair} {
     # extracted parasitics.
     est::set_parasitics_src placement
 
-    repair_design_helper
-    if {[catch {repair_timing_helper -setup} message]} {
-        puts "eco: setup repair stopped: $message"
+    if {$repair} {
+        repair_design_helper
+        if {[catch {repair_timing_helper -setup} message]} {
+            puts "eco: setup repair stopped: $message"
+        }
+        if {[catch {pge_repair_hold} message]} {
+            puts "eco: hold repair stopped: $message"
+        }
+        eco_hold_buffers
     }
-    if {[catch {repair_timing_helper -hold} message]} {
-        puts "eco: hold repair stopped: $message"
-    }
-    eco_hold_buffers
 
     # New, moved and resized cells; a threshold voltage swap is neither
     array set footprints {}
@@ -270,13 +299,17 @@ if {$repair} {
             dict set touched $name $net
         }
     }
+    dict for {name net} $leftover {
+        dict set touched $name $net
+    }
     set destroyed 0
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
     }
     puts "eco: [llength $changed] cells changed ([llength $moved] moved in legalisation),\
-          [dict size $touched] nets to route, $destroyed wires destroyed"
+          [dict size $touched] nets to route ([dict size $leftover] from the stage's violations),\
+          $destroyed wires destroyed"
 
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $reports/5_4_eco_congestion.rpt
@@ -425,9 +458,12 @@ if {$repair} {
         set route [eco_report_nets $drc]
     }
 
+    foreach guard $guards {
+        odb::dbObstruction_destroy $guard
+    }
+
     # Violations of the detailed route stage between nets never routed here
     set kept_violations 0
-    set stage_drc $reports/5_route_drc.rpt
     if {[file exists $stage_drc]} {
         set stream [open $stage_drc]
         set text [read $stream]
