@@ -34,12 +34,17 @@ pge_slice_GRT_SETTINGS := \
 # r11); run r12 stopped after iteration 8 with 294, run r14 after
 # iteration 10 with 1,211, 1,145 of them at the strip's south end, which
 # its hold buffers had taken from 50% to 80% of its rows. From run r15
-# the hold repair uses delay cells (hold_cells.tcl), and the route runs
-# until the router stops by itself, once no violation is left. The
-# thread count is pinned here, so that the route repeats exactly. ASAP7
+# the hold repair uses delay cells (hold_cells.tcl). Run r15's route
+# came to 5 violations at iteration 33, all wires stepping from M5 into
+# the keep-out's obstruction at its edge, and did not change them in ten
+# more iterations, while its "guides tiles" iterations ran on one thread
+# and grew to over 15 minutes each. The route therefore ends after
+# iteration 34, and the eco stage routes the nets that are left again.
+# The thread count is pinned here, so that the route repeats exactly. ASAP7
 # has no antenna diode, so the antenna repair after it, which would route
 # again up to five times, is skipped; check_antennas still reports.
 pge_slice_DRT_SETTINGS := \
+    DETAILED_ROUTE_END_ITERATION=34 \
     NUM_CORES=8 \
     SKIP_ANTENNA_REPAIR_POST_DRT=1
 
