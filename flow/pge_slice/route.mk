@@ -52,11 +52,15 @@ pge_slice_DRT_SETTINGS := \
 # it changed, the others held as they are (flow/scripts/eco.tcl). The
 # router's violations name the nets that a second round routes again. The
 # full repair of run r12's slice ended its first round with 4,952
-# violations and its second in DRT-0218, so the repair stays off; the
-# nets in the violations that the detailed route stage left are routed
-# again here all the same, with M5 blocked over the keep-out meanwhile.
+# violations and its second in DRT-0218, so the repair stays off. Routing
+# again only the 5 nets of run r15's last route violations, with every
+# other net held and M5 blocked over the keep-out, left 68 violations
+# against the held wires around them after four iterations, and the
+# second round stopped on DRT-0218, so that is off as well
+# (PGE_ECO_LEFTOVER) and the stage reports only.
 pge_slice_ECO_SETTINGS := \
     PGE_ECO_REPAIR=0 \
+    PGE_ECO_LEFTOVER=0 \
     PGE_ECO_THREADS=3 \
     PGE_ECO_ROUNDS=2 \
     PGE_ECO_ITERATIONS=4 \

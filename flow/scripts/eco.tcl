@@ -180,6 +180,10 @@ if {![file exists $stage_drc]} {
 }
 set leftover [eco_report_nets $stage_drc]
 puts "eco: [eco_violation_count $stage_drc] violations of the detailed route stage on [dict size $leftover] nets"
+if {[info exists ::env(PGE_ECO_LEFTOVER)] && !$::env(PGE_ECO_LEFTOVER)} {
+    puts "eco: those nets are not routed again (PGE_ECO_LEFTOVER=0)"
+    set leftover [dict create]
+}
 
 if {$repair || [dict size $leftover] > 0} {
 
