@@ -227,3 +227,33 @@ means that the stage did not produce the figure.
      - -
      - about 1,560 hold buffers at the tree
      - :doc:`r14_pin_order_and_route`
+   * - r15
+     - slice
+     - GDS, full sign-off run (detailed route stopped after iteration 34 with 5 violations)
+     - -22.3 routed (sign-off, SS), output -31.0; -17.1 at the global route
+     - -43 routed; -17.1 at the global route
+     - +5.6 routed (sign-off, FF)
+     - 17 before repair, 4 cells after
+     - 5 router violations
+     - 796 hold buffers at the tree, 333 at the global route (delay cells)
+     - :doc:`r15_sram_clocks_delay_cells`
+   * - r15
+     - top
+     - global route, on the slice's tree views (trial settings check)
+     - +14.5 at the global route; -35.2 after the tree
+     - 0 at the global route
+     - -47.4 at the global route (15 endpoints)
+     - 36 before repair
+     - -
+     - 1,986 hold buffers at the tree (delay cells)
+     - :doc:`r15_sram_clocks_delay_cells`
+   * - r16
+     - slice
+     - GDS, full sign-off run, trial of the M5 strap offset (not merged)
+     - -7.6 routed (sign-off, SS); +18.5 at the global route
+     - -33 routed
+     - +3.0 routed (sign-off, FF)
+     - 33 before repair
+     - 12 router violations
+     - 784 hold buffers at the tree, 326 at the global route
+     - :doc:`r15_sram_clocks_delay_cells`

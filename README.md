@@ -8,19 +8,21 @@ two per cycle. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as a
 top level, `pge_top`, holding four copies of the hardened slice `pge_slice`
 and 28 SRAM macros.
 
-![Routed top of run r12: slices at the corners, bank columns split by the channel, cells coloured by unit](doc/images/pge_top_routed.png)
+![Routed slice of run r15: SRAMs along the west and south edges, the keep-out at the north-east corner, cells coloured by unit](doc/images/pge_slice_r15_routed.png)
 
 The design is not signed off. Both levels were taken to GDS and through a
 full run of the sign-off command in r12, which lists every class of miss in
-`signoff/pending`. Run r14 found why r13's global routes did not converge
-(the slice's pin order and its 2.16 um M5 straps) and routed the slice
-again: on its routed wires setup is -41 ps at the slow corner (r12: -280
-ps), hold is met at the fast corner, and the VDD drop is 0.483% (r12:
-4.80%), but its detailed route stopped after iteration 10 with 1,211
-violations, nearly all at the south end of the east strip, and only part
-of the sign-off checks ran on it. The top still stands at r12's routed
-figures (setup -669 ps); on the new slice views it was taken to the clock
-tree only. The RTL is frozen (see below).
+`signoff/pending`. In run r15 the SRAMs are clocked from the register tree
+and hold repair uses delay cells; the slice's global route then met
+timing within 17 ps with no hold miss, its detailed route ended with 5
+violations (r14: 1,211), and a full sign-off run on it passed 21 checks
+and failed slack (-22 ps setup at SS, 5 endpoints; -31 ps on one output),
+electrical (124 slew misses), clocks (2 port registers, one clock pin),
+IR (VDD 0.435%, VSS 0.410% against 0.4%), routing, DRC (markers of the
+sign-off deck that the router does not report) and record. Hold is met
+at every corner and LVS finds no short or open. The top still stands at
+r12's routed figures (setup -669 ps); on the new slice's tree views it
+was taken to the global route only. The RTL is frozen (see below).
 
 ## Targets and measured results
 
@@ -39,21 +41,23 @@ an estimate.
 | top flops in eight chains of 800 | at most 6,400 | 6,343 (chains of 792 and 793) | r10 |
 | slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
 | top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
-| slice utilization of free rows | 54% | 53.5% placed, 60.2% routed | r07; r14, `scripts/check_floorplan.py --stage final` |
+| slice utilization of free rows | 54% | 53.5% placed, 58.5% routed | r07; r15, `scripts/check_floorplan.py --stage final`, commit `b587b36` |
 | top utilization of free rows | 52% | 66.7% routed | r12, same check |
-| global route overflow, slice / top | none | 39, left to the detailed router / 206 in a trial (32 with M5 and M7 reserve 0.10) | r14 |
-| setup / hold after the clock tree, slice | 0 / 0 | +50.0 / +9.8 ps (flow's view, fitted wire estimate) | r14 |
+| global route overflow, slice / top | none | 17 before repair, 4 cells after, left to the detailed router / 36 before repair (on the slice's tree views) | r15 |
+| setup / hold after the clock tree, slice | 0 / 0 | +59.2 / +7.7 ps (flow's view, fitted wire estimate) | r15 |
+| setup / hold at the global route, slice | 0 / 0 | -17.1 ps (one endpoint) / met | r15 |
 | setup / hold after the clock tree, top | 0 / 0 | -1.0 / -70.0 ps (flow's view) | r11 |
-| hold buffers inserted after the clock tree, slice / top | | 1,085 / about 1,560 (r12: 5,666 / about 9,830); slice about 2,000 more at the global route | r14 |
-| setup / hold, routed slice, sign-off | 0 / 0 | -41 ps (SS) / +0.3 ps (FF) | r14, sign-off `--only slack,electrical,clocks,ir,routing`, commit `9fdc143` |
+| hold buffers inserted after the clock tree, slice / top | | 796 / 1,986 delay cells (r14: 1,085 / about 1,560 BUFx2); slice 333 more at the global route (r14: about 2,000) | r15 |
+| setup / hold, routed slice, sign-off | 0 / 0 | -22.3 ps (SS, 5 endpoints; output `bist_fail` -31.0 ps) / +5.6 ps (FF) | r15, full sign-off run, commit `b587b36` |
 | setup / hold, routed top, sign-off | 0 / 0 | -669 ps (SS) / -117 ps (FF) | r12, full sign-off run |
-| detailed-route violations left, slice / top | 0 | 1,211 after iteration 10 / 114 after iteration 6 | r14 / r12 |
+| detailed-route violations left, slice / top | 0 | 5 after iteration 34 (at the keep-out's edge) / 114 after iteration 6 | r15 / r12 |
 | die outline | | 345.600 x 210.600 um (72,783 um2) | r07 |
-| SLVT share of cells, slice / top | at most 28% | 4.9% (r14) / 0.4% (r12) routed | `scripts/slvt_share` |
+| SLVT share of cells, slice / top | at most 28% | 4.2% (r15) / 0.4% (r12) routed | `scripts/slvt_share` |
 | static IR drop, top VDD / VSS | 2.0% | 1.71% / 2.03% (estimate) | r12, full sign-off run |
-| static IR drop, slice VDD / VSS | 0.4% | 0.483% / within 0.4% (estimate) | r14, sign-off `--only ... ir` |
+| static IR drop, slice VDD / VSS | 0.4% | 0.435% / 0.410% (estimate) | r15, full sign-off run |
 | scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r12, `scripts/netsim` |
-| DRC, LVS | clean | not clean (capped routes), see `signoff/pending` | r12 |
+| DRC, LVS, slice | clean | DRC: 9,281 V1 enclosure, 1,796 corner-spacing and 16 other deck markers, 7 M2 pieces missing from the GDS; LVS: no short or open, the 7 missing pieces | r15, full sign-off run |
+| DRC, LVS, top | clean | not clean (capped routes), see `signoff/pending` | r12 |
 
 ## Use
 
@@ -116,42 +120,42 @@ RTL, so `make flow-LEVEL-STAGE` now rebuilds both levels from synthesis.
 
 ## Open
 
-Every miss of the r12 sign-off runs and of the project's own checks on the
-routed databases stands in `signoff/pending` with its figure and cause.
-Run r13 (record in `runs/`) changed the causes that r12 found and stopped
-at the global route:
+Every miss of the sign-off runs and of the project's own checks on the
+routed databases stands in `signoff/pending` with its figure and cause
+(slice rows from run r15, top rows from run r12). Records are in `runs/`.
 
-- Global route. The cause of r13's failures was found (run r14): the
-  payload-first slice pin order made the placer spread the coalescer and
-  drainer over both sides of bucket SRAM 3, which nothing can cross below
-  M5, and the 2.16 um M5 straps took 5% of M3. With r12's pin order and
-  4.32 um straps the placed slice routes without overflow. After the tree
-  the slice still leaves 39 overflow (M3 6, M4 28, M5 5) in cells along
-  the keep-out and at the mouth of the channel beside bucket SRAM 3,
-  which the detailed router was given. The top on the new slice views
-  leaves 206 overflow in a trial, nearly all vertical, in the spine beside
-  and just north of the window banks, which block M1 to M4; its flow
-  route was not run.
-- Routed timing. The slice reads -41 ps setup (19 endpoints) and met hold
-  on its r14 routes, with the repair at the global route back; 134 pins
-  miss the slew limit at SS, and 53 of 554 port registers lie up to 84 ps
-  from the mean arrival (the response input registers, which also took
-  most of the about 2,000 hold buffers at the global route). The top
-  reads r12's -669 ps. The eco stage routes only the changed nets, but its
-  full repair on r12's slice left 4,952 router violations and stopped on
-  `DRT-0218`, so its repair stays off.
-- Detailed routes: the slice's r14 route stopped after iteration 10 (a
-  run-time limit) with 1,211 violations, 1,145 of them in one 20 um square
-  at the south end of the east strip, between the staging SRAM's pins and
-  the response pins; the top's r12 route was capped at seven.
+- Slice keep-out edge. The last 5 violations of r15's detailed route
+  are wires that come down from M5 just inside the keep-out's M1-M4
+  obstruction and leave on M2 to M4: the global router counts part of
+  the tracks that cross the obstruction's edge. The eco stage can route
+  such nets again with the others held, but on r15 that left 68
+  violations and stopped on `DRT-0218`, so it is off. One net has wires
+  in the keep-out (floorplan check).
+- Slice sign-off deck against the router: the deck reads 9,281 V1
+  enclosure markers, about 1,800 corner-spacing markers and the routing
+  check about 17,600 minimum-area markers on a route that the router
+  holds to 5 violations; they have not been read one by one. Seven short
+  M2 pieces of the database are missing from the GDS.
+- Slice timing on the routed wires (r15): setup -22.3 ps on 5 endpoints
+  and -31.0 ps on the `bist_fail` output, 124 slew misses at SS on long
+  wires; the eco stage's repair stays off (on r12's slice it left 4,952
+  router violations and stopped on `DRT-0218`). Hold is met. Two BIST
+  status registers lie 66 ps from the mean clock arrival (limit 50 ps)
+  and one drainer register sees 98 ps of clock slew at TT (limit 60).
+- Slice IR drop: VDD 0.435% at the east edge, where its rails run 4.3 um
+  past the last core M5 strap, and VSS 0.410% (r15). Moving the straps
+  0.2 um west (trial r16) fixed the edge but read VDD 0.440% and VSS
+  0.665% elsewhere, and was not taken.
+- Top: its global route with the slice's settings and M5 and M7 at 10%
+  reserve met setup (+14.5 ps) on the slice's tree views, with 36
+  overflow before repair and 15 hold misses left (-47.4 ps); it is to be
+  built on the final slice's views, and its routed figures are r12's
+  (-669 ps). Detailed routes of the top were capped at seven iterations
+  in r12.
 - Top clock tree: a designed tree (clock gates at their registers, slice
   pins on their own branch, short leaves) gave 5,851 hold buffers and a
   38 ps worst clock slew at TT in a run through the tree, but port
-  registers still lie up to 69 ps from the mean (limit 50 ps). It is
-  merged and has not run with the project's stitching.
-- Slice IR drop 4.80% (limit 0.4%, r12). The SRAM grid has no halo now,
-  so the rail above the staging SRAM is tied; the core M5 straps are back
-  at 4.32 um (see the global route above).
+  registers still lay up to 69 ps from the mean (limit 50 ps).
 - Top IR drop on VSS 2.03% against the 2.0% share (r12). The worst point
   lies over the slices midway between VSS bumps, where M7 is the only top
   layer under the mesh; an extra M7 VSS strap and the M6 band sized from
@@ -163,7 +167,7 @@ at the global route:
   repeaters every 100 um did not converge at the global route (r13).
   The reorder window was not fenced beside its banks: the band there has
   about 4,090 um2 of free rows, of which the crossbar and window need 75%.
-- Utilization at the end: slice 60.2% (r14, target 54%), top 66.7% (r12, 52%).
+- Utilization at the end: slice 58.5% (r15, target 54%), top 66.7% (r12, 52%).
 - The top was built on slice views from the slice's clock-tree database;
   the routed slice's views differ and the top must be rebuilt on them.
 - The RTL does not elaborate in Icarus 13. `rtl/top/pge_slot_valid.sv`
