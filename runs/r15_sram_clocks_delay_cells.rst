@@ -300,9 +300,18 @@ Open after r15
 ==============
 
 * The keep-out's edge: GR guides cross the M1-M4 obstruction's edge and
-  come down from M5 inside it. A global-route-only blockage one GR cell
-  beyond the obstruction, or M5 blocked in its first column, is the next
-  step, judged at the global route by guides inside the obstruction.
+  come down from M5 inside it. r15's global route left 75 M1-M4 guides
+  on 28 nets inside the obstruction (counted on ``5_1_grt.odb``). A trial
+  global route of r15's tree database (six threads, the flow's layer
+  reserve, no timing repair) with region adjustments of 1.0 on M2 to M5
+  over the obstruction's first GR cell column and on M2 to M4 over the
+  obstruction widened by one cell to the west and north routed with no
+  overflow (377,126 um) but still left 60 such guides on 24 nets, in
+  the first column and the first and last rows: the adjustments do not
+  reach the cells at the obstruction's edge. The next attempt gives
+  the global router a blockage of its own there (an obstruction one GR
+  cell wider, or M5 blocked in the first column and row), judged by the
+  same count.
 * The routed-database reroute of leftover nets fails against held wires
   (``DRT-0218``); the help's recipe (destroy those nets' wires and run a
   plain detailed route) was not tried.
