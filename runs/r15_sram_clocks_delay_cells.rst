@@ -308,10 +308,12 @@ Open after r15
   obstruction widened by one cell to the west and north routed with no
   overflow (377,126 um) but still left 60 such guides on 24 nets, in
   the first column and the first and last rows: the adjustments do not
-  reach the cells at the obstruction's edge. The next attempt gives
-  the global router a blockage of its own there (an obstruction one GR
-  cell wider, or M5 blocked in the first column and row), judged by the
-  same count.
+  reach the cells at the obstruction's edge. A second trial with M5
+  blocked over the whole obstruction left 60 guides on 22 nets inside it
+  and 91 overflow (M2 21, M3 8, M4 53, M5 9; 385,454 um): the guides do
+  not come from M5 but from M2 to M4 edges that cross the obstruction's
+  edge into its first cell, which the router counts as partly free. The
+  cause is the capacity of those crossing edges; neither trial is taken.
 * The routed-database reroute of leftover nets fails against held wires
   (``DRT-0218``); the help's recipe (destroy those nets' wires and run a
   plain detailed route) was not tried.
