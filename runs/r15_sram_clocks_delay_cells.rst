@@ -323,3 +323,31 @@ Open after r15
 * Slew: 124 pins at SS on long wires; the eco stage's repair is off.
 * The top on the final slice's views, its detailed route, flat timing,
   the views, netsim on final netlists: not run in r15.
+
+Top on the routed slice's views
+===============================
+
+The slice's views were written from r15's ``6_final.odb`` (one corner a
+session; clock tree path 265.6 to 304.9 ps slow, 172.0 to 196.0 ps fast,
+206.7 to 236.5 ps typical), and the top ran on them from the floorplan
+(``make flow-top-grt``, eight threads, commit ``31b6f7f``):
+
+* tree: the slices 18.2 ps early (slow) and 35.5 ps late (fast) against
+  the top registers at 556.7 ps, four delay stages on the top side; 955
+  setup and 1,650 hold endpoints repaired, 1,915 delay-cell hold
+  buffers; setup -0.40 ps and hold -40.49 ps after it (``RSZ-0064`` at
+  ``u_read_merge/axi_arid[5]/D``).
+* global route: 3,841 overflow before repair (M2 1,782, M3 846, M4 518,
+  M5 276, M6 401, M7 18), 539,925 um, against 36 on the tree views. The
+  routing resources fell by 8% (M2 323,937 to 283,867): the routed
+  slice's abstract obstructs M1 to M6 from y 0.091 to 100.301 um, where
+  the tree database's abstract stopped at the core (1.057 to 99.383 um),
+  because the slice's routes use its 1.08 um margin along the north and
+  south edges. Those two strips, about 2 um in all, are a fifth of the
+  9.72 um channel between the slices. The run was stopped during the
+  repair after the global route, for the session's time.
+
+The slice's routes are to be kept out of its margin (a routing
+obstruction between the die and core edges on the layers that the
+abstract covers), so that its abstract leaves the channel its full
+height; the top then runs again on those views.

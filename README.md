@@ -148,9 +148,11 @@ routed databases stands in `signoff/pending` with its figure and cause
   0.665% elsewhere, and was not taken.
 - Top: its global route with the slice's settings and M5 and M7 at 10%
   reserve met setup (+14.5 ps) on the slice's tree views, with 36
-  overflow before repair and 15 hold misses left (-47.4 ps); it is to be
-  built on the final slice's views, and its routed figures are r12's
-  (-669 ps). Detailed routes of the top were capped at seven iterations
+  overflow before repair and 15 hold misses left (-47.4 ps). On the
+  routed r15 slice's views the same route left 3,841 overflow: the
+  routed slice's abstract covers its 1.08 um margins, where its routes
+  run, and takes a fifth of the channel between the slices. Its routed
+  figures are r12's (-669 ps). Detailed routes of the top were capped at seven iterations
   in r12.
 - Top clock tree: a designed tree (clock gates at their registers, slice
   pins on their own branch, short leaves) gave 5,851 hold buffers and a
