@@ -247,6 +247,16 @@ means that the stage did not produce the figure.
      - -
      - 1,986 hold buffers at the tree (delay cells)
      - :doc:`r15_sram_clocks_delay_cells`
+   * - r15
+     - top
+     - global route on the routed slice's views, stopped in its repair
+     - -0.4 after the tree
+     - -
+     - -40.5 after the tree
+     - 3,841 before repair (slice abstract covers its margins)
+     - -
+     - 1,915 hold buffers at the tree (delay cells)
+     - :doc:`r15_sram_clocks_delay_cells`
    * - r16
      - slice
      - GDS, full sign-off run, trial of the M5 strap offset (not merged)
