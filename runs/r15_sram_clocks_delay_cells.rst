@@ -345,7 +345,7 @@ session; clock tree path 265.6 to 304.9 ps slow, 172.0 to 196.0 ps fast,
   because the slice's routes use its 1.08 um margin along the north and
   south edges. Those two strips, about 2 um in all, are a fifth of the
   9.72 um channel between the slices. The run was stopped during the
-  repair after the global route, for the session's time.
+  repair after the global route, for run time.
 
 The slice's routes are to be kept out of its margin (a routing
 obstruction between the die and core edges on the layers that the
