@@ -20,14 +20,50 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set block   [ord::get_db_block]
 
+# Extraction orders every wire again and drops the detailed router's
+# patches (64,900 minimum-area and end-cap rectangles on run r15's slice),
+# and a database written after it had lost them all: sign-off's routing
+# check then read 15,076 M2 minimum-area markers, and its deck 9,281 V1
+# end-cap markers, on a route that the router held to 5 violations. The
+# extraction therefore runs in a session of its own on a copy of the
+# database, and this session reads its SPEF.
 proc eco_extract {stem} {
     global results
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $results/$stem.spef
+    set copy $results/${stem}_rc.odb
+    set script $results/${stem}_rc.tcl
+    write_db $copy
+    set handle [open $script w]
+    puts $handle [list read_db $copy]
+    puts $handle [list define_process_corner -ext_model_index 0 X]
+    puts $handle [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+    puts $handle [list write_spef $results/$stem.spef]
+    close $handle
+    file delete -force $results/$stem.spef
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -exit $script >@ stdout 2>@ stderr
+    file delete $copy $script
+    if {![file exists $results/$stem.spef]} {
+        error "eco: the extraction wrote no $results/$stem.spef"
+    }
     foreach corner {slow fast} {
         read_spef -corner $corner $results/$stem.spef
     }
+}
+
+# Patch rectangles of the detailed router in the routed wires
+proc eco_patch_count {} {
+    set count 0
+    set decoder [odb::dbWireDecoder]
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $decoder begin $wire
+        while {1} {
+            set op [$decoder next]
+            if {$op == $odb::dbWireDecoder_END_DECODE} break
+            if {$op == $odb::dbWireDecoder_RECT} { incr count }
+        }
+    }
+    return $count
 }
 
 proc eco_report {label} {
@@ -167,6 +203,8 @@ proc eco_violation_count {file} {
 # Timing on the routed wires
 # =====================================================================
 
+set patches_before [eco_patch_count]
+puts "eco: $patches_before patches in the routed wires"
 eco_extract 5_4_eco_before
 eco_report before
 
@@ -203,8 +241,10 @@ if {$repair || [dict size $leftover] > 0} {
 
     remove_fillers
 
-    # Layers and reserve of the level's global route
+    # Layers and reserve of the level's global route, without the
+    # obstructions that its first run adds
     regsub {^pge_} $::env(DESIGN_NAME) "" level
+    set ::pge_eco_stage 1
     source $::env(PGE_FLOW_DIR)/scripts/pre_global_route_$level.tcl
 
     # The keep-out's obstruction covers M1 to M4 and leaves M5 free, and
@@ -510,6 +550,13 @@ if {$repair || [dict size $leftover] > 0} {
 
     eco_extract 5_4_eco_after
     eco_report after
+}
+
+# A stage that changed nothing keeps every patch
+set patches_after [eco_patch_count]
+puts "eco: $patches_after patches in the routed wires written"
+if {!($repair || [dict size $leftover] > 0) && $patches_after != $patches_before} {
+    error "eco: $patches_before patches before, $patches_after after, with nothing changed"
 }
 
 orfs_write_db $results/5_route.odb
