@@ -158,7 +158,8 @@ $$($(1)_KEYS)/cts.done: $$($(1)_KEYS)/cts.key
 
 $$($(1)_KEYS)/grt.key: $$($(1)_KEYS)/cts.done pge-always
 	$$(call pge_key,$$($(1)_KEYS)/cts.key $$(wildcard $(PGE_FLOW)/scripts/*route_$(2).tcl) \
-	    $(PGE_FLOW)/scripts/global_route_common.tcl $(PGE_FLOW)/scripts/hold_cells.tcl,$(PGE_DONT_USE) $$(subst $(PGE_ROOT)/,,$$($(1)_GRT_SETTINGS)))
+	    $(PGE_FLOW)/scripts/global_route_common.tcl $(PGE_FLOW)/scripts/hold_cells.tcl \
+	    $(PGE_FLOW)/scripts/route_guards.tcl,$(PGE_DONT_USE) $$(subst $(PGE_ROOT)/,,$$($(1)_GRT_SETTINGS)))
 
 $$($(1)_KEYS)/grt.done: $$($(1)_KEYS)/grt.key
 	rm -f $$($(1)_RESULTS)/[5-6]_* $$($(1)_RESULTS)/route.guide
@@ -221,7 +222,8 @@ SLICE_VIEW_SOURCE ?= 6_final
 SLICE_VIEW_STAGE  := $(if $(filter 6_final,$(SLICE_VIEW_SOURCE)),final,$(if $(filter 4_cts,$(SLICE_VIEW_SOURCE)),cts,place))
 
 $(pge_slice_KEYS)/views.key: $(pge_slice_KEYS)/$(SLICE_VIEW_STAGE).done pge-always
-	$(call pge_key,$(pge_slice_KEYS)/$(SLICE_VIEW_STAGE).key $(PGE_FLOW)/scripts/write_views.tcl,$(SLICE_VIEW_SOURCE))
+	$(call pge_key,$(pge_slice_KEYS)/$(SLICE_VIEW_STAGE).key $(PGE_FLOW)/scripts/write_views.tcl \
+	    $(PGE_FLOW)/scripts/route_guards.tcl,$(SLICE_VIEW_SOURCE))
 
 $(pge_slice_KEYS)/views.done: $(pge_slice_KEYS)/views.key
 	rm -rf $(SLICE_VIEWS)

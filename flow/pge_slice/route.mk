@@ -22,9 +22,16 @@
 # routes behind it when overflow was left (EST-0005 at the parasitics
 # estimate that follows, run r14), so it is skipped; check_antennas
 # still reports after the detailed route.
+#
+# The repair at the global route keeps a slew margin of 20%: on run r15's
+# extracted routes 124 pins exceeded the 0.32 ns limit at SS, all but two
+# by less than 20% (scan enable's clock-gate pins at 0.366 ns, long wires
+# in the writer and extractor), while the global route's estimate had left
+# 20 over.
 pge_slice_GRT_SETTINGS := \
     PRE_GLOBAL_ROUTE_TCL=$(PGE_FLOW)/scripts/pre_global_route_slice.tcl \
     SETUP_SLACK_MARGIN=20 \
+    SLEW_MARGIN=20 \
     GLOBAL_ROUTE_ARGS='-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion' \
     SKIP_ANTENNA_REPAIR=1
 

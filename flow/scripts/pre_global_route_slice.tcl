@@ -19,6 +19,14 @@ set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.05
 
+# The north margin, which faces the top's channel, is blocked to the
+# routes (route_guards.tcl). The eco stage reads this file for the layers
+# and reserve alone, on a database that holds the obstructions already.
+if {![info exists ::pge_eco_stage]} {
+    source $::env(PGE_SCRIPTS)/route_guards.tcl
+    pge_block_margins {M1 M2 M3 M4 M5} north
+}
+
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

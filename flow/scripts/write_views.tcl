@@ -100,7 +100,16 @@ if {$has_tree} {
     close $handle
     puts "write_views: $corner clock tree path $early_mean to $late_mean ps over $count registers"
 }
+# The margins' routing obstructions (route_guards.tcl) only keep the
+# slice's routes out of its margins; the abstract, which covers the
+# bounding box of every shape and obstruction, shows the shapes alone.
 if {$corner eq "slow"} {
+    source $::env(PGE_SCRIPTS)/route_guards.tcl
+    set margin_obstructions [pge_margin_obstruction_list]
+    foreach obs $margin_obstructions {
+        odb::dbObstruction_destroy $obs
+    }
+    puts "write_views: [llength $margin_obstructions] margin obstructions left out of the abstract"
     write_abstract_lef -bloat_occupied_layers $out/$::env(DESIGN_NAME).lef
 }
 puts "write_views: $corner view of $::env(DESIGN_NAME) from $source written to $out"
