@@ -116,6 +116,19 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # =====================================================================
+# Gated branches
+# =====================================================================
+
+# The gated registers came 21 to 62 ps before the free ones at the fast
+# corner, and the repair at the trial's global route left 15 hold misses
+# (-47.4 ps) from gated to free registers (run r15, trial on the slice's
+# tree views). Each gate's clock input is delayed towards the free tree
+# (clock_sinks.tcl); on that trial's tree database this took the worst
+# gap from 71.4 to 26.4 ps with 284 BUFx4 stages (placement estimate).
+source $::env(PGE_SCRIPTS)/balance_cts_top.tcl
+pge_balance_gated_branches BUFx4_ASAP7_75t_L
+
+# =====================================================================
 # Register files
 # =====================================================================
 
