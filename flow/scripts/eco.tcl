@@ -254,9 +254,13 @@ if {$repair || [dict size $leftover] > 0} {
     # the nets of this stage are routed, M5 is blocked over the keep-out
     # as well, so they go round it. The guard is set before the global
     # router reads the layout, and removed after the detailed route.
+    # In the route of the whole block (PGE_ECO_HOLD=0) the guard would
+    # obstruct every other net's M5 wires over the keep-out, so it is set
+    # for the held-net route alone.
     set guards {}
     set tech [ord::get_db_tech]
-    foreach obstruction [$block getObstructions] {
+    set hold_nets [expr {![info exists ::env(PGE_ECO_HOLD)] || $::env(PGE_ECO_HOLD)}]
+    foreach obstruction [expr {$hold_nets ? [$block getObstructions] : {}}] {
         set box [$obstruction getBBox]
         if {[[$box getTechLayer] getName] ne "M4"} continue
         lappend guards [odb::dbObstruction_create $block [$tech findLayer M5] \
@@ -401,6 +405,19 @@ if {$repair || [dict size $leftover] > 0} {
     set itr    [odb::dbWirePathItr]
     set path   [odb::dbWirePath]
     set pshape [odb::dbWirePathShape]
+
+    # PGE_ECO_HOLD=0 routes the changed nets with every other net left as
+    # it is, in one detailed route of the whole block, which starts from
+    # the routed wires. The held-net route below copies the held wires
+    # without the router's patches.
+    if {!$hold_nets} {
+        set rounds 0
+        set drc $reports/5_4_eco_drc_1.rpt
+        puts "eco: [dict size $route] nets routed in a detailed route of the whole block"
+        detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1
+        set violations [eco_violation_count $drc]
+        puts "eco: the route ends with $violations violations"
+    }
 
     for {set round 1} {$round <= $rounds} {incr round} {
         set held {}
