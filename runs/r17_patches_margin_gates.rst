@@ -100,3 +100,39 @@ the two corners shrinks. On that tree database: 284 stages in 61 s, the
 worst gap from 71.4 to 26.4 ps; the slow-corner gaps end within -1.1 to
 +16.6 ps and the fast-corner ones 7 to 26 ps early, since a buffer stage
 shrinks less from slow to fast than the free tree's wires do.
+
+Eco stage: repair and a route of the whole block
+================================================
+
+The eco stage held every unchanged net as special wiring while it routed
+the changed ones. The held copies are built from the wires' paths, which
+leave out the router's patches: with the repair on r15's slice, 9,785
+violations after the first iteration; rerouting only the 5 leftover nets,
+68 (the counts of the r12 and r15 trials, 4,952 and 68, had the same
+cause, since the extraction then dropped every patch as well). Commit
+``8c78163`` adds ``PGE_ECO_HOLD=0``: after the repair, the changed nets
+lose their wires and the whole block goes through one detailed route
+that starts from the routed wires.
+
+Trial on r15's slice (``5_3_fillcell.odb``), repair on, whole-block
+route, 4 threads, 4 iterations, then the final stage and
+``signoff run --only slack,electrical,clocks``:
+
+* Repair: 13 buffers on 34 slew violations, 250 setup endpoints (259
+  cells resized, 193 of them a threshold-voltage swap, 8 buffers), 35
+  hold buffers; 123 cells changed, 344 nets rerouted.
+* Route: 3,485, 496, 295, 35, 10 violations after iterations 0 to 4
+  (about 8 minutes and 14 GB an iteration); 13 at the end with the 3
+  left at the keep-out on nets that were not rerouted (r15: 5).
+* Flow's view on the extracted wires: setup -37.7 to -22.5 ps (one
+  endpoint), slew misses 124 to 50, hold +5.6 to +9.2 ps.
+* Sign-off: every internal setup path met; the ``bist_fail`` output
+  -15.7 ps (r15 -31.0); slew 50 pins at SS, 26 at TT, 25 at FF (r15 124,
+  26, 25), worst ``u_bucket_store/g_bank[3].u_ram/_151_/A2`` at 0.426 ns
+  unchanged, behind a BUFx2 that the repair did not resize; hold met
+  (+10.0 ps); clock slew 99.0 ps at TT on ``u_drainer/base_q[12]``.
+
+The slice of this run keeps the eco stage to reports: the top is built
+on the slice's final views, so the slice had to be final before the top
+started, and the whole-block route added violations that its four
+iterations did not clear.
