@@ -24,16 +24,14 @@ pge_top_GRT_SETTINGS := \
 
 # Detailed routing took 24 and 32 minutes for the first two iterations
 # at six threads and stood at 7,672 violations (run r11); run r12 stopped
-# after iteration 7 with 114, in two hours at seven threads. From run
-# r15 it runs until the router stops by itself. It runs after the slice's
-# route, alone on the machine, at a pinned fourteen threads (run r17). The
-# slice's route stopped improving after iteration 33 while its later
-# iterations ran on one thread for over 15 minutes each, so the top's
-# route, too, ends after iteration 34. ASAP7 has no antenna diode, so the
-# antenna repair after it, which would route again up to five times, is
-# skipped; check_antennas still reports.
+# after iteration 7 with 114, in two hours at seven threads (22, 33, 27
+# and 18 minutes for the first four iterations). It runs after the
+# slice's route, alone on the machine, at a pinned fourteen threads. Run
+# r17 stops it after iteration 6 for run time.
+# ASAP7 has no antenna diode, so the antenna repair after it, which would
+# route again up to five times, is skipped; check_antennas still reports.
 pge_top_DRT_SETTINGS := \
-    DETAILED_ROUTE_END_ITERATION=34 \
+    DETAILED_ROUTE_END_ITERATION=6 \
     NUM_CORES=14 \
     SKIP_ANTENNA_REPAIR_POST_DRT=1
 
