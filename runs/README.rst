@@ -267,3 +267,33 @@ means that the stage did not produce the figure.
      - 12 router violations
      - 784 hold buffers at the tree, 326 at the global route
      - :doc:`r15_sram_clocks_delay_cells`
+   * - r17
+     - slice
+     - GDS, full sign-off run (detailed route stopped after iteration 34 with 19 violations); eco stage keeps the router's patches, north margin blocked
+     - -10.1 routed (sign-off, SS); +18.3 at the global route
+     - -12 routed
+     - +5.6 routed (sign-off, FF)
+     - 33 before repair
+     - 19 router violations; deck clean
+     - 796 hold buffers at the tree (r15's), 279 at the global route (delay cells)
+     - :doc:`r17_patches_margin_gates`
+   * - r17
+     - slice
+     - r15's route, eco stage (report only, patches kept) and final again; sign-off drc, routing, lvs only
+     - -
+     - -
+     - -
+     - -
+     - 5 router violations; deck clean, LVS clean
+     - r15's
+     - :doc:`r17_patches_margin_gates`
+   * - r17
+     - slice
+     - r15's route, eco repair with a route of the whole block (trial, 4 iterations); sign-off slack, electrical, clocks only
+     - -15.7 routed (output bist_fail; internal paths met)
+     - -16 routed
+     - +10.0 routed (FF)
+     - -
+     - 13 router violations
+     - 35 hold buffers more
+     - :doc:`r17_patches_margin_gates`

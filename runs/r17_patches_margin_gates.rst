@@ -136,3 +136,61 @@ The slice of this run keeps the eco stage to reports: the top is built
 on the slice's final views, so the slice had to be final before the top
 started, and the whole-block route added violations that its four
 iterations did not clear.
+
+Slice r17
+=========
+
+Restarted from r15's tree database (same stage keys up to the tree), with
+the north margin blocked, a 20% slew margin at the global route, and the
+eco stage that keeps the patches (report only). Commit ``8c78163``
+(flow), eight threads, ``make flow-slice-views``.
+
+* Global route: 33 overflow before repair (r15: 17), 5 obstructions in
+  the north margin on M1-M5. Repair: 120 slew violations found with the
+  margin, 216 buffers on 112 nets; setup -27.9 to +20.4 ps (15
+  endpoints); 279 hold buffers on 280 endpoints (delay cells; r15: 333).
+  End of stage: setup +18.3 ps, hold +9.6 ps, 10 slew misses left
+  (global-route parasitics), 37,942 instances.
+* Detailed route: 22,316, 6,902, 5,996, 1,008, 493 violations after
+  iterations 0 to 4, 66 at iteration 11, 23 from iteration 19, 19 from
+  iteration 25 to the end after iteration 34 (1 h 36 min, peak 16.1 GB).
+  All 19 lie at the keep-out: 9 shorts and 5 spacing markers on M2 to
+  M4 at its south-west corner (x 124.8 to 126.9 um, y 69.1 to 81.1 um,
+  most on its obstruction's edges x = 125.4 um and y = 71.25 um), 4
+  end-of-line markers of one pair of nets at (124.47, 70.58), and one
+  spacing marker at its north edge (135.18, 96.90). r15 ended with 5
+  there.
+* Eco stage (report only): 65,315 patches kept; setup -10.1 ps (TNS
+  -11.9 ps), hold +5.6 ps, 33 slew misses on the extracted wires.
+* Views: clock tree path 245.9 to 282.7 ps slow, 155.0 to 176.9 ps
+  fast, 188.6 to 216.0 ps typical; the abstract's obstruction covers y
+  0.091 to 99.383 um (r15's routed slice: 0.091 to 100.301), with the
+  margin's 5 obstructions left out.
+
+Full sign-off run (``signoff run signoff/pge_slice.toml -j 6``), verdict
+FAIL, 21 checks passed:
+
+=============  ==========================================================
+check          result
+=============  ==========================================================
+drc            every rule passes (fails only on the pending row, removed)
+lvs            3 shorts (net5675 to scan_in_buffered_3 and net5684 to
+               net6525 on M3, VDD to u_wait_queue/net5364 on M4), all
+               route violations at the keep-out; opens pass
+routing        the route's markers at the keep-out and nothing else
+slack          setup -10.1 ps at SS, 2 of 11,526 endpoints (-12 ps in
+               all), worst ``u_wait_queue/read_ptr_q[4]`` to
+               ``head_entry[32]``; every output met; hold +5.6 ps (FF)
+electrical     33 slew misses at SS, 8 at TT, 7 at FF, worst
+               ``u_extractor/_2867_/B`` 0.550 ns; no capacitance miss
+clocks         84.5 ps of clock slew at TT on ``u_drainer/base_q[12]``;
+               port registers within 50 ps of the mean (r15: 66 ps)
+ir             VDD 0.431% at (147.69, 24.57), VSS 0.409% at (65.394,
+               41.58), against 0.4% each
+record         runs/signoff.csv still holds r12's figures
+=============  ==========================================================
+
+Figures: cell area 5,001.4 um2, wire 307,720 um, power 34.8 mW (timing
+and power estimates: typical-only SRAM views). Floorplan check on
+``6_final.odb``: utilization 58.7%, two nets with M1-M4 wires in the
+keep-out (``net6552``, ``u_wait_queue/net5310``); SLVT 4.2%.

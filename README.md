@@ -8,21 +8,24 @@ two per cycle. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as a
 top level, `pge_top`, holding four copies of the hardened slice `pge_slice`
 and 28 SRAM macros.
 
-![Routed slice of run r15: SRAMs along the west and south edges, the keep-out at the north-east corner, cells coloured by unit](doc/images/pge_slice_r15_routed.png)
+![Routed slice of run r17: SRAMs along the west and south edges, the keep-out at the north-east corner, cells coloured by unit](doc/images/pge_slice_r17_routed.png)
 
 The design is not signed off. Both levels were taken to GDS and through a
 full run of the sign-off command in r12, which lists every class of miss in
-`signoff/pending`. In run r15 the SRAMs are clocked from the register tree
-and hold repair uses delay cells; the slice's global route then met
-timing within 17 ps with no hold miss, its detailed route ended with 5
-violations (r14: 1,211), and a full sign-off run on it passed 21 checks
-and failed slack (-22 ps setup at SS, 5 endpoints; -31 ps on one output),
-electrical (124 slew misses), clocks (2 port registers, one clock pin),
-IR (VDD 0.435%, VSS 0.410% against 0.4%), routing, DRC (markers of the
-sign-off deck that the router does not report) and record. Hold is met
-at every corner and LVS finds no short or open. The top still stands at
-r12's routed figures (setup -669 ps); on the new slice's tree views it
-was taken to the global route only. The RTL is frozen (see below).
+`signoff/pending`. Run r17 found why the slice's sign-off deck and routing
+check read thousands of markers on a route with a handful of router
+violations: the eco stage extracted the routed wires and then saved the
+database, and the extraction had dropped all of the router's patches
+(64,900 on r15's slice). With the extraction in a session of its own, the
+slice's DRC passes and its routing check and LVS read only the route
+violations at the keep-out's edge. The slice's north margin, which faces
+the top's channel, is now kept clear of routes, so its abstract no longer
+covers it. The r17 slice (full sign-off run) passed 21 checks and failed
+slack (-10.1 ps setup at SS, 2 endpoints), electrical (33 slew misses),
+clocks (one clock pin at 84.5 ps of slew at TT), IR (VDD 0.431%, VSS
+0.409% against 0.4%), routing and LVS (19 route violations, 3 of them
+shorts, all at the keep-out's edge) and record. Hold is met at every
+corner. TOP_STATUS The RTL is frozen (see below).
 
 ## Targets and measured results
 
@@ -41,22 +44,22 @@ an estimate.
 | top flops in eight chains of 800 | at most 6,400 | 6,343 (chains of 792 and 793) | r10 |
 | slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
 | top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
-| slice utilization of free rows | 54% | 53.5% placed, 58.5% routed | r07; r15, `scripts/check_floorplan.py --stage final`, commit `b587b36` |
+| slice utilization of free rows | 54% | 53.5% placed, 58.7% routed | r07; r17, `scripts/check_floorplan.py --stage final`, commit `8c78163` |
 | top utilization of free rows | 52% | 66.7% routed | r12, same check |
-| global route overflow, slice / top | none | 17 before repair, 4 cells after, left to the detailed router / 36 before repair (on the slice's tree views) | r15 |
+| global route overflow, slice / top | none | 33 before repair, left to the detailed router (north margin blocked) / TOP_GRT_OVERFLOW | r17 |
 | setup / hold after the clock tree, slice | 0 / 0 | +59.2 / +7.7 ps (flow's view, fitted wire estimate) | r15 |
-| setup / hold at the global route, slice | 0 / 0 | -17.1 ps (one endpoint) / met | r15 |
+| setup / hold at the global route, slice | 0 / 0 | +18.3 / +9.6 ps (flow's view, global-route parasitics) | r17 |
 | setup / hold after the clock tree, top | 0 / 0 | -1.0 / -70.0 ps (flow's view) | r11 |
 | hold buffers inserted after the clock tree, slice / top | | 796 / 1,986 delay cells (r14: 1,085 / about 1,560 BUFx2); slice 333 more at the global route (r14: about 2,000) | r15 |
-| setup / hold, routed slice, sign-off | 0 / 0 | -22.3 ps (SS, 5 endpoints; output `bist_fail` -31.0 ps) / +5.6 ps (FF) | r15, full sign-off run, commit `b587b36` |
+| setup / hold, routed slice, sign-off | 0 / 0 | -10.1 ps (SS, 2 endpoints; every output met) / +5.6 ps (FF) | r17, full sign-off run, commit `8c78163` |
 | setup / hold, routed top, sign-off | 0 / 0 | -669 ps (SS) / -117 ps (FF) | r12, full sign-off run |
-| detailed-route violations left, slice / top | 0 | 5 after iteration 34 (at the keep-out's edge) / 114 after iteration 6 | r15 / r12 |
+| detailed-route violations left, slice / top | 0 | 19 after iteration 34 (all at the keep-out's edge) / TOP_DRT | r17 |
 | die outline | | 345.600 x 210.600 um (72,783 um2) | r07 |
-| SLVT share of cells, slice / top | at most 28% | 4.2% (r15) / 0.4% (r12) routed | `scripts/slvt_share` |
+| SLVT share of cells, slice / top | at most 28% | 4.2% (r17) / TOP_SLVT routed | `scripts/slvt_share` |
 | static IR drop, top VDD / VSS | 2.0% | 1.71% / 2.03% (estimate) | r12, full sign-off run |
-| static IR drop, slice VDD / VSS | 0.4% | 0.435% / 0.410% (estimate) | r15, full sign-off run |
+| static IR drop, slice VDD / VSS | 0.4% | 0.431% / 0.409% (estimate) | r17, full sign-off run |
 | scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r12, `scripts/netsim` |
-| DRC, LVS, slice | clean | DRC: 9,281 V1 enclosure, 1,796 corner-spacing and 16 other deck markers, 7 M2 pieces missing from the GDS; LVS: no short or open, the 7 missing pieces | r15, full sign-off run |
+| DRC, LVS, slice | clean | DRC: clean (every rule of the deck, 36 of 165 windows); LVS: 3 shorts of the keep-out edge's route violations, no open | r17, full sign-off run, commit `8c78163` |
 | DRC, LVS, top | clean | not clean (capped routes), see `signoff/pending` | r12 |
 
 ## Use
