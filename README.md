@@ -46,7 +46,7 @@ an estimate.
 | top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
 | slice utilization of free rows | 54% | 53.5% placed, 58.7% routed | r07; r17, `scripts/check_floorplan.py --stage final`, commit `8c78163` |
 | top utilization of free rows | 52% | 66.7% routed | r12, same check |
-| global route overflow, slice / top | none | 33 before repair, left to the detailed router (north margin blocked) / 36 before repair (on r15's slice tree views) | r17 |
+| global route overflow, slice / top | none | 33 before repair, left to the detailed router (north margin blocked) / 36 before repair (on r15's slice tree views) | r17 / r15 |
 | setup / hold after the clock tree, slice | 0 / 0 | +59.2 / +7.7 ps (flow's view, fitted wire estimate) | r15 |
 | setup / hold at the global route, slice | 0 / 0 | +18.3 / +9.6 ps (flow's view, global-route parasitics) | r17 |
 | setup / hold after the clock tree, top | 0 / 0 | -1.0 / -70.0 ps (flow's view) | r11 |
