@@ -125,28 +125,28 @@ RTL, so `make flow-LEVEL-STAGE` now rebuilds both levels from synthesis.
 
 Every miss of the sign-off runs and of the project's own checks on the
 routed databases stands in `signoff/pending` with its figure and cause
-(slice rows from run r15, top rows from run r12). Records are in `runs/`.
+(slice rows from run r17, top rows from run r12 until its r17 route is
+signed off). Records are in `runs/`.
 
-- Slice keep-out edge. The last 5 violations of r15's detailed route
-  are wires that come down from M5 just inside the keep-out's M1-M4
-  obstruction and leave on M2 to M4: the global router counts part of
-  the tracks that cross the obstruction's edge. The eco stage can route
-  such nets again with the others held, but on r15 that left 68
-  violations and stopped on `DRT-0218`, so it is off. One net has wires
-  in the keep-out (floorplan check).
-- Slice sign-off deck against the router: the deck reads 9,281 V1
-  enclosure markers, about 1,800 corner-spacing markers and the routing
-  check about 17,600 minimum-area markers on a route that the router
-  holds to 5 violations; they have not been read one by one. Seven short
-  M2 pieces of the database are missing from the GDS.
-- Slice timing on the routed wires (r15): setup -22.3 ps on 5 endpoints
-  and -31.0 ps on the `bist_fail` output, 124 slew misses at SS on long
-  wires; the eco stage's repair stays off (on r12's slice it left 4,952
-  router violations and stopped on `DRT-0218`). Hold is met. Two BIST
-  status registers lie 66 ps from the mean clock arrival (limit 50 ps)
-  and one drainer register sees 98 ps of clock slew at TT (limit 60).
-- Slice IR drop: VDD 0.435% at the east edge, where its rails run 4.3 um
-  past the last core M5 strap, and VSS 0.410% (r15). Moving the straps
+- Slice keep-out edge. The 19 violations of r17's detailed route (r15:
+  5) lie at the keep-out's south-west corner and edges, where wires come
+  down from M5 just inside its M1-M4 obstruction: the global router puts
+  guides on M2 to M4 in the obstruction's first cell column and row.
+  Widening the obstruction by one cell for the global route alone did
+  not keep the guides out and raised the overflow (trials in r17). Three
+  of the violations are shorts (LVS), and two nets have wires in the
+  keep-out (floorplan check). Not yet tried: an obstruction for the
+  detailed route at the keep-out's own edge, 0.34 um inside the global
+  route's.
+- Slice timing on the routed wires (r17): setup -10.1 ps on 2 endpoints,
+  33 slew misses at SS on long wires, one clock pin at 84.5 ps of slew
+  at TT (limit 60). Hold is met. The eco stage reports only: its repair
+  with a route of the whole block met every internal path on r15's
+  slice but left 13 route violations after four iterations (trial in
+  r17), and a slice changed after its views were written would have
+  rebuilt the top.
+- Slice IR drop: VDD 0.431% at the east edge, where its rails run 4.3 um
+  past the last core M5 strap, and VSS 0.409% (r17). Moving the straps
   0.2 um west (trial r16) fixed the edge but read VDD 0.440% and VSS
   0.665% elsewhere, and was not taken.
 - Top: its global route with the slice's settings and M5 and M7 at 10%
