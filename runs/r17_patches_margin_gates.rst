@@ -194,3 +194,30 @@ Figures: cell area 5,001.4 um2, wire 307,720 um, power 34.8 mW (timing
 and power estimates: typical-only SRAM views). Floorplan check on
 ``6_final.odb``: utilization 58.7%, two nets with M1-M4 wires in the
 keep-out (``net6552``, ``u_wait_queue/net5310``); SLVT 4.2%.
+
+Top r17 on the r17 slice's views
+================================
+
+``make flow-top-grt`` then ``make flow-top-final`` (commit ``3a308f4``
+and later flow, eight threads up to the global route, the detailed
+route at fourteen alone on the machine), from the floorplan on the
+slice's final views.
+
+* Tree: 130 clock gates moved to their registers' centre; three
+  free-tree drivers moved up a level (leaves 36 to 60 ps late, then
+  -16.5 to 31.7 ps); the gate balancing put 91 BUFx4 stages ahead of
+  the gates, worst gate gap 44.5 ps before and 22.3 ps after (placement
+  estimate); the slice branch came 27.0 ps early at the slow corner and
+  23.7 ps late at the fast one against the top registers' mean of
+  542.0 ps, with 3 delay stages on the top side. After the repair:
+  setup -52.6 ps (9 endpoints; repair margin 90 ps), hold -17.1 ps
+  (``u_pair_input/in_cfg``, the worst at the start -96.1 ps on the
+  reset synchronizer's second stage), 403 hold buffers, all delay cells
+  (r15's trial on the slice's tree views: 1,986).
+* Global route: 85 overflow before repair (M2 41, M4 18, M3 12, M6 9;
+  r15's trial on the routed r15 slice's views: 3,841, on its tree
+  views: 36), 17 minutes. Repair: setup met from 260 endpoints, hold
+  from 779 endpoints (-36.8 ps, TNS -2,563 ps) to -14.6 ps, 143 more
+  hold buffers (546 in all). End of stage: setup +14.3 ps, hold -14.2
+  ps (TNS -15.3 ps, ``u_reorder_window/u_slot_valid/quarter_valid_q``),
+  8 slew misses (global-route parasitics), 37,298 instances.
