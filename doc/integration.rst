@@ -226,7 +226,12 @@ never committed. They are listed in the table below.
        platform and stay empty cells.
    * - LEF abstract
      - ``LEVEL.lef``
-     - ``write_abstract_lef -bloat_occupied_layers`` on the final database.
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database,
+       which obstructs the bounding box of every shape on each layer that
+       has one. The slice's north margin, which faces the top's channel,
+       holds routing obstructions so that no route runs there; they are
+       left out of the abstract, which then ends at the core's edge there
+       (y 99.383 um) and leaves the margin to the level above.
    * - Liberty, slow, typical and fast
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - ``write_timing_model`` in one OpenROAD session a corner, on the final

@@ -10,7 +10,8 @@ HANDOFF_BUILD   := $(PGE_ROOT)/build
 HANDOFF_VIEWS   := $(HANDOFF_BUILD)/views
 HANDOFF_KEYS    := $(HANDOFF_VIEWS)/keys
 HANDOFF_LEVELS  := pge_slice pge_top
-HANDOFF_SCRIPTS := $(PGE_FLOW)/scripts/write_views.tcl $(PGE_FLOW)/scripts/handoff_views.tcl
+HANDOFF_SCRIPTS := $(PGE_FLOW)/scripts/write_views.tcl $(PGE_FLOW)/scripts/handoff_views.tcl \
+                   $(PGE_FLOW)/scripts/route_guards.tcl
 
 # =====================================================================
 # Views
