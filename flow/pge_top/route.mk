@@ -35,9 +35,15 @@ pge_top_DRT_SETTINGS := \
     NUM_CORES=14 \
     SKIP_ANTENNA_REPAIR_POST_DRT=1
 
-# Timing repair on the routed database, then more detailed routing on
-# what is left (flow/scripts/eco.tcl)
+# Timing repair on the routed database, then a detailed route of the whole
+# block from its routed wires (flow/scripts/eco.tcl, PGE_ECO_HOLD=0), which
+# also carries on the route that the stage above stopped after iteration
+# 6. On r15's slice this repair met every internal path and the route of
+# the whole block started from its wires (run r17).
 pge_top_ECO_SETTINGS := \
-    PGE_ECO_REPAIR=0 \
-    PGE_ECO_ITERATIONS=3 \
+    PGE_ECO_REPAIR=1 \
+    PGE_ECO_HOLD=0 \
+    PGE_ECO_LEFTOVER=0 \
+    PGE_ECO_THREADS=14 \
+    PGE_ECO_ITERATIONS=8 \
     PGE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
