@@ -40,10 +40,9 @@ pge_top_DRT_SETTINGS := \
 # also carries on the route that the stage above stopped after iteration
 # 6. On r15's slice this repair met every internal path and the route of
 # the whole block started from its wires (run r17). On the extracted wires
-# the repair keeps no setup margin: with the tree's 90 ps (cts.mk) the top's
-# hold repair inserted 5 buffers for 487 endpoints and left -25.5 ps
-# (RSZ-0064), since nearly every path it would have touched stood within
-# 90 ps of setup (run r17, first pass).
+# the repair keeps no setup margin: with the tree's 90 ps (cts.mk), which
+# the hold repair may not eat into, it inserted 5 buffers for 487
+# endpoints and left -25.5 ps (RSZ-0064, run r17, first pass).
 pge_top_ECO_SETTINGS := \
     SETUP_SLACK_MARGIN=0 \
     PGE_ECO_REPAIR=1 \
