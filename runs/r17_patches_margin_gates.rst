@@ -221,3 +221,22 @@ slice's final views.
   hold buffers (546 in all). End of stage: setup +14.3 ps, hold -14.2
   ps (TNS -15.3 ps, ``u_reorder_window/u_slot_valid/quarter_valid_q``),
   8 slew misses (global-route parasitics), 37,298 instances.
+* Detailed route (14 threads, ended after iteration 6 for run time):
+  24,401, 6,549, 5,519, 1,136, 539, 277, 214 violations after iterations
+  0 to 6 (4.7 minutes for the first, 17.4 GB peak; r12 at 7 threads: 22
+  to 33 minutes an iteration). 158 of the 214 lie in the 20 um square at
+  x 140 to 160, y 100 to 120 um, where the channel meets the spine, and
+  32 at the channel's west end; by kind, M4 end-of-line keep-out 37, M2
+  shorts 35, M4 shorts 26, M3 shorts 20.
+* Eco stage, first pass (repair with the tree's 90 ps setup margin,
+  then a route of the whole block, 8 iterations, 14 threads): before,
+  on the extracted wires, setup -32.4 ps (TNS -222.4), hold -27.5 ps
+  (TNS -587.0, gated ``bit_q`` registers launching at 281.8 ps into
+  ``quarter_valid_q`` at 397.0 ps on the free tree, fast corner), 11
+  slew misses. The repair resized 375 cells (325 threshold-voltage
+  swaps) for 313 setup endpoints, but its hold pass inserted 5 buffers
+  for 487 endpoints (RSZ-0064). 465 cells changed, 933 nets rerouted;
+  the whole block's route went 3,785, 563, 497, 242, ..., 163, 153
+  violations. After: setup +40.4 ps, hold -25.5 ps (TNS -624.1), 3 slew
+  misses. The pass was stopped before the final stage and run again
+  without the setup margin.
