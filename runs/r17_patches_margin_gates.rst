@@ -240,3 +240,20 @@ slice's final views.
   violations. After: setup +40.4 ps, hold -25.5 ps (TNS -624.1), 3 slew
   misses. The pass was stopped before the final stage and run again
   without the setup margin.
+* Eco stage, second pass (commit of ``SETUP_SLACK_MARGIN=0`` in the
+  top's eco settings): the hold pass took hold from -27.5 ps (TNS
+  -587.0) to -11.1 ps (TNS -25.9) with 62 resized cells and 2 buffers
+  (RSZ-0064 still); 338 cells changed, 665 nets rerouted; the whole
+  block's route went 1,768, ..., 306, 236, 209, 181, 165, 141, 106
+  violations. After, on the extracted wires: setup -6.5 ps (TNS -6.7),
+  hold -10.7 ps (TNS -36.3), 3 slew misses; 66,692 patches written. The
+  stage's line "violations before 214, after 320" adds the route
+  stage's 214 to the whole block's 106, which already holds them; the
+  count that stands is 106.
+* Final: utilization 62.8% of the free rows (floorplan check; r12
+  66.7%), SLVT 3.3%.
+
+The gate balancing works on each gate's mean against the free tree's
+mean with the placement estimate. On the routed wires at the fast
+corner, the worst hold pair still had its gated launch register at
+281.8 ps and its free capture register at 397.0 ps.
