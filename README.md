@@ -25,7 +25,7 @@ slack (-10.1 ps setup at SS, 2 endpoints), electrical (33 slew misses),
 clocks (one clock pin at 84.5 ps of slew at TT), IR (VDD 0.431%, VSS
 0.409% against 0.4%), routing and LVS (19 route violations, 3 of them
 shorts, all at the keep-out's edge) and record. Hold is met at every
-corner. The top still stands at r12's routed figures (setup -669 ps); run r17 builds it on the r17 slice's final views. The RTL is frozen (see below).
+corner. The top was built on those final slice views for the first time in r17: its global route left 85 overflow (3,841 on r15's routed views), its detailed route ran six iterations and the eco stage's repair and route of the whole block took it to 106 violations, most where the channel meets the spine. Its sign-off run reads setup -6.5 ps on one endpoint, -116.6 ps on the `scan_out[14]` output, hold -10.7 ps on 11 endpoints at FF, 3 slew misses, port skew 58.6 ps at FF against 50, and 14 LVS shorts; its IR drop now passes (r12: VSS 2.03%). The RTL is frozen (see below).
 
 ## Targets and measured results
 
@@ -45,17 +45,17 @@ an estimate.
 | slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
 | top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
 | slice utilization of free rows | 54% | 53.5% placed, 58.7% routed | r07; r17, `scripts/check_floorplan.py --stage final`, commit `8c78163` |
-| top utilization of free rows | 52% | 66.7% routed | r12, same check |
-| global route overflow, slice / top | none | 33 before repair, left to the detailed router (north margin blocked) / 36 before repair (on r15's slice tree views) | r17 / r15 |
+| top utilization of free rows | 52% | 62.8% routed | r17, same check, commit `033985b` |
+| global route overflow, slice / top | none | 33 before repair, left to the detailed router (north margin blocked) / 85 before repair (on the r17 slice's final views) | r17 |
 | setup / hold after the clock tree, slice | 0 / 0 | +59.2 / +7.7 ps (flow's view, fitted wire estimate) | r15 |
 | setup / hold at the global route, slice | 0 / 0 | +18.3 / +9.6 ps (flow's view, global-route parasitics) | r17 |
 | setup / hold after the clock tree, top | 0 / 0 | -1.0 / -70.0 ps (flow's view) | r11 |
-| hold buffers inserted after the clock tree, slice / top | | 796 / 1,986 delay cells (r14: 1,085 / about 1,560 BUFx2); slice 333 more at the global route (r14: about 2,000) | r15 |
+| hold buffers inserted after the clock tree, slice / top | | 796 / 403 delay cells (r15's trial top: 1,986); 279 / 143 more at the global route | r15 (slice tree) and r17 |
 | setup / hold, routed slice, sign-off | 0 / 0 | -10.1 ps (SS, 2 endpoints; every output met) / +5.6 ps (FF) | r17, full sign-off run, commit `8c78163` |
-| setup / hold, routed top, sign-off | 0 / 0 | -669 ps (SS) / -117 ps (FF) | r12, full sign-off run |
-| detailed-route violations left, slice / top | 0 | 19 after iteration 34 (all at the keep-out's edge) / 114 after iteration 6 | r17 / r12 |
+| setup / hold, routed top, sign-off | 0 / 0 | -6.5 ps (SS, 1 endpoint; output `scan_out[14]` -116.6 ps) / -10.7 ps (FF, 11 endpoints) | r17, full sign-off run, commit `033985b` |
+| detailed-route violations left, slice / top | 0 | 19 after iteration 34 (all at the keep-out's edge) / 106 after iteration 6 and the eco stage's route of the whole block | r17 |
 | die outline | | 345.600 x 210.600 um (72,783 um2) | r07 |
-| SLVT share of cells, slice / top | at most 28% | 4.2% (r17) / 0.4% (r12) routed | `scripts/slvt_share` |
+| SLVT share of cells, slice / top | at most 28% | 4.2% / 3.3% routed (r17) | `scripts/slvt_share` |
 | static IR drop, top VDD / VSS | 2.0% | 1.71% / 2.03% (estimate) | r12, full sign-off run |
 | static IR drop, slice VDD / VSS | 0.4% | 0.431% / 0.409% (estimate) | r17, full sign-off run |
 | scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r12, `scripts/netsim` |
