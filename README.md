@@ -49,7 +49,7 @@ an estimate.
 | global route overflow, slice / top | none | 33 before repair, left to the detailed router (north margin blocked) / 85 before repair (on the r17 slice's final views) | r17 |
 | setup / hold after the clock tree, slice | 0 / 0 | +59.2 / +7.7 ps (flow's view, fitted wire estimate) | r15 |
 | setup / hold at the global route, slice | 0 / 0 | +18.3 / +9.6 ps (flow's view, global-route parasitics) | r17 |
-| setup / hold after the clock tree, top | 0 / 0 | -1.0 / -70.0 ps (flow's view) | r11 |
+| setup / hold after the clock tree, top | 0 / 0 | -52.6 / -17.1 ps (flow's view, repair margin 90 ps) | r17 |
 | hold buffers inserted after the clock tree, slice / top | | 796 / 403 delay cells (r15's trial top: 1,986); 279 / 143 more at the global route | r15 (slice tree) and r17 |
 | setup / hold, routed slice, sign-off | 0 / 0 | -10.1 ps (SS, 2 endpoints; every output met) / +5.6 ps (FF) | r17, full sign-off run, commit `8c78163` |
 | setup / hold, routed top, sign-off | 0 / 0 | -6.5 ps (SS, 1 endpoint; output `scan_out[14]` -116.6 ps) / -10.7 ps (FF, 11 endpoints) | r17, full sign-off run, commit `033985b` |
@@ -58,7 +58,7 @@ an estimate.
 | SLVT share of cells, slice / top | at most 28% | 4.2% / 3.3% routed (r17) | `scripts/slvt_share` |
 | static IR drop, top VDD / VSS | 2.0% | 1.71% / 2.03% (estimate) | r12, full sign-off run |
 | static IR drop, slice VDD / VSS | 0.4% | 0.431% / 0.409% (estimate) | r17, full sign-off run |
-| scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r12, `scripts/netsim` |
+| scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r17, `make netsim`, commit `033985b` |
 | DRC, LVS, slice | clean | DRC: clean (every rule of the deck, 36 of 165 windows); LVS: 3 shorts of the keep-out edge's route violations, no open | r17, full sign-off run, commit `8c78163` |
 | DRC, LVS, top | clean | not clean (capped routes), see `signoff/pending` | r12 |
 
@@ -149,32 +149,29 @@ signed off). Records are in `runs/`.
   past the last core M5 strap, and VSS 0.409% (r17). Moving the straps
   0.2 um west (trial r16) fixed the edge but read VDD 0.440% and VSS
   0.665% elsewhere, and was not taken.
-- Top: its global route with the slice's settings and M5 and M7 at 10%
-  reserve met setup (+14.5 ps) on the slice's tree views, with 36
-  overflow before repair and 15 hold misses left (-47.4 ps). On the
-  routed r15 slice's views the same route left 3,841 overflow: the
-  routed slice's abstract covers its 1.08 um margins, where its routes
-  run, and takes a fifth of the channel between the slices. Its routed
-  figures are r12's (-669 ps). Detailed routes of the top were capped at seven iterations
-  in r12.
-- Top clock tree: a designed tree (clock gates at their registers, slice
-  pins on their own branch, short leaves) gave 5,851 hold buffers and a
-  38 ps worst clock slew at TT in a run through the tree, but port
-  registers still lay up to 69 ps from the mean (limit 50 ps).
-- Top IR drop on VSS 2.03% against the 2.0% share (r12). The worst point
-  lies over the slices midway between VSS bumps, where M7 is the only top
-  layer under the mesh; an extra M7 VSS strap and the M6 band sized from
-  the placed banks (review row R21) read 1.63% on a placed design
-  (estimate), not yet routed.
+- Top route (r17, on the r17 slice's final views): the detailed route
+  stopped after iteration 6 for run time with 214 violations, and the
+  eco stage's repair and route of the whole block left 106, most where
+  the channel meets the spine against the slices' corners and at the
+  channel's west end; 14 of them are LVS shorts.
+- Top timing (r17): setup -6.5 ps on one endpoint; the `scan_out`
+  outputs in mode func (the slices' last scan flops to the top's ports)
+  miss by up to 116.6 ps; hold -10.7 ps on 11 endpoints where gated
+  `u_slot_valid` registers launch into `quarter_valid_q` on the free
+  tree, 115 ps apart on the routed wires although the gate balancing
+  (r17) brought each gate's mean within 22 ps of the free tree's on the
+  placement estimate. Port registers lie up to 58.6 ps from the mean at
+  FF (limit 50). Flat timing across the hierarchy agrees (setup -104.7
+  ps on the same outputs, hold -10.7 ps).
+- Top IR drop: both rails pass on r17's route (r12: VSS 2.03%).
 - Top channel: the distributor sits in the west channel, and about 426
   slice-port bits and the 132-bit pair stream run along it, about as many
   as its horizontal tracks. A 50% channel reserve on M2 and M3 with
   repeaters every 100 um did not converge at the global route (r13).
   The reorder window was not fenced beside its banks: the band there has
   about 4,090 um2 of free rows, of which the crossbar and window need 75%.
-- Utilization at the end: slice 58.5% (r15, target 54%), top 66.7% (r12, 52%).
-- The top was built on slice views from the slice's clock-tree database;
-  the routed slice's views differ and the top must be rebuilt on them.
+- Utilization at the end: slice 58.7%, top 62.8% (r17; targets 54% and
+  52% at placement).
 - The RTL does not elaborate in Icarus 13. `rtl/top/pge_slot_valid.sv`
   selects `quarter_valid[bank][quarter]` and `quarter_valid_q[bank][quarter]`
   with the loop variable `bank` on the leading packed dimension, and Icarus
