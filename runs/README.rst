@@ -297,3 +297,13 @@ means that the stage did not produce the figure.
      - 13 router violations
      - 35 hold buffers more
      - :doc:`r17_patches_margin_gates`
+   * - r17
+     - top
+     - GDS on the r17 slice's final views, full sign-off run (detailed route stopped after iteration 6; eco stage repair and route of the whole block)
+     - -6.5 routed (sign-off, SS), output scan_out -116.6; +14.3 at the global route
+     - -6.5 routed (internal)
+     - -10.7 routed (sign-off, FF, 11 endpoints); -14.2 at the global route
+     - 85 before repair
+     - 106 router violations
+     - 403 hold buffers at the tree, 143 at the global route (delay cells); 91 gate delay stages
+     - :doc:`r17_patches_margin_gates`

@@ -257,3 +257,44 @@ The gate balancing works on each gate's mean against the free tree's
 mean with the placement estimate. On the routed wires at the fast
 corner, the worst hold pair still had its gated launch register at
 281.8 ps and its free capture register at 397.0 ps.
+
+Top sign-off run (``signoff run signoff/pge_top.toml -j 8``) on the
+final database of commit ``033985b``:
+
+=============  ==========================================================
+check          result
+=============  ==========================================================
+macros         passes: the top is built on the slice's final views (the
+               pending row is removed)
+ir             passes at both rails (r12: VSS 2.03%; the pending row is
+               removed)
+slack          setup -6.5 ps at SS on 1 of 15,633 endpoints
+               (``fetch_row_q[3]`` to ``quarter_valid_q[3]``); the
+               ``scan_out`` outputs in mode func miss by up to 116.6 ps
+               (10 of 154 outputs, -526 ps in all; 1.3 ps at TT); hold
+               -10.7 ps at FF on 11 endpoints (gated ``bit_q`` to
+               ``quarter_valid_q``), in both modes
+electrical     3 slew misses at SS, worst ``place10183/Y`` 0.339 ns
+clocks         port registers up to 58.6 ps from the mean at FF (58 of
+               778 over 50 ps), 54.5 ps at SS and 57.6 ps at TT (one
+               each), worst ``u_reorder_window/u_slot_valid/set_q[2]``;
+               clock slew passes
+lvs            14 shorts of the route violations
+routing        107 markers: the router's violations at the channel's
+               ends and nothing else
+=============  ==========================================================
+
+Passed as well: lock, placement, size, grid, structure, design, equiv,
+parasitics, corners, crossings, bench, power, coverage, rtl,
+exceptions, constrained, sdc, gatesim.
+
+Project checks on the final databases:
+
+* ``make netsim``: scan shift passes through every chain, the slice's 8
+  alone and the top's 40 (its own 8 and the slices' 32), the four-state reset run passes, BIST 29
+  of 29 sessions pass over all 28 macros.
+* ``scripts/flat_timing`` on the two sign-off runs: func slow setup
+  -104.7 ps (TNS -566.8 ps; a slice's BIST address register through its
+  last scan flop to ``scan_out[14]``), func fast hold -10.7 ps (TNS
+  -13.9 ps); shift met at both corners (hold +21.2 and +4.1 ps).
+* Floorplan check: top utilization 62.8%; SLVT 3.3%.
