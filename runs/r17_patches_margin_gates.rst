@@ -298,3 +298,14 @@ Project checks on the final databases:
   last scan flop to ``scan_out[14]``), func fast hold -10.7 ps (TNS
   -13.9 ps); shift met at both corners (hold +21.2 and +4.1 ps).
 * Floorplan check: top utilization 62.8%; SLVT 3.3%.
+
+The run's verdict was FAIL with 20 checks passed; macros and ir failed
+only on their pending rows, which had no miss left under them and are
+removed. drc: 22 markers in 4 rules of the route violations (154 of 770
+windows): M4.S.1 10 and M4.S.2 2 at x 149.3 to 151.5 um, y 99.6 to 110.2
+um, V5.S.1-2-3 2 there, and M4.AUX.3 (M4 may not bend) 8 at the west
+edge, x 0.25 to 0.35 um, y 105 to 107 um, beside the ``pair_data`` pins.
+ir: VDD 1.31% at ``register_file_clock_2``, VSS 1.25% (estimates).
+Figures: cell area 5,385.9 um2, wire 443,858 um, power 71.9 mW, clock
+skew 80.3 ps, worst clock slew 46.0 ps (estimates: typical-only SRAM and
+register file views).

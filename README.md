@@ -56,11 +56,11 @@ an estimate.
 | detailed-route violations left, slice / top | 0 | 19 after iteration 34 (all at the keep-out's edge) / 106 after iteration 6 and the eco stage's route of the whole block | r17 |
 | die outline | | 345.600 x 210.600 um (72,783 um2) | r07 |
 | SLVT share of cells, slice / top | at most 28% | 4.2% / 3.3% routed (r17) | `scripts/slvt_share` |
-| static IR drop, top VDD / VSS | 2.0% | 1.71% / 2.03% (estimate) | r12, full sign-off run |
+| static IR drop, top VDD / VSS | 2.0% | 1.31% / 1.25% (estimate) | r17, full sign-off run, commit `033985b` |
 | static IR drop, slice VDD / VSS | 0.4% | 0.431% / 0.409% (estimate) | r17, full sign-off run |
 | scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r17, `make netsim`, commit `033985b` |
 | DRC, LVS, slice | clean | DRC: clean (every rule of the deck, 36 of 165 windows); LVS: 3 shorts of the keep-out edge's route violations, no open | r17, full sign-off run, commit `8c78163` |
-| DRC, LVS, top | clean | not clean (capped routes), see `signoff/pending` | r12 |
+| DRC, LVS, top | clean | DRC: 22 markers of the route violations (154 of 770 windows); LVS: 14 shorts, no open | r17, full sign-off run, commit `033985b` |
 
 ## Use
 
@@ -163,7 +163,8 @@ signed off). Records are in `runs/`.
   placement estimate. Port registers lie up to 58.6 ps from the mean at
   FF (limit 50). Flat timing across the hierarchy agrees (setup -104.7
   ps on the same outputs, hold -10.7 ps).
-- Top IR drop: both rails pass on r17's route (r12: VSS 2.03%).
+- Top IR drop: both rails pass on r17's route, VDD 1.31% and VSS 1.25%
+  (r12: VSS 2.03%).
 - Top channel: the distributor sits in the west channel, and about 426
   slice-port bits and the 132-bit pair stream run along it, about as many
   as its horizontal tracks. A 50% channel reserve on M2 and M3 with
