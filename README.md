@@ -15,17 +15,24 @@ full run of the sign-off command in r12, which lists every class of miss in
 `signoff/pending`. Run r17 found why the slice's sign-off deck and routing
 check read thousands of markers on a route with a handful of router
 violations: the eco stage extracted the routed wires and then saved the
-database, and the extraction had dropped all of the router's patches
-(64,900 on r15's slice). With the extraction in a session of its own, the
-slice's DRC passes and its routing check and LVS read only the route
-violations at the keep-out's edge. The slice's north margin, which faces
-the top's channel, is now kept clear of routes, so its abstract no longer
-covers it. The r17 slice (full sign-off run) passed 21 checks and failed
-slack (-10.1 ps setup at SS, 2 endpoints), electrical (33 slew misses),
-clocks (one clock pin at 84.5 ps of slew at TT), IR (VDD 0.431%, VSS
-0.409% against 0.4%), routing and LVS (19 route violations, 3 of them
-shorts, all at the keep-out's edge) and record. Hold is met at every
-corner. The top was built on those final slice views for the first time in r17: its global route left 85 overflow (3,841 on r15's routed views), its detailed route ran six iterations and the eco stage's repair and route of the whole block took it to 106 violations, most where the channel meets the spine. Its sign-off run reads setup -6.5 ps on one endpoint, -116.6 ps on the `scan_out[14]` output, hold -10.7 ps on 11 endpoints at FF, 3 slew misses, port skew 58.6 ps at FF against 50, and 14 LVS shorts; its IR drop now passes (r12: VSS 2.03%). The RTL is frozen (see below).
+database, and the extraction had dropped all of the router's patches (64,900
+on r15's slice). With the extraction in a session of its own, the slice's
+DRC passes and its routing check and LVS read only the route violations at
+the keep-out's edge. The slice's north margin, which faces the top's
+channel, is now kept clear of routes, so its abstract no longer covers it.
+The r17 slice (full sign-off run) passed 21 checks and failed slack (-10.1
+ps setup at SS, 2 endpoints), electrical (33 slew misses), clocks (one clock
+pin at 84.5 ps of slew at TT), IR (VDD 0.431%, VSS 0.409% against 0.4%),
+routing and LVS (19 route violations, 3 of them shorts, all at the keep-
+out's edge) and record. Hold is met at every corner. The top was built on
+those final slice views for the first time in r17: its global route left 85
+overflow (3,841 on r15's routed views), its detailed route stopped after
+iteration 6 for run time and the eco stage's repair and route of the whole
+block took it to 106 violations, most where the channel meets the spine. Its
+sign-off run reads setup -6.5 ps on one endpoint, -116.6 ps on the
+`scan_out[14]` output, hold -10.7 ps on 11 endpoints at FF, 3 slew misses,
+port skew 58.6 ps at FF against 50, and 14 LVS shorts; its IR drop now
+passes (r12: VSS 2.03%). The RTL is frozen (see below).
 
 ## Targets and measured results
 
