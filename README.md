@@ -23,10 +23,10 @@ channel, is now kept clear of routes, so its abstract no longer covers it.
 The r17 slice (full sign-off run) passed 21 checks and failed slack (-10.1
 ps setup at SS, 2 endpoints), electrical (33 slew misses), clocks (one clock
 pin at 84.5 ps of slew at TT), IR (VDD 0.431%, VSS 0.409% against 0.4%),
-routing and LVS (19 route violations, 3 of them shorts, all at the keep-
-out's edge) and record. Hold is met at every corner. The top was built on
-those final slice views for the first time in r17: its global route left 85
-overflow (3,841 on r15's routed views), its detailed route stopped after
+routing and LVS (19 route violations, 3 of them shorts, all at the
+keep-out's edge) and record. Hold is met at every corner. The top was built
+on those final slice views for the first time in r17: its global route left
+85 overflow (3,841 on r15's routed views), its detailed route stopped after
 iteration 6 for run time and the eco stage's repair and route of the whole
 block took it to 106 violations, most where the channel meets the spine. Its
 sign-off run reads setup -6.5 ps on one endpoint, -116.6 ps on the
