@@ -56,15 +56,14 @@ pge_slice_DRT_SETTINGS := \
     SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 # Timing repair on the routed database and a detailed route of the nets
-# it changed, the others held as they are (flow/scripts/eco.tcl). The
-# router's violations name the nets that a second round routes again. The
-# full repair of run r12's slice ended its first round with 4,952
-# violations and its second in DRT-0218, so the repair stays off. Routing
-# again only the 5 nets of run r15's last route violations, with every
-# other net held and M5 blocked over the keep-out, left 68 violations
-# against the held wires around them after four iterations, and the
-# second round stopped on DRT-0218, so that is off as well
-# (PGE_ECO_LEFTOVER) and the stage reports only.
+# it changed (flow/scripts/eco.tcl). The held-net route, which keeps every
+# other net as special wiring, copies the held wires without the router's
+# patches and left thousands of violations (r12, and r15 in run r17);
+# PGE_ECO_HOLD=0 routes the whole block from its wires instead. On r15's
+# slice that repair met every internal path and left 13 route violations
+# after four iterations (run r17). The slice's stage reports only in run
+# r17, because the top is built on the slice's final views and the slice
+# had to be final before the top started.
 pge_slice_ECO_SETTINGS := \
     PGE_ECO_REPAIR=0 \
     PGE_ECO_LEFTOVER=0 \
