@@ -58,7 +58,8 @@ pge_slice_DRT_SETTINGS := \
 # Timing repair on the routed database and a detailed route of the nets
 # it changed (flow/scripts/eco.tcl). The held-net route, which keeps every
 # other net as special wiring, copies the held wires without the router's
-# patches and left thousands of violations (r12, and r15 in run r17);
+# patches, and with the repair on it left 4,952 violations on r12's slice
+# and 9,785 after one iteration on r15's (run r17);
 # PGE_ECO_HOLD=0 routes the whole block from its wires instead. On r15's
 # slice that repair met every internal path and left 13 route violations
 # after four iterations (run r17). The slice's stage reports only in run
