@@ -309,3 +309,19 @@ ir: VDD 1.31% at ``register_file_clock_2``, VSS 1.25% (estimates).
 Figures: cell area 5,385.9 um2, wire 443,858 um, power 71.9 mW, clock
 skew 80.3 ps, worst clock slew 46.0 ps (estimates: typical-only SRAM and
 register file views).
+
+Next
+====
+
+* Slice keep-out edge: the detailed router's obstruction at the
+  keep-out's own edge, 0.34 um inside the global route's, so that the
+  wires that come down from M5 in the obstruction's first route cell
+  have room to turn; judged on the global route's guides and the first
+  route iterations.
+* Slice: the eco stage's repair with a route of the whole block, and
+  the one clock pin's slew (``u_drainer/base_q[12]``), before the views
+  are written; then the top again on them.
+* Top: the detailed route uncapped; the gated registers of
+  ``u_slot_valid`` balanced on routed or global-route parasitics rather
+  than the placement estimate; the ``scan_out`` outputs' budget in mode
+  func read against the slices' last scan flops.
