@@ -167,7 +167,7 @@ $$($(1)_KEYS)/grt.done: $$($(1)_KEYS)/grt.key
 	touch $$@
 
 $$($(1)_KEYS)/route.key: $$($(1)_KEYS)/grt.done pge-always
-	$$(call pge_key,$$($(1)_KEYS)/grt.key,$(PGE_DONT_USE) $$(subst $(PGE_ROOT)/,,$$($(1)_DRT_SETTINGS)))
+	$$(call pge_key,$$($(1)_KEYS)/grt.key $$(wildcard $(PGE_FLOW)/scripts/pre_drt_$(2).tcl) $(PGE_FLOW)/scripts/keepout.tcl,$(PGE_DONT_USE) $$(subst $(PGE_ROOT)/,,$$($(1)_DRT_SETTINGS)))
 
 $$($(1)_KEYS)/route.done: $$($(1)_KEYS)/route.key
 	rm -f $$($(1)_RESULTS)/5_2_* $$($(1)_RESULTS)/5_3_* $$($(1)_RESULTS)/5_route.* $$($(1)_RESULTS)/6_*

@@ -83,14 +83,32 @@ set_input_delay  {*}$outside -min $input_floor  [input_ports rst_n bist_start]
 set_output_delay {*}$outside -max $slice_budget [output_ports bist_done bist_fail]
 set_output_delay {*}$outside -min 0             [output_ports bist_done bist_fail]
 
-# The flow's file times the test ports on scan_clk
+# In func the scan_out ports carry the chains' last flops, which the top
+# passes on to its own scan_out ports, whose own budget outside the die is
+# 50% of the period. The top's wire from the slice pin to its port took
+# 196 ps (scan_out[14] in run r17's flat timing), so the top gets 80% of
+# the period here and the slice keeps 200 ps, uncertainty included, for
+# the last flop's clock to output and the port buffer: scan_stitch.tcl
+# ends each chain on the flop nearest its scan_out pin.
+if {$budget_clock eq "core_clk"} {
+    set scan_out_budget [expr {0.80 * [clock_period core_clk]}]
+}
+
+# The flow's file times the test ports on scan_clk, and scan_out on
+# core_clk as well, so that its repairs see the func paths
 if {[info exists test_clock]} {
     set test_outside [at_mean_arrival $test_clock]
+    set scan_out_test_budget $test_budget
 } else {
     set test_outside $outside
     set test_budget  $slice_budget
+    set scan_out_test_budget [expr {[info exists scan_out_budget] ? $scan_out_budget : $slice_budget}]
 }
 set_input_delay  {*}$test_outside -max $test_budget [input_ports test_mode scan_en scan_in*]
 set_input_delay  {*}$test_outside -min 0            [input_ports test_mode scan_en scan_in*]
-set_output_delay {*}$test_outside -max $test_budget [output_ports scan_out*]
-set_output_delay {*}$test_outside -min 0            [output_ports scan_out*]
+set_output_delay {*}$test_outside -max $scan_out_test_budget [output_ports scan_out*]
+set_output_delay {*}$test_outside -min 0                     [output_ports scan_out*]
+if {[info exists test_clock]} {
+    set_output_delay {*}$outside -add_delay -max $scan_out_budget [output_ports scan_out*]
+    set_output_delay {*}$outside -add_delay -min 0                [output_ports scan_out*]
+}

@@ -63,3 +63,9 @@ set_input_delay  {*}$test_outside -max $test_budget [input_ports test_mode scan_
 set_input_delay  {*}$test_outside -min 0            [input_ports test_mode scan_en scan_in*]
 set_output_delay {*}$test_outside -max $test_budget [output_ports scan_out*]
 set_output_delay {*}$test_outside -min 0            [output_ports scan_out*]
+# The flow's file times scan_out on core_clk as well, as func does (run
+# r17: scan_out[14] missed by 116.6 ps in func, which the flow never saw)
+if {[info exists test_clock]} {
+    set_output_delay {*}$outside -add_delay -max $general_budget [output_ports scan_out*]
+    set_output_delay {*}$outside -add_delay -min 0               [output_ports scan_out*]
+}

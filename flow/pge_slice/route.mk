@@ -47,12 +47,16 @@ pge_slice_GRT_SETTINGS := \
 # more iterations, while its "guides tiles" iterations ran on one thread
 # and grew to over 15 minutes each. The route therefore ends after
 # iteration 34, and the eco stage routes the nets that are left again.
+# Run r17's 19 were of the same kind. From run r18 the detailed route
+# gets the keep-out's obstruction at the keep-out's own edge, 0.34 um
+# inside the global route's (pre_drt_slice.tcl).
 # The thread count is pinned here, so that the route repeats exactly. ASAP7
 # has no antenna diode, so the antenna repair after it, which would route
 # again up to five times, is skipped; check_antennas still reports.
 pge_slice_DRT_SETTINGS := \
+    PRE_DETAIL_ROUTE_TCL=$(PGE_FLOW)/scripts/pre_drt_slice.tcl \
     DETAILED_ROUTE_END_ITERATION=34 \
-    NUM_CORES=8 \
+    NUM_CORES=10 \
     SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 # Timing repair on the routed database and a detailed route of the nets
@@ -62,13 +66,14 @@ pge_slice_DRT_SETTINGS := \
 # and 9,785 after one iteration on r15's (run r17);
 # PGE_ECO_HOLD=0 routes the whole block from its wires instead. On r15's
 # slice that repair met every internal path and left 13 route violations
-# after four iterations (run r17). The slice's stage reports only in run
-# r17, because the top is built on the slice's final views and the slice
-# had to be final before the top started.
+# after four iterations (run r17). The slice's stage reported only in run
+# r17 (setup -10.1 ps, 33 slew misses left on its extracted wires); from
+# run r18 it repairs, and routes the whole block for up to ten iterations.
 pge_slice_ECO_SETTINGS := \
-    PGE_ECO_REPAIR=0 \
+    PGE_ECO_REPAIR=1 \
+    PGE_ECO_HOLD=0 \
     PGE_ECO_LEFTOVER=0 \
-    PGE_ECO_THREADS=3 \
+    PGE_ECO_THREADS=10 \
     PGE_ECO_ROUNDS=2 \
-    PGE_ECO_ITERATIONS=4 \
+    PGE_ECO_ITERATIONS=10 \
     PGE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R

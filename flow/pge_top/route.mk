@@ -27,11 +27,14 @@ pge_top_GRT_SETTINGS := \
 # after iteration 7 with 114, in two hours at seven threads (22, 33, 27
 # and 18 minutes for the first four iterations). It runs after the
 # slice's route, alone on the machine, at a pinned fourteen threads. Run
-# r17 stops it after iteration 6 for run time.
+# r17 stopped it after iteration 6 for run time, at 214 violations and
+# still falling (24,401, 6,549, 5,519, 1,136, 539, 277, 214; 4.7 minutes
+# for the first). From run r18 it may run to iteration 30, and stops
+# earlier once clean.
 # ASAP7 has no antenna diode, so the antenna repair after it, which would
 # route again up to five times, is skipped; check_antennas still reports.
 pge_top_DRT_SETTINGS := \
-    DETAILED_ROUTE_END_ITERATION=6 \
+    DETAILED_ROUTE_END_ITERATION=30 \
     NUM_CORES=14 \
     SKIP_ANTENNA_REPAIR_POST_DRT=1
 

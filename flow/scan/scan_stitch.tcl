@@ -341,6 +341,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
     }
 
+    # End on the flop nearest scan_out. In mode func the top times the path
+    # from the chain's last flop through both levels to its own scan_out
+    # port; in run r17 the last flop of a slice chain sat at the chain's far
+    # end, five buffers from the port, and scan_out[14] missed by 104.7 ps
+    # in flat timing. The link into the moved flop is a shift path alone.
+    set place [port_location [port_term $block "scan_out\[$port\]"]]
+    if {[llength $place]} {
+        set nearest 0
+        set nearest_distance inf
+        for {set index 0} {$index < [llength $ordered]} {incr index} {
+            set gap [distance $place [lrange [lindex $ordered $index] 1 2]]
+            if {$gap < $nearest_distance} {
+                set nearest_distance $gap
+                set nearest $index
+            }
+        }
+        set item [lindex $ordered $nearest]
+        set ordered [lreplace $ordered $nearest $nearest]
+        lappend ordered $item
+    }
+
     # Input port through a buffer of its own, unless the flow buffered it
     set in_term [port_term $block "scan_in\[$port\]"]
     set previous [input_net $block "scan_in\[$port\]"]

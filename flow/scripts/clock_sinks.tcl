@@ -181,3 +181,64 @@ proc pge_attach_detached_clocks {master prefix} {
     }
     global_connect
 }
+
+# Register clock pins that the tree builder left far from their leaf
+# buffer move to the nearest leaf buffer of the same tree (leaf nets named
+# clknet_leaf_N_ROOT with the same ROOT, one level below the same trunk).
+# On run r17's tree database three flops sat 29 to 31 um from their leaf
+# buffer (u_drainer/base_q[12] 29.5 um, among six over 15 um), and that
+# pin read 84.5 ps of clock slew at the typical corner on the routed
+# wires, against 60 ps. Clock gates are left where they are: their nets
+# carry the gated trees, whose delay the tree builder balanced.
+proc pge_rehome_far_sinks {limit_um} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set limit [expr {$limit_um * $dbu}]
+    set leaves [dict create]
+    foreach net [$block getNets] {
+        if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![pge_is_clock_buffer [$driver getInst]]} {
+            continue
+        }
+        dict lappend leaves $root [list $net {*}[pge_centre [[$driver getInst] getBBox]]]
+    }
+    set moved 0
+    dict for {root nets} $leaves {
+        foreach entry $nets {
+            lassign $entry net x y
+            foreach iterm [pge_register_pins $net] {
+                lassign [pge_centre [[$iterm getInst] getBBox]] px py
+                set distance [expr {abs($px - $x) + abs($py - $y)}]
+                if {$distance <= $limit} {
+                    continue
+                }
+                set best {}
+                set best_distance $distance
+                foreach other $nets {
+                    lassign $other other_net ox oy
+                    set gap [expr {abs($px - $ox) + abs($py - $oy)}]
+                    if {$gap < $best_distance} {
+                        set best_distance $gap
+                        set best $other_net
+                    }
+                }
+                if {$best eq {}} {
+                    puts [format "clock_sinks: %s stays %.1f um from its leaf buffer, none nearer" \
+                        [pge_pin_name $iterm] [expr {$distance / double($dbu)}]]
+                    continue
+                }
+                $iterm disconnect
+                $iterm connect $best
+                incr moved
+                puts [format "clock_sinks: %s from %s (%.1f um) to %s (%.1f um)" [pge_pin_name $iterm] \
+                    [$net getName] [expr {$distance / double($dbu)}] [$best getName] \
+                    [expr {$best_distance / double($dbu)}]]
+            }
+        }
+    }
+    puts "clock_sinks: $moved register clock pins moved to a nearer leaf buffer (limit $limit_um um)"
+    return $moved
+}

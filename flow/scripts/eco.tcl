@@ -84,25 +84,59 @@ proc eco_report {label} {
 
 # repair_timing can leave hold misses that it no longer works on
 # (RSZ-0064; at the top after the tree, scan-in pins 70 ps short). A buffer
-# goes straight in front of each such pin whose setup slack is over 300 ps,
-# up to six rounds.
+# goes in front of one pin of each such endpoint's shortest path: the last
+# pin on it, counting back from the endpoint, whose setup slack is over
+# 100 ps (the buffer adds about 25 ps at the slow corner), else its pin
+# of most setup slack if that is over 50 ps, up to six rounds. Buffering at the endpoint alone (runs r12 to
+# r17) left the misses where the short path joins a long one ahead of
+# the register: in run r17 the top's quarter_valid_q registers took the
+# gated bit_q registers' short paths and fetch_row_q's long ones through
+# the same OR tree, at -6.5 ps of setup, and kept -10.7 ps of hold.
 proc eco_hold_buffers {} {
     set cell $::env(PGE_ECO_HOLD_CELL)
     set target [expr {[info exists ::env(PGE_ECO_HOLD_TARGET)] ? $::env(PGE_ECO_HOLD_TARGET) : 0}]
     set count 0
     for {set round 1} {$round <= 6} {incr round} {
-        # The path ends are freed once the setup slack is asked for, so the
-        # pins are collected first.
-        set ends {}
+        # The paths are freed once the setup slack is asked for, so the
+        # pins of each shortest path are collected first.
+        set paths {}
         foreach path_end [find_timing_paths -path_delay min -slack_max $target \
                               -group_path_count 5000 -endpoint_path_count 1] {
-            lappend ends [get_property $path_end endpoint]
+            set points {}
+            foreach point [get_property $path_end points] {
+                lappend points [get_property $point pin]
+            }
+            lappend paths $points
         }
         set pins {}
-        foreach pin $ends {
-            if {[get_property $pin is_port]} continue
-            if {[get_property $pin slack_max] < 300} continue
-            dict set pins [get_full_name $pin] $pin
+        set left 0
+        foreach points $paths {
+            set chosen {}
+            set best {}
+            set best_slack 50
+            # The first point is the start: a register's clock pin or a port
+            foreach pin [lreverse [lrange $points 1 end]] {
+                if {[get_property $pin is_port]} break
+                if {[get_property $pin direction] ne "input"} continue
+                set slack [get_property $pin slack_max]
+                if {$slack >= 100} {
+                    set chosen $pin
+                    break
+                }
+                if {$slack > $best_slack} {
+                    set best_slack $slack
+                    set best $pin
+                }
+            }
+            # Else the pin of most setup slack, if it has over 50 ps
+            if {$chosen eq {}} {
+                set chosen $best
+            }
+            if {$chosen eq {}} {
+                incr left
+                continue
+            }
+            dict set pins [get_full_name $chosen] $chosen
         }
         if {[dict size $pins] == 0} break
         dict for {name pin} $pins {
@@ -110,7 +144,7 @@ proc eco_hold_buffers {} {
             insert_buffer -buffer_cell $cell -load_pins $pin \
                 -buffer_name eco_hold_$count -net_name eco_hold_net_$count
         }
-        puts "eco: hold round $round, [dict size $pins] pins buffered"
+        puts "eco: hold round $round, [dict size $pins] pins buffered, $left paths without a pin of over 50 ps of setup slack"
     }
     puts "eco: $count hold buffers inserted ahead of single pins"
 }

@@ -74,3 +74,39 @@ proc block_keepout {box halo {clip {}}} {
 
     puts [format "keepout: box %.3f %.3f %.3f %.3f, halo %.3f, %d rows cut" {*}$box $halo $cut]
 }
+
+# pge_keepout_to_own_edge box
+#   Replaces the widened M1 to M4 obstructions that block_keepout drew
+#   for box with obstructions on the box itself, for the detailed route
+#   (pre_drt_slice.tcl). Fails unless it finds one on each layer.
+proc pge_keepout_to_own_edge {box} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set dbu   [$block getDbUnitsPerMicron]
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x_lo y_lo x_hi y_hi
+    set replaced {}
+    foreach obs [$block getObstructions] {
+        set bbox  [$obs getBBox]
+        set layer [$bbox getTechLayer]
+        if {$layer eq "NULL" || [lsearch -exact {M1 M2 M3 M4} [$layer getName]] < 0} {
+            continue
+        }
+        if {[$bbox xMin] > $x_lo || [$bbox yMin] > $y_lo || [$bbox xMax] < $x_hi || [$bbox yMax] < $y_hi} {
+            continue
+        }
+        if {[$bbox xMin] < $x_lo - 600 || [$bbox yMin] < $y_lo - 600 || [$bbox xMax] > $x_hi + 600 || [$bbox yMax] > $y_hi + 600} {
+            continue
+        }
+        lappend replaced [list $layer [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        odb::dbObstruction_destroy $obs
+    }
+    if {[llength $replaced] != 4} {
+        error "keepout: found [llength $replaced] widened keep-out obstructions on M1 to M4, expected 4"
+    }
+    foreach entry $replaced {
+        lassign $entry layer old_x_lo old_y_lo old_x_hi old_y_hi
+        odb::dbObstruction_create $block $layer $x_lo $y_lo $x_hi $y_hi
+        puts [format "keepout: %s obstruction %.3f %.3f %.3f %.3f moved to the keep-out's edge %.3f %.3f %.3f %.3f" \
+            [$layer getName] {*}[lmap value [list $old_x_lo $old_y_lo $old_x_hi $old_y_hi $x_lo $y_lo $x_hi $y_hi] {expr {$value / double($dbu)}}]]
+    }
+}

@@ -11,6 +11,11 @@ if {[info exists ::pge_detached_clock_pins] && [llength $::pge_detached_clock_pi
     set ::pge_detached_clock_pins {}
 }
 
+# Registers that the tree builder clocked from a far leaf buffer, which
+# slowed their clock edge past the limit (clock_sinks.tcl)
+source $::env(PGE_SCRIPTS)/clock_sinks.tcl
+pge_rehome_far_sinks 15
+
 # The port budgets count from the mean clock arrival at the registers,
 # which exists only once the tree is built, so the constraints are read
 # again before repair. The stock repair inside the CTS step is skipped for

@@ -10,6 +10,7 @@
 # after this file.
 
 source $::env(PGE_FLOW_DIR)/floorplan.tcl
+source $::env(PGE_SCRIPTS)/top_grid.tcl
 
 # =====================================================================
 # Supply nets

@@ -8,6 +8,7 @@
 # ports on its south edge, on M5 tracks clear of the spine's M5 straps.
 
 source $::env(PGE_FLOW_DIR)/floorplan.tcl
+source $::env(PGE_SCRIPTS)/top_grid.tcl
 source $::env(PGE_SCRIPTS)/pins.tcl
 
 set block [ord::get_db_block]
