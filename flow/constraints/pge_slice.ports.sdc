@@ -86,12 +86,14 @@ set_output_delay {*}$outside -min 0             [output_ports bist_done bist_fai
 # In func the scan_out ports carry the chains' last flops, which the top
 # passes on to its own scan_out ports, whose own budget outside the die is
 # 50% of the period. The top's wire from the slice pin to its port took
-# 196 ps (scan_out[14] in run r17's flat timing), so the top gets 80% of
-# the period here and the slice keeps 200 ps, uncertainty included, for
-# the last flop's clock to output and the port buffer: scan_stitch.tcl
-# ends each chain on the flop nearest its scan_out pin.
+# 196 ps unrepaired (scan_out[14] in run r17's flat timing), so the top
+# gets 70% of the period here and the slice keeps 300 ps, uncertainty
+# included, for the last flop's clock to output, its wire to the east
+# edge and the port buffer: scan_stitch.tcl ends each chain on the flop
+# nearest its scan_out pin, up to about 110 um from it for the chains
+# whose flops lie in the slice's west half (run r18's placement).
 if {$budget_clock eq "core_clk"} {
-    set scan_out_budget [expr {0.80 * [clock_period core_clk]}]
+    set scan_out_budget [expr {0.70 * [clock_period core_clk]}]
 }
 
 # The flow's file times the test ports on scan_clk, and scan_out on
