@@ -574,6 +574,12 @@ if {$repair || [dict size $leftover] > 0} {
             }
             incr kept_violations $clear
         }
+        # The route of the whole block reports every violation left, those
+        # of nets that it did not change included (run r17's top printed
+        # 320 for 106 before this)
+        if {!$hold_nets} {
+            set kept_violations 0
+        }
         puts "eco: violations before $started, after [expr {$violations + $kept_violations}]\
               ($kept_violations of the detailed route stage on nets not routed again)"
     } else {
