@@ -286,7 +286,7 @@ def keepout_box(report, level, params, dbu):
     return tuple(round(value * dbu) for value in chosen)
 
 
-def check_utilization(report, block, level, params, keepout, halo):
+def check_utilization(report, block, level, params, keepout, halo, stage):
     setting = number(params, LEVELS[level]["utilization"]) * 100
     target = LEVELS[level]["target_pct"]
     if abs(setting - target) > 1e-6:
@@ -317,7 +317,11 @@ def check_utilization(report, block, level, params, keepout, halo):
     scale = block.getDbUnitsPerMicron() ** 2
     message = (f"{measured:.1f}% ({cells / scale:.0f} um2 of cells on {free / scale:.0f} um2 of rows outside "
                f"macros, halos and the keep-out), target {setting:g}% within {UTILIZATION_TOLERANCE_PCT:g} points")
-    if abs(measured - setting) > UTILIZATION_TOLERANCE_PCT:
+    # The target is the starting utilization. Hold buffers and repairs add
+    # to it after placement, so a final database is only reported.
+    if stage == "final":
+        report.note("utilization", message + ", held at placement only")
+    elif abs(measured - setting) > UTILIZATION_TOLERANCE_PCT:
         report.fail("utilization", message)
     else:
         report.note("utilization", message)
@@ -722,7 +726,7 @@ def main(argv):
     die = check_outline(report, block, level, params, dbu)
     keepout = keepout_box(report, level, params, dbu)
     halo = round(number(params, "keepout_halo") * dbu)
-    check_utilization(report, block, level, params, keepout, halo)
+    check_utilization(report, block, level, params, keepout, halo, options["--stage"])
     check_keepout(report, block, level, keepout, halo)
     top = check_layers(report, block, level, config)
     check_pins(report, block, level, die, keepout, halo, top)
