@@ -423,7 +423,10 @@ pair on lane 1 alone.
 
 Every slice port is registered on both sides of the hierarchy. In mode
 ``func`` the top's side of each port path has 600 ps of the period and the
-slice's side 400 ps. In mode ``shift`` each side has 40% of the period.
+slice's side 400 ps. The ``scan_out`` ports are the exception: the top
+carries them to its own ``scan_out`` ports, which keep half the period
+outside the die, so the top's side has 700 ps and the slice's side 300 ps.
+In mode ``shift`` each side has 40% of the period.
 
 .. list-table::
    :header-rows: 1

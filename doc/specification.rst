@@ -641,9 +641,11 @@ outlives a reset.
 ===============
 
 Scan is full scan with mux-D flops, swapped in after synthesis and stitched
-after global placement by the flow, in placement order. The scan ports are
-declared in the RTL, which drives ``scan_out`` low until stitching rewires it.
-The chains are listed below.
+after global placement by the flow, in placement order. Each chain ends on
+its flop nearest the chain's ``scan_out`` pin, because that path is timed in
+mode ``func`` through both levels. The scan ports are declared in the RTL,
+which drives ``scan_out`` low until stitching rewires it. The chains are
+listed below.
 
 =============  ========  ========================  ================
 level          chains    ports                     flops per chain
@@ -693,7 +695,10 @@ spine's mid-die section, where the crossbar and banks switch most and the
 missing bump leaves the least supply.
 
 The slice grid has M1 and M2 followpins, M5 straps, M5 over the macros' M4
-supply pins, and M6 straps that are also the slice's supply pins.
+supply pins, and M6 straps that are also the slice's supply pins. A row that
+ends beside a macro or at the core's east edge more than 1.5 um past the
+last regular M5 strap pair gets a pair of its own over its last 0.65 um, so
+that no rail is fed from one side only.
 
 10.2 Bump map
 -------------
