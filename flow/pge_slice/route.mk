@@ -68,12 +68,16 @@ pge_slice_DRT_SETTINGS := \
 # slice that repair met every internal path and left 13 route violations
 # after four iterations (run r17). The slice's stage reported only in run
 # r17 (setup -10.1 ps, 33 slew misses left on its extracted wires); from
-# run r18 it repairs, and routes the whole block for up to ten iterations.
+# run r18 it repairs, and routes the whole block. In r18 it met every path
+# and left 16 slew misses: its repair of slew found 4 on the estimate that
+# it keeps for changed nets, so it now keeps the global route's margin of
+# 20%. The nets of the route stage's violations are routed again too.
 pge_slice_ECO_SETTINGS := \
+    SLEW_MARGIN=20 \
     PGE_ECO_REPAIR=1 \
     PGE_ECO_HOLD=0 \
-    PGE_ECO_LEFTOVER=0 \
-    PGE_ECO_THREADS=10 \
+    PGE_ECO_LEFTOVER=1 \
+    PGE_ECO_THREADS=6 \
     PGE_ECO_ROUNDS=2 \
-    PGE_ECO_ITERATIONS=10 \
+    PGE_ECO_ITERATIONS=14 \
     PGE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R

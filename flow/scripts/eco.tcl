@@ -149,6 +149,122 @@ proc eco_hold_buffers {} {
     puts "eco: $count hold buffers inserted ahead of single pins"
 }
 
+# Clock drivers whose register pins pass limit ps of slew at the slow
+# corner are sized up to master. On run r18's slice the gated branches of
+# u_wait_queue left 14 pins at up to 65.9 ps at the typical corner (limit
+# 60 ps), 73.6 ps at the slow one, behind BUFx8 leaves with sinks up to
+# 33 um away; BUFx16f took the worst to 63.0 ps slow, about 56 ps typical.
+proc eco_clock_drivers {master limit} {
+    set block [ord::get_db_block]
+    set drivers [dict create]
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        set pin [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+        if {[get_property $pin slew_max] <= $limit} continue
+        set driver [[$clock getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        if {[string match BUF* [[$cell getMaster] getName]]} {
+            dict set drivers [$cell getName] $cell
+        }
+    }
+    set sized 0
+    dict for {name cell} $drivers {
+        if {[[$cell getMaster] getName] eq $master} continue
+        replace_cell [get_cells [string map {\\ {}} $name]] $master
+        incr sized
+    }
+    puts "eco: $sized clock drivers sized to $master for clock slew over $limit ps"
+}
+
+# A register whose output reaches a port, or whose input comes from one,
+# through buffers and inverters alone
+proc eco_port_register {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+        if {[lsearch -exact {CLK SE SI} [[$iterm getMTerm] getName]] >= 0} continue
+        set nets [list [$iterm getNet]]
+        for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                if {[llength [$net getBTerms]]} {
+                    return 1
+                }
+                foreach other [$net getITerms] {
+                    if {[$other getInst] eq $inst} continue
+                    if {![regexp {^(BUF|INV|HB)} [[[$other getInst] getMaster] getName]]} continue
+                    if {[$iterm isOutputSignal] == [$other isOutputSignal]} continue
+                    foreach far [[$other getInst] getITerms] {
+                        if {[$far isOutputSignal] != [$other isOutputSignal] && [$far getNet] ne "NULL"
+                            && ![[$far getNet] isSpecial]} {
+                            lappend next [$far getNet]
+                        }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return 0
+}
+
+# Port registers clocked more than limit ps after the mean of all
+# registers at the slow corner move to the nearest leaf net of the same
+# tree whose registers lie nearer the mean (run r18's slice: u_bist/done
+# 66.1 ps late, against 50 ps). Its whole subtree was late, so leaves up
+# to 40 um away are taken; the nearest ones within 20 um left it 56 ps
+# late on a trial.
+proc eco_port_clock_leaves {limit radius_um} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set arrival [dict create]
+    set leaves [dict create]
+    foreach inst [$block getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        if {![string match *DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]]} continue
+        set time [get_property [get_pins [string map {\\ {}} [$inst getName]]/CLK] arrival_max_rise]
+        dict set arrival [$inst getName] $time
+        dict lappend leaves [[$clock getNet] getName] $time
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+    set moved 0
+    dict for {name time} $arrival {
+        if {$time - $mean <= $limit} continue
+        set inst [$block findInst $name]
+        if {![eco_port_register $inst]} continue
+        set clock [$inst findITerm CLK]
+        set net [$clock getNet]
+        if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} continue
+        lassign [$inst getLocation] x y
+        set best {}
+        set best_gap [expr {$time - $mean}]
+        dict for {leaf times} $leaves {
+            if {![regexp "^clknet_leaf_\[0-9\]+_[string map {[ \\[ ] \\]} $root]\$" $leaf]} continue
+            set driver [[$block findNet $leaf] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            lassign [[$driver getInst] getLocation] dx dy
+            if {abs($dx - $x) + abs($dy - $y) > $radius_um * $dbu} continue
+            set gap [expr {abs([tcl::mathop::+ {*}$times] / [llength $times] - $mean)}]
+            if {$gap < $best_gap} {
+                set best_gap $gap
+                set best $leaf
+            }
+        }
+        if {$best eq {}} {
+            puts [format "eco: port register %s %.1f ps after the mean, no nearer leaf" $name [expr {$time - $mean}]]
+            continue
+        }
+        $clock disconnect
+        $clock connect [$block findNet $best]
+        incr moved
+        puts [format "eco: port register %s %.1f ps after the mean, moved from %s to %s" \
+            $name [expr {$time - $mean}] [$net getName] $best]
+    }
+    puts "eco: $moved port registers moved to another leaf"
+}
+
 # Pin and blockage shapes on the routing and cut layers. The threshold
 # voltage flavours of a cell differ only in their implant layers, so a swap
 # between them keeps every wire.
@@ -320,6 +436,8 @@ if {$repair || [dict size $leftover] > 0} {
             puts "eco: hold repair stopped: $message"
         }
         eco_hold_buffers
+        eco_clock_drivers BUFx16f_ASAP7_75t_L 64
+        eco_port_clock_leaves 45 40
     }
 
     # New, moved and resized cells; a threshold voltage swap is neither
