@@ -265,6 +265,42 @@ proc eco_port_clock_leaves {limit radius_um} {
     puts "eco: $moved port registers moved to another leaf"
 }
 
+# The slice keep-out's M1 to M4 obstructions, set to kind: edge (the
+# keep-out itself, as pre_drt_slice.tcl leaves them) or cells (widened to
+# the global router's 0.570 um cells, as keepout.tcl draws them)
+proc eco_slice_keepout {kind} {
+    source $::env(PGE_FLOW_DIR)/floorplan.tcl
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set die   [$block getDieArea]
+    set box   [list $slice_keepout_x_lo $slice_keepout_y_lo $slice_keepout_x_hi $slice_keepout_y_hi]
+    set edge  [lmap value $box {expr {round($value * $dbu)}}]
+    lassign $box x_lo y_lo x_hi y_hi
+    set cells [list \
+        [expr {round(max(floor($x_lo / 0.570) * 0.570 * $dbu, [$die xMin]))}] \
+        [expr {round(max(floor($y_lo / 0.570) * 0.570 * $dbu, [$die yMin]))}] \
+        [expr {round(min(ceil($x_hi / 0.570) * 0.570 * $dbu, [$die xMax]))}] \
+        [expr {round(min(ceil($y_hi / 0.570) * 0.570 * $dbu, [$die yMax]))}]]
+    set wanted [expr {$kind eq "edge" ? $edge : $cells}]
+    set layers {}
+    foreach obs [$block getObstructions] {
+        set bbox  [$obs getBBox]
+        set layer [$bbox getTechLayer]
+        if {$layer eq "NULL" || [lsearch -exact {M1 M2 M3 M4} [$layer getName]] < 0} continue
+        set found [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+        if {$found ne $edge && $found ne $cells} continue
+        lappend layers $layer
+        odb::dbObstruction_destroy $obs
+    }
+    if {[llength $layers] != 4} {
+        error "eco: found [llength $layers] keep-out obstructions on M1 to M4, expected 4"
+    }
+    foreach layer $layers {
+        odb::dbObstruction_create $block $layer {*}$wanted
+    }
+    puts "eco: keep-out obstructions on M1 to M4 set to its $kind"
+}
+
 # Pin and blockage shapes on the routing and cut layers. The threshold
 # voltage flavours of a cell differ only in their implant layers, so a swap
 # between them keeps every wire.
@@ -418,6 +454,16 @@ if {$repair || [dict size $leftover] > 0} {
     }
     puts "eco: M5 guarded over [llength $guards] keep-out obstructions"
 
+    # The detailed route stage drew the slice's keep-out obstruction at the
+    # keep-out's own edge (pre_drt_slice.tcl). The incremental global route
+    # gets the cell-wide one back, and the detailed route the edge again:
+    # in run r18 the route of the whole block left a wire 0.15 um inside
+    # the keep-out on a net that the global route had led through a cell
+    # astride its edge.
+    if {$level eq "slice"} {
+        eco_slice_keepout cells
+    }
+
     global_route -start_incremental
 
     # The incremental global route makes the repairs estimate the nets they
@@ -428,6 +474,8 @@ if {$repair || [dict size $leftover] > 0} {
     est::set_parasitics_src placement
 
     if {$repair} {
+        eco_clock_drivers BUFx16f_ASAP7_75t_L 64
+        eco_port_clock_leaves 45 40
         repair_design_helper
         if {[catch {repair_timing_helper -setup} message]} {
             puts "eco: setup repair stopped: $message"
@@ -436,8 +484,6 @@ if {$repair || [dict size $leftover] > 0} {
             puts "eco: hold repair stopped: $message"
         }
         eco_hold_buffers
-        eco_clock_drivers BUFx16f_ASAP7_75t_L 64
-        eco_port_clock_leaves 45 40
     }
 
     # New, moved and resized cells; a threshold voltage swap is neither
@@ -513,6 +559,9 @@ if {$repair || [dict size $leftover] > 0} {
 
     global_route -end_incremental -allow_congestion \
         -congestion_report_file $reports/5_4_eco_congestion.rpt
+    if {$level eq "slice"} {
+        eco_slice_keepout edge
+    }
 
     # =================================================================
     # Detailed route of the changed nets
