@@ -307,3 +307,33 @@ means that the stage did not produce the figure.
      - 106 router violations
      - 403 hold buffers at the tree, 143 at the global route (delay cells); 91 gate delay stages
      - :doc:`r17_patches_margin_gates`
+   * - r18
+     - slice
+     - GDS, full sign-off run; row-end strap pairs, keep-out edge for the detailed route, eco repair on
+     - +34.0 routed (sign-off, SS); +17.2 at the global route
+     - 0 routed
+     - +9.3 routed (sign-off, FF)
+     - 79 before repair
+     - 1 router violation, 2 after the eco stage; deck clean
+     - 748 hold buffers at the tree, 163 at the global route (delay cells)
+     - :doc:`r18_keepout_edge_row_straps`
+   * - r18c
+     - slice
+     - r18's route, eco stage again (clock drivers sized, late port registers moved, 20% slew margin); full sign-off run
+     - +36.9 routed (sign-off, SS)
+     - 0 routed
+     - +9.6 routed (sign-off, FF)
+     - -
+     - 2 router violations (bucket SRAM 3's corner); deck clean, LVS clean
+     - r18's
+     - :doc:`r18_keepout_edge_row_straps`
+   * - r18
+     - top
+     - route on the r18 slice's views (to iteration 30), eco stage; not through the sign-off command
+     - +19.6 at the global route
+     - 0 at the global route
+     - -4.0 at the global route
+     - 100 before repair
+     - 1 router violation after the route stage
+     - 47 hold buffers at the tree, 2 at the global route (delay cells)
+     - :doc:`r18_keepout_edge_row_straps`

@@ -8,31 +8,22 @@ two per cycle. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as a
 top level, `pge_top`, holding four copies of the hardened slice `pge_slice`
 and 28 SRAM macros.
 
-![Routed slice of run r17: SRAMs along the west and south edges, the keep-out at the north-east corner, cells coloured by unit](doc/images/pge_slice_r17_routed.png)
+![Routed slice of run r18c: SRAMs along the west and south edges, the keep-out at the north-east corner, cells coloured by unit](doc/images/pge_slice_r18c_routed.png)
 
-The design is not signed off. Both levels were taken to GDS and through a
-full run of the sign-off command in r12, which lists every class of miss in
-`signoff/pending`. Run r17 found why the slice's sign-off deck and routing
-check read thousands of markers on a route with a handful of router
-violations: the eco stage extracted the routed wires and then saved the
-database, and the extraction had dropped all of the router's patches (64,900
-on r15's slice). With the extraction in a session of its own, the slice's
-DRC passes and its routing check and LVS read only the route violations at
-the keep-out's edge. The slice's north margin, which faces the top's
-channel, is now kept clear of routes, so its abstract no longer covers it.
-The r17 slice (full sign-off run) passed 21 checks and failed slack (-10.1
-ps setup at SS, 2 endpoints), electrical (33 slew misses), clocks (one clock
-pin at 84.5 ps of slew at TT), IR (VDD 0.431%, VSS 0.409% against 0.4%),
-routing and LVS (19 route violations, 3 of them shorts, all at the
-keep-out's edge) and record. Hold is met at every corner. The top was built
-on those final slice views for the first time in r17: its global route left
-85 overflow (3,841 on r15's routed views), its detailed route stopped after
-iteration 6 for run time and the eco stage's repair and route of the whole
-block took it to 106 violations, most where the channel meets the spine. Its
-sign-off run reads setup -6.5 ps on one endpoint, -116.6 ps on the
-`scan_out[14]` output, hold -10.7 ps on 11 endpoints at FF, 3 slew misses,
-port skew 58.6 ps at FF against 50, and 14 LVS shorts; its IR drop now
-passes (r12: VSS 2.03%). The RTL is frozen (see below).
+The design is not signed off. Run r18 rebuilt the slice with strap pairs
+at the row ends beside its macros and at its east edge, the keep-out's
+own edge for the detailed router, chains that end on the flop nearest
+their `scan_out` pin, and an eco stage that repairs on the routed wires,
+sizes clock drivers and moves late port registers to an earlier leaf. Its
+sign-off run (r18c) passes 21 checks: setup, hold, clock slew, port skew,
+IR drop (VDD 0.28%, VSS 0.33% against 0.4%), DRC and LVS are met. It fails
+on 2 slew misses (0.378 ns against 0.32 ns at SS), 2 route markers at
+bucket SRAM 3's north-east corner and the record of its figures. The top
+was rebuilt in r18 on the r18 slice's views: its detailed route, now run
+to iteration 30, left 1 violation (r17: 214 after iteration 6, 106 after
+the eco stage). The top has not been through the sign-off command since
+r17, so its rows in `signoff/pending` give r17's figures. The RTL is
+frozen (see below).
 
 ## Targets and measured results
 
@@ -51,22 +42,24 @@ an estimate.
 | top flops in eight chains of 800 | at most 6,400 | 6,343 (chains of 792 and 793) | r10 |
 | slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
 | top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
-| slice utilization of free rows | 54% | 53.5% placed, 58.7% routed | r07; r17, `scripts/check_floorplan.py --stage final`, commit `8c78163` |
+| slice utilization of free rows | 54% at placement | 53.5% placed, 58.9% routed (reported only) | r07; r18, `scripts/check_floorplan.py --stage final`, commit `c3eeb0b` |
 | top utilization of free rows | 52% | 62.8% routed | r17, same check, commit `033985b` |
-| global route overflow, slice / top | none | 33 before repair, left to the detailed router (north margin blocked) / 85 before repair (on the r17 slice's final views) | r17 |
+| global route overflow, slice / top | none | 79 before repair (row-end straps; r17 33) / 100 before repair (r17 85), both left to the detailed router | r18 |
 | setup / hold after the clock tree, slice | 0 / 0 | +59.2 / +7.7 ps (flow's view, fitted wire estimate) | r15 |
-| setup / hold at the global route, slice | 0 / 0 | +18.3 / +9.6 ps (flow's view, global-route parasitics) | r17 |
-| setup / hold after the clock tree, top | 0 / 0 | -52.6 / -17.1 ps (flow's view, repair margin 90 ps) | r17 |
-| hold buffers inserted after the clock tree, slice / top | | 796 / 403 delay cells (r15's trial top: 1,986); 279 / 143 more at the global route | r15 (slice tree) and r17 |
-| setup / hold, routed slice, sign-off | 0 / 0 | -10.1 ps (SS, 2 endpoints; every output met) / +5.6 ps (FF) | r17, full sign-off run, commit `8c78163` |
+| setup / hold at the global route, slice | 0 / 0 | +17.2 ps / met (flow's view, global-route parasitics) | r18 |
+| setup / hold after the clock tree, top | 0 / 0 | -76.1 / -25.4 ps (flow's view, repair margin 90 ps; `scan_out` now timed in func) | r18 |
+| setup / hold at the global route, top | 0 / 0 | +19.6 / -4.0 ps (flow's view, global-route parasitics) | r18 |
+| hold buffers inserted after the clock tree, slice / top | | 748 / 47 delay cells (r17: 796 / 403); 163 / 2 more at the global route | r18 |
+| setup / hold, routed slice, sign-off | 0 / 0 | +36.9 ps (SS) / +9.6 ps (FF), both modes | r18c, full sign-off run, commit `5243d4b` |
+| slew, clock slew, port skew, slice | 0.32 ns / 60 ps / 50 ps | 2 pins at 0.378 and 0.345 ns (SS) / met / met | r18c, full sign-off run, commit `5243d4b` |
 | setup / hold, routed top, sign-off | 0 / 0 | -6.5 ps (SS, 1 endpoint; output `scan_out[14]` -116.6 ps) / -10.7 ps (FF, 11 endpoints) | r17, full sign-off run, commit `033985b` |
-| detailed-route violations left, slice / top | 0 | 19 after iteration 34 (all at the keep-out's edge) / 106 after iteration 6 and the eco stage's route of the whole block | r17 |
+| detailed-route violations left, slice / top | 0 | 2 after the eco stage's route (bucket SRAM 3's corner; none at the keep-out, r17 19) / 1 after iteration 30 of the route stage (r17: 106) | r18c / r18 |
 | die outline | | 345.600 x 210.600 um (72,783 um2) | r07 |
-| SLVT share of cells, slice / top | at most 28% | 4.2% / 3.3% routed (r17) | `scripts/slvt_share` |
+| SLVT share of cells, slice / top | at most 28% | 4.9% (r18) / 3.3% (r17) routed | `scripts/slvt_share` |
 | static IR drop, top VDD / VSS | 2.0% | 1.31% / 1.25% (estimate) | r17, full sign-off run, commit `033985b` |
-| static IR drop, slice VDD / VSS | 0.4% | 0.431% / 0.409% (estimate) | r17, full sign-off run |
+| static IR drop, slice VDD / VSS | 0.4% | 0.28% / 0.33% (estimate) | r18c, full sign-off run, commit `5243d4b` |
 | scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r17, `make netsim`, commit `033985b` |
-| DRC, LVS, slice | clean | DRC: clean (every rule of the deck, 36 of 165 windows); LVS: 3 shorts of the keep-out edge's route violations, no open | r17, full sign-off run, commit `8c78163` |
+| DRC, LVS, slice | clean | DRC: clean; LVS: clean | r18c, full sign-off run, commit `5243d4b` |
 | DRC, LVS, top | clean | DRC: 22 markers of the route violations (154 of 770 windows); LVS: 14 shorts, no open | r17, full sign-off run, commit `033985b` |
 
 ## Use
@@ -132,54 +125,38 @@ RTL, so `make flow-LEVEL-STAGE` now rebuilds both levels from synthesis.
 
 Every miss of the sign-off runs and of the project's own checks on the
 routed databases stands in `signoff/pending` with its figure and cause
-(slice rows from run r17, top rows from run r12 until its r17 route is
-signed off). Records are in `runs/`.
+(slice rows from run r18c, top rows from run r17, the last top that went
+through the sign-off command). Records are in `runs/`.
 
-- Slice keep-out edge. The 19 violations of r17's detailed route (r15:
-  5) lie at the keep-out's south-west corner and edges, where wires come
-  down from M5 just inside its M1-M4 obstruction: the global router puts
-  guides on M2 to M4 in the obstruction's first cell column and row.
-  Widening the obstruction by one cell for the global route alone did
-  not keep the guides out and raised the overflow (trials in r17). Three
-  of the violations are shorts (LVS), and two nets have wires in the
-  keep-out (floorplan check). Not yet tried: an obstruction for the
-  detailed route at the keep-out's own edge, 0.34 um inside the global
-  route's.
-- Slice timing on the routed wires (r17): setup -10.1 ps on 2 endpoints,
-  33 slew misses at SS on long wires, one clock pin at 84.5 ps of slew
-  at TT (limit 60). Hold is met. The eco stage reports only: its repair
-  with a route of the whole block met every internal path on r15's
-  slice but left 13 route violations after four iterations (trial in
-  r17), and a slice changed after its views were written would have
-  rebuilt the top.
-- Slice IR drop: VDD 0.431% at the east edge, where its rails run 4.3 um
-  past the last core M5 strap, and VSS 0.409% (r17). Moving the straps
-  0.2 um west (trial r16) fixed the edge but read VDD 0.440% and VSS
-  0.665% elsewhere, and was not taken.
-- Top route (r17, on the r17 slice's final views): the detailed route
-  stopped after iteration 6 for run time with 214 violations, and the
-  eco stage's repair and route of the whole block left 106, most where
-  the channel meets the spine against the slices' corners and at the
-  channel's west end; 14 of them are LVS shorts.
-- Top timing (r17): setup -6.5 ps on one endpoint; the `scan_out`
-  outputs in mode func (the slices' last scan flops to the top's ports)
-  miss by up to 116.6 ps; hold -10.7 ps on 11 endpoints where gated
-  `u_slot_valid` registers launch into `quarter_valid_q` on the free
-  tree, 115 ps apart on the routed wires although the gate balancing
-  (r17) brought each gate's mean within 22 ps of the free tree's on the
-  placement estimate. Port registers lie up to 58.6 ps from the mean at
-  FF (limit 50). Flat timing across the hierarchy agrees (setup -104.7
-  ps on the same outputs, hold -10.7 ps).
-- Top IR drop: both rails pass on r17's route, VDD 1.31% and VSS 1.25%
-  (r12: VSS 2.03%).
+- Slice slew: 2 pins over 0.32 ns at SS and TT after the eco stage
+  (r18c), on long nets that its repair estimates from placement. Next: a
+  second repair round on the extracted wires inside the eco stage.
+- Slice route: 2 markers at bucket SRAM 3's north-east corner, where the
+  `bucket_rdata` wires of its east-edge pins turn round the macro; the
+  route stage left 1 there and the eco stage's route, which routed those
+  nets again, 2. The keep-out's edge routes clean since the detailed
+  router gets the keep-out's own edge (r18).
+- Slice record: `runs/signoff.csv` is renewed from r18c's sign-off run.
+- Top (r18, on the r18 slice's views, not yet through the sign-off
+  command): the route stage left 1 violation, an M6 spacing marker at
+  `u_slice3`'s edge. Its eco stage's results are in the run record. The
+  r17 sign-off misses stand until a top is signed off on the final slice:
+  setup on `quarter_valid_q` and the `scan_out` outputs in mode func, hold
+  where gated `u_slot_valid` registers launch into `quarter_valid_q` on
+  the free tree, port skew 58.6 ps at FF, and the route's DRC and LVS
+  markers.
+- The top on the final slice: the r18c slice differs from r18's in its
+  eco stage only, but the top must be built on r18c's views before the
+  macros check can pass.
 - Top channel: the distributor sits in the west channel, and about 426
   slice-port bits and the 132-bit pair stream run along it, about as many
   as its horizontal tracks. A 50% channel reserve on M2 and M3 with
   repeaters every 100 um did not converge at the global route (r13).
   The reorder window was not fenced beside its banks: the band there has
   about 4,090 um2 of free rows, of which the crossbar and window need 75%.
-- Utilization at the end: slice 58.7%, top 62.8% (r17; targets 54% and
-  52% at placement).
+- Utilization at the end: slice 58.9% (r18), top 62.8% (r17). The
+  targets of 54% and 52% are starting utilization and are held at
+  placement; the floorplan check reports a final database's figure only.
 - The RTL does not elaborate in Icarus 13. `rtl/top/pge_slot_valid.sv`
   selects `quarter_valid[bank][quarter]` and `quarter_valid_q[bank][quarter]`
   with the loop variable `bank` on the leading packed dimension, and Icarus
