@@ -162,3 +162,16 @@ after it started, and its eco stage read that commit's ``eco.tcl``.
   spacing marker against ``u_slice3``'s abstract at (196.07, 135.87) um.
   The channel's junction with the spine and its west end, where r17 left
   158 and 32 of its 214, route clean.
+* Eco stage (``5243d4b``): before, on the extracted wires, setup -43.8 ps
+  (TNS -163.9 ps), hold -27.8 ps (TNS -186.5 ps), 3 slew misses. No
+  clock driver over the slew threshold; 2 port registers moved to an
+  earlier leaf (``u_response_fanout/edge_last_q`` 79.3 ps and
+  ``u_output_stage/queue_valid_q[0]`` 51.3 ps after the mean). The setup
+  repair met every endpoint on its estimate (+5.1 ps, worst
+  ``scan_out[29]``), the hold repair stopped at -0.9 ps (RSZ-0064), and
+  the hold buffers on the short paths' last pins with setup slack took
+  the rest (2 buffers). 302 cells changed, 607 nets routed again in a
+  route of the whole block (979, 123, 88, 19, 11, 11, 2, 1, 1). After:
+  setup -6.6 ps (``fetch_row_q[0]`` to ``quarter_valid_q[57]``, the one
+  endpoint), hold +2.5 ps, 1 slew miss, and the same M6 spacing marker
+  against ``u_slice3`` at (196.07, 137.28) um.
