@@ -175,3 +175,48 @@ after it started, and its eco stage read that commit's ``eco.tcl``.
   setup -6.6 ps (``fetch_row_q[0]`` to ``quarter_valid_q[57]``, the one
   endpoint), hold +2.5 ps, 1 slew miss, and the same M6 spacing marker
   against ``u_slice3`` at (196.07, 137.28) um.
+
+Top sign-off run (``signoff run signoff/pge_top.toml -j 12``) on the r18
+top, verdict FAIL with 22 checks passed. DRC and LVS failed only on
+their pending rows, which had no miss left under them and are removed:
+
+=============  ==========================================================
+check          result
+=============  ==========================================================
+drc, lvs       pass (r17: 22 markers and 14 shorts)
+macros, ir     pass (the top is built on the r18 slice's views)
+slack          setup -6.6 ps at SS on 1 endpoint (``fetch_row_q[0]`` to
+               ``quarter_valid_q[57]``); ``scan_out[29]`` -13.7 ps in mode
+               func (r17: -116.6 ps on 10 outputs); hold -7.5 ps at FF on
+               36 endpoints, ``payload_ready`` into ``u_output_stage``'s
+               ``payload_data`` registers, clocked 23 to 39 ps after the
+               mean
+clocks         port registers up to 51.4 ps from the mean at SS (22 of
+               776), within 50 ps at TT and FF (r17: 58.6 ps at FF)
+electrical     1 slew miss, ``slice_clock_root/A`` 0.357 ns at SS
+routing        1 marker, the route's M6 spacing at ``u_slice3``'s edge
+levels         the slice is not signed off
+record         runs/signoff.csv holds r12's top figures
+=============  ==========================================================
+
+Project checks on the r18 netlists and sign-off runs:
+
+* ``make netsim`` with both final netlists named: scan shift through
+  every chain of both levels, the four-state reset run and BIST 29 of 29
+  sessions pass.
+* ``scripts/flat_timing``: func slow setup -77.4 ps (TNS -797.9 ps) from
+  the top's ``scan_in`` ports into the slices' first scan flops' SI pins,
+  through the slices' shift-mode hold buffers (HB4xp67, 287 ps at SS);
+  func fast hold +2.5 ps; shift fast hold -6.4 ps at the ``axi_rready``
+  output; shift slow met.
+
+Next
+====
+
+* Slice: a second repair on the extracted wires inside the eco stage for
+  the last 2 slew misses, and the 2 route markers at bucket SRAM 3's
+  north-east corner, where the ``bucket_rdata`` wires turn round the
+  macro.
+* Top: built again on the r18c slice's views; the hold at
+  ``payload_ready`` and the output stage's late gated branch; the M6
+  spacing at the slice edge; ``scan_in`` to SI in flat timing's func mode.
