@@ -329,11 +329,11 @@ means that the stage did not produce the figure.
      - :doc:`r18_keepout_edge_row_straps`
    * - r18
      - top
-     - route on the r18 slice's views (to iteration 30), eco stage; not through the sign-off command
-     - +19.6 at the global route
-     - 0 at the global route
-     - -4.0 at the global route
+     - GDS on the r18 slice's views (route to iteration 30, eco stage), full sign-off run
+     - -6.6 routed (sign-off, SS), output scan_out -13.7; +19.6 at the global route
+     - -6.6 routed (internal)
+     - -7.5 routed (sign-off, FF, 36 endpoints); -4.0 at the global route
      - 100 before repair
-     - 1 router violation after the route stage
+     - 1 router violation; deck clean, LVS clean
      - 47 hold buffers at the tree, 2 at the global route (delay cells)
      - :doc:`r18_keepout_edge_row_straps`

@@ -17,13 +17,16 @@ their `scan_out` pin, and an eco stage that repairs on the routed wires,
 sizes clock drivers and moves late port registers to an earlier leaf. Its
 sign-off run (r18c) passes 21 checks: setup, hold, clock slew, port skew,
 IR drop (VDD 0.28%, VSS 0.33% against 0.4%), DRC and LVS are met. It fails
-on 2 slew misses (0.378 ns against 0.32 ns at SS), 2 route markers at
-bucket SRAM 3's north-east corner and the record of its figures. The top
+on 2 slew misses (0.378 ns against 0.32 ns at SS) and 2 route markers at
+bucket SRAM 3's north-east corner. The top
 was rebuilt in r18 on the r18 slice's views: its detailed route, now run
-to iteration 30, left 1 violation (r17: 214 after iteration 6, 106 after
-the eco stage). The top has not been through the sign-off command since
-r17, so its rows in `signoff/pending` give r17's figures. The RTL is
-frozen (see below).
+to iteration 30, and the eco stage left 1 violation (r17: 106), and its
+sign-off run passes 22 checks, DRC, LVS and IR among them. It fails on
+setup (-6.6 ps on one endpoint, -13.7 ps on one `scan_out` output, r17
+-116.6 ps), hold (-7.5 ps at FF on 36 endpoints from `payload_ready`),
+port skew (51.4 ps at SS against 50), one slew miss, that route marker,
+and the slice's sign-off. The slice's figures are recorded from r18c; the
+top's rows in `signoff/pending` are r18's. The RTL is frozen (see below).
 
 ## Targets and measured results
 
@@ -43,7 +46,7 @@ an estimate.
 | slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
 | top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
 | slice utilization of free rows | 54% at placement | 53.5% placed, 58.9% routed (reported only) | r07; r18, `scripts/check_floorplan.py --stage final`, commit `c3eeb0b` |
-| top utilization of free rows | 52% | 62.8% routed | r17, same check, commit `033985b` |
+| top utilization of free rows | 52% at placement | 63.0% routed (reported only) | r18, `scripts/check_floorplan.py --stage final` |
 | global route overflow, slice / top | none | 79 before repair (row-end straps; r17 33) / 100 before repair (r17 85), both left to the detailed router | r18 |
 | setup / hold after the clock tree, slice | 0 / 0 | +59.2 / +7.7 ps (flow's view, fitted wire estimate) | r15 |
 | setup / hold at the global route, slice | 0 / 0 | +17.2 ps / met (flow's view, global-route parasitics) | r18 |
@@ -52,15 +55,15 @@ an estimate.
 | hold buffers inserted after the clock tree, slice / top | | 748 / 47 delay cells (r17: 796 / 403); 163 / 2 more at the global route | r18 |
 | setup / hold, routed slice, sign-off | 0 / 0 | +36.9 ps (SS) / +9.6 ps (FF), both modes | r18c, full sign-off run, commit `5243d4b` |
 | slew, clock slew, port skew, slice | 0.32 ns / 60 ps / 50 ps | 2 pins at 0.378 and 0.345 ns (SS) / met / met | r18c, full sign-off run, commit `5243d4b` |
-| setup / hold, routed top, sign-off | 0 / 0 | -6.5 ps (SS, 1 endpoint; output `scan_out[14]` -116.6 ps) / -10.7 ps (FF, 11 endpoints) | r17, full sign-off run, commit `033985b` |
-| detailed-route violations left, slice / top | 0 | 2 after the eco stage's route (bucket SRAM 3's corner; none at the keep-out, r17 19) / 1 after iteration 30 of the route stage (r17: 106) | r18c / r18 |
+| setup / hold, routed top, sign-off | 0 / 0 | -6.6 ps (SS, 1 endpoint; output `scan_out[29]` -13.7 ps, r17 -116.6) / -7.5 ps (FF, 36 endpoints from `payload_ready`) | r18 on the r18 slice's views, full sign-off run, commit `5243d4b` |
+| detailed-route violations left, slice / top | 0 | 2 after the eco stage's route (bucket SRAM 3's corner; none at the keep-out, r17 19) / 1 after the route stage to iteration 30 and the eco stage's route (an M6 spacing at a slice's edge; r17 106) | r18c / r18 |
 | die outline | | 345.600 x 210.600 um (72,783 um2) | r07 |
-| SLVT share of cells, slice / top | at most 28% | 4.9% (r18) / 3.3% (r17) routed | `scripts/slvt_share` |
-| static IR drop, top VDD / VSS | 2.0% | 1.31% / 1.25% (estimate) | r17, full sign-off run, commit `033985b` |
+| SLVT share of cells, slice / top | at most 28% | 4.9% / 4.6% routed | r18, `scripts/slvt_share` |
+| static IR drop, top VDD / VSS | 2.0% | 1.67% / 1.57% (estimate) | r18, full sign-off run, commit `5243d4b` |
 | static IR drop, slice VDD / VSS | 0.4% | 0.28% / 0.33% (estimate) | r18c, full sign-off run, commit `5243d4b` |
-| scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r17, `make netsim`, commit `033985b` |
+| scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r18 netlists of both levels, `make netsim` |
 | DRC, LVS, slice | clean | DRC: clean; LVS: clean | r18c, full sign-off run, commit `5243d4b` |
-| DRC, LVS, top | clean | DRC: 22 markers of the route violations (154 of 770 windows); LVS: 14 shorts, no open | r17, full sign-off run, commit `033985b` |
+| DRC, LVS, top | clean | DRC: clean (154 of 770 windows); LVS: clean | r18, full sign-off run, commit `5243d4b` |
 
 ## Use
 
@@ -137,14 +140,15 @@ through the sign-off command). Records are in `runs/`.
   nets again, 2. The keep-out's edge routes clean since the detailed
   router gets the keep-out's own edge (r18).
 - Slice record: `runs/signoff.csv` is renewed from r18c's sign-off run.
-- Top (r18, on the r18 slice's views, not yet through the sign-off
-  command): the route stage left 1 violation, an M6 spacing marker at
-  `u_slice3`'s edge. Its eco stage's results are in the run record. The
-  r17 sign-off misses stand until a top is signed off on the final slice:
-  setup on `quarter_valid_q` and the `scan_out` outputs in mode func, hold
-  where gated `u_slot_valid` registers launch into `quarter_valid_q` on
-  the free tree, port skew 58.6 ps at FF, and the route's DRC and LVS
-  markers.
+- Top (r18, on the r18 slice's views): setup -6.6 ps where
+  `fetch_row_q` meets `quarter_valid_q` in `u_slot_valid`, and -13.7 ps on
+  `scan_out[29]` in mode func; hold -7.5 ps at FF from `payload_ready`
+  into the output stage's `payload_data` registers, clocked 23 to 39 ps
+  after the mean; port registers up to 51.4 ps from the mean at SS (22 of
+  776); `slice_clock_root/A` at 0.357 ns of slew; one M6 spacing marker
+  at `u_slice3`'s edge. Flat timing reads -77.4 ps in mode func from the
+  top's `scan_in` ports into the slices' first scan flops' SI pins through
+  their shift-mode hold buffers, which neither level's own run reports.
 - The top on the final slice: the r18c slice differs from r18's in its
   eco stage only, but the top must be built on r18c's views before the
   macros check can pass.
