@@ -128,8 +128,8 @@ RTL, so `make flow-LEVEL-STAGE` now rebuilds both levels from synthesis.
 
 Every miss of the sign-off runs and of the project's own checks on the
 routed databases stands in `signoff/pending` with its figure and cause
-(slice rows from run r18c, top rows from run r17, the last top that went
-through the sign-off command). Records are in `runs/`.
+(slice rows from run r18c, top rows from run r18). Records are in
+`runs/`.
 
 - Slice slew: 2 pins over 0.32 ns at SS and TT after the eco stage
   (r18c), on long nets that its repair estimates from placement. Next: a
@@ -139,7 +139,8 @@ through the sign-off command). Records are in `runs/`.
   route stage left 1 there and the eco stage's route, which routed those
   nets again, 2. The keep-out's edge routes clean since the detailed
   router gets the keep-out's own edge (r18).
-- Slice record: `runs/signoff.csv` is renewed from r18c's sign-off run.
+- Slice record: `runs/signoff.csv` holds r18c's figures (recorded with
+  `signoff run --record`), so the slice's record check passes.
 - Top (r18, on the r18 slice's views): setup -6.6 ps where
   `fetch_row_q` meets `quarter_valid_q` in `u_slot_valid`, and -13.7 ps on
   `scan_out[29]` in mode func; hold -7.5 ps at FF from `payload_ready`
