@@ -139,8 +139,8 @@ routed databases stands in `signoff/pending` with its figure and cause
   route stage left 1 there and the eco stage's route, which routed those
   nets again, 2. The keep-out's edge routes clean since the detailed
   router gets the keep-out's own edge (r18).
-- Slice record: `runs/signoff.csv` holds r18c's figures (recorded with
-  `signoff run --record`), so the slice's record check passes.
+- Slice record: `runs/signoff.csv` holds r18c's figures, written by a
+  sign-off run of r18c with `--record`; no run has compared them since.
 - Top (r18, on the r18 slice's views): setup -6.6 ps where
   `fetch_row_q` meets `quarter_valid_q` in `u_slot_valid`, and -13.7 ps on
   `scan_out[29]` in mode func; hold -7.5 ps at FF from `payload_ready`
