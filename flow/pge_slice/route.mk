@@ -72,12 +72,20 @@ pge_slice_DRT_SETTINGS := \
 # and left 16 slew misses: its repair of slew found 4 on the estimate that
 # it keeps for changed nets, so it now keeps the global route's margin of
 # 20%. The nets of the route stage's violations are routed again too.
+# Run r18c left 2 slew misses on wires that the repair had estimated from
+# placement, and 2 route markers at a macro's edge. From run r19 the stage
+# sizes the buffers that drive a slew miss on the extracted wires, guards
+# the tracks beside the macros' edges in its route, and runs a second
+# pass on the first's extracted wires, which routes the nets of the first
+# pass's violations again. It runs at twelve threads (six in r18c), since
+# no other stage runs beside it.
 pge_slice_ECO_SETTINGS := \
+    PGE_ECO_PASSES=2 \
     SLEW_MARGIN=20 \
     PGE_ECO_REPAIR=1 \
     PGE_ECO_HOLD=0 \
     PGE_ECO_LEFTOVER=1 \
-    PGE_ECO_THREADS=6 \
+    PGE_ECO_THREADS=12 \
     PGE_ECO_ROUNDS=2 \
     PGE_ECO_ITERATIONS=14 \
     PGE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R

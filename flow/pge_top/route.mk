@@ -46,11 +46,18 @@ pge_top_DRT_SETTINGS := \
 # the repair keeps no setup margin: with the tree's 90 ps (cts.mk), which
 # the hold repair may not eat into, it inserted 5 buffers for 487
 # endpoints and left -25.5 ps (RSZ-0064, run r17, first pass).
+# From run r19 the stage runs two passes, the second on the first's
+# extracted wires, and routes the nets of the route stage's violations
+# again: its trial on r18's top (eight threads) came from -43.8 ps of
+# setup and -37.9 ps of hold, on the constraints read on the extracted
+# wires, to -6.0 and 0.0 after the first pass and +1.7 and +9.5 after
+# the second.
 pge_top_ECO_SETTINGS := \
+    PGE_ECO_PASSES=2 \
     SETUP_SLACK_MARGIN=0 \
     PGE_ECO_REPAIR=1 \
     PGE_ECO_HOLD=0 \
-    PGE_ECO_LEFTOVER=0 \
+    PGE_ECO_LEFTOVER=1 \
     PGE_ECO_THREADS=14 \
     PGE_ECO_ITERATIONS=8 \
     PGE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R

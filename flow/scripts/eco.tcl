@@ -3,18 +3,30 @@
 # ---------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+# The constraints of placement, which name no reference pin; the flow's
+# file is read after the extraction below (eco_constraints).
+load_design 5_3_fillcell.odb 3_place.sdc
 
 # The detailed route repeats exactly only at one thread count
 if {[env_var_exists_and_non_empty PGE_ECO_THREADS]} {
     set_thread_count $::env(PGE_ECO_THREADS)
 }
 
-# 5_route.sdc was written after the constraints were read again behind the
-# tree, so its port delays already count from the registers' clock pins.
-# Reading the flow's file once more on top of it crashes the timer
-# (enqueueRefPinInputDelays).
-set_propagated_clock [all_clocks]
+# The port budgets count from the registers' mean clock arrival, which
+# the flow's constraints find by a reference pin. 5_route.sdc holds the
+# pins that the tree stage chose on its estimate of the wires; on run
+# r18's top the extracted routes moved the mean, and this stage read hold
+# met (+2.5 ps) where sign-off read -7.5 ps on 36 payload_ready paths and
+# scan_out[29] 13.7 ps late. The flow's file is therefore read once the
+# extracted parasitics are in, as post_cts.tcl reads it behind the tree.
+# Reading it on top of 5_route.sdc crashes the timer
+# (enqueueRefPinInputDelays), so the session starts from placement's
+# constraints, which name no reference pin.
+proc eco_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(PGE_FLOW_DIR)/constraints/$::env(DESIGN_NAME).flow.sdc
+    set_propagated_clock [all_clocks]
+}
 
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
@@ -178,89 +190,177 @@ proc eco_clock_drivers {master limit} {
     puts "eco: $sized clock drivers sized to $master for clock slew over $limit ps"
 }
 
-# A register whose output reaches a port, or whose input comes from one,
-# through buffers and inverters alone
-proc eco_port_register {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
-        if {[lsearch -exact {CLK SE SI} [[$iterm getMTerm] getName]] >= 0} continue
-        set nets [list [$iterm getNet]]
-        for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
-            set next {}
-            foreach net $nets {
-                if {[llength [$net getBTerms]]} {
-                    return 1
-                }
-                foreach other [$net getITerms] {
-                    if {[$other getInst] eq $inst} continue
-                    if {![regexp {^(BUF|INV|HB)} [[[$other getInst] getMaster] getName]]} continue
-                    if {[$iterm isOutputSignal] == [$other isOutputSignal]} continue
-                    foreach far [[$other getInst] getITerms] {
-                        if {[$far isOutputSignal] != [$other isOutputSignal] && [$far getNet] ne "NULL"
-                            && ![[$far getNet] isSpecial]} {
-                            lappend next [$far getNet]
-                        }
-                    }
-                }
+# Drivers of clock nets whose buffer inputs pass limit ps of slew at the
+# slow corner are sized up to master. On run r18's top the last of the
+# slices' delay stages (BUFx4) drove the long wire to slice_clock_root,
+# whose input came to 357 ps at SS against the 320 ps limit.
+proc eco_clock_net_drivers {master limit} {
+    set block [ord::get_db_block]
+    set drivers [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        if {![string match BUF* [[$cell getMaster] getName]]} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "A"} continue
+            set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/A]
+            if {[get_property $pin slew_max] > $limit} {
+                dict set drivers [$cell getName] $cell
+                break
             }
-            set nets $next
         }
     }
-    return 0
+    set sized 0
+    dict for {name cell} $drivers {
+        if {[[$cell getMaster] getName] eq $master} continue
+        puts "eco: clock net driver $name ([[$cell getMaster] getName]) sized to $master"
+        replace_cell [get_cells [string map {\\ {}} $name]] $master
+        incr sized
+    }
+    puts "eco: $sized clock net drivers sized to $master for buffer input slew over $limit ps"
 }
 
-# Port registers clocked more than limit ps after the mean of all
-# registers at the slow corner move to the nearest leaf net of the same
-# tree whose registers lie nearer the mean (run r18's slice: u_bist/done
-# 66.1 ps late, against 50 ps). Its whole subtree was late, so leaves up
-# to 40 um away are taken; the nearest ones within 20 um left it 56 ps
-# late on a trial.
-proc eco_port_clock_leaves {limit radius_um} {
+# Buffers that drive a pin over the slew limit on the extracted wires are
+# sized up to BUFx6f of their own threshold voltage. The repair of slew
+# estimates every net that it checks from placement: on run r19's first
+# slice trial u_writer/place5998 (BUFx2) drove 40 um of wire to
+# u_writer/wire8390, whose input came to 365 ps at SS on the extracted
+# wires, and two passes of the repair left it there.
+proc eco_slew_drivers {} {
+    set file [file join $::env(REPORTS_DIR) eco_slew_violators.rpt]
+    report_check_types -max_slew -violators -verbose > $file
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set drivers [dict create]
+    set others 0
+    foreach {- name} [regexp -all -inline -line {^Pin (\S+) } $text] {
+        set driver {}
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name]]] {
+            if {[get_property $pin direction] eq "output"} { set driver $pin }
+        }
+        if {$driver eq {}} { incr others; continue }
+        set inst [get_cells -of_objects $driver]
+        set master [get_property $inst ref_name]
+        if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(\w+)$} $master -> drive vt] || $drive >= 6} {
+            puts "eco: $name over the slew limit, driven by [get_full_name $inst] ($master), not sized"
+            incr others
+            continue
+        }
+        dict set drivers [get_full_name $inst] BUFx6f_ASAP7_75t_$vt
+    }
+    dict for {name master} $drivers {
+        puts "eco: [get_full_name [get_cells $name]] sized to $master for slew"
+        replace_cell [get_cells $name] $master
+    }
+    puts "eco: [dict size $drivers] buffers sized for slew on the extracted wires, $others pins over the limit left to the repair"
+}
+
+# Registers on port paths: those that a timing path from an input port
+# (clocks aside) ends at, or that one to an output port starts from,
+# through any logic. Run r18's eco stage followed buffers and inverters
+# alone and took 2 of the top's 22 output-stage registers that sign-off
+# counted over 50 ps from the mean (u_output_stage/queue_data_q reaches
+# payload_data through the output multiplexer).
+# scan_en and test_mode are held by case analysis in mode func, so their
+# fan-out, every scan flop, is left out.
+proc eco_port_registers {} {
+    set names [dict create]
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni {scan_en test_mode}} { lappend inputs $port }
+    }
+    set cells [concat \
+        [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
+    foreach cell $cells {
+        set inst [sta::sta_to_db_inst $cell]
+        if {$inst ne "NULL"} { dict set names [$inst getName] 1 }
+    }
+    return $names
+}
+
+# Largest distance of latencies {corner ps} from the means {corner ps}
+proc eco_gap {times mean_ps} {
+    set gap 0.0
+    dict for {corner ps} $times {
+        set gap [expr {max($gap, abs($ps - [dict get $mean_ps $corner]))}]
+    }
+    return $gap
+}
+
+proc eco_port_clock_leaves {clock limit radius_um} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        error "eco: no clock arrival measured for $clock"
+    }
+    # Register -> {corner ps}, leaf net -> corner -> {ps ...}
     set arrival [dict create]
     set leaves [dict create]
-    foreach inst [$block getInsts] {
-        set clock [$inst findITerm CLK]
-        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
-        if {![string match *DFF* [[$inst getMaster] getName]] && ![string match SDF* [[$inst getMaster] getName]]} continue
-        set time [get_property [get_pins [string map {\\ {}} [$inst getName]]/CLK] arrival_max_rise]
-        dict set arrival [$inst getName] $time
-        dict lappend leaves [[$clock getNet] getName] $time
+    dict for {pin corners} $pins {
+        set clock_iterm [sta::sta_to_db_pin $pin]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        set inst [$clock_iterm getInst]
+        set leaf [[$clock_iterm getNet] getName]
+        set times {}
+        dict for {corner time} $corners {
+            set ps [expr {$time * 1e12}]
+            dict set times $corner $ps
+            dict lappend leaves $leaf $corner $ps
+        }
+        dict set arrival [$inst getName] [list $clock_iterm $times]
     }
-    set mean [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+    set mean_ps [dict map {corner value} $means { expr {$value * 1e12} }]
+    # Mean of each leaf at each corner
+    set leaf_times [dict create]
+    dict for {leaf corners} $leaves {
+        set sums [dict create]
+        foreach {corner ps} $corners { dict lappend sums $corner $ps }
+        dict set leaf_times $leaf [dict map {corner values} $sums {
+            expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+    }
+    set port_registers [eco_port_registers]
+    puts "eco: [dict size $port_registers] registers on port paths"
     set moved 0
-    dict for {name time} $arrival {
-        if {$time - $mean <= $limit} continue
+    dict for {name entry} $arrival {
+        lassign $entry clock_iterm times
+        set own_gap [eco_gap $times $mean_ps]
+        if {$own_gap <= $limit} continue
         set inst [$block findInst $name]
-        if {![eco_port_register $inst]} continue
-        set clock [$inst findITerm CLK]
-        set net [$clock getNet]
-        if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} continue
+        if {![dict exists $port_registers $name]} continue
+        set net [$clock_iterm getNet]
+        if {![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> root]} {
+            puts [format "eco: port register %s %.1f ps from the mean, on %s, not a leaf" $name $own_gap [$net getName]]
+            continue
+        }
         lassign [$inst getLocation] x y
         set best {}
-        set best_gap [expr {$time - $mean}]
-        dict for {leaf times} $leaves {
+        set best_gap $own_gap
+        dict for {leaf times} $leaf_times {
             if {![regexp "^clknet_leaf_\[0-9\]+_[string map {[ \\[ ] \\]} $root]\$" $leaf]} continue
             set driver [[$block findNet $leaf] getFirstOutput]
             if {$driver eq "NULL"} continue
             lassign [[$driver getInst] getLocation] dx dy
             if {abs($dx - $x) + abs($dy - $y) > $radius_um * $dbu} continue
-            set gap [expr {abs([tcl::mathop::+ {*}$times] / [llength $times] - $mean)}]
+            set gap [eco_gap $times $mean_ps]
             if {$gap < $best_gap} {
                 set best_gap $gap
                 set best $leaf
             }
         }
         if {$best eq {}} {
-            puts [format "eco: port register %s %.1f ps after the mean, no nearer leaf" $name [expr {$time - $mean}]]
+            puts [format "eco: port register %s %.1f ps from the mean, no nearer leaf" $name $own_gap]
             continue
         }
-        $clock disconnect
-        $clock connect [$block findNet $best]
+        $clock_iterm disconnect
+        $clock_iterm connect [$block findNet $best]
         incr moved
-        puts [format "eco: port register %s %.1f ps after the mean, moved from %s to %s" \
-            $name [expr {$time - $mean}] [$net getName] $best]
+        puts [format "eco: port register %s %.1f ps from the mean, moved from %s to %s (%.1f ps)" \
+            $name $own_gap [$net getName] $best $best_gap]
     }
     puts "eco: $moved port registers moved to another leaf"
 }
@@ -299,6 +399,51 @@ proc eco_slice_keepout {kind} {
         odb::dbObstruction_create $block $layer {*}$wanted
     }
     puts "eco: keep-out obstructions on M1 to M4 set to its $kind"
+}
+
+# Vertical routing layers over the first tracks beside each macro's east
+# and west edges. A macro's obstruction is a wide shape, and a wire of
+# M2, M4 or M6 within 0.072 um of a wide one on its layer breaks the
+# spacing table (0.024 um between narrow wires). On run r18c's slice the
+# route came up to M5 on the two tracks next to bucket SRAM 3's east edge,
+# at its north-east corner, where bucket_rdata[226] and [227] turn west
+# over the macro, and the M4 end of each V45 via lay in or 0.038 um from
+# the macro's M4 obstruction (a short and a spacing marker that neither
+# the route stage nor this stage's route cleared); from the third track on
+# it is 0.086 um clear. On run r18's top a V56 via on the M5 track
+# 0.084 um from u_slice3's west edge left its M6 end 0.068 um from the
+# slice's M6 obstruction, and the trial of this stage on r18 left two
+# more such markers (M6 and M4) at the slices' west edges. The strips run
+# the macro's height, cover its own edge track as well, and are set for
+# this stage's detailed route alone. Each guard is a wire of the track's
+# own width, so that it is no wide shape itself and leaves the next track
+# free.
+proc eco_macro_edge_guards {layers reach} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set reach [expr {round($reach * [$block getDbUnitsPerMicron])}]
+    set guards {}
+    set macros 0
+    foreach layer $layers {
+        set tech_layer [$tech findLayer $layer]
+        set half [expr {[$tech_layer getWidth] / 2}]
+        set tracks [[$block findTrackGrid $tech_layer] getGridX]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getType] ne "BLOCK"} continue
+            set box [$inst getBBox]
+            foreach x $tracks {
+                # A wire on the track reaches past the west edge or up
+                # to reach beyond it, or the same at the east edge
+                if {($x + $half > [$box xMin] - $reach && $x - $half < [$box xMin])
+                    || ($x - $half < [$box xMax] + $reach && $x + $half > [$box xMax])} {
+                    lappend guards [odb::dbObstruction_create $block $tech_layer \
+                                        [expr {$x - $half}] [$box yMin] [expr {$x + $half}] [$box yMax]]
+                }
+            }
+        }
+    }
+    puts "eco: [llength $guards] tracks of [join $layers {, }] guarded beside the macros' east and west edges"
+    return $guards
 }
 
 # Pin and blockage shapes on the routing and cut layers. The threshold
@@ -392,6 +537,7 @@ proc eco_violation_count {file} {
 set patches_before [eco_patch_count]
 puts "eco: $patches_before patches in the routed wires"
 eco_extract 5_4_eco_before
+eco_constraints
 eco_report before
 
 set repair [expr {![info exists ::env(PGE_ECO_REPAIR)] || $::env(PGE_ECO_REPAIR)}]
@@ -409,377 +555,407 @@ if {[info exists ::env(PGE_ECO_LEFTOVER)] && !$::env(PGE_ECO_LEFTOVER)} {
     set leftover [dict create]
 }
 
-if {$repair || [dict size $leftover] > 0} {
-
-    # =================================================================
-    # Repair
-    # =================================================================
-
-    array set before {}
-    foreach inst [$block getInsts] {
-        set before([$inst getName]) [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    array set pins_before {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set pins_before([$net getName]) [eco_net_pins $net]
-    }
-
-    remove_fillers
-
-    # Layers and reserve of the level's global route, without the
-    # obstructions that its first run adds
-    regsub {^pge_} $::env(DESIGN_NAME) "" level
-    set ::pge_eco_stage 1
-    source $::env(PGE_FLOW_DIR)/scripts/pre_global_route_$level.tcl
-
-    # The keep-out's obstruction covers M1 to M4 and leaves M5 free, and
-    # the global router counts part of the tracks that cross its edge. The
-    # routes that the detailed router could not clear (runs r14 and r15)
-    # came down from M5 just inside the edge to leave on M2 to M4. While
-    # the nets of this stage are routed, M5 is blocked over the keep-out
-    # as well, so they go round it. The guard is set before the global
-    # router reads the layout, and removed after the detailed route.
-    # In the route of the whole block (PGE_ECO_HOLD=0) the guard would
-    # obstruct every other net's M5 wires over the keep-out, so it is set
-    # for the held-net route alone.
-    set guards {}
-    set tech [ord::get_db_tech]
-    set hold_nets [expr {![info exists ::env(PGE_ECO_HOLD)] || $::env(PGE_ECO_HOLD)}]
-    foreach obstruction [expr {$hold_nets ? [$block getObstructions] : {}}] {
-        set box [$obstruction getBBox]
-        if {[[$box getTechLayer] getName] ne "M4"} continue
-        lappend guards [odb::dbObstruction_create $block [$tech findLayer M5] \
-                            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    puts "eco: M5 guarded over [llength $guards] keep-out obstructions"
-
-    # The detailed route stage drew the slice's keep-out obstruction at the
-    # keep-out's own edge (pre_drt_slice.tcl). The incremental global route
-    # gets the cell-wide one back, and the detailed route the edge again:
-    # in run r18 the route of the whole block left a wire 0.15 um inside
-    # the keep-out on a net that the global route had led through a cell
-    # astride its edge.
-    if {$level eq "slice"} {
-        eco_slice_keepout cells
-    }
-
-    global_route -start_incremental
-
-    # The incremental global route makes the repairs estimate the nets they
-    # change from its routes, and rebuffering then stopped on a net whose
-    # route reached only some of its pins (RSZ-0074, run r12). Changed nets
-    # are estimated from placement instead, and every other net keeps its
-    # extracted parasitics.
-    est::set_parasitics_src placement
-
-    if {$repair} {
-        eco_clock_drivers BUFx16f_ASAP7_75t_L 64
-        eco_port_clock_leaves 45 40
-        repair_design_helper
-        if {[catch {repair_timing_helper -setup} message]} {
-            puts "eco: setup repair stopped: $message"
+# Passes: a pass repairs, routes and extracts again. The next pass runs
+# only while the extracted routes still miss (slew, capacitance, setup or
+# hold) or the route left violations, whose nets it routes again. The
+# repair estimates the nets that it changes from placement, and on run
+# r18c's slice two of its new wires came out over the slew limit.
+set passes [expr {[info exists ::env(PGE_ECO_PASSES)] ? $::env(PGE_ECO_PASSES) : 1}]
+set work [expr {$repair || [dict size $leftover] > 0}]
+for {set pass 1} {$work && $pass <= $passes} {incr pass} {
+    set tag [expr {$pass == 1 ? "5_4_eco" : "5_4_eco_p$pass"}]
+    if {$pass > 1} {
+        set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+        set setup [sta::worst_slack_cmd max]
+        set hold  [sta::worst_slack_cmd min]
+        set leftover [eco_report_nets $drc]
+        if {$misses == 0 && $setup >= 0 && $hold >= 0 && [dict size $leftover] == 0} {
+            puts "eco: pass $pass not needed"
+            break
         }
-        if {[catch {pge_repair_hold} message]} {
-            puts "eco: hold repair stopped: $message"
-        }
-        eco_hold_buffers
+        puts [format "eco: pass %d, after %d slew and capacitance misses, setup %s, hold %s and %d nets in the route's violations" \
+                  $pass $misses [sta::format_time $setup 1] [sta::format_time $hold 1] [dict size $leftover]]
+        set stage_drc $drc
+        array unset before
+        array unset pins_before
+        array unset cells_in_bin
     }
 
-    # New, moved and resized cells; a threshold voltage swap is neither
-    array set footprints {}
-    set changed {}
-    set kept {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set master [$inst getMaster]
-        if {[info exists before($name)]} {
-            lassign $before($name) old_master x y orient
-            if {[list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
-                if {$old_master eq $master} { lappend kept $inst; continue }
-                foreach cell [list $old_master $master] {
-                    if {![info exists footprints($cell)]} { set footprints($cell) [eco_footprint $cell] }
+
+        # =================================================================
+        # Repair
+        # =================================================================
+
+        array set before {}
+        foreach inst [$block getInsts] {
+            set before([$inst getName]) [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+        }
+        array set pins_before {}
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set pins_before([$net getName]) [eco_net_pins $net]
+        }
+
+        remove_fillers
+
+        # Layers and reserve of the level's global route, without the
+        # obstructions that its first run adds
+        regsub {^pge_} $::env(DESIGN_NAME) "" level
+        set ::pge_eco_stage 1
+        source $::env(PGE_FLOW_DIR)/scripts/pre_global_route_$level.tcl
+
+        # The keep-out's obstruction covers M1 to M4 and leaves M5 free, and
+        # the global router counts part of the tracks that cross its edge. The
+        # routes that the detailed router could not clear (runs r14 and r15)
+        # came down from M5 just inside the edge to leave on M2 to M4. While
+        # the nets of this stage are routed, M5 is blocked over the keep-out
+        # as well, so they go round it. The guard is set before the global
+        # router reads the layout, and removed after the detailed route.
+        # In the route of the whole block (PGE_ECO_HOLD=0) the guard would
+        # obstruct every other net's M5 wires over the keep-out, so it is set
+        # for the held-net route alone.
+        set guards {}
+        set tech [ord::get_db_tech]
+        set hold_nets [expr {![info exists ::env(PGE_ECO_HOLD)] || $::env(PGE_ECO_HOLD)}]
+        foreach obstruction [expr {$hold_nets ? [$block getObstructions] : {}}] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] ne "M4"} continue
+            lappend guards [odb::dbObstruction_create $block [$tech findLayer M5] \
+                                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        puts "eco: M5 guarded over [llength $guards] keep-out obstructions"
+
+        # The detailed route stage drew the slice's keep-out obstruction at the
+        # keep-out's own edge (pre_drt_slice.tcl). The incremental global route
+        # gets the cell-wide one back, and the detailed route the edge again:
+        # in run r18 the route of the whole block left a wire 0.15 um inside
+        # the keep-out on a net that the global route had led through a cell
+        # astride its edge.
+        if {$level eq "slice"} {
+            eco_slice_keepout cells
+        }
+
+        global_route -start_incremental
+
+        # The incremental global route makes the repairs estimate the nets they
+        # change from its routes, and rebuffering then stopped on a net whose
+        # route reached only some of its pins (RSZ-0074, run r12). Changed nets
+        # are estimated from placement instead, and every other net keeps its
+        # extracted parasitics.
+        est::set_parasitics_src placement
+
+        if {$repair} {
+            eco_clock_drivers BUFx16f_ASAP7_75t_L 64
+            eco_clock_net_drivers BUFx16f_ASAP7_75t_L 256
+            eco_slew_drivers
+            eco_port_clock_leaves core_clk 45 40
+            repair_design_helper
+            if {[catch {repair_timing_helper -setup} message]} {
+                puts "eco: setup repair stopped: $message"
+            }
+            if {[catch {pge_repair_hold} message]} {
+                puts "eco: hold repair stopped: $message"
+            }
+            eco_hold_buffers
+        }
+
+        # New, moved and resized cells; a threshold voltage swap is neither
+        array set footprints {}
+        set changed {}
+        set kept {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            set master [$inst getMaster]
+            if {[info exists before($name)]} {
+                lassign $before($name) old_master x y orient
+                if {[list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+                    if {$old_master eq $master} { lappend kept $inst; continue }
+                    foreach cell [list $old_master $master] {
+                        if {![info exists footprints($cell)]} { set footprints($cell) [eco_footprint $cell] }
+                    }
+                    if {$footprints($old_master) eq $footprints($master)} { lappend kept $inst; continue }
                 }
-                if {$footprints($old_master) eq $footprints($master)} { lappend kept $inst; continue }
+            }
+            lappend changed $inst
+        }
+
+        # Only new and resized cells move in legalisation
+        set locked {}
+        foreach inst $kept {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
             }
         }
-        lappend changed $inst
-    }
+        detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+        foreach inst $locked { $inst setPlacementStatus PLACED }
+        check_placement -verbose
 
-    # Only new and resized cells move in legalisation
-    set locked {}
-    foreach inst $kept {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+        set moved {}
+        foreach inst $kept {
+            lassign $before([$inst getName]) old_master x y orient
+            if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} { lappend moved $inst }
         }
-    }
-    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-    foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement -verbose
+        lappend changed {*}$moved
 
-    set moved {}
-    foreach inst $kept {
-        lassign $before([$inst getName]) old_master x y orient
-        if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} { lappend moved $inst }
-    }
-    lappend changed {*}$moved
+        # =================================================================
+        # Nets to route again
+        # =================================================================
 
-    # =================================================================
-    # Nets to route again
-    # =================================================================
-
-    # Nets on changed cells, and nets whose pins differ (a removed buffer,
-    # swapped pins), lose their wires.
-    set touched {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-        }
-    }
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        if {![info exists pins_before($name)] || $pins_before($name) ne [eco_net_pins $net]} {
-            dict set touched $name $net
-        }
-    }
-    dict for {name net} $leftover {
-        dict set touched $name $net
-    }
-    set destroyed 0
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
-    }
-    puts "eco: [llength $changed] cells changed ([llength $moved] moved in legalisation),\
-          [dict size $touched] nets to route ([dict size $leftover] from the stage's violations),\
-          $destroyed wires destroyed"
-
-    global_route -end_incremental -allow_congestion \
-        -congestion_report_file $reports/5_4_eco_congestion.rpt
-    if {$level eq "slice"} {
-        eco_slice_keepout edge
-    }
-
-    # =================================================================
-    # Detailed route of the changed nets
-    # =================================================================
-
-    # detailed_route routes every net that has a guide and rips up every
-    # wire in its windows, whether its net has a guide or not (at the top
-    # in run r12, 770,458 violations at 30% of the first iteration; on the
-    # slice, 13.8 GB at 3 threads before a fifth of it). The nets that stay
-    # are therefore held as special wiring, which the router keeps as fixed
-    # shapes, with their guides cleared and their own wires detached until
-    # the route is over. Their cell pins are disconnected meanwhile, because
-    # the router crashes when it writes the access points of a special
-    # net's signal pins (SIGSEGV in dbITerm::setAccessPoint). Ports stay
-    # connected, since the router crashes on a port without a net as well
-    # (processBTermsAboveTopLayer).
-    #
-    # Wires on the lower layers over a changed cell block its pins, and a
-    # held wire cannot give way, so those nets are routed again as well.
-    set margin 100
-    set bin 2000
-    array set cells_in_bin {}
-    foreach inst $changed {
-        set box [$inst getBBox]
-        set x1 [expr {[$box xMin] - $margin}]
-        set y1 [expr {[$box yMin] - $margin}]
-        set x2 [expr {[$box xMax] + $margin}]
-        set y2 [expr {[$box yMax] + $margin}]
-        for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
-            for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
-                lappend cells_in_bin($i,$j) [list $x1 $y1 $x2 $y2]
+        # Nets on changed cells, and nets whose pins differ (a removed buffer,
+        # swapped pins), lose their wires.
+        set touched {}
+        foreach inst $changed {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
             }
         }
-    }
-    set pin_layers {M1 M2}
-
-    set saved_guides {}
-    set route $touched
-    set rounds [expr {[info exists ::env(PGE_ECO_ROUNDS)] ? $::env(PGE_ECO_ROUNDS) : 2}]
-    set iterations [expr {[info exists ::env(PGE_ECO_ITERATIONS)] ? $::env(PGE_ECO_ITERATIONS) : 4}]
-    set rerouted $touched
-    set itr    [odb::dbWirePathItr]
-    set path   [odb::dbWirePath]
-    set pshape [odb::dbWirePathShape]
-
-    # PGE_ECO_HOLD=0 routes the changed nets with every other net left as
-    # it is, in one detailed route of the whole block, which starts from
-    # the routed wires. The held-net route below copies the held wires
-    # without the router's patches.
-    if {!$hold_nets} {
-        set rounds 0
-        set drc $reports/5_4_eco_drc_1.rpt
-        puts "eco: [dict size $route] nets routed in a detailed route of the whole block"
-        detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1
-        set violations [eco_violation_count $drc]
-        puts "eco: the route ends with $violations violations"
-    }
-
-    for {set round 1} {$round <= $rounds} {incr round} {
-        set held {}
-        set neighbours 0
-        set shapes 0
         foreach net [$block getNets] {
             if {[$net isSpecial]} continue
             set name [$net getName]
+            if {![info exists pins_before($name)] || $pins_before($name) ne [eco_net_pins $net]} {
+                dict set touched $name $net
+            }
+        }
+        dict for {name net} $leftover {
+            dict set touched $name $net
+        }
+        set destroyed 0
+        dict for {name net} $touched {
             set wire [$net getWire]
-            if {[dict exists $route $name] || $wire eq "NULL"} continue
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+        }
+        puts "eco: [llength $changed] cells changed ([llength $moved] moved in legalisation),\
+              [dict size $touched] nets to route ([dict size $leftover] from the stage's violations),\
+              $destroyed wires destroyed"
 
-            # Shapes of the wire, and whether one covers a changed cell
-            set boxes {}
-            set covers 0
-            $itr begin $wire
-            while {[$itr getNextPath $path]} {
-                while {[$itr getNextShape $pshape]} {
-                    set shape [$pshape cget -shape]
-                    if {[$shape isVia]} {
-                        set via [$shape getTechVia]
-                        if {$via eq "NULL"} { set via [$shape getVia] }
-                        set point [$pshape cget -point]
-                        lappend boxes [list via $via [$point getX] [$point getY]]
-                        set layer [[$via getBottomLayer] getName]
-                    } else {
-                        set layer [$shape getTechLayer]
-                        lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-                        set layer [$layer getName]
-                    }
-                    if {$round > 1 || $covers || $layer ni $pin_layers} continue
-                    set x1 [$shape xMin]; set y1 [$shape yMin]
-                    set x2 [$shape xMax]; set y2 [$shape yMax]
-                    for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin && !$covers} {incr i} {
-                        for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin && !$covers} {incr j} {
-                            if {![info exists cells_in_bin($i,$j)]} continue
-                            foreach cell $cells_in_bin($i,$j) {
-                                lassign $cell cx1 cy1 cx2 cy2
-                                if {$x1 < $cx2 && $cx1 < $x2 && $y1 < $cy2 && $cy1 < $y2} { set covers 1; break }
+        global_route -end_incremental -allow_congestion \
+            -congestion_report_file $reports/${tag}_congestion.rpt
+        if {$level eq "slice"} {
+            eco_slice_keepout edge
+            lappend guards {*}[eco_macro_edge_guards M5 0.080]
+        } else {
+            lappend guards {*}[eco_macro_edge_guards {M3 M5 M7} 0.080]
+        }
+
+        # =================================================================
+        # Detailed route of the changed nets
+        # =================================================================
+
+        # detailed_route routes every net that has a guide and rips up every
+        # wire in its windows, whether its net has a guide or not (at the top
+        # in run r12, 770,458 violations at 30% of the first iteration; on the
+        # slice, 13.8 GB at 3 threads before a fifth of it). The nets that stay
+        # are therefore held as special wiring, which the router keeps as fixed
+        # shapes, with their guides cleared and their own wires detached until
+        # the route is over. Their cell pins are disconnected meanwhile, because
+        # the router crashes when it writes the access points of a special
+        # net's signal pins (SIGSEGV in dbITerm::setAccessPoint). Ports stay
+        # connected, since the router crashes on a port without a net as well
+        # (processBTermsAboveTopLayer).
+        #
+        # Wires on the lower layers over a changed cell block its pins, and a
+        # held wire cannot give way, so those nets are routed again as well.
+        set margin 100
+        set bin 2000
+        array set cells_in_bin {}
+        foreach inst $changed {
+            set box [$inst getBBox]
+            set x1 [expr {[$box xMin] - $margin}]
+            set y1 [expr {[$box yMin] - $margin}]
+            set x2 [expr {[$box xMax] + $margin}]
+            set y2 [expr {[$box yMax] + $margin}]
+            for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin} {incr i} {
+                for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin} {incr j} {
+                    lappend cells_in_bin($i,$j) [list $x1 $y1 $x2 $y2]
+                }
+            }
+        }
+        set pin_layers {M1 M2}
+
+        set saved_guides {}
+        set route $touched
+        set rounds [expr {[info exists ::env(PGE_ECO_ROUNDS)] ? $::env(PGE_ECO_ROUNDS) : 2}]
+        set iterations [expr {[info exists ::env(PGE_ECO_ITERATIONS)] ? $::env(PGE_ECO_ITERATIONS) : 4}]
+        set rerouted $touched
+        set itr    [odb::dbWirePathItr]
+        set path   [odb::dbWirePath]
+        set pshape [odb::dbWirePathShape]
+
+        # PGE_ECO_HOLD=0 routes the changed nets with every other net left as
+        # it is, in one detailed route of the whole block, which starts from
+        # the routed wires. The held-net route below copies the held wires
+        # without the router's patches.
+        if {!$hold_nets} {
+            set rounds 0
+            set drc $reports/${tag}_drc_1.rpt
+            puts "eco: [dict size $route] nets routed in a detailed route of the whole block"
+            detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1
+            set violations [eco_violation_count $drc]
+            puts "eco: the route ends with $violations violations"
+        }
+
+        for {set round 1} {$round <= $rounds} {incr round} {
+            set held {}
+            set neighbours 0
+            set shapes 0
+            foreach net [$block getNets] {
+                if {[$net isSpecial]} continue
+                set name [$net getName]
+                set wire [$net getWire]
+                if {[dict exists $route $name] || $wire eq "NULL"} continue
+
+                # Shapes of the wire, and whether one covers a changed cell
+                set boxes {}
+                set covers 0
+                $itr begin $wire
+                while {[$itr getNextPath $path]} {
+                    while {[$itr getNextShape $pshape]} {
+                        set shape [$pshape cget -shape]
+                        if {[$shape isVia]} {
+                            set via [$shape getTechVia]
+                            if {$via eq "NULL"} { set via [$shape getVia] }
+                            set point [$pshape cget -point]
+                            lappend boxes [list via $via [$point getX] [$point getY]]
+                            set layer [[$via getBottomLayer] getName]
+                        } else {
+                            set layer [$shape getTechLayer]
+                            lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                            set layer [$layer getName]
+                        }
+                        if {$round > 1 || $covers || $layer ni $pin_layers} continue
+                        set x1 [$shape xMin]; set y1 [$shape yMin]
+                        set x2 [$shape xMax]; set y2 [$shape yMax]
+                        for {set i [expr {$x1 / $bin}]} {$i <= $x2 / $bin && !$covers} {incr i} {
+                            for {set j [expr {$y1 / $bin}]} {$j <= $y2 / $bin && !$covers} {incr j} {
+                                if {![info exists cells_in_bin($i,$j)]} continue
+                                foreach cell $cells_in_bin($i,$j) {
+                                    lassign $cell cx1 cy1 cx2 cy2
+                                    if {$x1 < $cx2 && $cx1 < $x2 && $y1 < $cy2 && $cy1 < $y2} { set covers 1; break }
+                                }
                             }
                         }
                     }
                 }
-            }
-            if {$covers} {
-                dict set route $name $net
-                incr neighbours
-                continue
-            }
-
-            # Held as special wiring
-            eco_save_guides $net
-            $net clearGuides
-            set swire [odb::dbSWire_create $net ROUTED]
-            foreach box $boxes {
-                if {[lindex $box 0] eq "via"} {
-                    odb::dbSBox_create $swire [lindex $box 1] [lindex $box 2] [lindex $box 3] NONE
-                } else {
-                    odb::dbSBox_create $swire {*}$box NONE
+                if {$covers} {
+                    dict set route $name $net
+                    incr neighbours
+                    continue
                 }
-                incr shapes
-            }
-            set terms {}
-            foreach iterm [$net getITerms] {
-                lappend terms $iterm [$iterm getModNet]
-                $iterm disconnect
-            }
-            $wire detach
-            $net setSpecial
-            lappend held $net $wire $terms
-        }
 
-        dict for {name net} $route {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-            if {[dict exists $saved_guides $name]} { eco_restore_guides $net }
-            dict set rerouted $name $net
-        }
-        puts "eco: route round $round, [dict size $route] nets routed\
-              ($neighbours over changed cells), [expr {[llength $held] / 3}] held with $shapes shapes"
-
-        set drc $reports/5_4_eco_drc_$round.rpt
-        detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1
-
-        foreach {net wire terms} $held {
-            $net destroySWires
-            $net clearSpecial
-            foreach {iterm modnet} $terms {
-                $iterm connect $net
-                if {$modnet ne "NULL"} { $iterm connect $modnet }
-            }
-            $wire attach $net
-        }
-
-        set violations [eco_violation_count $drc]
-        puts "eco: route round $round ends with $violations violations"
-        if {$violations == 0 || $round == $rounds} break
-
-        # Nets in a violation, held ones too, are routed again
-        set route [eco_report_nets $drc]
-    }
-
-    foreach guard $guards {
-        odb::dbObstruction_destroy $guard
-    }
-
-    # Violations of the detailed route stage between nets never routed here
-    set kept_violations 0
-    if {[file exists $stage_drc]} {
-        set stream [open $stage_drc]
-        set text [read $stream]
-        close $stream
-        set started [regexp -all -line {^violation type:} $text]
-        foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
-            set clear 1
-            foreach word [regexp -all -inline {net:\S+} $entry] {
-                set name [string range $word 4 end]
-                if {[dict exists $rerouted $name] || [dict exists $rerouted [string map {\\ {}} $name]]} {
-                    set clear 0
+                # Held as special wiring
+                eco_save_guides $net
+                $net clearGuides
+                set swire [odb::dbSWire_create $net ROUTED]
+                foreach box $boxes {
+                    if {[lindex $box 0] eq "via"} {
+                        odb::dbSBox_create $swire [lindex $box 1] [lindex $box 2] [lindex $box 3] NONE
+                    } else {
+                        odb::dbSBox_create $swire {*}$box NONE
+                    }
+                    incr shapes
                 }
+                set terms {}
+                foreach iterm [$net getITerms] {
+                    lappend terms $iterm [$iterm getModNet]
+                    $iterm disconnect
+                }
+                $wire detach
+                $net setSpecial
+                lappend held $net $wire $terms
             }
-            incr kept_violations $clear
+
+            dict for {name net} $route {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+                if {[dict exists $saved_guides $name]} { eco_restore_guides $net }
+                dict set rerouted $name $net
+            }
+            puts "eco: route round $round, [dict size $route] nets routed\
+                  ($neighbours over changed cells), [expr {[llength $held] / 3}] held with $shapes shapes"
+
+            set drc $reports/${tag}_drc_$round.rpt
+            detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1
+
+            foreach {net wire terms} $held {
+                $net destroySWires
+                $net clearSpecial
+                foreach {iterm modnet} $terms {
+                    $iterm connect $net
+                    if {$modnet ne "NULL"} { $iterm connect $modnet }
+                }
+                $wire attach $net
+            }
+
+            set violations [eco_violation_count $drc]
+            puts "eco: route round $round ends with $violations violations"
+            if {$violations == 0 || $round == $rounds} break
+
+            # Nets in a violation, held ones too, are routed again
+            set route [eco_report_nets $drc]
         }
-        # The route of the whole block reports every violation left, those
-        # of nets that it did not change included (run r17's top printed
-        # 320 for 106 before this)
-        if {!$hold_nets} {
-            set kept_violations 0
+
+        foreach guard $guards {
+            odb::dbObstruction_destroy $guard
         }
-        puts "eco: violations before $started, after [expr {$violations + $kept_violations}]\
-              ($kept_violations of the detailed route stage on nets not routed again)"
-    } else {
-        puts "eco: no report of the detailed route stage ($stage_drc), $violations violations on the routed nets"
-    }
 
-    set unrouted 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-        if {[$net getITermCount] + [$net getBTermCount] > 1} { incr unrouted }
-    }
-    if {$unrouted > 0} {
-        error "eco: $unrouted nets are left without wires"
-    }
+        # Violations of the detailed route stage between nets never routed here
+        set kept_violations 0
+        if {[file exists $stage_drc]} {
+            set stream [open $stage_drc]
+            set text [read $stream]
+            close $stream
+            set started [regexp -all -line {^violation type:} $text]
+            foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+                set clear 1
+                foreach word [regexp -all -inline {net:\S+} $entry] {
+                    set name [string range $word 4 end]
+                    if {[dict exists $rerouted $name] || [dict exists $rerouted [string map {\\ {}} $name]]} {
+                        set clear 0
+                    }
+                }
+                incr kept_violations $clear
+            }
+            # The route of the whole block reports every violation left, those
+            # of nets that it did not change included (run r17's top printed
+            # 320 for 106 before this)
+            if {!$hold_nets} {
+                set kept_violations 0
+            }
+            puts "eco: violations before $started, after [expr {$violations + $kept_violations}]\
+                  ($kept_violations of the detailed route stage on nets not routed again)"
+        } else {
+            puts "eco: no report of the detailed route stage ($stage_drc), $violations violations on the routed nets"
+        }
 
-    # =================================================================
-    # Fill, supplies, timing after the round
-    # =================================================================
+        set unrouted 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+            if {[$net getITermCount] + [$net getBTermCount] > 1} { incr unrouted }
+        }
+        if {$unrouted > 0} {
+            error "eco: $unrouted nets are left without wires"
+        }
 
-    if {[env_var_exists_and_non_empty FILL_CELLS]} {
-        filler_placement $::env(FILL_CELLS)
-    }
-    global_connect
-    check_antennas -report_file $reports/5_4_eco_antennas.log
+        # =================================================================
+        # Fill, supplies, timing after the round
+        # =================================================================
 
-    eco_extract 5_4_eco_after
-    eco_report after
+        if {[env_var_exists_and_non_empty FILL_CELLS]} {
+            filler_placement $::env(FILL_CELLS)
+        }
+        global_connect
+        check_antennas -report_file $reports/${tag}_antennas.log
+
+        eco_extract ${tag}_after
+        eco_report after
 }
 
 # A stage that changed nothing keeps every patch
 set patches_after [eco_patch_count]
 puts "eco: $patches_after patches in the routed wires written"
-if {!($repair || [dict size $leftover] > 0) && $patches_after != $patches_before} {
+if {!$work && $patches_after != $patches_before} {
     error "eco: $patches_before patches before, $patches_after after, with nothing changed"
 }
 

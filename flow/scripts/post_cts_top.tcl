@@ -206,8 +206,19 @@ estimate_parasitics -placement
 set insertion [list [pge_view_insertion $::env(PGE_SLICE_VIEWS)/pge_slice_slow.lib] \
     [pge_view_insertion $::env(PGE_SLICE_VIEWS)/pge_slice_fast.lib]]
 
-# Root buffer at the centre of the slice pins and one buffer at each pin
+# The port's own buffer. Run r18 balanced with no delay stage on the
+# slice side, which left slice_clock_root on the port net: the port's
+# driver (BUFx2 in the constraints) drove the wire across the die to it,
+# and its input came to 357 ps of slew at SS against the 320 ps limit.
+# Every load of the port now hangs on one BUFx24 at the port, ahead of
+# both sides, so their balance is kept.
 set port_net [[$block findBTerm clk] getNet]
+lassign [pge_centre [[$block findBTerm clk] getBBox]] port_x port_y
+set port_buffer [pge_clock_buffer clock_port_buffer BUFx24_ASAP7_75t_L \
+    [expr {$port_x / double($dbu)}] [expr {$port_y / double($dbu)}] $port_net [$port_net getITerms]]
+set port_net [[$port_buffer findITerm Y] getNet]
+
+# Root buffer at the centre of the slice pins and one buffer at each pin
 set slice_pins {}
 set slice_iterms {}
 set sum_x 0
