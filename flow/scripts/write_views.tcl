@@ -95,10 +95,26 @@ if {$has_tree} {
     }
     set at [expr {$at + [string length $pattern]}]
     set text "[string range $text 0 [expr {$at - 1}]][subst -nocommands -novariables $paths][string range $text $at end]"
+
+    # The scan_in pins' setup and hold constraints are scalars, taken with
+    # the sharp edge of the slice's own port driver, and the first cell
+    # behind each pin is a shift-mode delay cell, whose delay grows
+    # steeply with its input slew: in run r18's flat timing the top's wire
+    # into u_slice1's scan_in pin slowed it from 107 ps (the slice's own
+    # run) to 287 ps at SS, and func setup missed by 77.4 ps at the first
+    # scan flop, which neither level's own run sees. The pins carry a slew
+    # limit of 50 ps, which the top's repairs and sign-off's electrical
+    # check hold.
+    set limit "      max_transition : 50.000;\n"
+    set scan_pins [regsub -all {(pin\("scan_in\[[0-9]+\]"\) \{\n      direction : input;\n)} $text "\\1$limit" text]
+    if {$scan_pins < 1} {
+        error "write_views: no scan_in pin in $lib_file"
+    }
     set handle [open $lib_file w]
     puts -nonewline $handle $text
     close $handle
-    puts "write_views: $corner clock tree path $early_mean to $late_mean ps over $count registers"
+    puts "write_views: $corner clock tree path $early_mean to $late_mean ps over $count registers,\
+          slew limit on $scan_pins scan_in pins"
 }
 # The margins' routing obstructions (route_guards.tcl) only keep the
 # slice's routes out of its margins; the abstract, which covers the
