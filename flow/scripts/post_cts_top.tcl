@@ -260,7 +260,7 @@ set port_x [expr {$port_x / double($dbu)}]
 set port_y [expr {$port_y / double($dbu)}]
 set top_loads {}
 foreach iterm [$port_net getITerms] {
-    if {[$iterm getInst] ne $root} {
+    if {[$iterm getInst] ne $root && ![$iterm isOutputSignal]} {
         lappend top_loads $iterm
     }
 }
