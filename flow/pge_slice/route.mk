@@ -77,15 +77,15 @@ pge_slice_DRT_SETTINGS := \
 # sizes the buffers that drive a slew miss on the extracted wires, guards
 # the tracks beside the macros' edges in its route, and runs a second
 # pass on the first's extracted wires, which routes the nets of the first
-# pass's violations again. It runs at twelve threads (six in r18c), since
-# no other stage runs beside it.
+# pass's violations again. It runs at eight threads (six in r18c, twelve
+# in r19a), beside the top's stages at eight.
 pge_slice_ECO_SETTINGS := \
     PGE_ECO_PASSES=2 \
     SLEW_MARGIN=20 \
     PGE_ECO_REPAIR=1 \
     PGE_ECO_HOLD=0 \
     PGE_ECO_LEFTOVER=1 \
-    PGE_ECO_THREADS=12 \
+    PGE_ECO_THREADS=8 \
     PGE_ECO_ROUNDS=2 \
     PGE_ECO_ITERATIONS=14 \
     PGE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R

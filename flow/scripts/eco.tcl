@@ -223,11 +223,13 @@ proc eco_clock_net_drivers {master limit} {
 }
 
 # Buffers that drive a pin over the slew limit on the extracted wires are
-# sized up to BUFx6f of their own threshold voltage. The repair of slew
-# estimates every net that it checks from placement: on run r19's first
-# slice trial u_writer/place5998 (BUFx2) drove 40 um of wire to
-# u_writer/wire8390, whose input came to 365 ps at SS on the extracted
-# wires, and two passes of the repair left it there.
+# sized up to BUFx6f of their own threshold voltage, and BUFx6f to BUFx12f.
+# The repair of slew estimates every net that it checks from placement: on
+# run r19's first slice trial u_writer/place5998 (BUFx2) drove 40 um of
+# wire to u_writer/wire8390, whose input came to 365 ps at SS on the
+# extracted wires, and two passes of the repair left it there; in run
+# r19a the first pass's own repeater u_writer/wire8393 (BUFx6f) left
+# u_writer/place6111/A over the limit after the second.
 proc eco_slew_drivers {} {
     set file [file join $::env(REPORTS_DIR) eco_slew_violators.rpt]
     report_check_types -max_slew -violators -verbose > $file
@@ -244,12 +246,12 @@ proc eco_slew_drivers {} {
         if {$driver eq {}} { incr others; continue }
         set inst [get_cells -of_objects $driver]
         set master [get_property $inst ref_name]
-        if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(\w+)$} $master -> drive vt] || $drive >= 6} {
+        if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_(\w+)$} $master -> drive vt] || $drive >= 12} {
             puts "eco: $name over the slew limit, driven by [get_full_name $inst] ($master), not sized"
             incr others
             continue
         }
-        dict set drivers [get_full_name $inst] BUFx6f_ASAP7_75t_$vt
+        dict set drivers [get_full_name $inst] [expr {$drive < 6 ? "BUFx6f" : "BUFx12f"}]_ASAP7_75t_$vt
     }
     dict for {name master} $drivers {
         puts "eco: [get_full_name [get_cells $name]] sized to $master for slew"
