@@ -162,7 +162,7 @@ wire           306,720 um (307,041)
 power          34.76 mW (34.76), an estimate on the SRAMs' typical views
 =============  ==========================================================
 
-Floorplan check on r19a's ``6_final.odb``: passes, utilization 58.9%
-(reported only), no cell, wire or gap in the keep-out. SLVT 4.9%
-(``scripts/slvt_share``). The routed picture, cells coloured by unit, is
+Floorplan check on r19a's and on r19b's ``6_final.odb``: passes,
+utilization 58.9% (reported only), no cell, wire or gap in the keep-out.
+SLVT 4.9% (``scripts/slvt_share``, r19b: 1,756 of 35,848 cells). The routed picture, cells coloured by unit, is
 ``doc/images/pge_slice_r19b_routed.png``.
