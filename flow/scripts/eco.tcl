@@ -293,7 +293,72 @@ proc eco_gap {times mean_ps} {
     return $gap
 }
 
-proc eco_port_clock_leaves {clock limit radius_um} {
+# Leaf buffers whose port registers come more than limit ps after the
+# mean at a corner take their clock from one level further up the tree:
+# the leaf buffer's input joins the net that feeds its parent buffer, which
+# saves the parent's delay (about 30 to 40 ps at SS). On run r19's top the
+# output stage's leaves came 45 to 62 ps late on the extracted wires, and
+# no leaf of the tree near them was early enough to take their registers.
+# A parent that is not a buffer (a clock gate) keeps the leaf.
+proc eco_late_leaves {clock limit} {
+    set block [ord::get_db_block]
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        error "eco: no clock arrival measured for $clock"
+    }
+    set port_registers [eco_port_registers]
+    set late [dict create]
+    dict for {pin corners} $pins {
+        set clock_iterm [sta::sta_to_db_pin $pin]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        if {![dict exists $port_registers [[$clock_iterm getInst] getName]]} continue
+        set gap -1e9
+        dict for {corner time} $corners {
+            set gap [expr {max($gap, ($time - [dict get $means $corner]) * 1e12)}]
+        }
+        set leaf [[$clock_iterm getNet] getName]
+        if {![dict exists $late $leaf] || [dict get $late $leaf] < $gap} {
+            dict set late $leaf $gap
+        }
+    }
+    set moved 0
+    dict for {leaf gap} $late {
+        if {$gap <= $limit} continue
+        set driver [[$block findNet $leaf] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set buffer [$driver getInst]
+        set parent_net [[$buffer findITerm A] getNet]
+        set parent [$parent_net getFirstOutput]
+        if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+            puts [format "eco: leaf %s %.1f ps late, its parent is no buffer" $leaf $gap]
+            continue
+        }
+        set grand_net [[[$parent getInst] findITerm A] getNet]
+        if {$grand_net eq "NULL"} continue
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $grand_net
+        incr moved
+        puts [format "eco: leaf %s %.1f ps late, its buffer %s moved from %s to %s" \
+                  $leaf $gap [$buffer getName] [$parent_net getName] [$grand_net getName]]
+    }
+    puts "eco: $moved leaf buffers moved one level up the tree"
+}
+
+# Port registers clocked more than limit ps from the mean of all
+# registers at a corner move to the nearest leaf net of the same tree
+# whose registers lie nearer the mean (run r18's slice: u_bist/done
+# 66.1 ps late, against 50 ps). Its whole subtree was late, so leaves up
+# to 40 um away are taken; the nearest ones within 20 um left it 56 ps
+# late on a trial. Latencies are those that the port budgets count from:
+# each register's active edge, midway between early and late, at each
+# corner, as the constraints' clock arrival helper measures them. Run
+# r18's top measured the slow corner's late arrivals here and moved 2
+# registers, while 22 were over 50 ps by sign-off's count.
+# A leaf takes at most per_leaf registers: on run r19's top, with the
+# output stage's leaves 45 to 62 ps late, 197 registers went to the one
+# leaf nearest the mean (clknet_leaf_87_clk_regs), which would have made
+# it late in turn.
+proc eco_port_clock_leaves {clock limit radius_um per_leaf} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     lassign [::clock_arrival::measure $clock] name pins means
@@ -328,6 +393,7 @@ proc eco_port_clock_leaves {clock limit radius_um} {
     set port_registers [eco_port_registers]
     puts "eco: [dict size $port_registers] registers on port paths"
     set moved 0
+    set taken [dict create]
     dict for {name entry} $arrival {
         lassign $entry clock_iterm times
         set own_gap [eco_gap $times $mean_ps]
@@ -344,6 +410,7 @@ proc eco_port_clock_leaves {clock limit radius_um} {
         set best_gap $own_gap
         dict for {leaf times} $leaf_times {
             if {![regexp "^clknet_leaf_\[0-9\]+_[string map {[ \\[ ] \\]} $root]\$" $leaf]} continue
+            if {[dict exists $taken $leaf] && [dict get $taken $leaf] >= $per_leaf} continue
             set driver [[$block findNet $leaf] getFirstOutput]
             if {$driver eq "NULL"} continue
             lassign [[$driver getInst] getLocation] dx dy
@@ -360,6 +427,7 @@ proc eco_port_clock_leaves {clock limit radius_um} {
         }
         $clock_iterm disconnect
         $clock_iterm connect [$block findNet $best]
+        dict incr taken $best
         incr moved
         puts [format "eco: port register %s %.1f ps from the mean, moved from %s to %s (%.1f ps)" \
             $name $own_gap [$net getName] $best $best_gap]
@@ -650,10 +718,18 @@ for {set pass 1} {$work && $pass <= $passes} {incr pass} {
             eco_clock_drivers BUFx16f_ASAP7_75t_L 64
             eco_clock_net_drivers BUFx16f_ASAP7_75t_L 256
             eco_slew_drivers
-            eco_port_clock_leaves core_clk 45 40
+            eco_late_leaves core_clk 45
+            eco_port_clock_leaves core_clk 45 40 3
             repair_design_helper
             if {[catch {repair_timing_helper -setup} message]} {
                 puts "eco: setup repair stopped: $message"
+                # Rebuffering needs each net's route to reach all of its
+                # pins (RSZ-0074 on run r19's top, u_slot_valid/_02202_);
+                # sizing and the other moves go on without it.
+                if {[string match *RSZ-0074* $message]
+                    && [catch {repair_timing_helper -setup -skip_buffering} message]} {
+                    puts "eco: setup repair without buffering stopped: $message"
+                }
             }
             if {[catch {pge_repair_hold} message]} {
                 puts "eco: hold repair stopped: $message"
