@@ -299,7 +299,8 @@ proc eco_gap {times mean_ps} {
 # saves the parent's delay (about 30 to 40 ps at SS). On run r19's top the
 # output stage's leaves came 45 to 62 ps late on the extracted wires, and
 # no leaf of the tree near them was early enough to take their registers.
-# A parent that is not a buffer (a clock gate) keeps the leaf.
+# A parent that is not a buffer (a clock gate) keeps the leaf. Set by
+# PGE_ECO_LATE_LEAVES (the top).
 proc eco_late_leaves {clock limit} {
     set block [ord::get_db_block]
     lassign [::clock_arrival::measure $clock] name pins means
@@ -718,7 +719,9 @@ for {set pass 1} {$work && $pass <= $passes} {incr pass} {
             eco_clock_drivers BUFx16f_ASAP7_75t_L 64
             eco_clock_net_drivers BUFx16f_ASAP7_75t_L 256
             eco_slew_drivers
-            eco_late_leaves core_clk 45
+            if {[info exists ::env(PGE_ECO_LATE_LEAVES)] && $::env(PGE_ECO_LATE_LEAVES)} {
+                eco_late_leaves core_clk 45
+            }
             eco_port_clock_leaves core_clk 45 40 3
             repair_design_helper
             if {[catch {repair_timing_helper -setup} message]} {
