@@ -51,12 +51,9 @@ pge_top_DRT_SETTINGS := \
 # again: its trial on r18's top (eight threads) came from -43.8 ps of
 # setup and -37.9 ps of hold, on the constraints read on the extracted
 # wires, to -6.0 and 0.0 after the first pass and +1.7 and +9.5 after
-# the second. Late leaf buffers take their clock one level further up
-# (PGE_ECO_LATE_LEAVES): run r19's output-stage leaves came 45 to 62 ps
-# late on the extracted wires.
+# the second.
 pge_top_ECO_SETTINGS := \
     PGE_ECO_PASSES=2 \
-    PGE_ECO_LATE_LEAVES=1 \
     SETUP_SLACK_MARGIN=0 \
     PGE_ECO_REPAIR=1 \
     PGE_ECO_HOLD=0 \

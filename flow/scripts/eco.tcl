@@ -293,58 +293,6 @@ proc eco_gap {times mean_ps} {
     return $gap
 }
 
-# Leaf buffers whose port registers come more than limit ps after the
-# mean at a corner take their clock from one level further up the tree:
-# the leaf buffer's input joins the net that feeds its parent buffer, which
-# saves the parent's delay (about 30 to 40 ps at SS). On run r19's top the
-# output stage's leaves came 45 to 62 ps late on the extracted wires, and
-# no leaf of the tree near them was early enough to take their registers.
-# A parent that is not a buffer (a clock gate) keeps the leaf. Set by
-# PGE_ECO_LATE_LEAVES (the top).
-proc eco_late_leaves {clock limit} {
-    set block [ord::get_db_block]
-    lassign [::clock_arrival::measure $clock] name pins means
-    if {![dict size $means]} {
-        error "eco: no clock arrival measured for $clock"
-    }
-    set port_registers [eco_port_registers]
-    set late [dict create]
-    dict for {pin corners} $pins {
-        set clock_iterm [sta::sta_to_db_pin $pin]
-        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
-        if {![dict exists $port_registers [[$clock_iterm getInst] getName]]} continue
-        set gap -1e9
-        dict for {corner time} $corners {
-            set gap [expr {max($gap, ($time - [dict get $means $corner]) * 1e12)}]
-        }
-        set leaf [[$clock_iterm getNet] getName]
-        if {![dict exists $late $leaf] || [dict get $late $leaf] < $gap} {
-            dict set late $leaf $gap
-        }
-    }
-    set moved 0
-    dict for {leaf gap} $late {
-        if {$gap <= $limit} continue
-        set driver [[$block findNet $leaf] getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-        set buffer [$driver getInst]
-        set parent_net [[$buffer findITerm A] getNet]
-        set parent [$parent_net getFirstOutput]
-        if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
-            puts [format "eco: leaf %s %.1f ps late, its parent is no buffer" $leaf $gap]
-            continue
-        }
-        set grand_net [[[$parent getInst] findITerm A] getNet]
-        if {$grand_net eq "NULL"} continue
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $grand_net
-        incr moved
-        puts [format "eco: leaf %s %.1f ps late, its buffer %s moved from %s to %s" \
-                  $leaf $gap [$buffer getName] [$parent_net getName] [$grand_net getName]]
-    }
-    puts "eco: $moved leaf buffers moved one level up the tree"
-}
-
 # Port registers clocked more than limit ps from the mean of all
 # registers at a corner move to the nearest leaf net of the same tree
 # whose registers lie nearer the mean (run r18's slice: u_bist/done
@@ -719,18 +667,16 @@ for {set pass 1} {$work && $pass <= $passes} {incr pass} {
             eco_clock_drivers BUFx16f_ASAP7_75t_L 64
             eco_clock_net_drivers BUFx16f_ASAP7_75t_L 256
             eco_slew_drivers
-            if {[info exists ::env(PGE_ECO_LATE_LEAVES)] && $::env(PGE_ECO_LATE_LEAVES)} {
-                eco_late_leaves core_clk 45
-            }
             eco_port_clock_leaves core_clk 45 40 3
             repair_design_helper
             if {[catch {repair_timing_helper -setup} message]} {
                 puts "eco: setup repair stopped: $message"
                 # Rebuffering needs each net's route to reach all of its
-                # pins (RSZ-0074 on run r19's top, u_slot_valid/_02202_);
-                # sizing and the other moves go on without it.
-                if {[string match *RSZ-0074* $message]
-                    && [catch {repair_timing_helper -setup -skip_buffering} message]} {
+                # pins (RSZ-0074 on run r19's top, u_slot_valid/_02202_;
+                # GRT-0703 after RSZ-0075 on u_output_stage/_3182_ in its
+                # second eco run); sizing and the other moves go on
+                # without it.
+                if {[catch {repair_timing_helper -setup -skip_buffering} message]} {
                     puts "eco: setup repair without buffering stopped: $message"
                 }
             }
