@@ -337,3 +337,23 @@ means that the stage did not produce the figure.
      - 1 router violation; deck clean, LVS clean
      - 47 hold buffers at the tree, 2 at the global route (delay cells)
      - :doc:`r18_keepout_edge_row_straps`
+   * - r19a
+     - slice
+     - r18's route, eco stage of two passes (constraints read on the extracted wires, slew drivers sized, macro edge tracks guarded); full sign-off run
+     - +36.4 routed (sign-off, SS)
+     - 0 routed
+     - +10.0 routed (sign-off, FF)
+     - -
+     - 1 router-only marker (no wire under it); sign-off routing, DRC, LVS clean
+     - r18's
+     - :doc:`r19_eco_passes_edge_guards`
+   * - r19b
+     - slice
+     - r19a with BUFx6f slew drivers sized to BUFx12f; full sign-off run: SIGNOFF PASS
+     - +39.2 routed (sign-off, SS)
+     - 0 routed
+     - +10.1 routed (sign-off, FF)
+     - -
+     - as r19a
+     - r18's
+     - :doc:`r19_eco_passes_edge_guards`

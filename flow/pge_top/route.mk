@@ -51,9 +51,12 @@ pge_top_DRT_SETTINGS := \
 # again: its trial on r18's top (eight threads) came from -43.8 ps of
 # setup and -37.9 ps of hold, on the constraints read on the extracted
 # wires, to -6.0 and 0.0 after the first pass and +1.7 and +9.5 after
-# the second.
+# the second. In run r19 the second pass stopped with a segmentation
+# fault in its hold repair, after its setup repair had stopped twice on
+# RSZ-0074 (a net whose global route reached 50 of its 51 pins), so the
+# top runs one pass.
 pge_top_ECO_SETTINGS := \
-    PGE_ECO_PASSES=2 \
+    PGE_ECO_PASSES=1 \
     SETUP_SLACK_MARGIN=0 \
     PGE_ECO_REPAIR=1 \
     PGE_ECO_HOLD=0 \
