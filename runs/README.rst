@@ -357,3 +357,13 @@ means that the stage did not produce the figure.
      - as r19a
      - r18's
      - :doc:`r19_eco_passes_edge_guards`
+   * - r19
+     - top
+     - GDS on the r19a slice's views (clock port buffer; eco stage one pass, edge guards), full sign-off run
+     - -92.9 routed (sign-off, SS, 25 endpoints); +10.5 at the global route
+     - -264.8 routed
+     - +2.2 routed (sign-off, FF); -14.9 at the global route
+     - 100 before repair
+     - 2 after the route stage, 229 after the eco stage; 16 sign-off markers, 8 LVS shorts
+     - 45 hold buffers at the tree, 1 at the global route
+     - :doc:`r19_eco_passes_edge_guards`

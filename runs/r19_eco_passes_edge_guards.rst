@@ -160,9 +160,119 @@ routing        no marker (2 at bucket SRAM 3's corner)
 cell area      5,022.2 um2 (5,020.6)
 wire           306,720 um (307,041)
 power          34.76 mW (34.76), an estimate on the SRAMs' typical views
+IR drop        VDD 0.28%, VSS 0.32% (0.28%, 0.33%), estimates
+clocks         clock slew 54.8 ps at TT, port skew 39.7 ps at SS
 =============  ==========================================================
+
+A later change to ``eco.tcl`` (the top's late-leaf trial, below) changed
+the slice's eco key, and a ``make`` of the top started the slice's eco
+stage again; it was stopped in its first pass, before it wrote a
+database, but the eco stage had removed the slice's ``6_*`` files. The
+slice's key was set to the committed script, whose path for the slice is
+that of r19b (the late-leaf move was then made a top setting and later
+dropped; the retry of the setup repair runs only after an error, which
+the slice's run did not have), and the final stage and views were made
+again from r19b's ``5_route.odb``. The new GDS differs from the first in
+its timestamps only (1,512 bytes, all in date fields). A third sign-off
+run on it (``-j 2``, 19:30 to 20:09) gave SIGNOFF PASS again with the same
+figures.
 
 Floorplan check on r19a's and on r19b's ``6_final.odb``: passes,
 utilization 58.9% (reported only), no cell, wire or gap in the keep-out.
 SLVT 4.9% (``scripts/slvt_share``, r19b: 1,756 of 35,848 cells). The routed picture, cells coloured by unit, is
 ``doc/images/pge_slice_r19b_routed.png``.
+
+Top r19
+=======
+
+``make flow-top-final`` from the floorplan, eight threads, the detailed
+route at fourteen, on the slice views of r19a (floorplan to route; the
+r19b slice, whose views were written while the top's route ran, differs
+from r19a by its eco stage). The top's later stages were called as
+``flow.mk`` calls them but by hand, because a ``make`` would now rebuild
+the top from its floorplan on r19b's views.
+
+* Tree: the clock port buffer (BUFx24) ahead of both sides; slices
+  15.1 ps early at SS and 37.5 ps late at FF with four top stages; 95
+  gate delay stages (worst gate gap 48.2 ps before, 21.1 ps after);
+  after the repair setup -52.0 ps, hold -16.3 ps, 45 hold buffers (r18:
+  -76.1, -25.4, 47).
+* Global route: 100 overflow (M4 42, M2 22, M5 13, M6 13, M3 10; as r18);
+  end of stage setup +10.5 ps (TNS 0), hold -14.9 ps.
+* Detailed route to iteration 30: 26,679, 7,459, 6,050, 1,132, 789, ...,
+  11, 2 violations, 45.3 minutes at 14 threads, 20.3 GB peak. The 2 left
+  are M4 spacing markers at the west edges of ``u_slice2`` and
+  ``u_slice3`` (x 196.07 to 196.13 um), of the kind the eco stage's
+  guards address.
+
+Eco stage, four attempts (the first three stopped):
+
+1. ``eco.tcl`` of ``f19f15a`` (the make run): before, on the constraints
+   read on the extracted wires, setup -33.9 ps (TNS -275.0), hold -25.8
+   ps (TNS -465.3), 1 slew miss. 200 port registers were moved, 197 of
+   them to one leaf (``clknet_leaf_87_clk_regs``), and the setup repair
+   stopped on RSZ-0074 (``u_slot_valid/_02202_``, whose global route
+   reached 1 of its 7 pins). Stopped in its first route. A leaf now takes
+   at most three moved registers.
+2. With a late-leaf move (a late leaf's buffer takes its parent's input
+   net): 15 leaf buffers moved up, 13 of them onto
+   ``clknet_2_2_0_clk_regs``; the output stage then came early enough
+   that setup fell to -59.8 ps on 112 endpoints, and the setup repair
+   stopped on GRT-0703 after RSZ-0075. Stopped; the move was dropped.
+3. Two passes, the setup repair retried without buffering after an error
+   (commit ``4f7fb3a``): 54 port registers moved; both setup repairs
+   stopped on RSZ-0074 (the same net), the hold repair inserted 2
+   buffers. The route of 665 nets under the edge guards (124 tracks of
+   M3, M5 and M7) ended with 229 violations after 8 iterations (2,085,
+   768, 730, 345, 287, 255, 245, 234, 229), 114 M3, 88 M5 and 13 M7
+   shorts among them, most at the spine's register-file macros: wires of
+   nets that were not routed again, on guarded tracks. After: setup
+   -9.8 ps (TNS -80.9), hold +2.2 ps, 1 slew miss. The second pass's
+   setup repair stopped on RSZ-0074 again (``u_output_stage/net9235``,
+   50 of 51 pins), and its hold repair ended in a segmentation fault; no
+   database was written.
+4. One pass (commit ``12a18f7``), the third attempt's first pass again.
+   It reproduced the third attempt's first pass: setup -9.8 ps, hold
+   +2.2 ps, 1 slew miss, 229 route violations; final stage 20:33 to
+   20:38.
+
+Top sign-off run (``signoff run signoff/pge_top.toml -j 11``, 20:42 to
+20:58), verdict **SIGNOFF FAIL pge_top: 23 passed; failed: lvs, levels;
+open: routing, slack, clocks, electrical, record**:
+
+=============  ==========================================================
+check          result
+=============  ==========================================================
+slack          setup -92.9 ps at SS on 25 endpoints: 3 ``scan_in`` ports
+               into ``u_slice3``'s ``scan_in`` pins, 19 from
+               ``payload_ready`` into the output stage and 3 in
+               ``u_slot_valid`` of a few ps; hold +2.2 ps at FF (r18
+               -7.5 ps)
+clocks         port skew 58.3 ps (SS), 60.4 (TT), 60.3 (FF) against 50
+               (r18 51.4 at SS); clock slew 53.0 ps
+electrical     1 pin, ``place10261/Y`` 0.336 ns; ``slice_clock_root/A``
+               now passes behind the port buffer
+routing        16 markers in the spine (M2 shorts and end-of-line, V2,
+               M3, M4, M6 shorts, V5 cut spacing); r18 1
+lvs            8 shorts, those of the routing check (r18 clean)
+levels         passes but for its stale pending row: the slice's merged
+               GDS is the one its own run signed off
+drc, ir        pass; IR 1.64% / 1.61%
+record         runs/signoff.csv still holds r12's top figures
+=============  ==========================================================
+
+Floorplan check on the top's ``6_final.odb``: passes, utilization 63.6%
+(reported only). SLVT 3.6%. ``make netsim`` on the r19b slice's and r19
+top's final netlists: every chain shifts, the four-state reset passes,
+BIST 29 of 29 sessions. Flat timing was not run on r19. Picture:
+``doc/images/pge_top_r19_routed.png``.
+
+Next
+====
+
+* Top eco: drop the edge guards at the top (or keep them at the slices'
+  west edges only); find why the incremental global route leaves nets
+  that reach only some of their pins (RSZ-0074) before the repair.
+* Top port skew: balance the output stage's branch in the tree stage.
+* Top ``scan_in`` budget with the view's slew limit, then flat timing.
+* Rebuild the top from its floorplan on r19b's views.

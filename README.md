@@ -8,25 +8,28 @@ two per cycle. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as a
 top level, `pge_top`, holding four copies of the hardened slice `pge_slice`
 and 28 SRAM macros.
 
-![Routed slice of run r18c: SRAMs along the west and south edges, the keep-out at the north-east corner, cells coloured by unit](doc/images/pge_slice_r18c_routed.png)
+![Routed slice of run r19b: SRAMs along the west and south edges, the keep-out at the north-east corner, cells coloured by unit](doc/images/pge_slice_r19b_routed.png)
 
-The design is not signed off. Run r18 rebuilt the slice with strap pairs
-at the row ends beside its macros and at its east edge, the keep-out's
-own edge for the detailed router, chains that end on the flop nearest
-their `scan_out` pin, and an eco stage that repairs on the routed wires,
-sizes clock drivers and moves late port registers to an earlier leaf. Its
-sign-off run (r18c) passes 21 checks: setup, hold, clock slew, port skew,
-IR drop (VDD 0.28%, VSS 0.33% against 0.4%), DRC and LVS are met. It fails
-on 2 slew misses (0.378 ns against 0.32 ns at SS) and 2 route markers at
-bucket SRAM 3's north-east corner. The top
-was rebuilt in r18 on the r18 slice's views: its detailed route, now run
-to iteration 30, and the eco stage left 1 violation (r17: 106), and its
-sign-off run passes 22 checks, DRC, LVS and IR among them. It fails on
-setup (-6.6 ps on one endpoint, -13.7 ps on one `scan_out` output, r17
--116.6 ps), hold (-7.5 ps at FF on 36 endpoints from `payload_ready`),
-port skew (51.4 ps at SS against 50), one slew miss, that route marker,
-and the slice's sign-off. The slice's figures are recorded from r18c; the
-top's rows in `signoff/pending` are r18's. The RTL is frozen (see below).
+The slice `pge_slice` is signed off: its sign-off run on run r19b's final
+database ends in **SIGNOFF PASS pge_slice: 29 passed** (setup +39.2 ps at
+SS, hold +10.1 ps at FF, IR drop 0.28% / 0.32%, DRC, LVS, routing, slew
+and clocks clean). Run r19 changed only its eco stage: the constraints are
+read on the extracted wires, two passes of repair and routing, buffers
+that drive a slew miss sized on the extracted wires, and the tracks
+beside the macros' edges guarded in the eco stage's route.
+
+The top `pge_top` is not signed off. Run r19 rebuilt it from its floorplan
+on the slice's views (a clock port buffer, a 50 ps slew limit on the slice
+view's `scan_in` pins) and its sign-off run gives SIGNOFF FAIL with 23
+checks passed: hold is met (+2.2 ps at FF), IR 1.64% / 1.61%, DRC and the
+levels check pass (the slice's merged GDS is the signed-off one), while
+setup misses by 92.9 ps on 25 endpoints (3 `scan_in` paths into
+`u_slice3`, the rest a few ps), port skew reaches 60.4 ps against 50,
+one pin has 0.336 ns of slew, and the eco stage's route left 16 markers
+and 8 shorts (r18: 1 marker, LVS clean). `signoff/pending` holds these
+rows. The RTL is frozen (see below).
+
+![Routed top of run r19: four slices in the corners, the spine and channel with the reorder window's banks, cells coloured by unit](doc/images/pge_top_r19_routed.png)
 
 ## Targets and measured results
 
@@ -45,25 +48,25 @@ an estimate.
 | top flops in eight chains of 800 | at most 6,400 | 6,343 (chains of 792 and 793) | r10 |
 | slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
 | top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
-| slice utilization of free rows | 54% at placement | 53.5% placed, 58.9% routed (reported only) | r07; r18, `scripts/check_floorplan.py --stage final`, commit `c3eeb0b` |
-| top utilization of free rows | 52% at placement | 63.0% routed (reported only) | r18, `scripts/check_floorplan.py --stage final` |
+| slice utilization of free rows | 54% at placement | 53.5% placed, 58.9% routed (reported only) | r07; r19b, `scripts/check_floorplan.py --stage final` |
+| top utilization of free rows | 52% at placement | 63.6% routed (reported only) | r19, `scripts/check_floorplan.py --stage final` |
 | global route overflow, slice / top | none | 79 before repair (row-end straps; r17 33) / 100 before repair (r17 85), both left to the detailed router | r18 |
 | setup / hold after the clock tree, slice | 0 / 0 | +59.2 / +7.7 ps (flow's view, fitted wire estimate) | r15 |
 | setup / hold at the global route, slice | 0 / 0 | +17.2 ps / met (flow's view, global-route parasitics) | r18 |
 | setup / hold after the clock tree, top | 0 / 0 | -76.1 / -25.4 ps (flow's view, repair margin 90 ps; `scan_out` now timed in func) | r18 |
 | setup / hold at the global route, top | 0 / 0 | +19.6 / -4.0 ps (flow's view, global-route parasitics) | r18 |
 | hold buffers inserted after the clock tree, slice / top | | 748 / 47 delay cells (r17: 796 / 403); 163 / 2 more at the global route | r18 |
-| setup / hold, routed slice, sign-off | 0 / 0 | +36.9 ps (SS) / +9.6 ps (FF), both modes | r18c, full sign-off run, commit `5243d4b` |
-| slew, clock slew, port skew, slice | 0.32 ns / 60 ps / 50 ps | 2 pins at 0.378 and 0.345 ns (SS) / met / met | r18c, full sign-off run, commit `5243d4b` |
-| setup / hold, routed top, sign-off | 0 / 0 | -6.6 ps (SS, 1 endpoint; output `scan_out[29]` -13.7 ps, r17 -116.6) / -7.5 ps (FF, 36 endpoints from `payload_ready`) | r18 on the r18 slice's views, full sign-off run, commit `5243d4b` |
-| detailed-route violations left, slice / top | 0 | 2 after the eco stage's route (bucket SRAM 3's corner; none at the keep-out, r17 19) / 1 after the route stage to iteration 30 and the eco stage's route (an M6 spacing at a slice's edge; r17 106) | r18c / r18 |
+| setup / hold, routed slice, sign-off | 0 / 0 | +39.2 ps (SS) / +10.1 ps (FF), both modes | r19b, full sign-off run (SIGNOFF PASS), commit `f19f15a` |
+| slew, clock slew, port skew, slice | 0.32 ns / 60 ps / 50 ps | worst 0.310 ns (SS) / 54.8 ps (TT) / 39.7 ps (SS) | r19b, full sign-off run, commit `f19f15a` |
+| setup / hold, routed top, sign-off | 0 / 0 | -92.9 ps (SS, 25 endpoints; 3 `scan_in` paths, 22 of a few ps) / +2.2 ps (FF) | r19 on the r19a slice's views, full sign-off run, commit `12a18f7` |
+| detailed-route violations left, slice / top | 0 | none at sign-off's routing check (the router reports 1 at the keep-out's edge with no wire under it) / 229 after the eco stage's route, 16 markers and 8 shorts at sign-off | r19b / r19 |
 | die outline | | 345.600 x 210.600 um (72,783 um2) | r07 |
-| SLVT share of cells, slice / top | at most 28% | 4.9% / 4.6% routed | r18, `scripts/slvt_share` |
-| static IR drop, top VDD / VSS | 2.0% | 1.67% / 1.57% (estimate) | r18, full sign-off run, commit `5243d4b` |
-| static IR drop, slice VDD / VSS | 0.4% | 0.28% / 0.33% (estimate) | r18c, full sign-off run, commit `5243d4b` |
-| scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r18 netlists of both levels, `make netsim` |
-| DRC, LVS, slice | clean | DRC: clean; LVS: clean | r18c, full sign-off run, commit `5243d4b` |
-| DRC, LVS, top | clean | DRC: clean (154 of 770 windows); LVS: clean | r18, full sign-off run, commit `5243d4b` |
+| SLVT share of cells, slice / top | at most 28% | 4.9% (r19b) / 4.6% (r18) routed | `scripts/slvt_share` |
+| static IR drop, top VDD / VSS | 2.0% | 1.64% / 1.61% (estimate) | r19, full sign-off run, commit `12a18f7` |
+| static IR drop, slice VDD / VSS | 0.4% | 0.28% / 0.32% (estimate) | r19b, full sign-off run, commit `f19f15a` |
+| scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r19b slice and r19 top netlists, `make netsim` |
+| DRC, LVS, slice | clean | DRC: clean; LVS: clean | r19b, full sign-off run, commit `f19f15a` |
+| DRC, LVS, top | clean | DRC: clean; LVS: 8 shorts | r19, full sign-off run, commit `12a18f7` |
 
 ## Use
 
@@ -126,40 +129,34 @@ RTL, so `make flow-LEVEL-STAGE` now rebuilds both levels from synthesis.
 
 ## Open
 
-Every miss of the sign-off runs and of the project's own checks on the
-routed databases stands in `signoff/pending` with its figure and cause
-(slice rows from run r18c, top rows from run r18). Records are in
-`runs/`.
+Every miss of the top's sign-off run (r19) stands in `signoff/pending`
+with its figure and cause; the slice has none. Records are in `runs/`.
 
-- Slice slew: 2 pins over 0.32 ns at SS and TT after the eco stage
-  (r18c), on long nets that its repair estimates from placement. Next: a
-  second repair round on the extracted wires inside the eco stage.
-- Slice route: 2 markers at bucket SRAM 3's north-east corner, where the
-  `bucket_rdata` wires of its east-edge pins turn round the macro; the
-  route stage left 1 there and the eco stage's route, which routed those
-  nets again, 2. The keep-out's edge routes clean since the detailed
-  router gets the keep-out's own edge (r18).
-- Slice record: `runs/signoff.csv` holds r18c's figures, written by a
-  sign-off run of r18c with `--record`; no run has compared them since.
-- Top (r18, on the r18 slice's views): setup -6.6 ps where
-  `fetch_row_q` meets `quarter_valid_q` in `u_slot_valid`, and -13.7 ps on
-  `scan_out[29]` in mode func; hold -7.5 ps at FF from `payload_ready`
-  into the output stage's `payload_data` registers, clocked 23 to 39 ps
-  after the mean; port registers up to 51.4 ps from the mean at SS (22 of
-  776); `slice_clock_root/A` at 0.357 ns of slew; one M6 spacing marker
-  at `u_slice3`'s edge. Flat timing reads -77.4 ps in mode func from the
-  top's `scan_in` ports into the slices' first scan flops' SI pins through
-  their shift-mode hold buffers, which neither level's own run reports.
-- The top on the final slice: the r18c slice differs from r18's in its
-  eco stage only, but the top must be built on r18c's views before the
-  macros check can pass.
+- Top eco stage: its setup repair stops on RSZ-0074 (a net whose global
+  route reaches only some of its pins, twice in r19) and a second pass
+  ended in a segmentation fault in the hold repair, so the top runs one
+  pass. Its route under the edge-track guards (M3, M5, M7 beside every
+  macro) left 229 violations after 8 iterations, 8 of them real shorts at
+  sign-off; the guards suit the slice, whose route starts nearly clean,
+  and not the top. Next: guards at the slices' west edges only, or none,
+  and the route stage's own leftovers routed again.
+- Top port skew: the output stage's leaves come 45 to 62 ps late on the
+  extracted wires. Moving a late leaf's buffer one level up overshot
+  (setup -59.8 ps on a trial) and moving registers three to a leaf left
+  60.4 ps. Next: the output stage's branch balanced in the tree stage on
+  extracted wire figures.
+- Top `scan_in` into the slices: -92.9 ps at SS with the view's new slew
+  limit. Flat timing was not run on r19; r18's figure (-77.4 ps) stands.
+- The top was built up to its route on r19a's slice views and finished
+  with r19b's (the two differ by the slice's eco stage); a `make` would
+  rebuild the top from its floorplan.
 - Top channel: the distributor sits in the west channel, and about 426
   slice-port bits and the 132-bit pair stream run along it, about as many
   as its horizontal tracks. A 50% channel reserve on M2 and M3 with
   repeaters every 100 um did not converge at the global route (r13).
   The reorder window was not fenced beside its banks: the band there has
   about 4,090 um2 of free rows, of which the crossbar and window need 75%.
-- Utilization at the end: slice 58.9% (r18), top 62.8% (r17). The
+- Utilization at the end: slice 58.9% (r19b), top 63.6% (r19). The
   targets of 54% and 52% are starting utilization and are held at
   placement; the floorplan check reports a final database's figure only.
 - The RTL does not elaborate in Icarus 13. `rtl/top/pge_slot_valid.sv`
