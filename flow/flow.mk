@@ -56,6 +56,10 @@ PGE_PARAMETERS  := $(PGE_FLOW)/floorplan.tcl $(PGE_FLOW)/scripts/outline.tcl \
                    $(PGE_FLOW)/scripts/pins.tcl $(PGE_FLOW)/scripts/keepout.tcl \
                    $(PGE_FLOW)/scripts/wire_rc.tcl
 PGE_CONSTRAINTS  = $(wildcard $(PGE_FLOW)/constraints/*.tcl $(PGE_FLOW)/constraints/*.sdc)
+# A level's own constraint files and the shared ones: an edit to the top's
+# port budgets once reran the slice from its floorplan
+pge_level_constraints = $(filter-out $(PGE_FLOW)/constraints/pge_%,$(PGE_CONSTRAINTS)) \
+    $(wildcard $(PGE_FLOW)/constraints/$(1).*)
 PGE_SCAN_FILES   = $(if $(filter 1,$(SCAN)),$(PGE_FLOW)/scan/scan_swap.tcl $(PGE_FLOW)/scan/scan_stitch.tcl)
 PGE_CHECKS      := $(PGE_FLOW)/scripts/post_global_place.tcl $(PGE_FLOW)/scripts/placed_checks.tcl \
                    $(PGE_FLOW)/scripts/fanout_tree.tcl
@@ -121,7 +125,7 @@ $$($(1)_KEYS)/synth.done: $$($(1)_KEYS)/synth.key
 # The constraints are read from here on, so a change to them reruns the
 # floorplan and not synthesis.
 $$($(1)_KEYS)/floorplan.key: $$($(1)_KEYS)/synth.done $(5) pge-always
-	$$(call pge_key,$$($(1)_RESULTS)/1_2_yosys.v $(4) $$(PGE_CONSTRAINTS) $(PGE_PARAMETERS) \
+	$$(call pge_key,$$($(1)_RESULTS)/1_2_yosys.v $(4) $$(call pge_level_constraints,$(1)) $(PGE_PARAMETERS) \
 	    $$(PGE_SCAN_FILES) $$($(1)_CONFIG)/config.mk $$($(1)_CONFIG)/floorplan.mk \
 	    $$(wildcard $(PGE_FLOW)/scripts/$(2)_*.tcl),$(PGE_DONT_USE) scan=$(SCAN))
 

@@ -29,7 +29,7 @@ handoff_pge_top_settings  = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PGE_MACR
 
 $(HANDOFF_KEYS)/%.key: pge-always
 	$(call pge_key,$($*_RESULTS)/6_final.odb $($*_RESULTS)/6_final.gds $(handoff_$*_inputs) \
-	    $(HANDOFF_SCRIPTS) $(PGE_CONSTRAINTS) $($*_CONFIG)/config.mk,$(PGE_DONT_USE))
+	    $(HANDOFF_SCRIPTS) $(call pge_level_constraints,$*) $($*_CONFIG)/config.mk,$(PGE_DONT_USE))
 
 # $(1) level, $(2) ORFS target and settings
 handoff_orfs = $(call pge_orfs,$(1),$(PGE_DONT_USE),$(2) PGE_VIEW_DIR=$(HANDOFF_VIEWS)/$(1) $(handoff_$(1)_settings))

@@ -65,7 +65,13 @@ set_output_delay {*}$test_outside -max $test_budget [output_ports scan_out*]
 set_output_delay {*}$test_outside -min 0            [output_ports scan_out*]
 # The flow's file times scan_out on core_clk as well, as func does (run
 # r17: scan_out[14] missed by 116.6 ps in func, which the flow never saw)
+# and scan_in into the slices' scan_in pins (run r19: scan_in[26] to
+# u_slice3/scan_in[2] missed by 92.9 ps in func, through three BUFx2 and
+# BUFx3 stages that no repair had timed on core_clk). scan_en and
+# test_mode stay on scan_clk alone.
 if {[info exists test_clock]} {
     set_output_delay {*}$outside -add_delay -max $general_budget [output_ports scan_out*]
     set_output_delay {*}$outside -add_delay -min 0               [output_ports scan_out*]
+    set_input_delay  {*}$outside -add_delay -max $general_budget [input_ports scan_in*]
+    set_input_delay  {*}$outside -add_delay -min 0               [input_ports scan_in*]
 }

@@ -54,9 +54,12 @@ pge_top_DRT_SETTINGS := \
 # the second. In run r19 the second pass stopped with a segmentation
 # fault in its hold repair, after its setup repair had stopped twice on
 # RSZ-0074 (a net whose global route reached 50 of its 51 pins), so the
-# top runs one pass.
+# top runs one pass. From run r20 the setup repair holds each net named by
+# RSZ-0074 and runs again, and the top's route has no edge-track guards:
+# under guards on M3, M5 and M7 it left 229 violations in run r19.
 pge_top_ECO_SETTINGS := \
     PGE_ECO_PASSES=1 \
+    PGE_ECO_EDGE_GUARDS=none \
     SETUP_SLACK_MARGIN=0 \
     PGE_ECO_REPAIR=1 \
     PGE_ECO_HOLD=0 \

@@ -384,6 +384,113 @@ proc eco_port_clock_leaves {clock limit radius_um per_leaf} {
     puts "eco: $moved port registers moved to another leaf"
 }
 
+# Port registers still over limit after the leaf moves above, grouped by
+# their leaf, get a leaf buffer of their own (master) driven from the net
+# two levels up, so that one buffer stage less lies ahead of them. On run
+# r19's top the output stage's port registers came 45 to 62 ps late on
+# the extracted wires behind leaves whose parent is a repeater of a long
+# clock wire (wire12161 to wire12163, 75 ps at SS), and every leaf within
+# 40 um was as late (sign-off: 58.3 to 60.4 ps against 50). A group is
+# kept only where its worst gap shrinks, measured as the budgets count it.
+proc eco_port_leaf_split {clock limit master_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "eco: library cell $master_name is not loaded" }
+    set port_registers [eco_port_registers]
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean_ps [dict map {corner value} $means { expr {$value * 1e12} }]
+    # Leaf net -> {clock iterm, gap} of its registers over limit
+    set groups [dict create]
+    dict for {pin corners} $pins {
+        set clock_iterm [sta::sta_to_db_pin $pin]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        set inst [$clock_iterm getInst]
+        if {![dict exists $port_registers [$inst getName]]} continue
+        set times [dict map {corner time} $corners { expr {$time * 1e12} }]
+        set gap [eco_gap $times $mean_ps]
+        if {$gap <= $limit} continue
+        dict lappend groups [[$clock_iterm getNet] getName] [list $clock_iterm $gap]
+    }
+    set made {}
+    set index 0
+    dict for {leaf items} $groups {
+        set net [$block findNet $leaf]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set parent_net [[[$driver getInst] findITerm A] getNet]
+        if {$parent_net eq "NULL" || [$parent_net getFirstOutput] eq "NULL"} continue
+        set parent [[$parent_net getFirstOutput] getInst]
+        if {![string match {BUF*} [[$parent getMaster] getName]]} {
+            puts "eco: leaf $leaf: its parent [$parent getName] is no buffer, left"
+            continue
+        }
+        set above [[$parent findITerm A] getNet]
+        set sum_x 0; set sum_y 0; set worst 0.0; set iterms {}
+        foreach item $items {
+            lassign $item iterm gap
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x; incr sum_y $y
+            set worst [expr {max($worst, $gap)}]
+            lappend iterms $iterm
+        }
+        while {[$block findInst port_leaf_$index] ne "NULL"} { incr index }
+        set name port_leaf_$index
+        set buffer [odb::dbInst_create $block $master $name]
+        $buffer setLocation [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_out]
+        $output setSigType CLOCK
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$buffer findITerm A] connect $above
+        [$buffer findITerm Y] connect $output
+        lappend made [list $name $leaf $iterms $worst]
+    }
+    if {![llength $made]} {
+        puts "eco: no port register over [format %.1f $limit] ps left for a leaf of its own"
+        return
+    }
+    # Worst gap of each new leaf's registers, and undo where it grew
+    lassign [::clock_arrival::measure $clock] name pins means
+    set mean_ps [dict map {corner value} $means { expr {$value * 1e12} }]
+    set gaps [dict create]
+    dict for {pin corners} $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} continue
+        set times [dict map {corner time} $corners { expr {$time * 1e12} }]
+        dict set gaps [$iterm getInst] [eco_gap $times $mean_ps]
+    }
+    set kept 0
+    foreach entry $made {
+        lassign $entry name leaf iterms worst
+        set after 0.0
+        foreach iterm $iterms {
+            if {![dict exists $gaps [$iterm getInst]]} {
+                error "eco: no clock arrival measured at [[$iterm getInst] getName]"
+            }
+            set after [expr {max($after, [dict get $gaps [$iterm getInst]])}]
+        }
+        if {$after < $worst} {
+            puts [format "eco: %d port registers of %s on a leaf of their own, %s, worst %.1f ps from the mean, then %.1f ps" \
+                      [llength $iterms] $leaf $name $worst $after]
+            incr kept
+            continue
+        }
+        set buffer [$block findInst $name]
+        set output [[$buffer findITerm Y] getNet]
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect [$block findNet $leaf]
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        puts [format "eco: %s of %s taken out again, worst %.1f ps, then %.1f ps" $name $leaf $worst $after]
+    }
+    puts "eco: $kept port leaves added"
+}
+
 # The slice keep-out's M1 to M4 obstructions, set to kind: edge (the
 # keep-out itself, as pre_drt_slice.tcl leaves them) or cells (widened to
 # the global router's 0.570 um cells, as keepout.tcl draws them)
@@ -463,6 +570,53 @@ proc eco_macro_edge_guards {layers reach} {
     }
     puts "eco: [llength $guards] tracks of [join $layers {, }] guarded beside the macros' east and west edges"
     return $guards
+}
+
+# Setup repair on the routed database. Its moves build a net's buffer
+# tree from the incremental global route, and on run r19's top it stopped
+# twice on RSZ-0074 (u_reorder_window/u_slot_valid/_02202_, whose route
+# reached 1 of its 7 pins), with and without buffering, and left 25
+# endpoints over. A net named by RSZ-0074 is set dont_touch, with the
+# reason printed, and the repair runs again, at most eight times; every
+# other net stays open to it. The dont_touch marks are cleared after.
+# Errors of any other kind stop the repair as before, retried once
+# without buffering (GRT-0703 after RSZ-0075 on u_output_stage/_3182_ in
+# r19's second eco trial).
+proc eco_repair_setup {} {
+    set held {}
+    set buffering {}
+    for {set attempt 1} {$attempt <= 8} {incr attempt} {
+        # The error's text, with the net's name, goes to the log alone
+        utl::teeStringBegin
+        set failed [catch {repair_timing_helper -setup {*}$buffering} message]
+        set text [utl::teeStringEnd]
+        if {!$failed} break
+        if {$message eq "RSZ-0074"} {
+            if {[regexp {RSZ-0074\][^\n]*and net '([^']+)'} $text -> name]} {
+                set net [get_nets -quiet [string map {\\ {}} $name]]
+                if {$net eq ""} { set net [get_nets -quiet $name] }
+                if {$net ne "" && [lsearch -exact $held $name] < 0} {
+                    puts "eco: setup repair stopped on RSZ-0074 at $name; that net is set dont_touch and the repair runs again"
+                    set_dont_touch $net
+                    lappend held $name
+                    continue
+                }
+            }
+        }
+        if {$buffering eq {}} {
+            puts "eco: setup repair stopped: $message; it runs again without buffering"
+            set buffering -skip_buffering
+            continue
+        }
+        puts "eco: setup repair without buffering stopped: $message"
+        break
+    }
+    foreach name $held {
+        set net [get_nets -quiet [string map {\\ {}} $name]]
+        if {$net eq ""} { set net [get_nets -quiet $name] }
+        if {$net ne ""} { unset_dont_touch $net }
+    }
+    puts "eco: setup repair ends, [llength $held] nets held by dont_touch meanwhile"
 }
 
 # Pin and blockage shapes on the routing and cut layers. The threshold
@@ -654,7 +808,17 @@ for {set pass 1} {$work && $pass <= $passes} {incr pass} {
             eco_slice_keepout cells
         }
 
-        global_route -start_incremental
+        # With PGE_ECO_LATE_INCREMENTAL=1 the incremental global route
+        # starts only after the repairs, and the nets to route are handed to
+        # it one by one below. Started ahead of them, it made the setup
+        # repair build buffer trees from its routes, and on run r19's top
+        # that stopped on a net whose route reached 1 of its 7 pins
+        # (RSZ-0074) and, in a trial on the same database, on a slice pin
+        # that no route segment reached (GRT-0703), before any move.
+        set late_incremental [expr {[info exists ::env(PGE_ECO_LATE_INCREMENTAL)] && $::env(PGE_ECO_LATE_INCREMENTAL)}]
+        if {!$late_incremental} {
+            global_route -start_incremental
+        }
 
         # The incremental global route makes the repairs estimate the nets they
         # change from its routes, and rebuffering then stopped on a net whose
@@ -668,18 +832,12 @@ for {set pass 1} {$work && $pass <= $passes} {incr pass} {
             eco_clock_net_drivers BUFx16f_ASAP7_75t_L 256
             eco_slew_drivers
             eco_port_clock_leaves core_clk 45 40 3
-            repair_design_helper
-            if {[catch {repair_timing_helper -setup} message]} {
-                puts "eco: setup repair stopped: $message"
-                # Rebuffering needs each net's route to reach all of its
-                # pins (RSZ-0074 on run r19's top, u_slot_valid/_02202_;
-                # GRT-0703 after RSZ-0075 on u_output_stage/_3182_ in its
-                # second eco run); sizing and the other moves go on
-                # without it.
-                if {[catch {repair_timing_helper -setup -skip_buffering} message]} {
-                    puts "eco: setup repair without buffering stopped: $message"
-                }
+            if {[info exists ::env(PGE_ECO_PORT_LEAVES)] && $::env(PGE_ECO_PORT_LEAVES)} {
+                eco_port_leaf_split core_clk 40 BUFx24_ASAP7_75t_L
             }
+            repair_design_helper
+            eco_repair_setup
+
             if {[catch {pge_repair_hold} message]} {
                 puts "eco: hold repair stopped: $message"
             }
@@ -757,13 +915,28 @@ for {set pass 1} {$work && $pass <= $passes} {incr pass} {
               [dict size $touched] nets to route ([dict size $leftover] from the stage's violations),\
               $destroyed wires destroyed"
 
+        if {$late_incremental} {
+            global_route -start_incremental
+            dict for {name net} $touched {
+                grt::add_net_to_route $net
+            }
+        }
         global_route -end_incremental -allow_congestion \
             -congestion_report_file $reports/${tag}_congestion.rpt
+        # PGE_ECO_EDGE_GUARDS names the guarded layers (default M5). The
+        # top's route of 665 nets under guards on M3, M5 and M7 ended with
+        # 229 violations after 8 iterations (run r19), 114 of them M3 and
+        # 88 M5 shorts at the spine's register-file macros, on guarded
+        # tracks that the wires of nets not routed again already used; the
+        # top sets none.
         if {$level eq "slice"} {
             eco_slice_keepout edge
-            lappend guards {*}[eco_macro_edge_guards M5 0.080]
+        }
+        set guard_layers [expr {[info exists ::env(PGE_ECO_EDGE_GUARDS)] ? $::env(PGE_ECO_EDGE_GUARDS) : "M5"}]
+        if {$guard_layers ne "none"} {
+            lappend guards {*}[eco_macro_edge_guards $guard_layers 0.080]
         } else {
-            lappend guards {*}[eco_macro_edge_guards {M3 M5 M7} 0.080]
+            puts "eco: no tracks guarded beside the macros (PGE_ECO_EDGE_GUARDS=none)"
         }
 
         # =================================================================
