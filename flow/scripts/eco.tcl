@@ -384,113 +384,6 @@ proc eco_port_clock_leaves {clock limit radius_um per_leaf} {
     puts "eco: $moved port registers moved to another leaf"
 }
 
-# Port registers still over limit after the leaf moves above, grouped by
-# their leaf, get a leaf buffer of their own (master) driven from the net
-# two levels up, so that one buffer stage less lies ahead of them. On run
-# r19's top the output stage's port registers came 45 to 62 ps late on
-# the extracted wires behind leaves whose parent is a repeater of a long
-# clock wire (wire12161 to wire12163, 75 ps at SS), and every leaf within
-# 40 um was as late (sign-off: 58.3 to 60.4 ps against 50). A group is
-# kept only where its worst gap shrinks, measured as the budgets count it.
-proc eco_port_leaf_split {clock limit master_name} {
-    set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$master eq "NULL"} { error "eco: library cell $master_name is not loaded" }
-    set port_registers [eco_port_registers]
-    lassign [::clock_arrival::measure $clock] name pins means
-    set mean_ps [dict map {corner value} $means { expr {$value * 1e12} }]
-    # Leaf net -> {clock iterm, gap} of its registers over limit
-    set groups [dict create]
-    dict for {pin corners} $pins {
-        set clock_iterm [sta::sta_to_db_pin $pin]
-        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
-        set inst [$clock_iterm getInst]
-        if {![dict exists $port_registers [$inst getName]]} continue
-        set times [dict map {corner time} $corners { expr {$time * 1e12} }]
-        set gap [eco_gap $times $mean_ps]
-        if {$gap <= $limit} continue
-        dict lappend groups [[$clock_iterm getNet] getName] [list $clock_iterm $gap]
-    }
-    set made {}
-    set index 0
-    dict for {leaf items} $groups {
-        set net [$block findNet $leaf]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set parent_net [[[$driver getInst] findITerm A] getNet]
-        if {$parent_net eq "NULL" || [$parent_net getFirstOutput] eq "NULL"} continue
-        set parent [[$parent_net getFirstOutput] getInst]
-        if {![string match {BUF*} [[$parent getMaster] getName]]} {
-            puts "eco: leaf $leaf: its parent [$parent getName] is no buffer, left"
-            continue
-        }
-        set above [[$parent findITerm A] getNet]
-        set sum_x 0; set sum_y 0; set worst 0.0; set iterms {}
-        foreach item $items {
-            lassign $item iterm gap
-            lassign [[$iterm getInst] getLocation] x y
-            incr sum_x $x; incr sum_y $y
-            set worst [expr {max($worst, $gap)}]
-            lappend iterms $iterm
-        }
-        while {[$block findInst port_leaf_$index] ne "NULL"} { incr index }
-        set name port_leaf_$index
-        set buffer [odb::dbInst_create $block $master $name]
-        $buffer setLocation [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]
-        $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block ${name}_out]
-        $output setSigType CLOCK
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $output
-        }
-        [$buffer findITerm A] connect $above
-        [$buffer findITerm Y] connect $output
-        lappend made [list $name $leaf $iterms $worst]
-    }
-    if {![llength $made]} {
-        puts "eco: no port register over [format %.1f $limit] ps left for a leaf of its own"
-        return
-    }
-    # Worst gap of each new leaf's registers, and undo where it grew
-    lassign [::clock_arrival::measure $clock] name pins means
-    set mean_ps [dict map {corner value} $means { expr {$value * 1e12} }]
-    set gaps [dict create]
-    dict for {pin corners} $pins {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL"} continue
-        set times [dict map {corner time} $corners { expr {$time * 1e12} }]
-        dict set gaps [$iterm getInst] [eco_gap $times $mean_ps]
-    }
-    set kept 0
-    foreach entry $made {
-        lassign $entry name leaf iterms worst
-        set after 0.0
-        foreach iterm $iterms {
-            if {![dict exists $gaps [$iterm getInst]]} {
-                error "eco: no clock arrival measured at [[$iterm getInst] getName]"
-            }
-            set after [expr {max($after, [dict get $gaps [$iterm getInst]])}]
-        }
-        if {$after < $worst} {
-            puts [format "eco: %d port registers of %s on a leaf of their own, %s, worst %.1f ps from the mean, then %.1f ps" \
-                      [llength $iterms] $leaf $name $worst $after]
-            incr kept
-            continue
-        }
-        set buffer [$block findInst $name]
-        set output [[$buffer findITerm Y] getNet]
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect [$block findNet $leaf]
-        }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $output
-        puts [format "eco: %s of %s taken out again, worst %.1f ps, then %.1f ps" $name $leaf $worst $after]
-    }
-    puts "eco: $kept port leaves added"
-}
-
 # The slice keep-out's M1 to M4 obstructions, set to kind: edge (the
 # keep-out itself, as pre_drt_slice.tcl leaves them) or cells (widened to
 # the global router's 0.570 um cells, as keepout.tcl draws them)
@@ -832,9 +725,6 @@ for {set pass 1} {$work && $pass <= $passes} {incr pass} {
             eco_clock_net_drivers BUFx16f_ASAP7_75t_L 256
             eco_slew_drivers
             eco_port_clock_leaves core_clk 45 40 3
-            if {[info exists ::env(PGE_ECO_PORT_LEAVES)] && $::env(PGE_ECO_PORT_LEAVES)} {
-                eco_port_leaf_split core_clk 40 BUFx24_ASAP7_75t_L
-            }
             repair_design_helper
             eco_repair_setup
 
