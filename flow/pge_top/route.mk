@@ -54,17 +54,14 @@ pge_top_DRT_SETTINGS := \
 # the second. In run r19 the second pass stopped with a segmentation
 # fault in its hold repair, after its setup repair had stopped twice on
 # RSZ-0074 (a net whose global route reached 50 of its 51 pins), so the
-# top runs one pass. From run r20 the incremental global route starts
-# after the repairs (PGE_ECO_LATE_INCREMENTAL), and the top's route has no
-# edge-track guards: under guards on M3, M5 and M7 it left 229 violations
-# in run r19. On r19's routed database (trial r20-t2, five threads) the
-# setup repair then ran to its end, where it had stopped on GRT-0703
-# before any move, and the route of 513 nets went 1,066, 69, 56, 34, 24,
-# 24, 4, 4, 2 violations in nine iterations: the top's route may take 14.
+# top runs one pass. From run r20 the top's route has no edge-track
+# guards: under guards on M3, M5 and M7 it left 229 violations in run r19,
+# and without them (trial r20-t1 on r19's routed database, six threads)
+# the route of 512 nets went 1,094, 112, 93, 38, 33, 33, 7, 4, 4
+# violations in nine iterations, so the top's route may take 14.
 pge_top_ECO_SETTINGS := \
     PGE_ECO_PASSES=1 \
     PGE_ECO_EDGE_GUARDS=none \
-    PGE_ECO_LATE_INCREMENTAL=1 \
     SETUP_SLACK_MARGIN=0 \
     PGE_ECO_REPAIR=1 \
     PGE_ECO_HOLD=0 \

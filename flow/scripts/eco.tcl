@@ -701,17 +701,7 @@ for {set pass 1} {$work && $pass <= $passes} {incr pass} {
             eco_slice_keepout cells
         }
 
-        # With PGE_ECO_LATE_INCREMENTAL=1 the incremental global route
-        # starts only after the repairs, and the nets to route are handed to
-        # it one by one below. Started ahead of them, it made the setup
-        # repair build buffer trees from its routes, and on run r19's top
-        # that stopped on a net whose route reached 1 of its 7 pins
-        # (RSZ-0074) and, in a trial on the same database, on a slice pin
-        # that no route segment reached (GRT-0703), before any move.
-        set late_incremental [expr {[info exists ::env(PGE_ECO_LATE_INCREMENTAL)] && $::env(PGE_ECO_LATE_INCREMENTAL)}]
-        if {!$late_incremental} {
-            global_route -start_incremental
-        }
+        global_route -start_incremental
 
         # The incremental global route makes the repairs estimate the nets they
         # change from its routes, and rebuffering then stopped on a net whose
@@ -805,12 +795,6 @@ for {set pass 1} {$work && $pass <= $passes} {incr pass} {
               [dict size $touched] nets to route ([dict size $leftover] from the stage's violations),\
               $destroyed wires destroyed"
 
-        if {$late_incremental} {
-            global_route -start_incremental
-            dict for {name net} $touched {
-                grt::add_net_to_route $net
-            }
-        }
         global_route -end_incremental -allow_congestion \
             -congestion_report_file $reports/${tag}_congestion.rpt
         # PGE_ECO_EDGE_GUARDS names the guarded layers (default M5). The
