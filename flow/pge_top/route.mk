@@ -59,9 +59,15 @@ pge_top_DRT_SETTINGS := \
 # and without them (trial r20-t1 on r19's routed database, six threads)
 # the route of 512 nets went 1,094, 112, 93, 38, 33, 33, 7, 4, 4
 # violations in nine iterations, so the top's route may take 14.
+# Port registers over 45 ps from the mean move to the nearest leaf within
+# 60 um whose registers lie within 20 ps of it, three to a leaf: on r19's
+# final database every one of the 187 over 45 ps had such a leaf within
+# 60 um, 111 within 40 um (the slice keeps 40 um and the leaf nearest the
+# mean).
 pge_top_ECO_SETTINGS := \
     PGE_ECO_PASSES=1 \
     PGE_ECO_EDGE_GUARDS=none \
+    PGE_ECO_PORT_LEAVES=60/3/20 \
     SETUP_SLACK_MARGIN=0 \
     PGE_ECO_REPAIR=1 \
     PGE_ECO_HOLD=0 \

@@ -307,7 +307,12 @@ proc eco_gap {times mean_ps} {
 # output stage's leaves 45 to 62 ps late, 197 registers went to the one
 # leaf nearest the mean (clknet_leaf_87_clk_regs), which would have made
 # it late in turn.
-proc eco_port_clock_leaves {clock limit radius_um per_leaf} {
+# With target_ps, the nearest leaf within the radius whose registers lie
+# within target_ps of the mean is taken instead of the one nearest the
+# mean: on run r19's final top, 187 port registers lay over 45 ps from the
+# mean, 111 of them had a leaf under 25 ps within 40 um and all of them
+# within 60 um, and the leaves nearest the mean were soon full.
+proc eco_port_clock_leaves {clock limit radius_um per_leaf {target_ps {}}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     lassign [::clock_arrival::measure $clock] name pins means
@@ -357,15 +362,23 @@ proc eco_port_clock_leaves {clock limit radius_um per_leaf} {
         lassign [$inst getLocation] x y
         set best {}
         set best_gap $own_gap
+        set best_distance {}
         dict for {leaf times} $leaf_times {
             if {![regexp "^clknet_leaf_\[0-9\]+_[string map {[ \\[ ] \\]} $root]\$" $leaf]} continue
             if {[dict exists $taken $leaf] && [dict get $taken $leaf] >= $per_leaf} continue
             set driver [[$block findNet $leaf] getFirstOutput]
             if {$driver eq "NULL"} continue
             lassign [[$driver getInst] getLocation] dx dy
-            if {abs($dx - $x) + abs($dy - $y) > $radius_um * $dbu} continue
+            set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+            if {$distance > $radius_um * $dbu} continue
             set gap [eco_gap $times $mean_ps]
-            if {$gap < $best_gap} {
+            if {$target_ps ne {}} {
+                if {$gap < $target_ps && ($best_distance eq {} || $distance < $best_distance)} {
+                    set best_distance $distance
+                    set best_gap $gap
+                    set best $leaf
+                }
+            } elseif {$gap < $best_gap} {
                 set best_gap $gap
                 set best $leaf
             }
@@ -714,7 +727,11 @@ for {set pass 1} {$work && $pass <= $passes} {incr pass} {
             eco_clock_drivers BUFx16f_ASAP7_75t_L 64
             eco_clock_net_drivers BUFx16f_ASAP7_75t_L 256
             eco_slew_drivers
-            eco_port_clock_leaves core_clk 45 40 3
+            # PGE_ECO_PORT_LEAVES: radius in um, registers a leaf and the
+            # target gap of the nearest leaf taken, as RADIUS/COUNT/TARGET
+            # (no target: the leaf nearest the mean)
+            set port_leaves [expr {[info exists ::env(PGE_ECO_PORT_LEAVES)] ? $::env(PGE_ECO_PORT_LEAVES) : "40/3"}]
+            eco_port_clock_leaves core_clk 45 {*}[split $port_leaves /]
             repair_design_helper
             eco_repair_setup
 
