@@ -134,9 +134,10 @@ again. At each slice it adds the top's drop at the slice's supply pins to
 the slice's own worst drop. The report fails when an input is missing or
 cannot be read, and when any slice is over 3%.
 
-The figures of run r12 at 1.25 times peak are listed below. The top's run
-counts 218 mW at peak, of which each slice is 36.2 mW. They rest on abstract
-SRAM models with a typical-only view, so they are estimates.
+The figures at 1.25 times peak below come from the full sign-off runs of
+the top of run r20 and the slice of run r19b (``make ir-report``). The top's
+run counts 211.2 mW at peak, of which each slice is 34.8 mW. They rest on
+abstract SRAM models with a typical-only view, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -148,20 +149,20 @@ SRAM models with a typical-only view, so they are estimates.
      - sum at the slices
      - limit
    * - VDD
-     - 2.14%
-     - 6.01%
-     - 7.84% to 8.14%
+     - 2.05%
+     - 0.35%
+     - 2.11% to 2.39%
      - 3%
    * - VSS
-     - 2.53%
-     - 0.66%
-     - 2.57% to 3.20%
+     - 2.22%
+     - 0.40%
+     - 2.07% to 2.37%
      - 3%
 
-The limit is not met. The slice's VDD drop lies on the first rail above its
-staging SRAM, and the top's worst VSS drop lies at the supply pins of
-``u_slice1``. The map below shows the top's drop around the depopulated
-bump and the bank columns at 1.25 times peak (run r12).
+The limit is met at every slice. The top's worst VDD drop lies at the supply
+pins of ``u_slice1`` and its worst VSS drop at the north edge of the spine.
+The map below shows the top's drop around the depopulated bump and the bank
+columns at 1.25 times peak (run r20).
 
 .. image:: images/pge_top_ir.png
    :width: 100%

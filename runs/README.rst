@@ -367,3 +367,33 @@ means that the stage did not produce the figure.
      - 2 after the route stage, 229 after the eco stage; 16 sign-off markers, 8 LVS shorts
      - 45 hold buffers at the tree, 1 at the global route
      - :doc:`r19_eco_passes_edge_guards`
+   * - r20-t1
+     - top
+     - trial on r19's route: eco stage with port leaves, no edge guards
+     - -51.4 routed (eco stage's extraction)
+     - -2,374.7 routed
+     - -26.7 routed
+     - -
+     - 4 after the eco stage's route
+     - -
+     - :doc:`r20_top_eco_trials`
+   * - r20-t2
+     - top
+     - trial on r19's route: incremental global route after the repairs; stopped, 243 nets without wires
+     - -25.4 (repair's estimate)
+     - -
+     - +6.8 (repair's estimate)
+     - -
+     - 2 after the eco stage's route
+     - -
+     - :doc:`r20_top_eco_trials`
+   * - r20
+     - top
+     - GDS on the r19b slice's views (scan_in timed on core_clk; eco without edge guards), full sign-off run: OPEN, 24 passed
+     - -13.2 routed (sign-off, SS, 37 endpoints); -24.4 at the global route
+     - -295.7 routed
+     - +2.2 routed (sign-off, FF)
+     - 126 before repair
+     - 17 after the route stage, 12 after the eco stage; 12 sign-off markers, 1 LVS short
+     - 1,708 hold buffers at the tree, 3 at the global route
+     - :doc:`r20_top_eco_trials`
