@@ -198,6 +198,14 @@ estimates on the SRAMs' typical-only views)::
 
 
 
+t3 (twelve threads, after r20), a route-only pass on r20's eco output
+   The eco stage on r20's routed database with its repair off, routing
+   again the 4 nets of its 12 violations, up to 30 iterations: 197, 35,
+   19, 19, 11, 11, 8, ... 6, ..., 9, 8 violations. Left: 8 shorts, all of
+   ``u_output_stage/net10537``, 6 with ``u_slice0``'s obstruction and 2
+   with VSS. A second pass of the same kind does not clear the slices'
+   edges; the net's route into the slice's edge has to change first.
+
 Next
 ====
 
