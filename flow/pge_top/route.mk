@@ -64,8 +64,30 @@ pge_top_DRT_SETTINGS := \
 # final database every one of the 187 over 45 ps had such a leaf within
 # 60 um, 111 within 40 um (the slice keeps 40 um and the leaf nearest the
 # mean).
+# From run r21 the stage runs two passes. The first changes structure
+# alone, on the route stage's extracted wires: a repeater midway on each
+# clock wire of over 40 ps on the way to a port register over 40 ps late
+# (r20: the output stage 52 to 59 ps late at TT and FF behind 65 ps of
+# wire from clkbuf_2_2_0_clk_regs), leaf buffers with clock slew over
+# 60 ps at SS moved to their registers (r20: 89.7 ps at TT, 40 um away),
+# large buffers over the slew limit moved midway to their loads (r20:
+# wire14074, 0.362 ns), and u_output_stage/net10537 split at the mouth of
+# the gap between the west slices (r20: its global route crossed
+# u_slice0's corner and its shorts outlived 44 route iterations). The
+# second repairs on the first's extracted wires, and first takes out the
+# delay cells on failing setup paths whose hold slack no longer needs
+# them (r20: two on payload_ready, 243 ps at SS). Each pass runs in a
+# session of its own, since the second detailed route in one session
+# stopped with a segmentation fault in its pin access.
 pge_top_ECO_SETTINGS := \
-    PGE_ECO_PASSES=1 \
+    PGE_ECO_PASSES=2 \
+    PGE_ECO_PASS_SESSIONS=1 \
+    PGE_ECO_FIRST_PASS=structure \
+    PGE_ECO_CLOCK_REPEATERS=40/40 \
+    PGE_ECO_LEAF_MOVES=60/15 \
+    PGE_ECO_SLEW_MOVES=5 \
+    PGE_ECO_SPLITS=u_output_stage/net10537@151.0,105.0 \
+    PGE_ECO_DELAY_CELL_MARGIN=10 \
     PGE_ECO_EDGE_GUARDS=none \
     PGE_ECO_PORT_LEAVES=60/3/20 \
     SETUP_SLACK_MARGIN=0 \

@@ -4,8 +4,11 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # The constraints of placement, which name no reference pin; the flow's
-# file is read after the extraction below (eco_constraints).
-load_design 5_3_fillcell.odb 3_place.sdc
+# file is read after the extraction below (eco_constraints). A later pass
+# in a session of its own starts from the database that the earlier one
+# wrote (PGE_ECO_INPUT, PGE_ECO_FIRST, PGE_ECO_STAGE_DRC).
+set first_pass [expr {[info exists ::env(PGE_ECO_FIRST)] ? $::env(PGE_ECO_FIRST) : 1}]
+load_design [expr {[info exists ::env(PGE_ECO_INPUT)] ? $::env(PGE_ECO_INPUT) : "5_3_fillcell.odb"}] 3_place.sdc
 
 # The detailed route repeats exactly only at one thread count
 if {[env_var_exists_and_non_empty PGE_ECO_THREADS]} {
@@ -397,6 +400,297 @@ proc eco_port_clock_leaves {clock limit radius_um per_leaf {target_ps {}}} {
     puts "eco: $moved port registers moved to another leaf"
 }
 
+# Clock wires on the way to late port registers get a repeater. On run
+# r20's final top the output stage's registers in the gap between the
+# east slices came 52 to 59 ps after the mean of all registers at TT and
+# FF (limit 50 ps), behind clknet_2_2_0_clk_regs, which ran 130 um on M4
+# and M5 from clkbuf_2_2_0_clk_regs to the repeater wire12195: 65 ps of
+# wire delay at SS on the extracted wires, of about 190 ps from the tree's
+# root to the registers. Registers whose arrival lies over limit ps after
+# the mean of all registers at a corner are followed up their clock path,
+# and each sink on it whose wire delay (the arrival at the sink pin less
+# that at the driver's output, at SS) exceeds wire_ps gets a buffer of
+# master midway between its driver and itself, which drives it alone.
+# Halving a wire quarters its own delay; the buffer adds about 15 ps at
+# SS. A trial that routed such nets again on M6 and M7 by an incremental
+# global route left their guides on M4 and M5.
+proc eco_clock_repeaters {clock limit wire_ps master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    lassign [::clock_arrival::measure $clock] name pins means
+    if {![dict size $means]} {
+        error "eco: no clock arrival measured for $clock"
+    }
+    set mean_ps [dict map {corner value} $means { expr {$value * 1e12} }]
+    set port_registers [eco_port_registers]
+    set sinks [dict create]
+    set seen [dict create]
+    set late 0
+    dict for {pin corners} $pins {
+        set clock_iterm [sta::sta_to_db_pin $pin]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        if {![dict exists $port_registers [[$clock_iterm getInst] getName]]} continue
+        set over 0
+        dict for {corner time} $corners {
+            if {$time * 1e12 - [dict get $mean_ps $corner] > $limit} { set over 1 }
+        }
+        if {!$over} continue
+        incr late
+        set iterm $clock_iterm
+        for {set depth 0} {$depth < 24} {incr depth} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [dict exists $seen [$iterm getId]]} break
+            dict set seen [$iterm getId] 1
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} break
+            set sink_pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+            set driver_pin [get_pins [string map {\\ {}} [[$driver getInst] getName]]/[[$driver getMTerm] getName]]
+            set wire [expr {[get_property $sink_pin arrival_max_rise] - [get_property $driver_pin arrival_max_rise]}]
+            if {$wire > $wire_ps} {
+                dict set sinks [$iterm getId] [list $iterm $driver $wire]
+            }
+            set iterm [[$driver getInst] findITerm A]
+            if {$iterm eq "NULL"} break
+        }
+    }
+    set count 0
+    dict for {id entry} $sinks {
+        lassign $entry iterm driver wire
+        set net [$iterm getNet]
+        set a [[$driver getInst] getBBox]
+        set b [[$iterm getInst] getBBox]
+        set x [expr {([$a xMin] + [$a xMax] + [$b xMin] + [$b xMax]) / 4}]
+        set y [expr {([$a yMin] + [$a yMax] + [$b yMin] + [$b yMax]) / 4}]
+        set name "eco_clock_repeater_$count"
+        while {[$block findInst $name] ne "NULL"} { set name "${name}_" }
+        set inst [odb::dbInst_create $block $master $name]
+        set new_net [odb::dbNet_create $block "${name}_net"]
+        $new_net setSigType CLOCK
+        $iterm disconnect
+        $iterm connect $new_net
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $new_net
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        incr count
+        puts [format "eco: %s (%s) on %s, %.1f ps of wire from %s to %s" $name $master_name [$net getName] \
+                  $wire [[$driver getInst] getName] [[$iterm getInst] getName]]
+    }
+    puts "eco: $late port registers over $limit ps after the mean, $count clock repeaters for wires over $wire_ps ps on their way"
+}
+
+# Delay cells on failing setup paths come out where the hold slack
+# through them, less their own delay at the fast corner, stays over
+# margin ps. The setup repair's own buffer removal leaves them (run r20:
+# payload_ready reached u_output_stage's queue registers through two
+# HB4xp67 cells, 243 ps at SS, and missed setup by 13.2 ps, while the
+# registers' clock now comes earlier, eco_clock_repeaters). One cell goes
+# at a time, so that the next one is judged on the timing without it. A
+# port's net keeps its cell.
+proc eco_unneeded_delay_cells {margin} {
+    set candidates [dict create]
+    foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
+                          -group_path_count 5000 -endpoint_path_count 1] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            if {[string match HB* [get_property $cell ref_name]]} {
+                dict set candidates [get_full_name $cell] 1
+            }
+        }
+    }
+    set removed 0
+    foreach name [dict keys $candidates] {
+        set cell [get_cells -quiet $name]
+        if {$cell eq ""} continue
+        set out [get_pins -of_objects $cell -filter "direction==output"]
+        set in  [get_pins -of_objects $cell -filter "direction==input"]
+        set hold [get_property $out slack_min]
+        set delay [expr {max([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise],
+                             [get_property $out arrival_min_fall] - [get_property $in arrival_min_fall])}]
+        if {![string is double -strict $hold] || $hold - $delay <= $margin} continue
+        # By the database: remove_buffers inside the incremental global
+        # route stops on GRT-0703 in merging the two nets' routes.
+        set inst [sta::sta_to_db_inst $cell]
+        set input [$inst findITerm A]
+        set output [$inst findITerm Y]
+        set source [$input getNet]
+        set source_module [$input getModNet]
+        set sink [$output getNet]
+        if {$source eq "NULL" || $sink eq "NULL" || [$sink getBTermCount] > 0 || [$source getBTermCount] > 0} continue
+        set loads {}
+        foreach iterm [$sink getITerms] {
+            if {$iterm ne $output} { lappend loads $iterm }
+        }
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $source
+            if {$source_module ne "NULL"} { $iterm connect $source_module }
+        }
+        $input disconnect
+        $output disconnect
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $sink
+        incr removed
+        puts [format "eco: delay cell %s removed, hold slack %.1f ps through it, %.1f ps of delay" $name $hold $delay]
+    }
+    puts "eco: $removed of [dict size $candidates] delay cells on failing setup paths removed"
+}
+
+# Named nets get a buffer at a given point, which drives all their
+# loads: specs are NET@X,Y in um. A net whose global route crosses a
+# slice's corner from the gap between two slices into the channel is
+# split at the gap's mouth, so that each part routes in the open.
+proc eco_split_nets {specs master_name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    set count 0
+    foreach spec $specs {
+        if {![regexp {^(.+)@([0-9.]+),([0-9.]+)$} $spec -> name x y]} {
+            error "eco: split '$spec' is not NET@X,Y"
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: no net $name to split"
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {![llength $loads] || [$net getBTermCount] > 0} {
+            error "eco: net $name has no loads to split off, or a port"
+        }
+        set base "eco_split_$count"
+        while {[$block findInst $base] ne "NULL"} { set base "${base}_" }
+        set inst [odb::dbInst_create $block $master $base]
+        set new_net [odb::dbNet_create $block "${base}_net"]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm Y] connect $new_net
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        incr count
+        puts "eco: $name split by $base ($master_name) at ($x, $y) um, [llength $loads] loads behind it"
+    }
+}
+
+# Clock buffers whose register pins pass limit ps of slew at the slow
+# corner though sized up, with their sinks' centre over distance_um away,
+# move to that centre. On run r20's final top
+# clkbuf_2_0__f_u_scatter_crossbar/g_write[3].gclk (BUFx16f) stood 40 um
+# from its registers at (166, 80) um, and their clock slew came to 89.7 ps
+# at TT (limit 60 ps).
+proc eco_clock_leaf_moves {limit distance_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        if {![string match BUF* [[$cell getMaster] getName]]} continue
+        set worst 0
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver || ![$iterm isInputSignal]} continue
+            set sink [$iterm getInst]
+            # A leaf drives register clock pins, and the tree's dummy loads
+            if {[string match clkload* [$sink getName]]} continue
+            if {[[$iterm getMTerm] getName] ne "CLK"} { set leaf 0; break }
+            set pin [get_pins [string map {\\ {}} [$sink getName]]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+            set box [$sink getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr count
+        }
+        if {!$leaf || !$count || $worst <= $limit} continue
+        set box [$cell getBBox]
+        set x [expr {$sum_x / $count - [$box getDX] / 2}]
+        set y [expr {$sum_y / $count - [$box getDY] / 2}]
+        set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
+        if {$distance <= $distance_um} continue
+        $cell setLocation $x $y
+        incr moved
+        puts [format "eco: clock buffer %s moved %.1f um to the centre of its %d sinks (slew %.1f ps)" \
+                  [$cell getName] $distance $count $worst]
+    }
+    puts "eco: $moved clock buffers moved to their sinks"
+}
+
+# Buffers of x12 or larger that drive a pin over the slew limit move
+# midway between their input's driver and the centre of their loads.
+# On run r20's final top u_scatter_crossbar/wire14074 (BUFx16f) drove
+# eight loads 92 um away (199 um of wire, 114 of it on M3) from beside its
+# driver, 14 um away, and the far loads came to 0.362 ns at SS (limit
+# 0.32 ns). A buffer inserted at the loads
+# (insert_buffer) stopped the session with a segmentation fault in
+# naming the new cell in the module hierarchy.
+proc eco_slew_driver_moves {distance_um} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set file [file join $::env(REPORTS_DIR) eco_slew_moves.rpt]
+    report_check_types -max_slew -violators -verbose > $file
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set drivers [dict create]
+    foreach {- name} [regexp -all -inline -line {^Pin (\S+) } $text] {
+        set pin [get_pins $name]
+        if {[get_property $pin direction] ne "input"} continue
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set cell [$driver getInst]
+        if {![regexp {^BUFx([0-9]+)f?_ASAP7_75t_\w+$} [[$cell getMaster] getName] -> drive] || $drive < 12} continue
+        dict set drivers [$cell getName] [list $cell $net]
+    }
+    set moved 0
+    dict for {name entry} $drivers {
+        lassign $entry cell net
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr count
+        }
+        if {!$count} continue
+        # Midway between the input's driver and the loads' centre
+        set input [$cell findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} continue
+        set source [[[[$input getNet] getFirstOutput] getInst] getBBox]
+        set box [$cell getBBox]
+        set x [expr {($sum_x / $count + ([$source xMin] + [$source xMax]) / 2) / 2 - [$box getDX] / 2}]
+        set y [expr {($sum_y / $count + ([$source yMin] + [$source yMax]) / 2) / 2 - [$box getDY] / 2}]
+        set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
+        if {$distance <= $distance_um} continue
+        $cell setLocation $x $y
+        incr moved
+        puts [format "eco: %s moved %.1f um, midway between its driver and its %d loads, for slew" $name $distance $count]
+    }
+    puts "eco: $moved buffers of x12 or larger moved to their loads for slew"
+}
+
 # The slice keep-out's M1 to M4 obstructions, set to kind: edge (the
 # keep-out itself, as pre_drt_slice.tcl leaves them) or cells (widened to
 # the global router's 0.570 um cells, as keepout.tcl draws them)
@@ -615,7 +909,7 @@ proc eco_violation_count {file} {
 
 set patches_before [eco_patch_count]
 puts "eco: $patches_before patches in the routed wires"
-eco_extract 5_4_eco_before
+eco_extract [expr {$first_pass == 1 ? "5_4_eco_before" : "5_4_eco_p${first_pass}_before"}]
 eco_constraints
 eco_report before
 
@@ -623,7 +917,7 @@ set repair [expr {![info exists ::env(PGE_ECO_REPAIR)] || $::env(PGE_ECO_REPAIR)
 
 # Nets in the violations that the detailed route stage left. They lose
 # their wires and are routed again below, with or without repair.
-set stage_drc $reports/5_route_drc.rpt
+set stage_drc [expr {[info exists ::env(PGE_ECO_STAGE_DRC)] ? $::env(PGE_ECO_STAGE_DRC) : "$reports/5_route_drc.rpt"}]
 if {![file exists $stage_drc]} {
     error "eco: no report of the detailed route stage ($stage_drc)"
 }
@@ -641,9 +935,9 @@ if {[info exists ::env(PGE_ECO_LEFTOVER)] && !$::env(PGE_ECO_LEFTOVER)} {
 # r18c's slice two of its new wires came out over the slew limit.
 set passes [expr {[info exists ::env(PGE_ECO_PASSES)] ? $::env(PGE_ECO_PASSES) : 1}]
 set work [expr {$repair || [dict size $leftover] > 0}]
-for {set pass 1} {$work && $pass <= $passes} {incr pass} {
+for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
     set tag [expr {$pass == 1 ? "5_4_eco" : "5_4_eco_p$pass"}]
-    if {$pass > 1} {
+    if {$pass > $first_pass} {
         set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
         set setup [sta::worst_slack_cmd max]
         set hold  [sta::worst_slack_cmd min]
@@ -654,6 +948,22 @@ for {set pass 1} {$work && $pass <= $passes} {incr pass} {
         }
         puts [format "eco: pass %d, after %d slew and capacitance misses, setup %s, hold %s and %d nets in the route's violations" \
                   $pass $misses [sta::format_time $setup 1] [sta::format_time $hold 1] [dict size $leftover]]
+        # PGE_ECO_PASS_SESSIONS=1 runs the pass in a session of its own,
+        # which writes the stage's database. The top's second detailed
+        # route in one session stopped with a segmentation fault in its pin
+        # access (FlexGCWorker initDesign, run r21's first try).
+        if {[info exists ::env(PGE_ECO_PASS_SESSIONS)] && $::env(PGE_ECO_PASS_SESSIONS)} {
+            set input ${tag}_input.odb
+            write_db $results/$input
+            set ::env(PGE_ECO_INPUT) $input
+            set ::env(PGE_ECO_FIRST) $pass
+            set ::env(PGE_ECO_STAGE_DRC) $drc
+            puts "eco: pass $pass runs in a session of its own, from $input"
+            exec $::env(OPENROAD_EXE) -exit -no_init -no_splash $::env(PGE_FLOW_DIR)/scripts/eco.tcl >@ stdout 2>@ stderr
+            file delete $results/$input
+            puts "eco: pass $pass ended in its own session, which wrote $results/5_route.odb"
+            exit
+        }
         set stage_drc $drc
         array unset before
         array unset pins_before
@@ -714,6 +1024,13 @@ for {set pass 1} {$work && $pass <= $passes} {incr pass} {
             eco_slice_keepout cells
         }
 
+        # PGE_ECO_FIRST_PASS=structure: the first pass changes the clock
+        # and slew structure alone (below), on the extracted wires of the
+        # route stage, and the timing repair waits for the next pass, which
+        # reads the new structure's extracted wires.
+        set structure [expr {$repair && $pass == 1 && [info exists ::env(PGE_ECO_FIRST_PASS)]
+                             && $::env(PGE_ECO_FIRST_PASS) eq "structure"}]
+
         global_route -start_incremental
 
         # The incremental global route makes the repairs estimate the nets they
@@ -723,16 +1040,45 @@ for {set pass 1} {$work && $pass <= $passes} {incr pass} {
         # extracted parasitics.
         est::set_parasitics_src placement
 
-        if {$repair} {
+        if {$structure} {
             eco_clock_drivers BUFx16f_ASAP7_75t_L 64
             eco_clock_net_drivers BUFx16f_ASAP7_75t_L 256
             eco_slew_drivers
+            # PGE_ECO_SLEW_MOVES = DISTANCE (um)
+            if {[info exists ::env(PGE_ECO_SLEW_MOVES)]} {
+                eco_slew_driver_moves $::env(PGE_ECO_SLEW_MOVES)
+            }
+            # PGE_ECO_LEAF_MOVES = SLEW/DISTANCE (ps at SS, um)
+            if {[info exists ::env(PGE_ECO_LEAF_MOVES)]} {
+                eco_clock_leaf_moves {*}[split $::env(PGE_ECO_LEAF_MOVES) /]
+            }
+            if {[info exists ::env(PGE_ECO_SPLITS)]} {
+                eco_split_nets $::env(PGE_ECO_SPLITS) BUFx6f_ASAP7_75t_L
+            }
+            # PGE_ECO_CLOCK_REPEATERS = LIMIT/WIRE (ps), last, since the
+            # nets that it changes are estimated from placement after it
+            if {[info exists ::env(PGE_ECO_CLOCK_REPEATERS)]} {
+                eco_clock_repeaters core_clk {*}[split $::env(PGE_ECO_CLOCK_REPEATERS) /] BUFx24_ASAP7_75t_L
+            }
+        } elseif {$repair} {
+            eco_clock_drivers BUFx16f_ASAP7_75t_L 64
+            eco_clock_net_drivers BUFx16f_ASAP7_75t_L 256
+            eco_slew_drivers
+            if {[info exists ::env(PGE_ECO_SLEW_MOVES)]} {
+                eco_slew_driver_moves $::env(PGE_ECO_SLEW_MOVES)
+            }
             # PGE_ECO_PORT_LEAVES: radius in um, registers a leaf and the
             # target gap of the nearest leaf taken, as RADIUS/COUNT/TARGET
-            # (no target: the leaf nearest the mean)
+            # (no target: the leaf nearest the mean), or none
             set port_leaves [expr {[info exists ::env(PGE_ECO_PORT_LEAVES)] ? $::env(PGE_ECO_PORT_LEAVES) : "40/3"}]
-            eco_port_clock_leaves core_clk 45 {*}[split $port_leaves /]
+            if {$port_leaves ne "none"} {
+                eco_port_clock_leaves core_clk 45 {*}[split $port_leaves /]
+            }
             repair_design_helper
+            # PGE_ECO_DELAY_CELL_MARGIN = hold margin (ps)
+            if {[info exists ::env(PGE_ECO_DELAY_CELL_MARGIN)]} {
+                eco_unneeded_delay_cells $::env(PGE_ECO_DELAY_CELL_MARGIN)
+            }
             eco_repair_setup
 
             if {[catch {pge_repair_hold} message]} {
