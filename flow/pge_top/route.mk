@@ -79,13 +79,6 @@ pge_top_DRT_SETTINGS := \
 # them (r20: two on payload_ready, 243 ps at SS). Each pass runs in a
 # session of its own, since the second detailed route in one session
 # stopped with a segmentation fault in its pin access.
-# From run r21b the repair also puts a repeater midway on two-pin nets of
-# over 25 ps of wire on failing setup paths (r21: scan_in[26] -12.5 ps
-# through two 58 ps stages) and sizes gates over the slew limit (r21:
-# u_distributor/_2779_, INVx2, 0.344 ns), and the M5 tracks beside the
-# slices' east and west edges are guarded in both routes (r21: three nets
-# left 4 spacing violations to the slices' edges on M4 to M6, beside M5
-# wires on the edge track; 10 nets had M5 wires there).
 pge_top_ECO_SETTINGS := \
     PGE_ECO_PASSES=2 \
     PGE_ECO_PASS_SESSIONS=1 \
@@ -93,12 +86,9 @@ pge_top_ECO_SETTINGS := \
     PGE_ECO_CLOCK_REPEATERS=40/40 \
     PGE_ECO_LEAF_MOVES=60/15 \
     PGE_ECO_SLEW_MOVES=5 \
-    PGE_ECO_SLEW_GATES=1 \
     PGE_ECO_SPLITS=u_output_stage/net10537@151.0,105.0 \
     PGE_ECO_DELAY_CELL_MARGIN=10 \
-    PGE_ECO_PATH_REPEATERS=25 \
-    PGE_ECO_EDGE_GUARDS=M5 \
-    PGE_ECO_EDGE_GUARD_MASTERS=pge_slice \
+    PGE_ECO_EDGE_GUARDS=none \
     PGE_ECO_PORT_LEAVES=60/3/20 \
     SETUP_SLACK_MARGIN=0 \
     PGE_ECO_REPAIR=1 \

@@ -585,111 +585,6 @@ proc eco_split_nets {specs master_name} {
     }
 }
 
-# Gates that drive a pin over the slew limit on the extracted wires are
-# sized to at least twice their drive in their own family and threshold
-# voltage. On run r21's top u_distributor/_2779_ (INVx2) stayed over the
-# limit through both repairs of slew, whose estimate of its net is the
-# placement's.
-proc eco_slew_gates {} {
-    set file [file join $::env(REPORTS_DIR) eco_slew_gates.rpt]
-    report_check_types -max_slew -violators -verbose > $file
-    set stream [open $file]
-    set text [read $stream]
-    close $stream
-    set drivers [dict create]
-    foreach {- name} [regexp -all -inline -line {^Pin (\S+) } $text] {
-        set pin [get_pins $name]
-        set driver {}
-        if {[get_property $pin direction] eq "output"} {
-            set driver $pin
-        } else {
-            foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-                if {[get_property $other direction] eq "output"} { set driver $other }
-            }
-        }
-        if {$driver eq {}} continue
-        set cell [get_cells -of_objects $driver]
-        set master [get_property $cell ref_name]
-        if {[string match BUF* $master] || ![regexp {^([A-Za-z0-9]+)x([0-9]+)(f?)_ASAP7_75t_(\w+)$} $master -> family drive - vt]} continue
-        set best {}
-        set best_drive 0
-        foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
-            set candidate [get_property $lib_cell name]
-            if {![regexp "^${family}x(\[0-9\]+)f?_ASAP7_75t_$vt\$" $candidate -> size] || $size <= $drive} continue
-            if {$best eq {} || ($best_drive < 2 * $drive && $size > $best_drive) || ($size >= 2 * $drive && $size < $best_drive)} {
-                set best $candidate
-                set best_drive $size
-            }
-        }
-        if {$best ne {}} { dict set drivers [get_full_name $cell] $best }
-    }
-    dict for {name master} $drivers {
-        puts "eco: [get_full_name [get_cells $name]] sized to $master for slew"
-        replace_cell [get_cells $name] $master
-    }
-    puts "eco: [dict size $drivers] gates sized for slew on the extracted wires"
-}
-
-# Two-pin nets on failing setup paths whose wire delay at SS exceeds
-# wire_ps get a repeater midway, of the driver's master where that is a
-# buffer, else BUFx12f in SLVT. On run r21's top scan_in[26] reached
-# u_slice3/scan_in[2] through four BUFx12f stages, two of them 58 ps with
-# 24 fF of wire each, and missed setup by 11.3 ps after the setup repair,
-# which buffered no net on it.
-proc eco_path_repeaters {wire_ps} {
-    set block [ord::get_db_block]
-    set sinks [dict create]
-    foreach path_end [find_timing_paths -path_delay max -slack_max 0 \
-                          -group_path_count 1000 -endpoint_path_count 1] {
-        set previous {}
-        set previous_arrival 0
-        foreach point [get_property $path_end points] {
-            set pin [get_property $point pin]
-            set arrival [get_property $point arrival]
-            if {$previous ne {} && ![get_property $pin is_port] && ![get_property $previous is_port]
-                && [get_property $previous direction] eq "output" && [get_property $pin direction] eq "input"} {
-                set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-                if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [$net getITermCount] == 2 && [$net getBTermCount] == 0
-                    && $arrival - $previous_arrival > $wire_ps} {
-                    dict set sinks [$net getName] [list $net [expr {$arrival - $previous_arrival}]]
-                }
-            }
-            set previous $pin
-            set previous_arrival $arrival
-        }
-    }
-    set count 0
-    dict for {name entry} $sinks {
-        lassign $entry net wire
-        set driver [$net getFirstOutput]
-        set load {}
-        foreach iterm [$net getITerms] {
-            if {$iterm ne $driver} { set load $iterm }
-        }
-        if {$driver eq "NULL" || $load eq {}} continue
-        set master_name [[[$driver getInst] getMaster] getName]
-        if {![string match BUF* $master_name]} { set master_name BUFx12f_ASAP7_75t_SL }
-        set master [[ord::get_db] findMaster $master_name]
-        set a [[$driver getInst] getBBox]
-        set b [[$load getInst] getBBox]
-        set x [expr {([$a xMin] + [$a xMax] + [$b xMin] + [$b xMax]) / 4 - [$master getWidth] / 2}]
-        set y [expr {([$a yMin] + [$a yMax] + [$b yMin] + [$b yMax]) / 4 - [$master getHeight] / 2}]
-        set base "eco_repeater_$count"
-        while {[$block findInst $base] ne "NULL"} { set base "${base}_" }
-        set inst [odb::dbInst_create $block $master $base]
-        set new_net [odb::dbNet_create $block "${base}_net"]
-        $load disconnect
-        $load connect $new_net
-        [$inst findITerm A] connect $net
-        [$inst findITerm Y] connect $new_net
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        incr count
-        puts [format "eco: %s (%s) on %s, %.1f ps of wire to %s" $base $master_name $name $wire [[$load getInst] getName]]
-    }
-    puts "eco: $count repeaters on two-pin nets of over $wire_ps ps of wire on failing setup paths"
-}
-
 # Clock buffers whose register pins pass limit ps of slew at the slow
 # corner though sized up, with their sinks' centre over distance_um away,
 # move to that centre. On run r20's final top
@@ -861,9 +756,6 @@ proc eco_macro_edge_guards {layers reach} {
         set tracks [[$block findTrackGrid $tech_layer] getGridX]
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getType] ne "BLOCK"} continue
-            # PGE_ECO_EDGE_GUARD_MASTERS limits the guards to the named macros
-            if {[info exists ::env(PGE_ECO_EDGE_GUARD_MASTERS)]
-                && [[$inst getMaster] getName] ni $::env(PGE_ECO_EDGE_GUARD_MASTERS)} continue
             set box [$inst getBBox]
             foreach x $tracks {
                 # A wire on the track reaches past the west edge or up
@@ -1175,9 +1067,6 @@ for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
             if {[info exists ::env(PGE_ECO_SLEW_MOVES)]} {
                 eco_slew_driver_moves $::env(PGE_ECO_SLEW_MOVES)
             }
-            if {[info exists ::env(PGE_ECO_SLEW_GATES)] && $::env(PGE_ECO_SLEW_GATES)} {
-                eco_slew_gates
-            }
             # PGE_ECO_PORT_LEAVES: radius in um, registers a leaf and the
             # target gap of the nearest leaf taken, as RADIUS/COUNT/TARGET
             # (no target: the leaf nearest the mean), or none
@@ -1189,10 +1078,6 @@ for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
             # PGE_ECO_DELAY_CELL_MARGIN = hold margin (ps)
             if {[info exists ::env(PGE_ECO_DELAY_CELL_MARGIN)]} {
                 eco_unneeded_delay_cells $::env(PGE_ECO_DELAY_CELL_MARGIN)
-            }
-            # PGE_ECO_PATH_REPEATERS = wire delay (ps at SS)
-            if {[info exists ::env(PGE_ECO_PATH_REPEATERS)]} {
-                eco_path_repeaters $::env(PGE_ECO_PATH_REPEATERS)
             }
             eco_repair_setup
 
