@@ -135,7 +135,7 @@ the slice's own worst drop. The report fails when an input is missing or
 cannot be read, and when any slice is over 3%.
 
 The figures at 1.25 times peak below come from the full sign-off runs of
-the top of run r20 and the slice of run r19b (``make ir-report``). The top's
+the top of run r21 and the slice of run r19b (``make ir-report``). The top's
 run counts 211.2 mW at peak, of which each slice is 34.8 mW. They rest on
 abstract SRAM models with a typical-only view, so they are estimates.
 
@@ -162,7 +162,7 @@ abstract SRAM models with a typical-only view, so they are estimates.
 The limit is met at every slice. The top's worst VDD drop lies at the supply
 pins of ``u_slice1`` and its worst VSS drop at the north edge of the spine.
 The map below shows the top's drop around the depopulated bump and the bank
-columns at 1.25 times peak (run r20).
+columns at 1.25 times peak (run r20; run r21 reads the same drops).
 
 .. image:: images/pge_top_ir.png
    :width: 100%

@@ -397,3 +397,23 @@ means that the stage did not produce the figure.
      - 17 after the route stage, 12 after the eco stage; 12 sign-off markers, 1 LVS short
      - 1,708 hold buffers at the tree, 3 at the global route
      - :doc:`r20_top_eco_trials`
+   * - r21
+     - top
+     - eco stage again on r20's route (structure pass, then repair, each in its own session; the first try's second pass crashed in one session), full sign-off run: OPEN, 26 passed
+     - -12.5 routed (sign-off, SS, 14 endpoints)
+     - -84.2 routed
+     - +2.4 routed (sign-off, FF)
+     - -
+     - 4 after the eco stage's route; 4 sign-off markers, LVS clean
+     - 5 hold buffers in the eco stage, 16 delay cells taken out
+     - :doc:`r21_top_eco_structure`
+   * - r21b
+     - top
+     - trial: r21 with repeaters on long two-pin nets, gates sized for slew, M5 guards beside the slices
+     - -29.7 routed (eco stage's extraction)
+     - -31.7 routed
+     - -2.1 routed
+     - -
+     - 4 after the eco stage's route, one a short to VDD
+     - 1 hold buffer in the eco stage, 17 delay cells taken out
+     - :doc:`r21_top_eco_structure`

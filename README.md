@@ -18,20 +18,20 @@ read on the extracted wires, two passes of repair and routing, buffers
 that drive a slew miss sized on the extracted wires, and the tracks
 beside the macros' edges guarded in the eco stage's route.
 
-The top `pge_top` is not signed off. Run r20 rebuilt it from its floorplan
-on the signed-off slice's views, with `scan_in` timed on `core_clk` in the
-flow and the eco stage's route without edge-track guards. Its sign-off run
-ends in SIGNOFF OPEN with 24 checks passed: hold is met (+2.2 ps at FF),
-IR 1.64% / 1.77%, DRC and the levels check pass, while setup misses by
-13.2 ps on 37 endpoints (r19: 92.9 ps), port skew reaches 51.8 ps (TT)
-and 59.3 ps (FF) against 50, clock slew 89.7 ps against 60 on 8 pins,
-14 pins have up to 0.362 ns of slew, and 12 route markers with one LVS
-short stand at the west slices' east edges. Flat timing misses by 52.7 ps
-(setup, `scan_in` into the slices' first scan flops) and 3.7 ps (hold, a
-`scan_out` output). `signoff/pending` holds these rows. The RTL is frozen
-(see below).
+The top `pge_top` is not signed off. Run r21 took r20's routed database
+through a new eco stage: a first pass that changes structure alone (clock
+repeaters, moved leaf and slew buffers, one net split at the gap between
+the west slices) and a second that repairs, each in its own session. Its
+sign-off run ends in SIGNOFF OPEN with 26 checks passed: hold is met (+2.4 ps at FF), LVS, DRC,
+IR (1.64% / 1.77%) and clock slew (55.0 ps) pass, while setup misses by
+12.5 ps on 14 endpoints (`scan_in` into `u_slice3` and `payload_ready`
+into the output stage), port skew reaches 53.1 / 56.8 / 59.3 ps at SS,
+TT and FF against 50, one pin has 0.344 ns of slew, and 4 spacing markers
+stand where wires run on the M5 track beside a slice's edge. Flat timing
+misses on the `scan_in` paths into the slices. `signoff/pending` holds
+these rows. The RTL is frozen (see below).
 
-![Routed top of run r20: four slices in the corners, the spine and channel with the reorder window's banks, cells coloured by unit](doc/images/pge_top_r20_routed.png)
+![Routed top of run r21: four slices in the corners, the spine and channel with the reorder window's banks, the distributor and the output stage in the gaps between the slices, cells coloured by unit](doc/images/pge_top_r21_routed.png)
 
 ## Targets and measured results
 
@@ -51,7 +51,7 @@ an estimate.
 | slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
 | top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
 | slice utilization of free rows | 54% at placement | 53.5% placed, 58.9% routed (reported only) | r07; r19b, `scripts/check_floorplan.py --stage final` |
-| top utilization of free rows | 52% at placement | 63.5% routed (reported only) | r20, `scripts/check_floorplan.py --stage final` |
+| top utilization of free rows | 52% at placement | 63.5% routed (reported only) | r21, `scripts/check_floorplan.py --stage final` |
 | global route overflow, slice / top | none | 79 before repair (row-end straps; r17 33) / 100 before repair (r17 85), both left to the detailed router | r18 |
 | setup / hold after the clock tree, slice | 0 / 0 | +59.2 / +7.7 ps (flow's view, fitted wire estimate) | r15 |
 | setup / hold at the global route, slice | 0 / 0 | +17.2 ps / met (flow's view, global-route parasitics) | r18 |
@@ -60,18 +60,18 @@ an estimate.
 | hold buffers inserted after the clock tree, slice / top | | 748 / 47 delay cells (r17: 796 / 403); 163 / 2 more at the global route | r18 |
 | setup / hold, routed slice, sign-off | 0 / 0 | +39.2 ps (SS) / +10.1 ps (FF), both modes | r19b, full sign-off run (SIGNOFF PASS), commit `f19f15a` |
 | slew, clock slew, port skew, slice | 0.32 ns / 60 ps / 50 ps | worst 0.310 ns (SS) / 54.8 ps (TT) / 39.7 ps (SS) | r19b, full sign-off run, commit `f19f15a` |
-| setup / hold, routed top, sign-off | 0 / 0 | -13.2 ps (SS, 37 endpoints; `payload_ready` into the output stage, `scan_in[26]` -12.3 ps) / +2.2 ps (FF) | r20 on the r19b slice's views, full sign-off run, commit `e5daecf` |
-| slew, clock slew, port skew, top | 0.32 ns / 60 ps / 50 ps | 0.362 ns (SS, 14 pins) / 89.7 ps (TT, 8 pins) / 59.3 ps (FF; 51.8 at TT, met at SS) | r20, full sign-off run, commit `e5daecf` |
-| flat timing, func setup / hold | 0 / 0 | -52.7 ps (SS) / -3.7 ps (FF); shift met | r20 with the r19b slice, `make flat-timing` |
-| detailed-route violations left, slice / top | 0 | none at sign-off's routing check (the router reports 1 at the keep-out's edge with no wire under it) / 12 after the eco stage's route, 12 markers and 1 LVS short at sign-off | r19b / r20 |
+| setup / hold, routed top, sign-off | 0 / 0 | -12.5 ps (SS, 14 endpoints; `scan_in[26]` into `u_slice3`, `payload_ready` -9.5 ps) / +2.4 ps (FF) | r21 on the r19b slice's views, full sign-off run, commit `39b1c87` |
+| slew, clock slew, port skew, top | 0.32 ns / 60 ps / 50 ps | 0.344 ns (SS, 1 pin) / 55.0 ps (TT) / 59.3 ps (FF; 56.8 at TT, 53.1 at SS) | r21, full sign-off run, commit `39b1c87` |
+| flat timing, func setup / hold | 0 / 0 | -52.4 ps (SS) / -4.4 ps (FF); shift met | r21 with the r19b slice, `scripts/flat_timing` on the two sign-off runs |
+| detailed-route violations left, slice / top | 0 | none at sign-off's routing check (the router reports 1 at the keep-out's edge with no wire under it) / 4 after the eco stage's route, 4 spacing markers at sign-off | r19b / r21 |
 | die outline | | 345.600 x 210.600 um (72,783 um2) | r07 |
-| SLVT share of cells, slice / top | at most 28% | 4.9% (r19b) / 4.1% (r20) routed | `scripts/slvt_share` |
-| static IR drop, top VDD / VSS | 2.0% | 1.64% / 1.77% (estimate) | r20, full sign-off run, commit `e5daecf` |
-| IR drop at 1.25 times peak, top plus slice at each slice | 3% | VDD 2.11% to 2.39%, VSS 2.07% to 2.37% (estimate) | r20 top and r19b slice, `make ir-report` |
+| SLVT share of cells, slice / top | at most 28% | 4.9% (r19b) / 4.0% (r21) routed | `scripts/slvt_share` |
+| static IR drop, top VDD / VSS | 2.0% | 1.64% / 1.77% (estimate) | r21, full sign-off run, commit `39b1c87` |
+| IR drop at 1.25 times peak, top plus slice at each slice | 3% | VDD 2.11% to 2.39%, VSS 2.07% to 2.37% (estimate) | r21 top and r19b slice, `make ir-report` |
 | static IR drop, slice VDD / VSS | 0.4% | 0.28% / 0.32% (estimate) | r19b, full sign-off run, commit `f19f15a` |
-| scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r19b slice and r20 top netlists, `make netsim` |
+| scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r19b slice and r21 top netlists, `make netsim` |
 | DRC, LVS, slice | clean | DRC: clean; LVS: clean | r19b, full sign-off run, commit `f19f15a` |
-| DRC, LVS, top | clean | DRC: clean; LVS: 1 short | r20, full sign-off run, commit `e5daecf` |
+| DRC, LVS, top | clean | DRC: clean; LVS: clean | r21, full sign-off run, commit `39b1c87` |
 
 ## Use
 
@@ -134,43 +134,47 @@ RTL, so `make flow-LEVEL-STAGE` now rebuilds both levels from synthesis.
 
 ## Open
 
-Every miss of the top's sign-off run (r20) stands in `signoff/pending`
+Every miss of the top's sign-off run (r21) stands in `signoff/pending`
 with its figure and cause; the slice has none. Records are in `runs/`.
 
-- Top port skew and clock slew: the output stage sits at the east end of
-  the channel, on a branch that hangs 75 to 90 ps behind
-  `clkbuf_2_2_0_clk_regs` on repeaters of long clock wires, and the
-  placement estimate reads those clock nets 19 to 75 ps off their
-  extracted wires, so the tree stage balances them on wrong figures.
-  Three eco attempts on the routed database did not close it: register
-  moves three to a leaf (r19, 60.4 ps), a late leaf's buffer moved up
-  (r19 trial, overshot, setup -59.8 ps) and port leaves two levels up
-  (r20 trial, 52 to 60 ps where the estimate read 26 ps); in r20 no leaf
-  under 20 ps lay within 60 um of any of the 268 registers over 45 ps.
-  Next: the branch judged on wire figures that match the extraction, or
-  its own branch from the root.
-- Top setup: 37 endpoints of up to 13.2 ps, `payload_ready` into the late
-  output stage and `scan_in[26]` into `u_slice3`. Flat timing reads the
-  `scan_in` paths on through the slices' shift-mode hold buffers at
-  -52.7 ps, which the slice's view does not show.
+- Top port skew: the output stage's 271 port registers lie in the gap
+  between the east slices, 130 um of M4 and M5 from
+  `clkbuf_2_2_0_clk_regs`, and come 21 to 59 ps after the mean of all
+  registers at FF. Four eco attempts on the routed database did not close
+  it: register moves three to a leaf (r19), a late leaf's buffer moved up
+  (r19 trial), port leaves two levels up (r20 trial) and repeaters midway
+  on the long clock wires (r21), which left the branch unchanged at FF,
+  since the wire to the repeater alone took 42 ps, and made it 10 ps later
+  at SS. The best figures are r20's (42.9 / 51.8 / 59.3 ps). The fix
+  belongs in the tree stage: a branch of its own for the output stage,
+  balanced on wire figures that match the extraction.
+- Top setup: 14 endpoints of up to 12.5 ps. The `scan_in` ports on the
+  south edge reach `u_slice3` through four repeaters over about 300 um;
+  repeaters midway on the two long nets (trial r21b) read met on the
+  placement estimate and -29.7 ps on the extracted wires. The
+  `payload_ready` paths carry delay cells for hold, since the output
+  stage's clock comes late. Flat timing reads the `scan_in` paths on
+  through the slices' shift-mode hold buffers, which the slice's view
+  does not show.
 - Top hold buffers: since the r19b slice views the slices come early at
   FF against the top, and the tree stage's hold repair inserted 1,708
   buffers (r19: 45).
-- Top route: the route stage left 17 violations after 30 iterations and
-  the eco stage 12 after 14, all at the west slices' east edges, one of
-  them a short to VDD on V6 that LVS sees. The eco stage cannot start its
-  incremental global route after the repairs (the changed nets then get
-  no guides, r20 trial), and its setup repair, started inside it, stopped
-  on GRT-0703 in a trial and ran through in r20's own stage.
-- Slew: 14 loads of one long repeated net in the crossbar
-  (`u_scatter_crossbar/wire14074`, already a BUFx16f).
+- Top route: 4 spacing markers between a slice and wires on the M5 track
+  beside its edge. Guards on those tracks (trial r21b) moved the problem
+  and left a short to VDD. The eco stage's incremental global route
+  reroutes only nets whose pins move, so a net whose guide crosses a
+  slice's corner keeps it; r21 split one such net (`net10537`), which
+  cleared r20's shorts and its LVS short.
+- Slew: one inverter, `u_distributor/_2779_` (INVx2), at 0.344 ns at SS;
+  the eco stage's slew repairs estimate its net from placement. Sized to
+  INVx4 in trial r21b, it met the limit.
 - Top channel: the distributor sits in the west channel, and about 426
   slice-port bits and the 132-bit pair stream run along it, about as many
   as its horizontal tracks. A 50% channel reserve on M2 and M3 with
   repeaters every 100 um did not converge at the global route (r13).
   The reorder window was not fenced beside its banks: the band there has
   about 4,090 um2 of free rows, of which the crossbar and window need 75%.
-- Utilization at the end: slice 58.9% (r19b), top 63.5% (r20). The
+- Utilization at the end: slice 58.9% (r19b), top 63.5% (r21). The
   targets of 54% and 52% are starting utilization and are held at
   placement; the floorplan check reports a final database's figure only.
 - The RTL does not elaborate in Icarus 13. `rtl/top/pge_slot_valid.sv`
