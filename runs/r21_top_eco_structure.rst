@@ -195,6 +195,42 @@ peak (estimates, on the SRAMs' typical-only views)::
     u_slice2   VSS    1.672    0.397   2.069   14.48  within 3.0%
     u_slice3   VSS    1.708    0.397   2.105   14.73  within 3.0%
 
+Timing of r21's hand-off views (``make views timing``,
+``scripts/timing_excerpt build/timing``; estimates on the SRAMs'
+typical-only views)::
+
+    Setup and hold on the final extracted wires (ps)
+
+    level      mode   corner  setup WNS          TNS   ends  hold WNS        TNS   ends
+    pge_slice  func   SS           39.2          0.0      0      24.3        0.0      0
+    pge_slice  func   FF          153.1          0.0      0      10.1        0.0      0
+    pge_slice  shift  SS         5639.8          0.0      0      28.2        0.0      0
+    pge_slice  shift  FF         5795.0          0.0      0      10.1        0.0      0
+    pge_top    func   SS          -12.5        -84.1     14      13.1        0.0      0
+    pge_top    func   FF          180.7          0.0      0       2.4        0.0      0
+    pge_top    shift  SS         5437.3          0.0      0      33.4        0.0      0
+    pge_top    shift  FF         5663.7          0.0      0       4.6        0.0      0
+    flat       func   SS          -52.4       -415.9             17.6        0.0
+    flat       func   FF          148.1          0.0             -4.4       -4.4
+    flat       shift  SS         5427.3          0.0             28.2        0.0
+    flat       shift  FF         5641.0          0.0              4.6        0.0
+
 Own checks on r21's final database: the floorplan check passes
-(utilization 63.5%), the SLVT share is 4.0%. The routed picture is
+(utilization 63.5%), the SLVT share is 4.0%, ``make netsim`` passes (scan
+shift through every chain, the four-state reset run, BIST 29 of 29
+sessions), and flat timing fails as in the table above. The routed picture is
 ``doc/images/pge_top_r21_routed.png``.
+
+Next
+====
+
+* Top tree: give the output stage in the east gap a branch of its own,
+  built and balanced in the tree stage on wire figures that match the
+  extraction; the repeaters of the eco stage do not move it at FF. With
+  it earlier, the ``payload_ready`` paths need less delay for hold.
+* Top eco: size gates for slew (r21b's step alone), and clear the 4
+  spacing markers beside the slices' edges without guards along the
+  whole edge, which moved the problem in r21b.
+* ``scan_in`` into ``u_slice3``: repeaters chosen on the placement
+  estimate made the path worse on the extracted wires; judge them on
+  extracted or global-route wires.
