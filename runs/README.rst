@@ -407,6 +407,16 @@ means that the stage did not produce the figure.
      - 4 after the eco stage's route; 4 sign-off markers, LVS clean
      - 5 hold buffers in the eco stage, 16 delay cells taken out
      - :doc:`r21_top_eco_structure`
+   * - r21-t1
+     - top
+     - trial on r21's route: the output stage's two branch repeaters moved to their sinks, 8 route iterations
+     - -21.8 routed (trial's extraction)
+     - -
+     - +4.6 routed
+     - -
+     - 4 after the route
+     - -
+     - :doc:`r21_top_eco_structure`
    * - r21b
      - top
      - trial: r21 with repeaters on long two-pin nets, gates sized for slew, M5 guards beside the slices

@@ -221,13 +221,57 @@ shift through every chain, the four-state reset run, BIST 29 of 29
 sessions), and flat timing fails as in the table above. The routed picture is
 ``doc/images/pge_top_r21_routed.png``.
 
+Trial r21-t1: the branch's repeaters moved to their sinks
+==========================================================
+
+A scratch script on a copy of r21's routed database (``5_route.odb`` of
+the eco stage, fourteen threads): ``wire12195`` (BUFx16f) moved 55 um east
+to the centre of its 9 leaf buffers, ``wire12194`` 65 um east to the
+centre of its 7, legalised with every other cell locked, their nets'
+wires destroyed and routed again by the incremental global route and a
+detailed route of the whole block (8 iterations: the same 4 spacing
+violations as r21), then extracted in a session of its own. Port skew was
+measured as the constraints' clock arrival helper measures it, which gave
+r21's sign-off figures before the move:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r21
+     - r21-t1
+   * - latest port register after the mean, SS
+     - 53.1 ps
+     - 38.7 ps
+   * - latest port register after the mean, FF
+     - 59.3 ps
+     - 41.4 ps
+   * - worst setup (eco extraction)
+     - -11.3 ps
+     - -21.8 ps
+   * - worst hold (eco extraction)
+     - +0.4 ps
+     - +4.6 ps
+
+The two repeaters stood next to the tree's buffers and drove 60 to 65 um
+of shared wire to the leaves. Moved to their sinks, the output stage's
+clock comes 15 to 18 ps earlier, within the 50 ps limit at SS and FF (TT
+was not measured). Setup lost 10.5 ps; the script did not report the
+path, and the ``payload_ready`` paths into the output stage, whose capture
+clock moved earlier, are the expected cause, not shown. The trial was
+not signed off and is not in the flow: moving the clock repeaters to
+their sinks in the eco stage's structure pass, followed by the delay
+cells that the earlier clock frees on the ``payload_ready`` paths, is the
+next run.
+
 Next
 ====
 
-* Top tree: give the output stage in the east gap a branch of its own,
-  built and balanced in the tree stage on wire figures that match the
-  extraction; the repeaters of the eco stage do not move it at FF. With
-  it earlier, the ``payload_ready`` paths need less delay for hold.
+* Top clock: move the output stage's branch repeaters to their sinks in
+  the eco stage's structure pass (trial r21-t1: 38.7 ps at SS and 41.4 ps
+  at FF), drop the repeaters midway, and win the setup back on the
+  ``payload_ready`` paths from the delay cells that the earlier clock
+  frees. In the tree stage, such repeaters belong beside their sinks.
 * Top eco: size gates for slew (r21b's step alone), and clear the 4
   spacing markers beside the slices' edges without guards along the
   whole edge, which moved the problem in r21b.

@@ -145,9 +145,12 @@ with its figure and cause; the slice has none. Records are in `runs/`.
   (r19 trial), port leaves two levels up (r20 trial) and repeaters midway
   on the long clock wires (r21), which left the branch unchanged at FF,
   since the wire to the repeater alone took 42 ps, and made it 10 ps later
-  at SS. The best figures are r20's (42.9 / 51.8 / 59.3 ps). The fix
-  belongs in the tree stage: a branch of its own for the output stage,
-  balanced on wire figures that match the extraction.
+  at SS. The best figures are r20's (42.9 / 51.8 / 59.3 ps). The branch's
+  two repeaters stood next to the tree's buffers, 60 to 65 um from their
+  leaves: moved to their sinks on a copy of r21's route (trial r21-t1,
+  not signed off), the output stage came to 38.7 ps at SS and 41.4 ps at
+  FF, and setup lost 10.5 ps. That move, with the delay cells it frees on
+  the `payload_ready` paths, is the next run.
 - Top setup: 14 endpoints of up to 12.5 ps. The `scan_in` ports on the
   south edge reach `u_slice3` through four repeaters over about 300 um;
   repeaters midway on the two long nets (trial r21b) read met on the
