@@ -79,6 +79,17 @@ pge_top_DRT_SETTINGS := \
 # them (r20: two on payload_ready, 243 ps at SS). Each pass runs in a
 # session of its own, since the second detailed route in one session
 # stopped with a segmentation fault in its pin access.
+# From run r22 the first pass also moves the output stage's two branch
+# buffers to their leaves (trial r21-t1 on r21's route: port registers
+# 53.1 to 38.7 ps at SS and 59.3 to 41.4 ps at FF after the mean), and
+# spreads the buffer chains of scan_in[26] and scan_in[24] evenly over
+# their 194 um to u_slice3 (r21: two of four buffers beside each other at
+# the south edge, the other two driving 85 and 75 um, -12.5 ps). The
+# second sizes gates that drive a slew miss on the extracted wires (r21:
+# u_distributor/_2779_, INVx2, 0.344 ns). Both routes keep wires off the
+# tracks beside the slices' edges at r21's four spacing markers, where
+# the router holds a wire 0.024 um from a slice's obstruction and the
+# sign-off check 0.072 um (wide metal).
 pge_top_ECO_SETTINGS := \
     PGE_ECO_PASSES=2 \
     PGE_ECO_PASS_SESSIONS=1 \
@@ -88,6 +99,10 @@ pge_top_ECO_SETTINGS := \
     PGE_ECO_SLEW_MOVES=5 \
     PGE_ECO_SPLITS=u_output_stage/net10537@151.0,105.0 \
     PGE_ECO_DELAY_CELL_MARGIN=10 \
+    PGE_ECO_CLOCK_MOVES=wire12195,wire12194 \
+    PGE_ECO_RESPACE='scan_in[26],scan_in[24]' \
+    PGE_ECO_SLEW_GATES=1 \
+    PGE_ECO_GUARD_BOXES=M5:149.472:97.5:149.572:99.5,M6:149.472:98.5:149.572:99.5,M4:196.028:65.5:196.128:67.5,M6:196.028:126.2:196.128:128.2 \
     PGE_ECO_EDGE_GUARDS=none \
     PGE_ECO_PORT_LEAVES=60/3/20 \
     SETUP_SLACK_MARGIN=0 \

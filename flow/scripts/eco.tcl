@@ -585,6 +585,206 @@ proc eco_split_nets {specs master_name} {
     }
 }
 
+# Named clock buffers move to the centre of their sinks, given as
+# NAME,NAME. On run r21's top the output stage's branch buffers wire12195
+# and wire12194 (9 and 7 leaves) stood 55 and 65 um west of their leaves,
+# and the 271 port registers behind them came up to 53.1 ps (SS) and
+# 59.3 ps (FF) after the mean. Moved on a copy of r21's route, routed
+# again and extracted (trial r21-t1), they came to 38.7 and 41.4 ps.
+proc eco_clock_buffer_moves {names} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach name [split $names ,] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco: no clock buffer $name to move"
+        }
+        set output [$inst findITerm Y]
+        set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+            error "eco: $name drives no clock net"
+        }
+        set sum_x 0
+        set sum_y 0
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst || ![$iterm isInputSignal]} continue
+            set box [[$iterm getInst] getBBox]
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr count
+        }
+        if {!$count} {
+            error "eco: clock buffer $name has no sinks"
+        }
+        set box [$inst getBBox]
+        set x [expr {$sum_x / $count - [$box getDX] / 2}]
+        set y [expr {$sum_y / $count - [$box getDY] / 2}]
+        set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($dbu)}]
+        $inst setLocation $x $y
+        incr moved
+        puts [format "eco: clock buffer %s moved %.1f um to the centre of its %d sinks" $name $distance $count]
+    }
+    puts "eco: $moved named clock buffers moved to their sinks"
+}
+
+# Buffer chains from named input ports, PORT,PORT, are spread evenly
+# along the port's way to the chain's one sink: first away from the
+# port's edge, then across, each buffer keeping its column on the first
+# leg. On run r21's top scan_in[26] reached u_slice3/scan_in[2] at
+# (196.2, 163.4) um from (165.9, 0) um through four BUFx12f, two of them
+# beside each other at the south edge (20.6 and 18.3 ps) and two driving
+# 85 and 75 um of wire (59.3 and 58.1 ps at SS), and missed setup by
+# 12.5 ps; scan_in[24] had five, two at the south edge, and missed by
+# 9.4 ps. A wire's own delay grows with its length squared.
+proc eco_respace_chains {ports} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    foreach name [split $ports ,] {
+        set port [$block findBTerm $name]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            error "eco: no input port $name with a net"
+        }
+        set box [[lindex [$port getBPins] 0] getBBox]
+        set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+        set chain {}
+        set net [$port getNet]
+        while 1 {
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} { lappend loads $iterm }
+            }
+            if {[llength $loads] != 1} {
+                error "eco: [$net getName] on the way from $name has [llength $loads] loads, not one"
+            }
+            set load [lindex $loads 0]
+            set inst [$load getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} break
+            lappend chain $inst
+            set net [[$inst findITerm Y] getNet]
+        }
+        if {![llength $chain]} {
+            error "eco: no buffer on the way from $name"
+        }
+        lassign [$load getAvgXY] - x1 y1
+        # The first leg runs away from the port's edge
+        set vertical [expr {[$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]}]
+        set first [expr {$vertical ? abs($y1 - $y0) : abs($x1 - $x0)}]
+        set total [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        set count [llength $chain]
+        set k 0
+        foreach inst $chain {
+            incr k
+            set d [expr {double($k) * $total / ($count + 1)}]
+            set cell [$inst getBBox]
+            set cx [expr {([$cell xMin] + [$cell xMax]) / 2}]
+            set cy [expr {([$cell yMin] + [$cell yMax]) / 2}]
+            if {$vertical} {
+                if {$d <= $first} {
+                    set x $cx
+                    set y [expr {$y0 + ($y1 >= $y0 ? $d : -$d)}]
+                } else {
+                    set x [expr {$x0 + ($x1 >= $x0 ? 1 : -1) * ($d - $first)}]
+                    set y $y1
+                }
+            } else {
+                if {$d <= $first} {
+                    set x [expr {$x0 + ($x1 >= $x0 ? $d : -$d)}]
+                    set y $cy
+                } else {
+                    set x $x1
+                    set y [expr {$y0 + ($y1 >= $y0 ? 1 : -1) * ($d - $first)}]
+                }
+            }
+            set x [expr {round($x)}]
+            set y [expr {round($y)}]
+            $inst setLocation [expr {$x - [$cell getDX] / 2}] [expr {$y - [$cell getDY] / 2}]
+            puts [format "eco: %s on %s's way moved from (%.1f, %.1f) to (%.1f, %.1f) um" [$inst getName] $name \
+                      [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+        puts [format "eco: %d buffers spread over %.1f um from %s to %s" $count [expr {$total / double($dbu)}] \
+                  $name "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+}
+
+# Gates that drive a pin over the slew limit on the extracted wires are
+# sized to at least twice their drive in their own family and threshold
+# voltage. On run r21's top u_distributor/_2779_ (INVx2) stayed over the
+# limit (0.344 ns at SS) through both repairs of slew, whose estimate of
+# its net is the placement's; trial r21b sized it to INVx4 and met it.
+proc eco_slew_gates {} {
+    set file [file join $::env(REPORTS_DIR) eco_slew_gates.rpt]
+    report_check_types -max_slew -violators -verbose > $file
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    set drivers [dict create]
+    foreach {- name} [regexp -all -inline -line {^Pin (\S+) } $text] {
+        set pin [get_pins $name]
+        set driver {}
+        if {[get_property $pin direction] eq "output"} {
+            set driver $pin
+        } else {
+            foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+                if {[get_property $other direction] eq "output"} { set driver $other }
+            }
+        }
+        if {$driver eq {}} continue
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match BUF* $master] || ![regexp {^([A-Za-z0-9]+)x([0-9]+)(f?)_ASAP7_75t_(\w+)$} $master -> family drive - vt]} continue
+        set best {}
+        set best_drive 0
+        foreach lib_cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+            set candidate [get_property $lib_cell name]
+            if {![regexp "^${family}x(\[0-9\]+)f?_ASAP7_75t_$vt\$" $candidate -> size] || $size <= $drive} continue
+            if {$best eq {} || ($best_drive < 2 * $drive && $size > $best_drive) || ($size >= 2 * $drive && $size < $best_drive)} {
+                set best $candidate
+                set best_drive $size
+            }
+        }
+        if {$best ne {}} { dict set drivers [get_full_name $cell] $best }
+    }
+    dict for {name master} $drivers {
+        puts "eco: [get_full_name [get_cells $name]] sized to $master for slew"
+        replace_cell [get_cells $name] $master
+    }
+    puts "eco: [dict size $drivers] gates sized for slew on the extracted wires"
+}
+
+# Guard boxes, LAYER:X1:Y1:X2:Y2 in um separated by commas, obstruct a
+# layer for the detailed route alone. The router spaces a wire from a
+# slice's obstruction by the layer's minimum spacing (0.024 um on M4 and
+# M5), while the sign-off's routing check holds the obstruction to its
+# wide-metal spacing (0.072 um on M4): on run r21's top four markers
+# stood where wires ended or ran 0.037 to 0.061 um from a slice's edge.
+# A box over the tracks beside the edge there keeps the wires off them.
+proc eco_guard_boxes {specs} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set guards {}
+    foreach spec [split $specs ,] {
+        set fields [split $spec :]
+        if {[llength $fields] != 5} {
+            error "eco: guard '$spec' is not LAYER:X1:Y1:X2:Y2"
+        }
+        lassign $fields layer x1 y1 x2 y2
+        set tech_layer [$tech findLayer $layer]
+        if {$tech_layer eq "NULL"} {
+            error "eco: guard '$spec' names no layer"
+        }
+        lappend guards [odb::dbObstruction_create $block $tech_layer \
+                            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+        puts "eco: $layer guarded over ($x1, $y1) to ($x2, $y2) um"
+    }
+    return $guards
+}
+
 # Clock buffers whose register pins pass limit ps of slew at the slow
 # corner though sized up, with their sinks' centre over distance_um away,
 # move to that centre. On run r20's final top
@@ -1060,12 +1260,24 @@ for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
             if {[info exists ::env(PGE_ECO_CLOCK_REPEATERS)]} {
                 eco_clock_repeaters core_clk {*}[split $::env(PGE_ECO_CLOCK_REPEATERS) /] BUFx24_ASAP7_75t_L
             }
+            # PGE_ECO_RESPACE = PORT,PORT
+            if {[info exists ::env(PGE_ECO_RESPACE)]} {
+                eco_respace_chains $::env(PGE_ECO_RESPACE)
+            }
+            # PGE_ECO_CLOCK_MOVES = NAME,NAME, after the repeaters, which
+            # were placed midway to the buffers' places before the move
+            if {[info exists ::env(PGE_ECO_CLOCK_MOVES)]} {
+                eco_clock_buffer_moves $::env(PGE_ECO_CLOCK_MOVES)
+            }
         } elseif {$repair} {
             eco_clock_drivers BUFx16f_ASAP7_75t_L 64
             eco_clock_net_drivers BUFx16f_ASAP7_75t_L 256
             eco_slew_drivers
             if {[info exists ::env(PGE_ECO_SLEW_MOVES)]} {
                 eco_slew_driver_moves $::env(PGE_ECO_SLEW_MOVES)
+            }
+            if {[info exists ::env(PGE_ECO_SLEW_GATES)] && $::env(PGE_ECO_SLEW_GATES)} {
+                eco_slew_gates
             }
             # PGE_ECO_PORT_LEAVES: radius in um, registers a leaf and the
             # target gap of the nearest leaf taken, as RADIUS/COUNT/TARGET
@@ -1174,6 +1386,9 @@ for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
             lappend guards {*}[eco_macro_edge_guards $guard_layers 0.080]
         } else {
             puts "eco: no tracks guarded beside the macros (PGE_ECO_EDGE_GUARDS=none)"
+        }
+        if {[info exists ::env(PGE_ECO_GUARD_BOXES)]} {
+            lappend guards {*}[eco_guard_boxes $::env(PGE_ECO_GUARD_BOXES)]
         }
 
         # =================================================================
