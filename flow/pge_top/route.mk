@@ -79,17 +79,24 @@ pge_top_DRT_SETTINGS := \
 # them (r20: two on payload_ready, 243 ps at SS). Each pass runs in a
 # session of its own, since the second detailed route in one session
 # stopped with a segmentation fault in its pin access.
-# From run r22 the first pass also moves the output stage's two branch
+# From run r23 the first pass also moves the output stage's two branch
 # buffers to their leaves (trial r21-t1 on r21's route: port registers
 # 53.1 to 38.7 ps at SS and 59.3 to 41.4 ps at FF after the mean), and
 # spreads the buffer chains of scan_in[26] and scan_in[24] evenly over
 # their 194 um to u_slice3 (r21: two of four buffers beside each other at
-# the south edge, the other two driving 85 and 75 um, -12.5 ps). The
-# second sizes gates that drive a slew miss on the extracted wires (r21:
-# u_distributor/_2779_, INVx2, 0.344 ns). Both routes keep wires off the
-# tracks beside the slices' edges at r21's four spacing markers, where
-# the router holds a wire 0.024 um from a slice's obstruction and the
-# sign-off check 0.072 um (wide metal).
+# the south edge, the other two driving 85 and 75 um, -12.5 ps). The nets
+# that it routes again take M6 and M7: in run r22 the branch buffers' new
+# 100 um input wires went on M4 and the registers stayed 49.4 ps (SS) and
+# 54.2 ps (FF) late, where r21-t1's had gone on M6; and the spread scan_in
+# chain on M4 and M5 read as before (171.6 ps from port to pin, -11.0 ps).
+# The second pass sizes gates that drive a slew miss on the extracted
+# wires (r21: u_distributor/_2779_, INVx2, 0.344 ns). Run r22's guard
+# boxes at r21's four edge spacing markers (PGE_ECO_GUARD_BOXES) are not
+# set: the one on M4 beside u_slice2 blocked the slice's pins there, and
+# the route ended with 28 violations, shorts among them.
+# Output ports with under 15 ps of hold at the top get their buffer
+# swapped for a delay cell: flat timing, whose mean clock arrival counts
+# the slices' registers, read scan_out[33] at -4.4 ps on r21, met here.
 pge_top_ECO_SETTINGS := \
     PGE_ECO_PASSES=2 \
     PGE_ECO_PASS_SESSIONS=1 \
@@ -102,7 +109,8 @@ pge_top_ECO_SETTINGS := \
     PGE_ECO_CLOCK_MOVES=wire12195,wire12194 \
     PGE_ECO_RESPACE='scan_in[26],scan_in[24]' \
     PGE_ECO_SLEW_GATES=1 \
-    PGE_ECO_GUARD_BOXES=M5:149.472:97.5:149.572:99.5,M6:149.472:98.5:149.572:99.5,M4:196.028:65.5:196.128:67.5,M6:196.028:126.2:196.128:128.2 \
+    PGE_ECO_STRUCTURE_LAYERS=M6-M7 \
+    PGE_ECO_PORT_HOLD=15 \
     PGE_ECO_EDGE_GUARDS=none \
     PGE_ECO_PORT_LEAVES=60/3/20 \
     SETUP_SLACK_MARGIN=0 \

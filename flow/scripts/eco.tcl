@@ -710,6 +710,57 @@ proc eco_respace_chains {ports} {
     }
 }
 
+# Output ports whose hold slack is under margin ps get the buffer that
+# drives them swapped for the smallest delay cell that brings it to the
+# margin, while the port's setup slack stays positive. The top's own
+# constraints count the budgets from the mean clock arrival of its own
+# registers; flat timing, with the slices' registers in that mean, reads
+# the outputs' hold some 8 ps tighter at FF (run r21: scan_out[33] -4.4 ps
+# flat, met at the top).
+proc eco_port_hold_cells {margin cells} {
+    set swapped 0
+    set short 0
+    foreach port [all_outputs] {
+        set path [lindex [find_timing_paths -path_delay min -to $port -group_path_count 1] 0]
+        if {$path eq ""} continue
+        set slack [get_property $path slack]
+        if {$slack >= $margin} continue
+        set net [[ord::get_db_block] findBTerm [get_full_name $port]]
+        set net [expr {$net eq "NULL" ? "NULL" : [$net getNet]}]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL"} continue
+        set cell [get_cells [string map {\\ {}} [[$driver getInst] getName]]]
+        set original [get_property $cell ref_name]
+        if {![string match BUF* $original]} {
+            puts "eco: [get_full_name $port] hold [format %.1f $slack] ps, driven by [get_full_name $cell] ($original), not swapped"
+            incr short
+            continue
+        }
+        set chosen {}
+        foreach candidate $cells {
+            replace_cell $cell $candidate
+            set hold [get_property [lindex [find_timing_paths -path_delay min -to $port -group_path_count 1] 0] slack]
+            set setup [get_property [lindex [find_timing_paths -path_delay max -to $port -group_path_count 1] 0] slack]
+            if {$setup < 0} break
+            set chosen $candidate
+            if {$hold >= $margin} break
+        }
+        if {$chosen eq {}} {
+            replace_cell $cell $original
+            incr short
+            puts "eco: [get_full_name $port] hold [format %.1f $slack] ps left, no delay cell keeps its setup"
+            continue
+        }
+        replace_cell $cell $chosen
+        set hold [get_property [lindex [find_timing_paths -path_delay min -to $port -group_path_count 1] 0] slack]
+        if {$hold < $margin} { incr short }
+        incr swapped
+        puts [format "eco: %s hold %.1f to %.1f ps, %s swapped from %s to %s" [get_full_name $port] $slack $hold \
+                  [get_full_name $cell] $original $chosen]
+    }
+    puts "eco: $swapped output port drivers swapped for delay cells, $short ports left under $margin ps of hold"
+}
+
 # Gates that drive a pin over the slew limit on the extracted wires are
 # sized to at least twice their drive in their own family and threshold
 # voltage. On run r21's top u_distributor/_2779_ (INVx2) stayed over the
@@ -1269,6 +1320,16 @@ for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
             if {[info exists ::env(PGE_ECO_CLOCK_MOVES)]} {
                 eco_clock_buffer_moves $::env(PGE_ECO_CLOCK_MOVES)
             }
+            # PGE_ECO_STRUCTURE_LAYERS = MIN-MAX: the nets that this pass
+            # routes again, clock and signal, take these layers in its
+            # incremental global route. Run r22's moved branch buffers got
+            # their 100 um input wires on M4 and came 10 ps later than on
+            # trial r21-t1's M6; a test of the same steps with the clock
+            # range set to M6-M7 put all three on M6.
+            if {[info exists ::env(PGE_ECO_STRUCTURE_LAYERS)]} {
+                set_routing_layers -clock $::env(PGE_ECO_STRUCTURE_LAYERS) -signal $::env(PGE_ECO_STRUCTURE_LAYERS)
+                puts "eco: the nets of the structure pass route on $::env(PGE_ECO_STRUCTURE_LAYERS)"
+            }
         } elseif {$repair} {
             eco_clock_drivers BUFx16f_ASAP7_75t_L 64
             eco_clock_net_drivers BUFx16f_ASAP7_75t_L 256
@@ -1297,6 +1358,11 @@ for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
                 puts "eco: hold repair stopped: $message"
             }
             eco_hold_buffers
+            # PGE_ECO_PORT_HOLD = hold margin (ps) at the output ports
+            if {[info exists ::env(PGE_ECO_PORT_HOLD)]} {
+                eco_port_hold_cells $::env(PGE_ECO_PORT_HOLD) \
+                    {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+            }
         }
 
         # New, moved and resized cells; a threshold voltage swap is neither
