@@ -71,8 +71,13 @@ signoff-top: flow-top-final
 flat-timing:
 	scripts/flat_timing $(SIGNOFF_FULL)/pge_top $(SIGNOFF_FULL)/pge_slice build/flat-timing
 
+# The proof behind func mode's false path from scan_in (pge_top.func.sdc)
+.PHONY: scan-in-proof
+scan-in-proof:
+	scripts/scan_in_proof $(SIGNOFF_FULL)/pge_top $(SIGNOFF_FULL)/pge_slice build/scan-in-proof
+
 own-checks: flow-slice-final flow-top-final
-	scripts/ci_steps netsim flat-timing own-floorplan-final own-slvt-final
+	scripts/ci_steps netsim flat-timing scan-in-proof own-floorplan-final own-slvt-final
 
 .PHONY: own-floorplan-final own-slvt-final
 own-floorplan-final:
@@ -100,6 +105,7 @@ own-check-cases:
 	tests/cases/netsim/run
 	tests/cases/flat_timing/run
 	tests/cases/ir_report/run
+	tests/cases/scan_in_proof/run
 
 .PHONY: help
 help:

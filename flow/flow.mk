@@ -60,6 +60,10 @@ PGE_CONSTRAINTS  = $(wildcard $(PGE_FLOW)/constraints/*.tcl $(PGE_FLOW)/constrai
 # port budgets once reran the slice from its floorplan
 pge_level_constraints = $(filter-out $(PGE_FLOW)/constraints/pge_%,$(PGE_CONSTRAINTS)) \
     $(wildcard $(PGE_FLOW)/constraints/$(1).*)
+# The flow reads a level's flow file and what it sources; the mode files
+# (func, shift) are read by sign-off, the hand-off views and flat timing
+# alone, so a change to them does not rerun the flow.
+pge_flow_constraints = $(filter-out %.func.sdc %.shift.sdc,$(call pge_level_constraints,$(1)))
 PGE_SCAN_FILES   = $(if $(filter 1,$(SCAN)),$(PGE_FLOW)/scan/scan_swap.tcl $(PGE_FLOW)/scan/scan_stitch.tcl)
 PGE_CHECKS      := $(PGE_FLOW)/scripts/post_global_place.tcl $(PGE_FLOW)/scripts/placed_checks.tcl \
                    $(PGE_FLOW)/scripts/fanout_tree.tcl
@@ -125,7 +129,7 @@ $$($(1)_KEYS)/synth.done: $$($(1)_KEYS)/synth.key
 # The constraints are read from here on, so a change to them reruns the
 # floorplan and not synthesis.
 $$($(1)_KEYS)/floorplan.key: $$($(1)_KEYS)/synth.done $(5) pge-always
-	$$(call pge_key,$$($(1)_RESULTS)/1_2_yosys.v $(4) $$(call pge_level_constraints,$(1)) $(PGE_PARAMETERS) \
+	$$(call pge_key,$$($(1)_RESULTS)/1_2_yosys.v $(4) $$(call pge_flow_constraints,$(1)) $(PGE_PARAMETERS) \
 	    $$(PGE_SCAN_FILES) $$($(1)_CONFIG)/config.mk $$($(1)_CONFIG)/floorplan.mk \
 	    $$(wildcard $(PGE_FLOW)/scripts/$(2)_*.tcl),$(PGE_DONT_USE) scan=$(SCAN))
 

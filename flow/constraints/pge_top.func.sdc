@@ -38,6 +38,14 @@ set axi_budget     550
 set general_budget [expr {0.50 * [clock_period core_clk]}]
 source $constraints_dir/pge_top.ports.sdc
 
+# Functional mode: scan_in reaches only the scan flops' SI pins, which
+# take D while scan_en is 0, so no register's next state and no output
+# depends on it here (scripts/scan_in_proof, on the final netlists of
+# both levels). Its setup paths into the slices' scan_in pins and the
+# top's own scan flops are therefore false in this mode; shift mode times
+# them on scan_clk, and their hold stays checked here.
+set_false_path -setup -from [input_ports scan_in*]
+
 # =====================================================================
 # Reset
 # =====================================================================

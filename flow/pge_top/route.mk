@@ -79,16 +79,19 @@ pge_top_DRT_SETTINGS := \
 # them (r20: two on payload_ready, 243 ps at SS). Each pass runs in a
 # session of its own, since the second detailed route in one session
 # stopped with a segmentation fault in its pin access.
-# From run r23 the first pass also moves the output stage's two branch
+# From run r24 the first pass also moves the output stage's two branch
 # buffers to their leaves (trial r21-t1 on r21's route: port registers
 # 53.1 to 38.7 ps at SS and 59.3 to 41.4 ps at FF after the mean), and
 # spreads the buffer chains of scan_in[26] and scan_in[24] evenly over
 # their 194 um to u_slice3 (r21: two of four buffers beside each other at
-# the south edge, the other two driving 85 and 75 um, -12.5 ps). The nets
-# that it routes again take M6 and M7: in run r22 the branch buffers' new
-# 100 um input wires went on M4 and the registers stayed 49.4 ps (SS) and
-# 54.2 ps (FF) late, where r21-t1's had gone on M6; and the spread scan_in
-# chain on M4 and M5 read as before (171.6 ps from port to pin, -11.0 ps).
+# the south edge, the other two driving 85 and 75 um, -12.5 ps). The
+# clock nets that it routes again take M5 to M7, whose one horizontal
+# layer is M6: in run r22 the branch buffers' new 100 um input wires went
+# on M4 and the registers stayed 49.4 ps (SS) and 54.2 ps (FF) late, where
+# r21-t1's had gone on M6 (run r23 put signal nets on M6 and M7 as well,
+# and its detailed route stopped on nets it could not reach). The spread
+# scan_in chain read as before on r22 (171.6 ps from port to pin,
+# -11.0 ps); func mode's false path from scan_in takes it out of setup.
 # The second pass sizes gates that drive a slew miss on the extracted
 # wires (r21: u_distributor/_2779_, INVx2, 0.344 ns). Run r22's guard
 # boxes at r21's four edge spacing markers (PGE_ECO_GUARD_BOXES) are not
@@ -109,7 +112,7 @@ pge_top_ECO_SETTINGS := \
     PGE_ECO_CLOCK_MOVES=wire12195,wire12194 \
     PGE_ECO_RESPACE='scan_in[26],scan_in[24]' \
     PGE_ECO_SLEW_GATES=1 \
-    PGE_ECO_STRUCTURE_LAYERS=M6-M7 \
+    PGE_ECO_STRUCTURE_CLOCK_LAYERS=M5-M7 \
     PGE_ECO_PORT_HOLD=15 \
     PGE_ECO_EDGE_GUARDS=none \
     PGE_ECO_PORT_LEAVES=60/3/20 \

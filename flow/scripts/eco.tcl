@@ -1320,15 +1320,17 @@ for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
             if {[info exists ::env(PGE_ECO_CLOCK_MOVES)]} {
                 eco_clock_buffer_moves $::env(PGE_ECO_CLOCK_MOVES)
             }
-            # PGE_ECO_STRUCTURE_LAYERS = MIN-MAX: the nets that this pass
-            # routes again, clock and signal, take these layers in its
-            # incremental global route. Run r22's moved branch buffers got
-            # their 100 um input wires on M4 and came 10 ps later than on
-            # trial r21-t1's M6; a test of the same steps with the clock
-            # range set to M6-M7 put all three on M6.
-            if {[info exists ::env(PGE_ECO_STRUCTURE_LAYERS)]} {
-                set_routing_layers -clock $::env(PGE_ECO_STRUCTURE_LAYERS) -signal $::env(PGE_ECO_STRUCTURE_LAYERS)
-                puts "eco: the nets of the structure pass route on $::env(PGE_ECO_STRUCTURE_LAYERS)"
+            # PGE_ECO_STRUCTURE_CLOCK_LAYERS = MIN-MAX: the clock nets that
+            # this pass routes again take these layers in its incremental
+            # global route. Run r22's moved branch buffers got their 100 um
+            # input wires on M4 and came 10 ps later than on trial r21-t1's
+            # M6. Run r23 set M6-M7 for signal and clock nets alike, and the
+            # detailed route stopped (DRT-0255) on nets beside the bank
+            # columns and at the slices' pins; from M5 up, the only
+            # horizontal layer is M6 and vertical runs keep M5.
+            if {[info exists ::env(PGE_ECO_STRUCTURE_CLOCK_LAYERS)]} {
+                set_routing_layers -clock $::env(PGE_ECO_STRUCTURE_CLOCK_LAYERS)
+                puts "eco: the clock nets of the structure pass route on $::env(PGE_ECO_STRUCTURE_CLOCK_LAYERS)"
             }
         } elseif {$repair} {
             eco_clock_drivers BUFx16f_ASAP7_75t_L 64
