@@ -92,6 +92,14 @@ their arcs (section 6). Setup is to be signed off at SS, 0.63 V, 100 C with
 The two modes are set by ``scan_en`` and ``test_mode``, both 0 in functional
 use and both 1 for shift.
 
+In functional mode the setup paths from ``scan_in`` are false
+(``pge_top.func.sdc``): with ``scan_en`` at 0 every scan flop takes its D
+input, and ``scripts/scan_in_proof`` shows on the final netlists of both
+levels that no register's next state and no output then depends on
+``scan_in`` (``make scan-in-proof``). Their hold stays checked, and shift
+mode times them on ``scan_clk``. The exception holds only while
+``scan_en`` is 0 in functional use.
+
 4 Reset
 =======
 
@@ -135,8 +143,9 @@ the slice's own worst drop. The report fails when an input is missing or
 cannot be read, and when any slice is over 3%.
 
 The figures at 1.25 times peak below come from the full sign-off runs of
-the top of run r21 and the slice of run r19b (``make ir-report``). The top's
-run counts 211.2 mW at peak, of which each slice is 34.8 mW. They rest on
+the top of run r24 and the slice of run r19b (``make ir-report``; run r21
+gave the same sums within 0.001 points). The top's run counts 211.2 mW at
+peak, of which each slice is 34.8 mW. They rest on
 abstract SRAM models with a typical-only view, so they are estimates.
 
 .. list-table::
@@ -162,7 +171,7 @@ abstract SRAM models with a typical-only view, so they are estimates.
 The limit is met at every slice. The top's worst VDD drop lies at the supply
 pins of ``u_slice1`` and its worst VSS drop at the north edge of the spine.
 The map below shows the top's drop around the depopulated bump and the bank
-columns at 1.25 times peak (run r20; run r21 reads the same drops).
+columns at 1.25 times peak (run r20; runs r21 and r24 read the same drops).
 
 .. image:: images/pge_top_ir.png
    :width: 100%

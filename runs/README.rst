@@ -427,3 +427,43 @@ means that the stage did not produce the figure.
      - 4 after the eco stage's route, one a short to VDD
      - 1 hold buffer in the eco stage, 17 delay cells taken out
      - :doc:`r21_top_eco_structure`
+   * - r22
+     - top
+     - eco stage on r20's route: branch buffers moved to their leaves, scan_in chains spread, gates sized for slew, guard boxes at r21's markers; not taken to the final stage
+     - -11.0 routed (eco stage's extraction, ``scan_in[26]``)
+     - -38.4 routed
+     - +9.8 routed
+     - -
+     - 28 after the eco stage's route (guard box on ``u_slice2``'s pins)
+     - 18 delay cells taken out
+     - :doc:`r22_top_eco_clock_layers`
+   * - r23
+     - top
+     - eco stage with signal and clock nets of the first pass on M6-M7: stopped in the first detailed route (DRT-0255)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r22_top_eco_clock_layers`
+   * - r24
+     - top
+     - eco stage with the first pass's clock nets on M5-M7, final stage, full sign-off run: OPEN (routing, slack)
+     - -5.0 routed (sign-off, SS, 4 endpoints)
+     - -8.9 routed
+     - +10.1 routed (sign-off, FF)
+     - -
+     - 2 after the eco stage's route; 2 sign-off markers, LVS clean
+     - 2 hold buffers in the eco stage, 19 delay cells taken out
+     - :doc:`r22_top_eco_clock_layers`
+   * - r25
+     - top
+     - third eco pass by hand on r24's database, delay cells out down to 5 ps of hold: none came out, stopped in its route
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`r22_top_eco_clock_layers`

@@ -18,20 +18,25 @@ read on the extracted wires, two passes of repair and routing, buffers
 that drive a slew miss sized on the extracted wires, and the tracks
 beside the macros' edges guarded in the eco stage's route.
 
-The top `pge_top` is not signed off. Run r21 took r20's routed database
-through a new eco stage: a first pass that changes structure alone (clock
-repeaters, moved leaf and slew buffers, one net split at the gap between
-the west slices) and a second that repairs, each in its own session. Its
-sign-off run ends in SIGNOFF OPEN with 26 checks passed: hold is met (+2.4 ps at FF), LVS, DRC,
-IR (1.64% / 1.77%) and clock slew (55.0 ps) pass, while setup misses by
-12.5 ps on 14 endpoints (`scan_in` into `u_slice3` and `payload_ready`
-into the output stage), port skew reaches 53.1 / 56.8 / 59.3 ps at SS,
-TT and FF against 50, one pin has 0.344 ns of slew, and 4 spacing markers
-stand where wires run on the M5 track beside a slice's edge. Flat timing
-misses on the `scan_in` paths into the slices. `signoff/pending` holds
-these rows. The RTL is frozen (see below).
+The top `pge_top` is not signed off. Run r24 took r20's routed database
+through the eco stage again: the output stage's two clock branch buffers
+moved to their leaves with their clock wires routed on M5 to M7, a gate
+sized for slew, and delay cells taken out where hold no longer needs
+them. In functional mode the setup paths from `scan_in` are now false,
+with a proof on the final netlists (`scripts/scan_in_proof`). Its sign-off
+run ends in **SIGNOFF OPEN pge_top: 27 passed; open: routing, slack**
+(commit `e592836`, signoff configuration as committed here): port skew (43.5 ps at FF), clock slew
+(55.3 ps), slew, capacitance, hold (+10.1 ps at FF), LVS, DRC and IR
+(1.64% / 1.77%) pass, while setup misses by 5.0 ps on 4 endpoints
+(`payload_ready` into the output stage through a delay cell, and
+`axi_arready` into the read merge) and 2 spacing markers stand where a
+wire ends 0.061 um from a slice's edge. Flat timing misses on the top's
+port paths (-17.7 ps setup, -3.4 ps hold at `scan_out[33]`), since it
+counts the slices' registers into the mean clock arrival that the port
+budgets start from. `signoff/pending` holds these rows. The RTL is
+frozen (see below).
 
-![Routed top of run r21: four slices in the corners, the spine and channel with the reorder window's banks, the distributor and the output stage in the gaps between the slices, cells coloured by unit](doc/images/pge_top_r21_routed.png)
+![Routed top of run r24: four slices in the corners, the spine and channel with the reorder window's banks, the distributor and the output stage in the gaps between the slices, cells coloured by unit](doc/images/pge_top_r24_routed.png)
 
 ## Targets and measured results
 
@@ -51,7 +56,7 @@ an estimate.
 | slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
 | top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
 | slice utilization of free rows | 54% at placement | 53.5% placed, 58.9% routed (reported only) | r07; r19b, `scripts/check_floorplan.py --stage final` |
-| top utilization of free rows | 52% at placement | 63.5% routed (reported only) | r21, `scripts/check_floorplan.py --stage final` |
+| top utilization of free rows | 52% at placement | 63.5% routed (reported only) | r24, `scripts/check_floorplan.py --stage final` |
 | global route overflow, slice / top | none | 79 before repair (row-end straps; r17 33) / 100 before repair (r17 85), both left to the detailed router | r18 |
 | setup / hold after the clock tree, slice | 0 / 0 | +59.2 / +7.7 ps (flow's view, fitted wire estimate) | r15 |
 | setup / hold at the global route, slice | 0 / 0 | +17.2 ps / met (flow's view, global-route parasitics) | r18 |
@@ -60,18 +65,18 @@ an estimate.
 | hold buffers inserted after the clock tree, slice / top | | 748 / 47 delay cells (r17: 796 / 403); 163 / 2 more at the global route | r18 |
 | setup / hold, routed slice, sign-off | 0 / 0 | +39.2 ps (SS) / +10.1 ps (FF), both modes | r19b, full sign-off run (SIGNOFF PASS), commit `f19f15a` |
 | slew, clock slew, port skew, slice | 0.32 ns / 60 ps / 50 ps | worst 0.310 ns (SS) / 54.8 ps (TT) / 39.7 ps (SS) | r19b, full sign-off run, commit `f19f15a` |
-| setup / hold, routed top, sign-off | 0 / 0 | -12.5 ps (SS, 14 endpoints; `scan_in[26]` into `u_slice3`, `payload_ready` -9.5 ps) / +2.4 ps (FF) | r21 on the r19b slice's views, full sign-off run, commit `39b1c87` |
-| slew, clock slew, port skew, top | 0.32 ns / 60 ps / 50 ps | 0.344 ns (SS, 1 pin) / 55.0 ps (TT) / 59.3 ps (FF; 56.8 at TT, 53.1 at SS) | r21, full sign-off run, commit `39b1c87` |
-| flat timing, func setup / hold | 0 / 0 | -52.4 ps (SS) / -4.4 ps (FF); shift met | r21 with the r19b slice, `scripts/flat_timing` on the two sign-off runs |
-| detailed-route violations left, slice / top | 0 | none at sign-off's routing check (the router reports 1 at the keep-out's edge with no wire under it) / 4 after the eco stage's route, 4 spacing markers at sign-off | r19b / r21 |
+| setup / hold, routed top, sign-off | 0 / 0 | -5.0 ps (SS, 4 endpoints; `payload_ready` into `u_output_stage/payload_data[48]`) / +10.1 ps (FF) | r24 on the r19b slice's views, full sign-off run, commit `e592836` |
+| slew, clock slew, port skew, top | 0.32 ns / 60 ps / 50 ps | 0.3196 ns (SS, met) / 55.3 ps (TT) / 43.5 ps (FF; 43.0 at TT, 42.4 at SS) | r24, full sign-off run, commit `e592836` |
+| flat timing, func setup / hold | 0 / 0 | -17.7 ps (SS, `payload_ready`) / -3.4 ps (FF, `scan_out[33]`); shift met | r24 with the r19b slice, `scripts/flat_timing` on the two sign-off runs |
+| detailed-route violations left, slice / top | 0 | none at sign-off's routing check (the router reports 1 at the keep-out's edge with no wire under it) / 2 after the eco stage's route, the same 2 spacing markers at sign-off | r19b / r24 |
 | die outline | | 345.600 x 210.600 um (72,783 um2) | r07 |
-| SLVT share of cells, slice / top | at most 28% | 4.9% (r19b) / 4.0% (r21) routed | `scripts/slvt_share` |
-| static IR drop, top VDD / VSS | 2.0% | 1.64% / 1.77% (estimate) | r21, full sign-off run, commit `39b1c87` |
-| IR drop at 1.25 times peak, top plus slice at each slice | 3% | VDD 2.11% to 2.39%, VSS 2.07% to 2.37% (estimate) | r21 top and r19b slice, `make ir-report` |
+| SLVT share of cells, slice / top | at most 28% | 4.9% (r19b) / 4.0% (r24) routed | `scripts/slvt_share` |
+| static IR drop, top VDD / VSS | 2.0% | 1.64% / 1.77% (estimate) | r24, full sign-off run, commit `e592836` |
+| IR drop at 1.25 times peak, top plus slice at each slice | 3% | VDD 2.11% to 2.39%, VSS 2.07% to 2.37% (estimate) | r24 top and r19b slice, `make ir-report` |
 | static IR drop, slice VDD / VSS | 0.4% | 0.28% / 0.32% (estimate) | r19b, full sign-off run, commit `f19f15a` |
-| scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r19b slice and r21 top netlists, `make netsim` |
+| scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r19b slice and r24 top netlists, `make netsim` |
 | DRC, LVS, slice | clean | DRC: clean; LVS: clean | r19b, full sign-off run, commit `f19f15a` |
-| DRC, LVS, top | clean | DRC: clean; LVS: clean | r21, full sign-off run, commit `39b1c87` |
+| DRC, LVS, top | clean | DRC: clean; LVS: clean | r24, full sign-off run, commit `e592836` |
 
 ## Use
 
@@ -134,50 +139,53 @@ RTL, so `make flow-LEVEL-STAGE` now rebuilds both levels from synthesis.
 
 ## Open
 
-Every miss of the top's sign-off run (r21) stands in `signoff/pending`
+Every miss of the top's sign-off run (r24) stands in `signoff/pending`
 with its figure and cause; the slice has none. Records are in `runs/`.
 
-- Top port skew: the output stage's 271 port registers lie in the gap
-  between the east slices, 130 um of M4 and M5 from
-  `clkbuf_2_2_0_clk_regs`, and come 21 to 59 ps after the mean of all
-  registers at FF. Four eco attempts on the routed database did not close
-  it: register moves three to a leaf (r19), a late leaf's buffer moved up
-  (r19 trial), port leaves two levels up (r20 trial) and repeaters midway
-  on the long clock wires (r21), which left the branch unchanged at FF,
-  since the wire to the repeater alone took 42 ps, and made it 10 ps later
-  at SS. The best figures are r20's (42.9 / 51.8 / 59.3 ps). The branch's
-  two repeaters stood next to the tree's buffers, 60 to 65 um from their
-  leaves: moved to their sinks on a copy of r21's route (trial r21-t1,
-  not signed off), the output stage came to 38.7 ps at SS and 41.4 ps at
-  FF, and setup lost 10.5 ps. That move, with the delay cells it frees on
-  the `payload_ready` paths, is the next run.
-- Top setup: 14 endpoints of up to 12.5 ps. The `scan_in` ports on the
-  south edge reach `u_slice3` through four repeaters over about 300 um;
-  repeaters midway on the two long nets (trial r21b) read met on the
-  placement estimate and -29.7 ps on the extracted wires. The
-  `payload_ready` paths carry delay cells for hold, since the output
-  stage's clock comes late. Flat timing reads the `scan_in` paths on
-  through the slices' shift-mode hold buffers, which the slice's view
-  does not show.
+- Top setup: 4 endpoints of up to 5.0 ps at SS. The worst,
+  `payload_ready` into `u_output_stage/payload_data[48]`, runs through an
+  HB4xp67 delay cell of 155 ps at SS that the hold repair put in while the
+  output stage's clock came late; the eco stage takes such cells out only
+  where hold keeps 10 ps through them after their delay, and this one
+  keeps 6.4 ps on its rising delay (eco stage's extraction); a third
+  pass at 5 ps (run r25) took neither of its two candidates out and was
+  stopped. The other three are `payload_data[20]` (-2.2 ps),
+  `axi_arready` into `u_read_merge/spare_line_q[15]` (-1.1 ps) and
+  `payload_data[15]` (-0.6 ps).
+- Top route: 2 spacing markers where a wire ends 0.061 um from a slice's
+  obstruction. The router spaces wires from an obstruction by the
+  minimum, 0.024 um on M4, while sign-off holds the obstruction to its
+  wide-metal spacing of 0.072 um. Three attempts: M5 guards along the
+  slices' edges (trial r21b) pushed a net onto a VDD pin; guard boxes at
+  r21's four markers (r22) blocked `u_slice2`'s pins; r24 set none, and 2
+  of r21's 4 remain (`u_scatter_crossbar/net14073` on M4 at `u_slice2`,
+  `net10288` on M6 at `u_slice3`).
+- Flat timing: -17.7 ps setup on `payload_ready` and -3.4 ps hold at
+  `scan_out[33]`, where the top's own sign-off reads -5.0 ps and met.
+  Flat timing counts the slices' registers into the mean clock arrival
+  that the port budgets start from, about 13 ps later at SS than the
+  top's own mean, so every port path in flat timing is that much
+  tighter on input setup and output hold. The `scan_in` paths into the
+  slices, -52.4 ps on r21, are false in functional mode: with `scan_en`
+  at 0 no register and no output depends on `scan_in`, which
+  `scripts/scan_in_proof` shows on the final netlists (`make
+  scan-in-proof`, pass on r24), and hold from them stays checked.
+- Top port skew is met since r24 (43.5 ps at FF): the output stage's two
+  branch buffers moved to their leaves, their new 100 um clock wires on
+  M6. Run r22 made the same move with the level's clock layers, the
+  global route put those wires on M4, and the port registers stayed 54 ps
+  late at FF; run r23 put every net of the structure pass on M6 and M7,
+  and its detailed route stopped on nets that it could not reach.
 - Top hold buffers: since the r19b slice views the slices come early at
   FF against the top, and the tree stage's hold repair inserted 1,708
   buffers (r19: 45).
-- Top route: 4 spacing markers between a slice and wires on the M5 track
-  beside its edge. Guards on those tracks (trial r21b) moved the problem
-  and left a short to VDD. The eco stage's incremental global route
-  reroutes only nets whose pins move, so a net whose guide crosses a
-  slice's corner keeps it; r21 split one such net (`net10537`), which
-  cleared r20's shorts and its LVS short.
-- Slew: one inverter, `u_distributor/_2779_` (INVx2), at 0.344 ns at SS;
-  the eco stage's slew repairs estimate its net from placement. Sized to
-  INVx4 in trial r21b, it met the limit.
 - Top channel: the distributor sits in the west channel, and about 426
   slice-port bits and the 132-bit pair stream run along it, about as many
   as its horizontal tracks. A 50% channel reserve on M2 and M3 with
   repeaters every 100 um did not converge at the global route (r13).
   The reorder window was not fenced beside its banks: the band there has
   about 4,090 um2 of free rows, of which the crossbar and window need 75%.
-- Utilization at the end: slice 58.9% (r19b), top 63.5% (r21). The
+- Utilization at the end: slice 58.9% (r19b), top 63.5% (r24). The
   targets of 54% and 52% are starting utilization and are held at
   placement; the floorplan check reports a final database's figure only.
 - The RTL does not elaborate in Icarus 13. `rtl/top/pge_slot_valid.sv`
