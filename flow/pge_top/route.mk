@@ -100,8 +100,17 @@ pge_top_DRT_SETTINGS := \
 # Output ports with under 15 ps of hold at the top get their buffer
 # swapped for a delay cell: flat timing, whose mean clock arrival counts
 # the slices' registers, read scan_out[33] at -4.4 ps on r21, met here.
+# From run r26 a third pass repairs on the second's extracted wires: the
+# delay cells on paths under 5 ps of setup slack take the smallest of
+# their family that keeps 10 ps of hold (run r24's sign-off read setup
+# -5.0 ps on payload_ready into u_output_stage/payload_data[48], through
+# an HB4xp67 of 155 ps at SS with 63.4 ps of hold through it; a test on
+# r24's database made it HB1xp67, setup +50.9 ps and hold +37.3 ps), and
+# its detailed route holds wires to the slices' obstructions at the
+# wide-metal spacing that sign-off checks (r24: two wire ends 0.061 um
+# from a slice, where the router holds the minimum, 0.024 um on M4).
 pge_top_ECO_SETTINGS := \
-    PGE_ECO_PASSES=2 \
+    PGE_ECO_PASSES=3 \
     PGE_ECO_PASS_SESSIONS=1 \
     PGE_ECO_FIRST_PASS=structure \
     PGE_ECO_CLOCK_REPEATERS=40/40 \
@@ -109,6 +118,8 @@ pge_top_ECO_SETTINGS := \
     PGE_ECO_SLEW_MOVES=5 \
     PGE_ECO_SPLITS=u_output_stage/net10537@151.0,105.0 \
     PGE_ECO_DELAY_CELL_MARGIN=10 \
+    PGE_ECO_DELAY_DOWNSIZE_P3=5/10 \
+    PGE_ECO_OBS_WIDTH_P3=pge_slice/0.1 \
     PGE_ECO_CLOCK_MOVES=wire12195,wire12194 \
     PGE_ECO_RESPACE='scan_in[26],scan_in[24]' \
     PGE_ECO_SLEW_GATES=1 \

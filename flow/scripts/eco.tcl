@@ -761,6 +761,78 @@ proc eco_port_hold_cells {margin cells} {
     puts "eco: $swapped output port drivers swapped for delay cells, $short ports left under $margin ps of hold"
 }
 
+# Delay cells (HB1xp67 to HB4xp67) on paths of under slack_ps of setup
+# slack take the smallest of the family that keeps margin_ps of hold
+# through them, one cell at a time, each judged on the timing with the
+# ones before it. On run r24's top u_output_stage/hold15234 (HB4xp67,
+# 155 ps at SS) kept 63.4 ps of hold through it with 57.0 ps of delay at
+# FF on the eco stage's extraction, too little to take it out at a 10 ps
+# margin, and sign-off read its payload_ready path at -5.0 ps.
+proc eco_delay_cell_downsize {slack_ps margin_ps} {
+    set family {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+    set candidates [dict create]
+    foreach path_end [find_timing_paths -path_delay max -slack_max $slack_ps \
+                          -group_path_count 5000 -endpoint_path_count 1] {
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            if {[string match HB* [get_property $cell ref_name]]} {
+                dict set candidates [get_full_name $cell] 1
+            }
+        }
+    }
+    set resized 0
+    foreach name [dict keys $candidates] {
+        set cell [get_cells $name]
+        set original [get_property $cell ref_name]
+        set out [get_pins -of_objects $cell -filter "direction==output"]
+        set setup_before [get_property $out slack_max]
+        set hold_before [get_property $out slack_min]
+        set chosen {}
+        foreach candidate $family {
+            if {$candidate eq $original} break
+            replace_cell $cell $candidate
+            if {[get_property $out slack_min] >= $margin_ps} {
+                set chosen $candidate
+                break
+            }
+        }
+        if {$chosen eq {}} {
+            replace_cell $cell $original
+            continue
+        }
+        incr resized
+        puts [format "eco: delay cell %s %s to %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" $name $original $chosen \
+                  $setup_before [get_property $out slack_max] $hold_before [get_property $out slack_min]]
+    }
+    puts "eco: $resized of [dict size $candidates] delay cells on paths under $slack_ps ps of setup made smaller"
+}
+
+# The slices' obstructions on the routing layers take a design-rule width
+# for the detailed route, so that the router spaces wires from them as
+# from wide metal (0.072 um on M4 to M6), as sign-off's routing check
+# does; the router otherwise holds them to the minimum spacing (0.024 um
+# on M4), and run r24 kept two wire ends 0.061 um from a slice. The
+# width goes back to none after the route. Returns the boxes changed.
+proc eco_slice_obstruction_width {master_name width_um} {
+    set db [ord::get_db]
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    set width [expr {round($width_um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+        $box setDesignRuleWidth $width
+        lappend boxes $box
+    }
+    puts "eco: [llength $boxes] obstructions of $master_name on routing layers given a design-rule width of $width_um um"
+    return $boxes
+}
+
 # Gates that drive a pin over the slew limit on the extracted wires are
 # sized to at least twice their drive in their own family and threshold
 # voltage. On run r21's top u_distributor/_2779_ (INVx2) stayed over the
@@ -1354,6 +1426,10 @@ for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
             if {[info exists ::env(PGE_ECO_DELAY_CELL_MARGIN)]} {
                 eco_unneeded_delay_cells $::env(PGE_ECO_DELAY_CELL_MARGIN)
             }
+            # PGE_ECO_DELAY_DOWNSIZE_P<pass> = SLACK/MARGIN (ps)
+            if {[info exists ::env(PGE_ECO_DELAY_DOWNSIZE_P$pass)]} {
+                eco_delay_cell_downsize {*}[split [set ::env(PGE_ECO_DELAY_DOWNSIZE_P$pass)] /]
+            }
             eco_repair_setup
 
             if {[catch {pge_repair_hold} message]} {
@@ -1457,6 +1533,11 @@ for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
         }
         if {[info exists ::env(PGE_ECO_GUARD_BOXES)]} {
             lappend guards {*}[eco_guard_boxes $::env(PGE_ECO_GUARD_BOXES)]
+        }
+        # PGE_ECO_OBS_WIDTH_P<pass> = MASTER/WIDTH (um)
+        set wide_boxes {}
+        if {[info exists ::env(PGE_ECO_OBS_WIDTH_P$pass)]} {
+            set wide_boxes [eco_slice_obstruction_width {*}[split [set ::env(PGE_ECO_OBS_WIDTH_P$pass)] /]]
         }
 
         # =================================================================
@@ -1618,6 +1699,9 @@ for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
 
         foreach guard $guards {
             odb::dbObstruction_destroy $guard
+        }
+        foreach box $wide_boxes {
+            $box setDesignRuleWidth -1
         }
 
         # Violations of the detailed route stage between nets never routed here
