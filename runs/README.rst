@@ -467,3 +467,13 @@ means that the stage did not produce the figure.
      - -
      - -
      - :doc:`r22_top_eco_clock_layers`
+   * - r26
+     - top
+     - third eco pass on r24's database (delay cells made smaller, slices' obstructions at wide-metal spacing in the route), final stage, full sign-off run: FAIL on levels (the slice's GDS written again), OPEN (routing, slack)
+     - -4.0 routed (sign-off, SS, 10 endpoints)
+     - -20.0 routed
+     - +10.1 routed (sign-off, FF)
+     - -
+     - 2 after the eco stage's route; the same 2 sign-off markers
+     - 9 delay cells made smaller (HB4xp67 to HB1xp67)
+     - :doc:`r22_top_eco_clock_layers`

@@ -233,8 +233,94 @@ times on RSZ-0074 (``u_read_merge/_175_``, a net whose global route did
 not reach all of its pins) and changed 5 cells. The run was stopped in
 its detailed route, its settings were taken out again, and r24 stands.
 
+Run r26: a third pass
+=====================
+
+Two steps of the eco stage, switched on for a third pass alone
+(``PGE_ECO_PASSES=3``, ``PGE_ECO_DELAY_DOWNSIZE_P3=5/10``,
+``PGE_ECO_OBS_WIDTH_P3=pge_slice/0.1``), so that passes 1 and 2 stay
+r24's:
+
+* ``eco_delay_cell_downsize``: a delay cell (HB1xp67 to HB4xp67) on a
+  path of under 5 ps of setup slack takes the smallest of its family that
+  keeps 10 ps of hold through it. A test on r24's database with its
+  extraction changed nine HB4xp67 into HB1xp67, among them
+  ``u_output_stage/hold15234`` (setup on its path -4.1 to +85.3 ps, hold
+  63.4 to 37.3 ps), and left ``u_slice3/scan_in[2]`` (flow constraints
+  only) as the one failing endpoint.
+* ``eco_slice_obstruction_width``: for the detailed route, the slice's
+  obstructions on the routing layers get a design-rule width of 0.1 um,
+  so that the router spaces wires from them as from wide metal, as
+  sign-off does; the width goes back to none after the route.
+
+The pass ran by hand in the stage's own mechanism for later passes
+(``PGE_ECO_FIRST=3`` and ``PGE_ECO_INPUT`` on a copy of r24's
+``5_route.odb``, which is the database that r24's second pass hands on),
+so a ``make`` from scratch runs the same three passes; the stage key was
+then set to the new settings. The pass made the nine cells smaller,
+found no other repair, and routed 27 nets: 107, 13, 2, 2, 2, 2, 2
+violations, the two left being the same wire ends beside ``u_slice2``
+and ``u_slice3``, which the router now reported on its own but did not
+clear; why it could not was not read. Its extraction
+read setup -10.6 ps (``u_slice3/scan_in[2]``, flow constraints only),
+hold +8.6 ps, no slew miss.
+
+A ``make flow-top-final`` started before the slice's stage keys had been
+set to the new ``eco.tcl`` ran the slice's eco stage, whose first step
+removed the slice's ``5_4_*`` and ``6_*`` files, and was stopped within
+seconds; the slice's ``5_route.odb`` was untouched. The slice's final
+stage and views were then made again from it: the new ``6_final.v``
+equals its sign-off folder's netlist, and the four view files have the
+same SHA-256 as the top's floorplan key records. A second start, with
+the top's eco key not yet set, ran the top's eco stage for some seconds
+and removed r24's ``6_*`` files; ``5_route.odb`` (r26's) was untouched.
+
+The final stage followed, and the sign-off run ends in **SIGNOFF FAIL
+pge_top: 26 passed; failed: levels; open: routing, slack**
+(commit ``eecb33b``, kept in a copy outside the build). The levels check
+failed because no run of the slice's own has judged the slice's GDS
+since it was written again; its power figure (72.1 mW) then leaves the
+four slices out. Everything else reads as r24, except setup:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r24
+     - r26
+   * - setup, SS
+     - -5.0 ps, 4 endpoints, TNS -8.9 ps
+     - -4.0 ps, 10 endpoints, TNS -20.0 ps (``axi_arready`` into
+       ``u_read_merge/address_line_q[4]`` -4.0, ``[11]`` -3.4,
+       ``axi_arid[1]`` -2.9; ``payload_ready`` into
+       ``u_output_stage/queue_data_q[176]`` -2.6, ``[133]`` -1.8)
+   * - hold, FF
+     - +10.1 ps
+     - +10.1 ps
+   * - port skew SS / TT / FF
+     - 42.4 / 43.0 / 43.5 ps
+     - 42.4 / 43.0 / 43.5 ps
+   * - routing markers
+     - 2
+     - the same 2
+
+The ``payload_ready`` path into ``payload_data[48]`` is met now, but the
+route of the third pass moved other port paths into the miss, so r26
+gains nothing that counts: the worst slack improved by 1 ps and the
+failing endpoints went from 4 to 10. ``make netsim`` passes on r26's
+netlists (scan, reset, BIST 29 of 29). Flat timing and the scan_in proof
+were not run on r26, and ``runs/signoff.csv`` keeps r24's recorded
+figures, since r26's run is not a whole one. The figures of the README
+remain r24's; the stage's settings in the repository are r26's, so a
+``make`` from scratch builds r26, whose top sign-off needs the slice's
+own run on its GDS first.
+
 Next
 ====
+
+* Run the slice's sign-off on its GDS as written again, then the top's,
+  to judge r26 as a whole; or take the third pass out again, which gives
+  r24 back from a ``make`` of the eco stage (about 70 minutes).
 
 * Setup on ``payload_ready``: size the delay cells on near-failing setup
   paths down (HB4xp67 to HB3 or HB2) where hold keeps its margin, rather

@@ -33,8 +33,14 @@ run ends in **SIGNOFF OPEN pge_top: 27 passed; open: routing, slack**
 wire ends 0.061 um from a slice's edge. Flat timing misses on the top's
 port paths (-17.7 ps setup, -3.4 ps hold at `scan_out[33]`), since it
 counts the slices' registers into the mean clock arrival that the port
-budgets start from. `signoff/pending` holds these rows. The RTL is
-frozen (see below).
+budgets start from. `signoff/pending` holds these rows. The eco stage's
+settings in this repository are those of run r26, a third pass on r24's
+database that made nine delay cells smaller: its sign-off run read setup
+-4.0 ps on 10 endpoints (the `payload_ready` path met, other port paths
+into the miss) and failed the levels check, because the slice's GDS had
+been written again from its unchanged routed database after an aborted
+`make` removed it, and no slice run had judged the new file; the figures
+below stay r24's. The RTL is frozen (see below).
 
 ![Routed top of run r24: four slices in the corners, the spine and channel with the reorder window's banks, the distributor and the output stage in the gaps between the slices, cells coloured by unit](doc/images/pge_top_r24_routed.png)
 
