@@ -108,10 +108,11 @@ project's own checks on their bad inputs (each must fail). Other targets:
 | `make flow-slice-place`, `make flow-top-place` | each level through detailed placement, under `build/flow/` |
 | `make early` | constraint checks of both levels before routing |
 | `make check-floorplan` | the placed slice against the floorplan and scan targets |
-| `make own-check-cases` | the floorplan check, SLVT share, netlist simulations and flat timing on their bad inputs |
+| `make own-check-cases` | the floorplan check, SLVT share, netlist simulations, flat timing, IR report and scan_in proof on their bad inputs |
 | `make flow-LEVEL-STAGE` | a level (`slice`, `top`) through a stage (`synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `final`) |
-| `make signoff` | both levels to GDS, the sign-off command at each level, then `make netsim`, flat timing, floorplan check and SLVT share on the final databases (hours, outside CI) |
+| `make signoff` | both levels to GDS, the sign-off command at each level, then `make netsim`, flat timing, the scan_in proof, floorplan check and SLVT share on the final databases (hours, outside CI) |
 | `make netsim` | scan shift through every chain, four-state reset and BIST over all 28 macros on the final netlists |
+| `make scan-in-proof` | the proof behind func mode's false path from `scan_in`: no register and no output depends on it with `scan_en` at 0, on the final netlists of both levels |
 
 Stages redo when the content of their inputs changes. `build/` may be a
 link to a cache folder.
