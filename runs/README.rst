@@ -469,7 +469,7 @@ means that the stage did not produce the figure.
      - :doc:`r22_top_eco_clock_layers`
    * - r26
      - top
-     - third eco pass on r24's database (delay cells made smaller, slices' obstructions at wide-metal spacing in the route), final stage, full sign-off run: FAIL on levels (the slice's GDS written again), OPEN (routing, slack)
+     - third eco pass on r24's database (delay cells made smaller, slices' obstructions at wide-metal spacing in the route), final stage, full sign-off run: OPEN, 27 passed (after the slice's own run passed again on its GDS)
      - -4.0 routed (sign-off, SS, 10 endpoints)
      - -20.0 routed
      - +10.1 routed (sign-off, FF)

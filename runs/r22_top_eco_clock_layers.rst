@@ -275,12 +275,16 @@ same SHA-256 as the top's floorplan key records. A second start, with
 the top's eco key not yet set, ran the top's eco stage for some seconds
 and removed r24's ``6_*`` files; ``5_route.odb`` (r26's) was untouched.
 
-The final stage followed, and the sign-off run ends in **SIGNOFF FAIL
-pge_top: 26 passed; failed: levels; open: routing, slack**
-(commit ``eecb33b``, kept in a copy outside the build). The levels check
-failed because no run of the slice's own has judged the slice's GDS
-since it was written again; its power figure (72.1 mW) then leaves the
-four slices out. Everything else reads as r24, except setup:
+The final stage followed, and the first sign-off run ended in **SIGNOFF
+FAIL pge_top: 26 passed; failed: levels; open: routing, slack**: no run
+of the slice's own had judged the slice's GDS since it was written again
+(see above), and its power figure (72.1 mW) then left the four slices
+out. The slice's sign-off run on the new GDS ends in **SIGNOFF PASS
+pge_slice: 29 passed** (``build/signoff-full/pge_slice``), and the top's
+second run (``--record``, which wrote r26's figures to
+``runs/signoff.csv``) in **SIGNOFF OPEN pge_top: 27 passed; open:
+routing, slack** (``build/signoff-full/pge_top``, commit ``eecb33b``).
+Everything reads as r24, except setup:
 
 .. list-table::
    :header-rows: 1
@@ -305,22 +309,19 @@ four slices out. Everything else reads as r24, except setup:
      - the same 2
 
 The ``payload_ready`` path into ``payload_data[48]`` is met now, but the
-route of the third pass moved other port paths into the miss, so r26
-gains nothing that counts: the worst slack improved by 1 ps and the
-failing endpoints went from 4 to 10. ``make netsim`` passes on r26's
-netlists (scan, reset, BIST 29 of 29). Flat timing and the scan_in proof
-were not run on r26, and ``runs/signoff.csv`` keeps r24's recorded
-figures, since r26's run is not a whole one. The figures of the README
-remain r24's; the stage's settings in the repository are r26's, so a
-``make`` from scratch builds r26, whose top sign-off needs the slice's
-own run on its GDS first.
+route of the third pass moved other port paths into the miss: the worst
+slack improved by 1 ps and the failing endpoints went from 4 to 10.
+``make netsim`` passes on r26's netlists (scan, reset, BIST 29 of 29).
+Flat timing and the scan_in proof were not run on r26; their figures
+above are r24's.
 
 Next
 ====
 
-* Run the slice's sign-off on its GDS as written again, then the top's,
-  to judge r26 as a whole; or take the third pass out again, which gives
-  r24 back from a ``make`` of the eco stage (about 70 minutes).
+* The port paths from ``axi_arready`` and ``payload_ready`` move in and
+  out of a few ps of miss with each route; a setup margin on the eco
+  stage's repair of port paths, judged on its own extraction, is the
+  next step, before the flat run's reference is settled.
 
 * Setup on ``payload_ready``: size the delay cells on near-failing setup
   paths down (HB4xp67 to HB3 or HB2) where hold keeps its margin, rather

@@ -33,14 +33,14 @@ run ends in **SIGNOFF OPEN pge_top: 27 passed; open: routing, slack**
 wire ends 0.061 um from a slice's edge. Flat timing misses on the top's
 port paths (-17.7 ps setup, -3.4 ps hold at `scan_out[33]`), since it
 counts the slices' registers into the mean clock arrival that the port
-budgets start from. `signoff/pending` holds these rows. The eco stage's
-settings in this repository are those of run r26, a third pass on r24's
-database that made nine delay cells smaller: its sign-off run read setup
--4.0 ps on 10 endpoints (the `payload_ready` path met, other port paths
-into the miss) and failed the levels check, because the slice's GDS had
-been written again from its unchanged routed database after an aborted
-`make` removed it, and no slice run had judged the new file; the figures
-below stay r24's. The RTL is frozen (see below).
+budgets start from. `signoff/pending` holds these rows. Run r26, whose
+eco settings this repository holds, added a third pass on r24's database
+that made nine delay cells smaller: the `payload_ready` path met, other
+port paths moved into the miss, and its sign-off run ends in
+**SIGNOFF OPEN pge_top: 27 passed; open: routing, slack** (setup -4.0 ps on 10 endpoints,
+everything else as r24), after the slice's own run passed again on its
+GDS, which had been written again from its unchanged routed database.
+The RTL is frozen (see below).
 
 ![Routed top of run r24: four slices in the corners, the spine and channel with the reorder window's banks, the distributor and the output stage in the gaps between the slices, cells coloured by unit](doc/images/pge_top_r24_routed.png)
 
@@ -71,7 +71,7 @@ an estimate.
 | hold buffers inserted after the clock tree, slice / top | | 748 / 47 delay cells (r17: 796 / 403); 163 / 2 more at the global route | r18 |
 | setup / hold, routed slice, sign-off | 0 / 0 | +39.2 ps (SS) / +10.1 ps (FF), both modes | r19b, full sign-off run (SIGNOFF PASS), commit `f19f15a` |
 | slew, clock slew, port skew, slice | 0.32 ns / 60 ps / 50 ps | worst 0.310 ns (SS) / 54.8 ps (TT) / 39.7 ps (SS) | r19b, full sign-off run, commit `f19f15a` |
-| setup / hold, routed top, sign-off | 0 / 0 | -5.0 ps (SS, 4 endpoints; `payload_ready` into `u_output_stage/payload_data[48]`) / +10.1 ps (FF) | r24 on the r19b slice's views, full sign-off run, commit `e592836` |
+| setup / hold, routed top, sign-off | 0 / 0 | -4.0 ps (SS, 10 endpoints, TNS -20.0 ps; `axi_arready` into `u_read_merge/address_line_q[4]`; r24: -5.0 ps on 4) / +10.1 ps (FF) | r26 on the r19b slice, full sign-off run, commit `eecb33b` |
 | slew, clock slew, port skew, top | 0.32 ns / 60 ps / 50 ps | 0.3196 ns (SS, met) / 55.3 ps (TT) / 43.5 ps (FF; 43.0 at TT, 42.4 at SS) | r24, full sign-off run, commit `e592836` |
 | flat timing, func setup / hold | 0 / 0 | -17.7 ps (SS, `payload_ready`) / -3.4 ps (FF, `scan_out[33]`); shift met | r24 with the r19b slice, `scripts/flat_timing` on the two sign-off runs |
 | detailed-route violations left, slice / top | 0 | none at sign-off's routing check (the router reports 1 at the keep-out's edge with no wire under it) / 2 after the eco stage's route, the same 2 spacing markers at sign-off | r19b / r24 |
@@ -146,19 +146,18 @@ RTL, so `make flow-LEVEL-STAGE` now rebuilds both levels from synthesis.
 
 ## Open
 
-Every miss of the top's sign-off run (r24) stands in `signoff/pending`
+Every miss of the top's sign-off run (r26) stands in `signoff/pending`
 with its figure and cause; the slice has none. Records are in `runs/`.
 
-- Top setup: 4 endpoints of up to 5.0 ps at SS. The worst,
-  `payload_ready` into `u_output_stage/payload_data[48]`, runs through an
-  HB4xp67 delay cell of 155 ps at SS that the hold repair put in while the
-  output stage's clock came late; the eco stage takes such cells out only
-  where hold keeps 10 ps through them after their delay, and this one
-  keeps 6.4 ps on its rising delay (eco stage's extraction); a third
-  pass at 5 ps (run r25) took neither of its two candidates out and was
-  stopped. The other three are `payload_data[20]` (-2.2 ps),
-  `axi_arready` into `u_read_merge/spare_line_q[15]` (-1.1 ps) and
-  `payload_data[15]` (-0.6 ps).
+- Top setup: 10 endpoints of up to 4.0 ps at SS (r26), port paths from
+  `axi_arready` into the read merge and from `payload_ready` into the
+  output stage. In r24 the worst, `payload_ready` into
+  `u_output_stage/payload_data[48]` (-5.0 ps of 4 endpoints), ran through
+  an HB4xp67 delay cell of 155 ps at SS that the hold repair put in while
+  the output stage's clock came late. r26's third eco pass made nine such
+  cells HB1xp67 where 10 ps of hold stayed, which met that path, but its
+  route moved other port paths into the miss. A third pass that took
+  delay cells out at a 5 ps margin (run r25) took none out.
 - Top route: 2 spacing markers where a wire ends 0.061 um from a slice's
   obstruction. The router spaces wires from an obstruction by the
   minimum, 0.024 um on M4, while sign-off holds the obstruction to its
