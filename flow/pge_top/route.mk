@@ -109,8 +109,33 @@ pge_top_DRT_SETTINGS := \
 # its detailed route holds wires to the slices' obstructions at the
 # wide-metal spacing that sign-off checks (r24: two wire ends 0.061 um
 # from a slice, where the router holds the minimum, 0.024 um on M4).
+# From run r27 a fourth pass repairs on the third's extracted wires. In
+# r26 the third pass's own hold repair (10 ps margin) put delay on
+# axi_arready's paths into u_read_merge after its setup repair had met
+# them, and its route took them to -4.0 ps at SS (sign-off; the same
+# paths read -3.1 ps in this stage's timer on sign-off's parasitics,
+# the rest being sign-off's clock-gate views). No pass followed. The
+# fourth repairs setup and hold with a setup margin of 5 ps, which the
+# hold repair keeps on the paths it delays. Its route guards the last M5
+# track beside the west edges of u_slice2 and u_slice3: a via from M4 or
+# M6 onto that track (x 196.032 to 196.056 um) has its landing end
+# 0.061 um from the slice's obstruction, under the wide-metal spacing of
+# 0.072 um that sign-off holds (r26's two markers, net14073 on M4 and
+# net10288 on M6), and the router, told the obstruction's wide width,
+# reported them and did not clear them in 11 iterations. The boxes stop
+# 0.036 um short of the edge, so the slices' pins, which the router
+# reaches by M5 vias on the next track inside the edge, stay open (trial
+# r21b guarded eight tracks and pushed a net onto a VDD pin), and they
+# stay out of the band from 110.16 to 111.0 um at u_slice3's south-west
+# corner, where the wires to its pins come off M5 with no marker. Their
+# design-rule width is M5's minimum, so that the next track keeps its
+# minimum spacing and not the wide-metal one.
 pge_top_ECO_SETTINGS := \
-    PGE_ECO_PASSES=3 \
+    PGE_ECO_PASSES=4 \
+    PGE_ECO_SETUP_MARGIN_P4=5 \
+    PGE_ECO_DELAY_DOWNSIZE_P4=5/10 \
+    PGE_ECO_OBS_WIDTH_P4=pge_slice/0.1 \
+    PGE_ECO_GUARD_BOXES_P4=M5:196.044:0.0:196.092:100.44:0.024,M5:196.044:111.0:196.092:210.6:0.024 \
     PGE_ECO_PASS_SESSIONS=1 \
     PGE_ECO_FIRST_PASS=structure \
     PGE_ECO_CLOCK_REPEATERS=40/40 \

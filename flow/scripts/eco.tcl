@@ -885,6 +885,9 @@ proc eco_slew_gates {} {
 # wide-metal spacing (0.072 um on M4): on run r21's top four markers
 # stood where wires ended or ran 0.037 to 0.061 um from a slice's edge.
 # A box over the tracks beside the edge there keeps the wires off them.
+# A sixth field, LAYER:X1:Y1:X2:Y2:WIDTH, gives the box a design-rule
+# width in um, so that the router spaces other wires from it as from a
+# wire of that width and not by the wide-metal spacing of its own width.
 proc eco_guard_boxes {specs} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
@@ -892,18 +895,22 @@ proc eco_guard_boxes {specs} {
     set guards {}
     foreach spec [split $specs ,] {
         set fields [split $spec :]
-        if {[llength $fields] != 5} {
-            error "eco: guard '$spec' is not LAYER:X1:Y1:X2:Y2"
+        if {[llength $fields] ni {5 6}} {
+            error "eco: guard '$spec' is not LAYER:X1:Y1:X2:Y2\[:WIDTH\]"
         }
-        lassign $fields layer x1 y1 x2 y2
+        lassign $fields layer x1 y1 x2 y2 width
         set tech_layer [$tech findLayer $layer]
         if {$tech_layer eq "NULL"} {
             error "eco: guard '$spec' names no layer"
         }
-        lappend guards [odb::dbObstruction_create $block $tech_layer \
-                            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-                            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
-        puts "eco: $layer guarded over ($x1, $y1) to ($x2, $y2) um"
+        set guard [odb::dbObstruction_create $block $tech_layer \
+                       [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                       [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+        if {$width ne ""} {
+            $guard setEffectiveWidth [expr {round($width * $dbu)}]
+        }
+        lappend guards $guard
+        puts "eco: $layer guarded over ($x1, $y1) to ($x2, $y2) um[expr {$width ne "" ? ", design-rule width $width um" : ""}]"
     }
     return $guards
 }
@@ -1430,10 +1437,23 @@ for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
             if {[info exists ::env(PGE_ECO_DELAY_DOWNSIZE_P$pass)]} {
                 eco_delay_cell_downsize {*}[split [set ::env(PGE_ECO_DELAY_DOWNSIZE_P$pass)] /]
             }
+            # PGE_ECO_SETUP_MARGIN_P<pass> = setup margin (ps) of one
+            # pass's setup and hold repairs; the hold repair keeps the
+            # setup slack of the paths that it delays above it
+            set stage_margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : ""}]
+            if {[info exists ::env(PGE_ECO_SETUP_MARGIN_P$pass)]} {
+                set ::env(SETUP_SLACK_MARGIN) [set ::env(PGE_ECO_SETUP_MARGIN_P$pass)]
+                puts "eco: pass $pass repairs with a setup margin of $::env(SETUP_SLACK_MARGIN) ps"
+            }
             eco_repair_setup
 
             if {[catch {pge_repair_hold} message]} {
                 puts "eco: hold repair stopped: $message"
+            }
+            if {$stage_margin ne ""} {
+                set ::env(SETUP_SLACK_MARGIN) $stage_margin
+            } else {
+                unset -nocomplain ::env(SETUP_SLACK_MARGIN)
             }
             eco_hold_buffers
             # PGE_ECO_PORT_HOLD = hold margin (ps) at the output ports
@@ -1533,6 +1553,10 @@ for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
         }
         if {[info exists ::env(PGE_ECO_GUARD_BOXES)]} {
             lappend guards {*}[eco_guard_boxes $::env(PGE_ECO_GUARD_BOXES)]
+        }
+        # PGE_ECO_GUARD_BOXES_P<pass>: guard boxes of one pass alone
+        if {[info exists ::env(PGE_ECO_GUARD_BOXES_P$pass)]} {
+            lappend guards {*}[eco_guard_boxes [set ::env(PGE_ECO_GUARD_BOXES_P$pass)]]
         }
         # PGE_ECO_OBS_WIDTH_P<pass> = MASTER/WIDTH (um)
         set wide_boxes {}
