@@ -130,8 +130,21 @@ pge_top_DRT_SETTINGS := \
 # corner, where the wires to its pins come off M5 with no marker. Their
 # design-rule width is M5's minimum, so that the next track keeps its
 # minimum spacing and not the wide-metal one.
+# From run r28 a fifth pass repairs the port paths against the mean clock
+# arrival that flat timing counts from (eco_flat_port_shift in eco.tcl):
+# on r27, whose top signed off, flat timing read five input paths up to
+# 6.9 ps short at SS (payload_ready into the output stage, axi_rid[5])
+# and scan_out[33]'s hold 3.4 ps short at FF, since its mean, which counts
+# the slices' registers, lay 12.8 ps (SS) and 35.6 ps (FF) after the top's.
+# Its repairs keep the fourth pass's setup margin and its route the
+# fourth pass's guards.
 pge_top_ECO_SETTINGS := \
-    PGE_ECO_PASSES=4 \
+    PGE_ECO_PASSES=5 \
+    PGE_ECO_FLAT_SHIFT_P5=12.8/35.6 \
+    PGE_ECO_SETUP_MARGIN_P5=5 \
+    PGE_ECO_DELAY_DOWNSIZE_P5=5/10 \
+    PGE_ECO_OBS_WIDTH_P5=pge_slice/0.1 \
+    PGE_ECO_GUARD_BOXES_P5=M5:196.044:0.0:196.092:100.44:0.024,M5:196.044:111.0:196.092:210.6:0.024 \
     PGE_ECO_SETUP_MARGIN_P4=5 \
     PGE_ECO_DELAY_DOWNSIZE_P4=5/10 \
     PGE_ECO_OBS_WIDTH_P4=pge_slice/0.1 \

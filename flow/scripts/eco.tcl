@@ -29,6 +29,44 @@ proc eco_constraints {} {
     set ::clock_tree_built 1
     read_sdc $::env(PGE_FLOW_DIR)/constraints/$::env(DESIGN_NAME).flow.sdc
     set_propagated_clock [all_clocks]
+    # PGE_ECO_FLAT_SHIFT_P<pass> = SETUP/HOLD (ps), read by the session
+    # of that pass
+    if {[info exists ::env(PGE_ECO_FLAT_SHIFT_P$::first_pass)]} {
+        eco_flat_port_shift {*}[split [set ::env(PGE_ECO_FLAT_SHIFT_P$::first_pass)] /]
+    }
+}
+
+# The port budgets count from the mean clock arrival at the registers.
+# Flat timing (scripts/flat_timing) counts the slices' registers into that
+# mean, and this session, which sees each slice as one cell, counts the
+# top's alone. On run r27 the flat mean came 12.8 ps after the top's at SS
+# (late arrivals) and 35.6 ps after it at FF (early arrivals), so that
+# flat timing read payload_ready into u_output_stage/payload_data[42] at
+# -6.9 ps where the top's sign-off read +5.8 ps, and scan_out[33]'s hold
+# at -3.4 ps. The inputs' maximum delays are raised by setup_ps and the
+# outputs' minimum delays lowered by hold_ps, as further constraints beside
+# the flow's (-add_delay), so that the repairs meet both means. Setup at
+# the outputs and hold at the inputs, which the later flat mean eases, keep
+# the flow's constraints. The budgets are those of pge_top.flow.sdc;
+# scan_in, whose setup paths are false in func mode, rst_n and the test
+# inputs are left out. The written 5_route.sdc keeps these constraints,
+# and only the flow's final report reads it.
+proc eco_flat_port_shift {setup_ps hold_ps} {
+    set outside [at_mean_arrival core_clk]
+    set general [expr {0.50 * [clock_period core_clk]}]
+    set count 0
+    foreach {patterns budget} [list {pair_*} 400 {payload_ready} 450 {axi_*} 550 {bist_start} $general] {
+        set ports [input_ports {*}$patterns]
+        if {[llength $ports] == 0} {
+            error "eco: no input port matches $patterns"
+        }
+        set_input_delay {*}$outside -add_delay -max [expr {$budget + $setup_ps}] $ports
+        incr count [llength $ports]
+    }
+    set outputs [all_outputs]
+    set_output_delay {*}$outside -add_delay -min [expr {-$hold_ps}] $outputs
+    puts "eco: $count inputs' maximum delays raised by $setup_ps ps and\
+          [llength $outputs] outputs' minimum delays lowered by $hold_ps ps ($outside)"
 }
 
 set results $::env(RESULTS_DIR)
@@ -717,13 +755,30 @@ proc eco_respace_chains {ports} {
 # registers; flat timing, with the slices' registers in that mean, reads
 # the outputs' hold some 8 ps tighter at FF (run r21: scan_out[33] -4.4 ps
 # flat, met at the top).
+# Worst slack at a port over its path groups: scan_out is timed on
+# core_clk and on scan_clk, and find_timing_paths gives a path for each
+# group. Before run r28 this step read the first alone, scan_clk's for
+# scan_out, which equals core_clk's under the flow's constraints but not
+# once the fifth pass lowers core_clk's minimum output delays: a test on
+# r27's database with sign-off's parasitics read scan_out[33] at -9.6 ps
+# on core_clk and +26.0 ps on scan_clk. In run r28 the hold repair
+# mended that port before this step, and a try with the first group
+# alone came out the same.
+proc eco_port_slack {port delay} {
+    set worst {}
+    foreach path [find_timing_paths -path_delay $delay -to $port -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq {} || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
 proc eco_port_hold_cells {margin cells} {
     set swapped 0
     set short 0
     foreach port [all_outputs] {
-        set path [lindex [find_timing_paths -path_delay min -to $port -group_path_count 1] 0]
-        if {$path eq ""} continue
-        set slack [get_property $path slack]
+        set slack [eco_port_slack $port min]
+        if {$slack eq {}} continue
         if {$slack >= $margin} continue
         set net [[ord::get_db_block] findBTerm [get_full_name $port]]
         set net [expr {$net eq "NULL" ? "NULL" : [$net getNet]}]
@@ -739,8 +794,8 @@ proc eco_port_hold_cells {margin cells} {
         set chosen {}
         foreach candidate $cells {
             replace_cell $cell $candidate
-            set hold [get_property [lindex [find_timing_paths -path_delay min -to $port -group_path_count 1] 0] slack]
-            set setup [get_property [lindex [find_timing_paths -path_delay max -to $port -group_path_count 1] 0] slack]
+            set hold [eco_port_slack $port min]
+            set setup [eco_port_slack $port max]
             if {$setup < 0} break
             set chosen $candidate
             if {$hold >= $margin} break
@@ -752,7 +807,7 @@ proc eco_port_hold_cells {margin cells} {
             continue
         }
         replace_cell $cell $chosen
-        set hold [get_property [lindex [find_timing_paths -path_delay min -to $port -group_path_count 1] 0] slack]
+        set hold [eco_port_slack $port min]
         if {$hold < $margin} { incr short }
         incr swapped
         puts [format "eco: %s hold %.1f to %.1f ps, %s swapped from %s to %s" [get_full_name $port] $slack $hold \
