@@ -28,7 +28,11 @@ The ports are grouped by interface below. Positions are in the block's frame,
 from its south-west corner, and give the centres of the first and last pin of
 each side. The channel spans y 100.440 to 110.160 and the spine x 149.472 to
 196.128. The budgets are counted from the mean clock arrival at the block's
-port registers, apply in both directions and hold in mode ``func``.
+port registers, apply in both directions and hold in mode ``func``. The
+block meets them against two such means: that of the top level's own
+registers, which its sign-off run counts, and that of every register
+including the slices', which flat timing across the hierarchy counts and
+which lies 12.8 ps later at SS and 35.6 ps later at FF (run r27).
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +147,8 @@ the slice's own worst drop. The report fails when an input is missing or
 cannot be read, and when any slice is over 3%.
 
 The figures at 1.25 times peak below come from the full sign-off runs of
-the top of run r24 and the slice of run r19b (``make ir-report``; run r21
-gave the same sums within 0.001 points). The top's run counts 211.2 mW at
+the top of run r28 and the slice of run r19b (``make ir-report``; runs r21
+and r24 gave the same sums within 0.001 points). The top's run counts 211.2 mW at
 peak, of which each slice is 34.8 mW. They rest on
 abstract SRAM models with a typical-only view, so they are estimates.
 
@@ -171,7 +175,8 @@ abstract SRAM models with a typical-only view, so they are estimates.
 The limit is met at every slice. The top's worst VDD drop lies at the supply
 pins of ``u_slice1`` and its worst VSS drop at the north edge of the spine.
 The map below shows the top's drop around the depopulated bump and the bank
-columns at 1.25 times peak (run r20; runs r21 and r24 read the same drops).
+columns at 1.25 times peak (run r20; runs r21, r24 and r28 read the same
+drops).
 
 .. image:: images/pge_top_ir.png
    :width: 100%
@@ -273,8 +278,9 @@ the database that it was written from only.
 
 Every timing view rests on the SRAM and register file macros' typical-only
 Liberty, which stands in at every corner with a 10% derate. Timing figures
-taken from the views are therefore estimates. The block is not signed off,
-and its open items stand in ``signoff/pending``.
+taken from the views are therefore estimates. Both levels pass their
+sign-off runs (the slice on run r19b, the top on run r28), and
+``signoff/pending`` is empty.
 
 6.2 Reports
 -----------

@@ -477,3 +477,23 @@ means that the stage did not produce the figure.
      - 2 after the eco stage's route; the same 2 sign-off markers
      - 9 delay cells made smaller (HB4xp67 to HB1xp67)
      - :doc:`r22_top_eco_clock_layers`
+   * - r27
+     - top
+     - fourth eco pass on r26's database (5 ps setup margin for its repairs, M5 guards on the last track beside ``u_slice2``'s and ``u_slice3``'s west edges), final stage, full sign-off run: **SIGNOFF PASS**, 29 passed; flat timing fails (-6.9 ps setup at SS, -3.4 ps hold at FF, port paths)
+     - +5.8 routed (sign-off, SS)
+     - 0.0 routed
+     - +9.5 routed (sign-off, FF)
+     - -
+     - 0 after the eco stage's route; none at sign-off
+     - 2 hold buffers in the eco stage, 3 delay cells made smaller
+     - :doc:`r27_top_fourth_pass`
+   * - r28
+     - top
+     - fifth eco pass on r27's database, repairing port paths against flat timing's mean clock arrival (inputs +12.8 ps, output hold +35.6 ps), final stage, full sign-off run: **SIGNOFF PASS**, 29 passed; flat timing passes
+     - +5.9 routed (sign-off, SS)
+     - 0.0 routed
+     - +10.2 routed (sign-off, FF)
+     - -
+     - 0 after the eco stage's route; none at sign-off
+     - 2 delay cells added (one at ``scan_out[33]``), 1 taken out, 4 made smaller
+     - :doc:`r27_top_fourth_pass`

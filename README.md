@@ -8,47 +8,21 @@ two per cycle. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as a
 top level, `pge_top`, holding four copies of the hardened slice `pge_slice`
 and 28 SRAM macros.
 
-![Routed slice of run r19b: SRAMs along the west and south edges, the keep-out at the north-east corner, cells coloured by unit](doc/images/pge_slice_r19b_routed.png)
+![Routed top of run r28: four slices in the corners, the spine and channel with the reorder window's banks, the distributor and the output stage in the gaps between the slices, cells coloured by unit](doc/images/pge_top_r28_routed.png)
 
-The slice `pge_slice` is signed off: its sign-off run on run r19b's final
-database ends in **SIGNOFF PASS pge_slice: 29 passed** (setup +39.2 ps at
-SS, hold +10.1 ps at FF, IR drop 0.28% / 0.32%, DRC, LVS, routing, slew
-and clocks clean). Run r19 changed only its eco stage: the constraints are
-read on the extracted wires, two passes of repair and routing, buffers
-that drive a slew miss sized on the extracted wires, and the tracks
-beside the macros' edges guarded in the eco stage's route.
-
-The top `pge_top` is not signed off. Run r24 took r20's routed database
-through the eco stage again: the output stage's two clock branch buffers
-moved to their leaves with their clock wires routed on M5 to M7, a gate
-sized for slew, and delay cells taken out where hold no longer needs
-them. In functional mode the setup paths from `scan_in` are now false,
-with a proof on the final netlists (`scripts/scan_in_proof`). Its sign-off
-run ends in **SIGNOFF OPEN pge_top: 27 passed; open: routing, slack**
-(commit `e592836`, signoff configuration as committed here): port skew (43.5 ps at FF), clock slew
-(55.3 ps), slew, capacitance, hold (+10.1 ps at FF), LVS, DRC and IR
-(1.64% / 1.77%) pass, while setup misses by 5.0 ps on 4 endpoints
-(`payload_ready` into the output stage through a delay cell, and
-`axi_arready` into the read merge) and 2 spacing markers stand where a
-wire ends 0.061 um from a slice's edge. Flat timing misses on the top's
-port paths (-17.7 ps setup, -3.4 ps hold at `scan_out[33]`), since it
-counts the slices' registers into the mean clock arrival that the port
-budgets start from. `signoff/pending` holds these rows. Run r26, whose
-eco settings this repository holds, added a third pass on r24's database
-that made nine delay cells smaller: the `payload_ready` path met, other
-port paths moved into the miss, and its sign-off run ends in
-**SIGNOFF OPEN pge_top: 27 passed; open: routing, slack** (setup -4.0 ps on 10 endpoints,
-everything else as r24), after the slice's own run passed again on its
-GDS, which had been written again from its unchanged routed database.
-The RTL is frozen (see below).
-
-![Routed top of run r24: four slices in the corners, the spine and channel with the reorder window's banks, the distributor and the output stage in the gaps between the slices, cells coloured by unit](doc/images/pge_top_r24_routed.png)
+Both levels are signed off by the machine's `signoff` command:
+**SIGNOFF PASS pge_slice: 29 passed** (run r19b; its run was repeated on
+the final GDS written again during run r26) and **SIGNOFF PASS pge_top: 29 passed** (run r28,
+commit `bec3315`, on the r19b slice). The project's own checks pass on
+the same final databases: flat timing in both modes at both corners, the
+scan_in proof, scan shift, the four-state reset run and BIST, the
+floorplan check and the SLVT share. Every timing and power figure rests on
+the SRAMs' typical-only views and is an estimate. No release has been
+made yet (see Open).
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column (records in `runs/`).
-Every timing and power figure rests on the SRAMs' typical-only views and is
-an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -62,7 +36,7 @@ an estimate.
 | slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
 | top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
 | slice utilization of free rows | 54% at placement | 53.5% placed, 58.9% routed (reported only) | r07; r19b, `scripts/check_floorplan.py --stage final` |
-| top utilization of free rows | 52% at placement | 63.5% routed (reported only) | r24, `scripts/check_floorplan.py --stage final` |
+| top utilization of free rows | 52% at placement | 63.5% routed (reported only) | r28, `scripts/check_floorplan.py --stage final` |
 | global route overflow, slice / top | none | 79 before repair (row-end straps; r17 33) / 100 before repair (r17 85), both left to the detailed router | r18 |
 | setup / hold after the clock tree, slice | 0 / 0 | +59.2 / +7.7 ps (flow's view, fitted wire estimate) | r15 |
 | setup / hold at the global route, slice | 0 / 0 | +17.2 ps / met (flow's view, global-route parasitics) | r18 |
@@ -71,18 +45,18 @@ an estimate.
 | hold buffers inserted after the clock tree, slice / top | | 748 / 47 delay cells (r17: 796 / 403); 163 / 2 more at the global route | r18 |
 | setup / hold, routed slice, sign-off | 0 / 0 | +39.2 ps (SS) / +10.1 ps (FF), both modes | r19b, full sign-off run (SIGNOFF PASS), commit `f19f15a` |
 | slew, clock slew, port skew, slice | 0.32 ns / 60 ps / 50 ps | worst 0.310 ns (SS) / 54.8 ps (TT) / 39.7 ps (SS) | r19b, full sign-off run, commit `f19f15a` |
-| setup / hold, routed top, sign-off | 0 / 0 | -4.0 ps (SS, 10 endpoints, TNS -20.0 ps; `axi_arready` into `u_read_merge/address_line_q[4]`; r24: -5.0 ps on 4) / +10.1 ps (FF) | r26 on the r19b slice, full sign-off run, commit `eecb33b` |
-| slew, clock slew, port skew, top | 0.32 ns / 60 ps / 50 ps | 0.3196 ns (SS, met) / 55.3 ps (TT) / 43.5 ps (FF; 43.0 at TT, 42.4 at SS) | r24, full sign-off run, commit `e592836` |
-| flat timing, func setup / hold | 0 / 0 | -17.7 ps (SS, `payload_ready`) / -3.4 ps (FF, `scan_out[33]`); shift met | r24 with the r19b slice, `scripts/flat_timing` on the two sign-off runs |
-| detailed-route violations left, slice / top | 0 | none at sign-off's routing check (the router reports 1 at the keep-out's edge with no wire under it) / 2 after the eco stage's route, the same 2 spacing markers at sign-off | r19b / r24 |
+| setup / hold, routed top, sign-off | 0 / 0 | +5.9 ps (SS) / +10.2 ps (FF), both modes; output hold +51.0 ps (FF) | r28 on the r19b slice, full sign-off run (SIGNOFF PASS), commit `bec3315` |
+| slew, clock slew, port skew, top | 0.32 ns / 60 ps / 50 ps | 0.3196 ns (SS) / 55.3 ps (TT) / 43.5 ps (FF; 43.0 at TT, 42.4 at SS) | r28, full sign-off run, commit `bec3315` |
+| flat timing, func setup / hold | 0 / 0 | +5.9 ps (SS) / +6.0 ps (FF, inside `u_slice3`); shift +5.4 ns / +6.0 ps | r28 with the r19b slice, `make flat-timing` on the two sign-off runs, commit `bec3315` |
+| detailed-route violations left, slice / top | 0 | none at sign-off's routing check (the router reports 1 at the keep-out's edge with no wire under it) / none (the eco stage's last route ended with 0) | r19b / r28 |
 | die outline | | 345.600 x 210.600 um (72,783 um2) | r07 |
-| SLVT share of cells, slice / top | at most 28% | 4.9% (r19b) / 4.0% (r24) routed | `scripts/slvt_share` |
-| static IR drop, top VDD / VSS | 2.0% | 1.64% / 1.77% (estimate) | r24, full sign-off run, commit `e592836` |
-| IR drop at 1.25 times peak, top plus slice at each slice | 3% | VDD 2.11% to 2.39%, VSS 2.07% to 2.37% (estimate) | r24 top and r19b slice, `make ir-report` |
+| SLVT share of cells, slice / top | at most 28% | 4.9% (r19b) / 4.0% (r28) routed | `scripts/slvt_share` |
+| static IR drop, top VDD / VSS | 2.0% | 1.64% / 1.77% (estimate) | r28, full sign-off run, commit `bec3315` |
+| IR drop at 1.25 times peak, top plus slice at each slice | 3% | VDD 2.11% to 2.39%, VSS 2.07% to 2.37% (estimate) | r28 top and r19b slice, `make ir-report` |
 | static IR drop, slice VDD / VSS | 0.4% | 0.28% / 0.32% (estimate) | r19b, full sign-off run, commit `f19f15a` |
 | scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r19b slice and r24 top netlists, `make netsim` |
 | DRC, LVS, slice | clean | DRC: clean; LVS: clean | r19b, full sign-off run, commit `f19f15a` |
-| DRC, LVS, top | clean | DRC: clean; LVS: clean | r24, full sign-off run, commit `e592836` |
+| DRC, LVS, top | clean | DRC: clean; LVS: clean | r28, full sign-off run, commit `bec3315` |
 
 ## Use
 
@@ -146,42 +120,29 @@ RTL, so `make flow-LEVEL-STAGE` now rebuilds both levels from synthesis.
 
 ## Open
 
-Every miss of the top's sign-off run (r26) stands in `signoff/pending`
-with its figure and cause; the slice has none. Records are in `runs/`.
+`signoff/pending` is empty: both levels pass their sign-off runs and the
+project's own checks pass on the final databases. Records are in `runs/`.
 
-- Top setup: 10 endpoints of up to 4.0 ps at SS (r26), port paths from
-  `axi_arready` into the read merge and from `payload_ready` into the
-  output stage. In r24 the worst, `payload_ready` into
-  `u_output_stage/payload_data[48]` (-5.0 ps of 4 endpoints), ran through
-  an HB4xp67 delay cell of 155 ps at SS that the hold repair put in while
-  the output stage's clock came late. r26's third eco pass made nine such
-  cells HB1xp67 where 10 ps of hold stayed, which met that path, but its
-  route moved other port paths into the miss. A third pass that took
-  delay cells out at a 5 ps margin (run r25) took none out.
-- Top route: 2 spacing markers where a wire ends 0.061 um from a slice's
-  obstruction. The router spaces wires from an obstruction by the
-  minimum, 0.024 um on M4, while sign-off holds the obstruction to its
-  wide-metal spacing of 0.072 um. Three attempts: M5 guards along the
-  slices' edges (trial r21b) pushed a net onto a VDD pin; guard boxes at
-  r21's four markers (r22) blocked `u_slice2`'s pins; r24 set none, and 2
-  of r21's 4 remain (`u_scatter_crossbar/net14073` on M4 at `u_slice2`,
-  `net10288` on M6 at `u_slice3`).
-- Flat timing: -17.7 ps setup on `payload_ready` and -3.4 ps hold at
-  `scan_out[33]`, where the top's own sign-off reads -5.0 ps and met.
-  Flat timing counts the slices' registers into the mean clock arrival
-  that the port budgets start from, about 13 ps later at SS than the
-  top's own mean, so every port path in flat timing is that much
-  tighter on input setup and output hold. The `scan_in` paths into the
-  slices, -52.4 ps on r21, are false in functional mode: with `scan_en`
-  at 0 no register and no output depends on `scan_in`, which
-  `scripts/scan_in_proof` shows on the final netlists (`make
-  scan-in-proof`, pass on r24), and hold from them stays checked.
-- Top port skew is met since r24 (43.5 ps at FF): the output stage's two
-  branch buffers moved to their leaves, their new 100 um clock wires on
-  M6. Run r22 made the same move with the level's clock layers, the
-  global route put those wires on M4, and the port registers stayed 54 ps
-  late at FF; run r23 put every net of the structure pass on M6 and M7,
-  and its detailed route stopped on nets that it could not reach.
+- No release. A release needs `make signoff` from a clean checkout with
+  `build/` empty, compared line by line with the table above, and that
+  run has not been taken to its end. The final databases were built in
+  stages over several runs: the slice's eco stage and the top's eco
+  passes 3 to 5 ran by hand in the stage's own mechanism for later passes
+  (`PGE_ECO_FIRST`, `PGE_ECO_INPUT`), with the stage keys then set to the
+  committed scripts and settings. Whether a clean `make` gives the same
+  databases is therefore not yet shown; the thread counts are pinned so
+  that it should.
+- Flat timing's port paths. The top's fifth eco pass repairs the port
+  paths against the mean clock arrival that flat timing counts from,
+  which includes the slices' registers: 12.8 ps later than the top's own
+  at SS and 35.6 ps at FF, numbers measured on run r27 and set in
+  `flow/pge_top/route.mk`. A top built again would need them measured
+  again. The worst flat hold, +6.0 ps at FF, lies inside `u_slice3`.
+- The eco stage times the top on the flow's constraints, in which the
+  setup path from `scan_in[26]` to `u_slice3/scan_in[2]` reads -10.6 ps;
+  func mode's false path (with its proof, `make scan-in-proof`) and shift
+  mode's 10 ns period leave it met at sign-off, and the repairs spend
+  nothing on it.
 - Top hold buffers: since the r19b slice views the slices come early at
   FF against the top, and the tree stage's hold repair inserted 1,708
   buffers (r19: 45).
@@ -191,7 +152,7 @@ with its figure and cause; the slice has none. Records are in `runs/`.
   repeaters every 100 um did not converge at the global route (r13).
   The reorder window was not fenced beside its banks: the band there has
   about 4,090 um2 of free rows, of which the crossbar and window need 75%.
-- Utilization at the end: slice 58.9% (r19b), top 63.5% (r24). The
+- Utilization at the end: slice 58.9% (r19b), top 63.5% (r28). The
   targets of 54% and 52% are starting utilization and are held at
   placement; the floorplan check reports a final database's figure only.
 - The RTL does not elaborate in Icarus 13. `rtl/top/pge_slot_valid.sv`
