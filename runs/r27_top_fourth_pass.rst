@@ -215,7 +215,11 @@ worse flat than alone (the slice keeps +10.1 ps on its own).
 Own checks on r28's final databases: flat timing pass (above), the
 scan_in proof pass (``make scan-in-proof``), the floorplan check pass
 (top 63.5%, slice 58.9% at the final stage, reported only), SLVT 4.0%
-(top) and 4.9% (slice), ``make netsim`` (see the run table).
+(top) and 4.9% (slice), ``make netsim`` pass (scan shift through the 8
+top and 32 slice chains, the four-state reset run, BIST 29 of 29
+sessions), and ``make ir-report`` pass (sums at the slices VDD 2.11% to
+2.39%, VSS 2.07% to 2.37% at 1.25 times peak, estimates; the same as
+r24's).
 
 What was not done: r28's flat shift is a pair of numbers measured on
 r27; a later top would measure them again. The eco stage's own view

@@ -54,7 +54,7 @@ Figures come from the runs named in the last column (records in `runs/`).
 | static IR drop, top VDD / VSS | 2.0% | 1.64% / 1.77% (estimate) | r28, full sign-off run, commit `bec3315` |
 | IR drop at 1.25 times peak, top plus slice at each slice | 3% | VDD 2.11% to 2.39%, VSS 2.07% to 2.37% (estimate) | r28 top and r19b slice, `make ir-report` |
 | static IR drop, slice VDD / VSS | 0.4% | 0.28% / 0.32% (estimate) | r19b, full sign-off run, commit `f19f15a` |
-| scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r19b slice and r24 top netlists, `make netsim` |
+| scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r19b slice and r28 top netlists, `make netsim` |
 | DRC, LVS, slice | clean | DRC: clean; LVS: clean | r19b, full sign-off run, commit `f19f15a` |
 | DRC, LVS, top | clean | DRC: clean; LVS: clean | r28, full sign-off run, commit `bec3315` |
 
