@@ -175,8 +175,8 @@ abstract SRAM models with a typical-only view, so they are estimates.
 The limit is met at every slice. The top's worst VDD drop lies at the supply
 pins of ``u_slice1`` and its worst VSS drop at the north edge of the spine.
 The map below shows the top's drop around the depopulated bump and the bank
-columns at 1.25 times peak (run r20; runs r21, r24 and r28 read the same
-drops).
+columns at 1.25 times peak (run r28, ``make handoff-pictures``; runs r20,
+r21 and r24 read the same drops).
 
 .. image:: images/pge_top_ir.png
    :width: 100%
