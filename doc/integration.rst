@@ -316,9 +316,10 @@ this table.
      - the pictures of section 5
 
 ``scripts/timing_excerpt`` prints a short table of the timing figures and
-the worst path of each session, for a run record. The timing target fails
-when a session does not end with its figures. Negative slack is left to the
-sign-off run and ``scripts/flat_timing``.
+the worst path of each session, for a run record; the excerpt of run r28
+is ``runs/r28_timing_excerpt.txt``. The timing target fails when a session
+does not end with its figures. Negative slack is left to the sign-off run
+and ``scripts/flat_timing``.
 
 7 Simulation
 ============
