@@ -87,9 +87,15 @@ project's own checks on their bad inputs (each must fail). Other targets:
 | `make signoff` | both levels to GDS, the sign-off command at each level, then `make netsim`, flat timing, the scan_in proof, floorplan check and SLVT share on the final databases (hours, outside CI) |
 | `make netsim` | scan shift through every chain, four-state reset and BIST over all 28 macros on the final netlists |
 | `make scan-in-proof` | the proof behind func mode's false path from `scan_in`: no register and no output depends on it with `scan_en` at 0, on the final netlists of both levels |
+| `make views` | the hand-off views of each level under `build/views/`: GDS, LEF, Liberty at three corners, netlists with and without supply pins, SPEF, SDC of both modes |
+| `make timing` | setup and hold of each level, mode and corner on the views, and flat timing across the hierarchy, under `build/timing/` (`scripts/timing_excerpt` prints the short table) |
+| `make ir-report`, `make bump-map`, `make handoff-pictures` | static drop at 1.25 times peak from the sign-off runs, the bump map against `doc/bump_map.txt`, and the bump and IR pictures |
 
 Stages redo when the content of their inputs changes. `build/` may be a
-link to a cache folder.
+link to a cache folder. The synthesized netlists carry the checkout's
+absolute path in their source attributes, so a checkout at another path
+starts from synthesis. The Matelasse-PGE Integration Notes, section 6,
+describe the hand-off views and reports.
 
 ## Documents
 
