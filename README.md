@@ -58,6 +58,94 @@ Figures come from the runs named in the last column (records in `runs/`).
 | DRC, LVS, slice | clean | DRC: clean; LVS: clean | r19b, full sign-off run, commit `f19f15a` |
 | DRC, LVS, top | clean | DRC: clean; LVS: clean | r28, full sign-off run, commit `bec3315` |
 
+## Closed
+
+- Routed timing at both levels, in both modes, at SS and FF on sign-off's
+  extracted wires: slice +39.2 ps setup and +10.1 ps hold (r19b), top
+  +5.9 ps and +10.2 ps (r28), and flat across the hierarchy +5.9 ps and
+  +6.0 ps (r28).
+- Clock quality: clock slew 54.8 ps (slice) and 55.3 ps (top) at TT
+  against 60 ps, port registers within 39.7 ps and 43.5 ps of the mean
+  against 50 ps.
+- Slew and capacitance: no pin over its limit at either level.
+- Routes: no violation left by the router at the top (the eco stage's
+  last route ended with 0) and none at sign-off's routing check at
+  either level; DRC and LVS clean at both levels.
+- IR drop: slice 0.28% / 0.32% against 0.4%, top 1.64% / 1.77% against
+  2.0%, and the sums at each slice at 1.25 times peak 2.07% to 2.39%
+  against 3% (estimates).
+- The top is built on the final slice's views (sign-off's levels check),
+  and the eco stage is a scripted stage of the flow at pinned thread
+  counts.
+- Scan shift through every chain, the four-state reset run and BIST over
+  all 28 macros on the final netlists; the scan_in proof behind func
+  mode's one false path; the floorplan check and the SLVT share.
+- Hand-off: `make views`, `make timing`, `make ir-report`, `make
+  bump-map` and `make handoff-pictures` build the views and reports of
+  the final databases (excerpt in `runs/r28_timing_excerpt.txt`).
+
+## Open
+
+`signoff/pending` is empty: both levels pass their sign-off runs and the
+project's own checks pass on the final databases. Records are in `runs/`.
+
+- No release. A release needs `make signoff` from a clean checkout with
+  `build/` empty, compared line by line with the table above, and that
+  run has not been taken to its end. The final databases were built in
+  stages over several runs: the slice's eco stage and the top's eco
+  passes 3 to 5 ran by hand in the stage's own mechanism for later passes
+  (`PGE_ECO_FIRST`, `PGE_ECO_INPUT`), with the stage keys then set to the
+  committed scripts and settings. Whether a clean `make` gives the same
+  databases is therefore not yet shown; the thread counts are pinned so
+  that it should.
+- Flat timing's port paths. The top's fifth eco pass repairs the port
+  paths against the mean clock arrival that flat timing counts from,
+  which includes the slices' registers: 12.8 ps later than the top's own
+  at SS and 35.6 ps at FF, numbers measured on run r27 and set in
+  `flow/pge_top/route.mk`. A top built again would need them measured
+  again. The worst flat hold, +6.0 ps at FF, lies inside `u_slice3`.
+- The eco stage times the top on the flow's constraints, in which the
+  setup path from `scan_in[26]` to `u_slice3/scan_in[2]` reads -10.6 ps;
+  func mode's false path (with its proof, `make scan-in-proof`) and shift
+  mode's 10 ns period leave it met at sign-off, and the repairs spend
+  nothing on it.
+- Top hold buffers: since the r19b slice views the slices come early at
+  FF against the top, and the tree stage's hold repair inserted 1,708
+  buffers (r19: 45).
+- Top channel: the distributor sits in the west channel, and about 426
+  slice-port bits and the 132-bit pair stream run along it, about as many
+  as its horizontal tracks. A 50% channel reserve on M2 and M3 with
+  repeaters every 100 um did not converge at the global route (r13).
+  The reorder window was not fenced beside its banks: the band there has
+  about 4,090 um2 of free rows, of which the crossbar and window need 75%.
+- Utilization at the end: slice 58.9% (r19b), top 63.5% (r28). The
+  targets of 54% and 52% are starting utilization and are held at
+  placement; the floorplan check reports a final database's figure only.
+- The RTL does not elaborate in Icarus 13. `rtl/top/pge_slot_valid.sv`
+  selects `quarter_valid[bank][quarter]` and `quarter_valid_q[bank][quarter]`
+  with the loop variable `bank` on the leading packed dimension, and Icarus
+  takes a variable index only on the last dimension of a packed select. No
+  simulation of the project needs it, because the testbench runs the RTL in
+  Verilator and `scripts/netsim` runs Icarus on netlists only. The
+  Matelasse-PGE Integration Notes, section 7, give the limit to users of
+  the RTL.
+- Surviving mutants. Each changes only something that the interface
+  leaves free, so no test at the ports can tell it from the design:
+  the reset synchronizer's first stage stuck at 1 (`pair_ready` and
+  `axi_rready` rise at the fourth edge after the release instead of the
+  fifth, and the interface holds them low only to the third), the
+  coalescer's stall on a hit with every slot open (the pair merges once a
+  slot is freed), the crossbar arbiter's grant order (order free), and
+  three slice control mutants that reload registers while their valid is
+  low (`pay_slot` and `pay_data` of lane 0, the coalescer's decision
+  register) or lengthen a BIST session within its 3,000-cycle bound.
+  The request credit count (three credits used instead of four) is killed
+  by the slice-port testbench `tb/pge_slice_tb.sv`, whose `credits` run
+  holds the top's request queue for 300 cycles and requires the slice to
+  hold four requests and never five. It is an extra bench of the slice's
+  sign-off configuration and does not count at a release, where the
+  top-level bench alone catches 28 of 30 and 17 of 20 slice mutants.
+
 ## Use
 
 The project needs the machine's `signoff` command (the project's sign-off,
@@ -123,65 +211,3 @@ the spine 46.656 um wide and the channel 9.720 um high.
 The r12 layouts were built from the RTL before that change (commit
 `ce36c15`). Their netlists are the same, but the flow's stage keys hash the
 RTL, so `make flow-LEVEL-STAGE` now rebuilds both levels from synthesis.
-
-## Open
-
-`signoff/pending` is empty: both levels pass their sign-off runs and the
-project's own checks pass on the final databases. Records are in `runs/`.
-
-- No release. A release needs `make signoff` from a clean checkout with
-  `build/` empty, compared line by line with the table above, and that
-  run has not been taken to its end. The final databases were built in
-  stages over several runs: the slice's eco stage and the top's eco
-  passes 3 to 5 ran by hand in the stage's own mechanism for later passes
-  (`PGE_ECO_FIRST`, `PGE_ECO_INPUT`), with the stage keys then set to the
-  committed scripts and settings. Whether a clean `make` gives the same
-  databases is therefore not yet shown; the thread counts are pinned so
-  that it should.
-- Flat timing's port paths. The top's fifth eco pass repairs the port
-  paths against the mean clock arrival that flat timing counts from,
-  which includes the slices' registers: 12.8 ps later than the top's own
-  at SS and 35.6 ps at FF, numbers measured on run r27 and set in
-  `flow/pge_top/route.mk`. A top built again would need them measured
-  again. The worst flat hold, +6.0 ps at FF, lies inside `u_slice3`.
-- The eco stage times the top on the flow's constraints, in which the
-  setup path from `scan_in[26]` to `u_slice3/scan_in[2]` reads -10.6 ps;
-  func mode's false path (with its proof, `make scan-in-proof`) and shift
-  mode's 10 ns period leave it met at sign-off, and the repairs spend
-  nothing on it.
-- Top hold buffers: since the r19b slice views the slices come early at
-  FF against the top, and the tree stage's hold repair inserted 1,708
-  buffers (r19: 45).
-- Top channel: the distributor sits in the west channel, and about 426
-  slice-port bits and the 132-bit pair stream run along it, about as many
-  as its horizontal tracks. A 50% channel reserve on M2 and M3 with
-  repeaters every 100 um did not converge at the global route (r13).
-  The reorder window was not fenced beside its banks: the band there has
-  about 4,090 um2 of free rows, of which the crossbar and window need 75%.
-- Utilization at the end: slice 58.9% (r19b), top 63.5% (r28). The
-  targets of 54% and 52% are starting utilization and are held at
-  placement; the floorplan check reports a final database's figure only.
-- The RTL does not elaborate in Icarus 13. `rtl/top/pge_slot_valid.sv`
-  selects `quarter_valid[bank][quarter]` and `quarter_valid_q[bank][quarter]`
-  with the loop variable `bank` on the leading packed dimension, and Icarus
-  takes a variable index only on the last dimension of a packed select. No
-  simulation of the project needs it, because the testbench runs the RTL in
-  Verilator and `scripts/netsim` runs Icarus on netlists only. The
-  Matelasse-PGE Integration Notes, section 7, give the limit to users of
-  the RTL.
-- Surviving mutants. Each changes only something that the interface
-  leaves free, so no test at the ports can tell it from the design:
-  the reset synchronizer's first stage stuck at 1 (`pair_ready` and
-  `axi_rready` rise at the fourth edge after the release instead of the
-  fifth, and the interface holds them low only to the third), the
-  coalescer's stall on a hit with every slot open (the pair merges once a
-  slot is freed), the crossbar arbiter's grant order (order free), and
-  three slice control mutants that reload registers while their valid is
-  low (`pay_slot` and `pay_data` of lane 0, the coalescer's decision
-  register) or lengthen a BIST session within its 3,000-cycle bound.
-  The request credit count (three credits used instead of four) is killed
-  by the slice-port testbench `tb/pge_slice_tb.sv`, whose `credits` run
-  holds the top's request queue for 300 cycles and requires the slice to
-  hold four requests and never five. It is an extra bench of the slice's
-  sign-off configuration and does not count at a release, where the
-  top-level bench alone catches 28 of 30 and 17 of 20 slice mutants.
