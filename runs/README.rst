@@ -485,7 +485,7 @@ means that the stage did not produce the figure.
      - +9.5 routed (sign-off, FF)
      - -
      - 0 after the eco stage's route; none at sign-off
-     - 2 hold buffers in the eco stage, 3 delay cells made smaller
+     - 5,443.6 um2 of cells (sign-off); 2 hold buffers in the eco stage, 3 delay cells made smaller
      - :doc:`r27_top_fourth_pass`
    * - r28
      - top
@@ -495,5 +495,5 @@ means that the stage did not produce the figure.
      - +10.2 routed (sign-off, FF)
      - -
      - 0 after the eco stage's route; none at sign-off
-     - 2 delay cells added (one at ``scan_out[33]``), 1 taken out, 4 made smaller
+     - 5,443.6 um2 of cells (sign-off); 2 delay cells added (one at ``scan_out[33]``), 1 taken out, 4 made smaller
      - :doc:`r27_top_fourth_pass`
