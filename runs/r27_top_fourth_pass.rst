@@ -225,3 +225,22 @@ What was not done: r28's flat shift is a pair of numbers measured on
 r27; a later top would measure them again. The eco stage's own view
 still reads ``scan_in[2]``'s setup path, which is false in func mode and
 met in shift mode, as failing, and its repairs spend nothing on it.
+
+Clean rebuild of the slice
+==========================
+
+A ``make signoff`` from a clean clone in another folder, with its own
+empty ``build/`` (started on commit ``faf9d27``; the clone was pulled to
+``093e5a7`` before its slice reached the eco stage, so that its eco stage
+read the committed ``eco.tcl``), at the pinned thread counts. The
+synthesized netlists carry the clone's absolute path in their source
+attributes, so its stage keys differ from this build's from the
+floorplan on; with the path replaced the netlist is the same. Its slice
+then gave the same figures at every stage (legalized HPWL 208,613.3 um,
+global-route wire length 382,445 um, detailed route 307,742 um and
+478,170 vias, eco passes +35.6 and +45.2 ps of setup and +10.1 ps of
+hold on the stage's extraction), and its final netlist and its four view
+files (LEF, Liberty at three corners) are byte for byte those of this
+build; its GDS and SPEF differ in their date stamps. The top's stages
+had not ended when this record was written, so the clean run's top and
+its sign-off runs are not compared here.
