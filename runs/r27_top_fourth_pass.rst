@@ -226,8 +226,8 @@ r27; a later top would measure them again. The eco stage's own view
 still reads ``scan_in[2]``'s setup path, which is false in func mode and
 met in shift mode, as failing, and its repairs spend nothing on it.
 
-Clean rebuild of the slice
-==========================
+Clean rebuild in a second clone
+===============================
 
 A ``make signoff`` from a clean clone in another folder, with its own
 empty ``build/`` (started on commit ``faf9d27``; the clone was pulled to
@@ -241,6 +241,18 @@ global-route wire length 382,445 um, detailed route 307,742 um and
 478,170 vias, eco passes +35.6 and +45.2 ps of setup and +10.1 ps of
 hold on the stage's extraction), and its final netlist and its four view
 files (LEF, Liberty at three corners) are byte for byte those of this
-build; its GDS and SPEF differ in their date stamps. The top's stages
-had not ended when this record was written, so the clean run's top and
-its sign-off runs are not compared here.
+build; its GDS and SPEF differ in their date stamps.
+
+Its top did not stay equal. Synthesis through the placement repair gave
+the same database (the flow's own hash of ``3_4_place_resized.odb``,
+``38131419c9b4022d85b7``, in both), but the detailed placement stage's
+mirroring step flipped 4,923 instances where this build's flipped 4,924
+(HPWL after it 370,798.4 against 370,798.5 um), and from there the
+figures part by small amounts (legalized HPWL after the tree 385,922.6
+against 385,923.5 um, global-route wire length 524,950 against
+525,194 um). The same stage run twice more from this build's
+``3_4_place_resized.odb`` in fresh work folders, with this checkout's
+scripts, flipped 4,924 both times, so the step repeats within a checkout
+and the difference follows the checkout's path; through what it does
+was not found. The clean run's top had reached its detailed route when
+this record was written, and its sign-off runs are not compared here.

@@ -95,9 +95,14 @@ project's own checks pass on the final databases. Records are in `runs/`.
   stages over several runs: the slice's eco stage and the top's eco
   passes 3 to 5 ran by hand in the stage's own mechanism for later passes
   (`PGE_ECO_FIRST`, `PGE_ECO_INPUT`), with the stage keys then set to the
-  committed scripts and settings. Whether a clean `make` gives the same
-  databases is therefore not yet shown; the thread counts are pinned so
-  that it should.
+  committed scripts and settings. A clean `make signoff` in a second
+  clone at another path reproduced the slice byte for byte (final
+  netlist and views), but its top parted from this build's at the
+  detailed placement stage's mirroring step (4,923 instances flipped
+  against 4,924), while that stage repeats exactly within this checkout.
+  A clean top built at another path therefore has figures of its own,
+  which may differ from the table's by a few picoseconds; that run had
+  not reached sign-off (record r27/r28, section on the clean rebuild).
 - Flat timing's port paths. The top's fifth eco pass repairs the port
   paths against the mean clock arrival that flat timing counts from,
   which includes the slices' registers: 12.8 ps later than the top's own
