@@ -1288,6 +1288,47 @@ proc eco_violation_count {file} {
     return $count
 }
 
+# A detailed route that stops on DRT-1231 ("Pin ... does not have access
+# point") for a pin that kept its wire is started again with that pin's
+# net left without wires, so that the router takes the net from its
+# guides. In the clean rebuild of the top (first pass) the router stopped
+# so at 40% of its first iteration on an unchanged flop's SE pin, whose
+# net the repair had not touched and whose access point the database
+# holds; the same route with that net's wire destroyed beforehand, or
+# started again in the same session after it, went on past the point.
+# The error carries only its code, so the pin is read from the router's
+# printed line. Other errors, and a pin that has no wire to destroy,
+# stop the stage as before.
+proc eco_detailed_route {drc iterations} {
+    set block [ord::get_db_block]
+    set limit [expr {[info exists ::env(PGE_ECO_ACCESS_RETRIES)] ? $::env(PGE_ECO_ACCESS_RETRIES) : 4}]
+    for {set try 0} {1} {incr try} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1} message]
+        set printed [utl::teeStringEnd]
+        if {!$failed} { return $try }
+        if {![string match "*DRT-1231*" $message] || $try >= $limit
+            || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $printed -> pin]} {
+            error $message
+        }
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        set net NULL
+        if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+            if {$iterm ne "NULL"} { set net [$iterm getNet] }
+        } else {
+            set bterm [$block findBTerm $pin]
+            if {$bterm ne "NULL"} { set net [$bterm getNet] }
+        }
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            error "eco: DRT-1231 on $pin, which has no routed net to take up again"
+        }
+        odb::dbWire_destroy [$net getWire]
+        puts "eco: the route stopped on DRT-1231 at $pin; the wire of [$net getName] destroyed and the route started again"
+    }
+}
+
 # =====================================================================
 # Timing on the routed wires
 # =====================================================================
@@ -1671,7 +1712,7 @@ for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
             set rounds 0
             set drc $reports/${tag}_drc_1.rpt
             puts "eco: [dict size $route] nets routed in a detailed route of the whole block"
-            detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1
+            eco_detailed_route $drc $iterations
             set violations [eco_violation_count $drc]
             puts "eco: the route ends with $violations violations"
         }
@@ -1756,7 +1797,7 @@ for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
                   ($neighbours over changed cells), [expr {[llength $held] / 3}] held with $shapes shapes"
 
             set drc $reports/${tag}_drc_$round.rpt
-            detailed_route -output_drc $drc -droute_end_iter $iterations -verbose 1
+            eco_detailed_route $drc $iterations
 
             foreach {net wire terms} $held {
                 $net destroySWires
