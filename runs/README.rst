@@ -497,3 +497,13 @@ means that the stage did not produce the figure.
      - 0 after the eco stage's route; none at sign-off
      - 5,443.6 um2 of cells (sign-off); 2 delay cells added (one at ``scan_out[33]``), 1 taken out, 4 made smaller
      - :doc:`r27_top_fourth_pass`
+   * - r29
+     - both
+     - clean ``make signoff`` in a second clone with its own empty ``build/`` (commits ``f60f894`` and ``4322ebb``): the slice rebuilt byte for byte, sign-off with ``--release``: **SIGNOFF PASS**, 29 passed; the top parted at detailed placement's mirroring, its eco stage's first pass stopped on DRT-1231, then after ``4322ebb`` its route stayed at 164 violations
+     - slice +39.2 routed (sign-off, SS); top -60.4 after the first eco pass (flow's constraints)
+     - top -186.8 after the first eco pass
+     - slice +10.1 routed (sign-off, FF); top -4.3 after the first eco pass
+     - -
+     - top: 13 after the route stage, 164 after the first eco pass, 139 after the second's route
+     - top route 448,531 um of wire, 466,053 vias (route stage in r28's build folder: 447,553 um, 466,261)
+     - :doc:`r29_clean_rebuild`

@@ -18,7 +18,10 @@ the same final databases: flat timing in both modes at both corners, the
 scan_in proof, scan shift, the four-state reset run and BIST, the
 floorplan check and the SLVT share. Every timing and power figure rests on
 the SRAMs' typical-only views and is an estimate. No release has been
-made yet (see Open).
+made: a clean `make signoff` (run r29, commit `4322ebb`) rebuilt the
+slice byte for byte and signed it off, but its top's eco stage did not
+converge, so the signed-off top (r28) is not yet rebuilt by `make` from
+a clean checkout (see Open).
 
 ## Targets and measured results
 
@@ -89,20 +92,27 @@ Figures come from the runs named in the last column (records in `runs/`).
 `signoff/pending` is empty: both levels pass their sign-off runs and the
 project's own checks pass on the final databases. Records are in `runs/`.
 
-- No release. A release needs `make signoff` from a clean checkout with
-  `build/` empty, compared line by line with the table above, and that
-  run has not been taken to its end. The final databases were built in
-  stages over several runs: the slice's eco stage and the top's eco
-  passes 3 to 5 ran by hand in the stage's own mechanism for later passes
-  (`PGE_ECO_FIRST`, `PGE_ECO_INPUT`), with the stage keys then set to the
-  committed scripts and settings. A clean `make signoff` in a second
-  clone at another path reproduced the slice byte for byte (final
-  netlist and views), but its top parted from this build's at the
-  detailed placement stage's mirroring step (4,923 instances flipped
-  against 4,924), while that stage repeats exactly within this checkout.
-  A clean top built at another path therefore has figures of its own,
-  which may differ from the table's by a few picoseconds; that run had
-  not reached sign-off (record r27/r28, section on the clean rebuild).
+- No release, and the top's signed-off database is not rebuilt by a
+  clean `make`. The final databases were built in stages over several
+  runs: the top's first two eco passes ran in earlier runs on earlier
+  versions of `eco.tcl`, and passes 3 to 5 ran by hand on copies of the
+  databases before them (`PGE_ECO_FIRST`, `PGE_ECO_INPUT`), with the
+  stage keys then set to the committed scripts and settings. Run r29, a
+  clean `make signoff` in a second clone with its own empty `build/`,
+  rebuilt the slice byte for byte (final netlist and views) and signed
+  it off with `--release` (29 passed). Its top parted from r28's build
+  at the detailed placement stage's mirroring step (4,923 instances
+  flipped against 4,924, a difference that follows the checkout's path;
+  cause not found). Its eco stage's first pass then stopped on a router
+  error, DRT-1231, at an unchanged flop's pin (commit `4322ebb` now
+  takes that error up by routing the pin's net again), and after the
+  fix its route stayed at 164 violations, most along `u_slice1`'s east
+  edge on the nets of the pass's split and clock repeaters, with setup
+  at -60.4 ps; the second pass's route stayed at 139. Some pass settings
+  name nets and cells of r28's lineage (`PGE_ECO_SPLITS`,
+  `PGE_ECO_CLOCK_MOVES`) and the fifth pass's flat shift was measured on
+  r27, so the five passes are not yet shown to close the top from its
+  route stage (record r29).
 - Flat timing's port paths. The top's fifth eco pass repairs the port
   paths against the mean clock arrival that flat timing counts from,
   which includes the slices' registers: 12.8 ps later than the top's own
