@@ -504,6 +504,6 @@ means that the stage did not produce the figure.
      - top -186.8 after the first eco pass
      - slice +10.1 routed (sign-off, FF); top -4.3 after the first eco pass
      - -
-     - top: 13 after the route stage, 164 after the first eco pass, 139 after the second's route
+     - top: 13 after the route stage, 164 after the first eco pass, 125 at the second pass's eleventh iteration (then killed, out of memory)
      - top route 448,531 um of wire, 466,053 vias (route stage in r28's build folder: 447,553 um, 466,261)
      - :doc:`r29_clean_rebuild`

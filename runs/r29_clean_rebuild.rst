@@ -119,8 +119,22 @@ response nets, most of them along the east edge of ``u_slice1``
 (x 146 to 152 um, y 75 to 107 um). The pass left setup at -60.4 ps
 (TNS -186.8 ps) and hold at -4.3 ps on the flow's constraints. The
 second pass (155 cells changed, 412 nets routed, 96 of them from the
-first pass's violations) went 2,466, 320, 262, 166, 143, 141, 141 and
-139.
+first pass's violations) went 2,466, 320, 262, 166, 143, 141, 141,
+139, 131, 131 and 125, and was killed by the kernel's out-of-memory
+killer in its twelfth iteration, when a diagnostic run beside it (below)
+took the machine's memory; the ``make signoff`` steps after it started
+the top's eco stage again from its first pass, and that restart was
+stopped by hand by mistake. A last restart, under the ``own-checks``
+step, was running when this record was written; no sign-off run of the
+clean top exists.
+
+A diagnostic run on a copy of the top's work folder ran the first pass
+alone at seven threads without the split and the named clock-buffer
+moves (``PGE_ECO_SPLITS`` and ``PGE_ECO_CLOCK_MOVES`` left out; 13 cells
+changed, 28 nets to route). It stopped on DRT-1231 at the same pin, took
+it up the same way, and its route went 863, 242, 212 and 178 in its
+first four iterations before it was stopped. So neither the error nor
+most of the markers come from those two settings alone.
 
 What this shows
 ===============
@@ -136,12 +150,13 @@ buffers moved to their sinks (``PGE_ECO_CLOCK_MOVES=wire12195,wire12194``)
 and the flat-timing shift of the fifth pass (12.8 / 35.6 ps, measured on
 r27). In this run those names still reach the same nets and cells, but
 the placement under them differs, and the first pass's route does not
-converge. A clean ``make`` is therefore not shown to rebuild r28's top
+converge, with those two settings or without them. A clean ``make`` is therefore not shown to rebuild r28's top
 at any path (at r28's own path its first two passes would run on the
 current ``eco.tcl``, not on the versions that made r28's lineage), and
 the committed eco stage is not yet shown to close the top from its route
 stage.
 
-Not done: the cause of the first pass's 164 markers (which change puts
-them there) was not read further, and the passes were not run again
-without the split or the clock-buffer moves.
+Not done: which of the first pass's changes puts its markers there was
+not found (the diagnostic run was stopped after four iterations), the
+cause of DRT-1231 inside the router was not found, and no pass after the
+second ran.

@@ -108,7 +108,8 @@ project's own checks pass on the final databases. Records are in `runs/`.
   takes that error up by routing the pin's net again), and after the
   fix its route stayed at 164 violations, most along `u_slice1`'s east
   edge on the nets of the pass's split and clock repeaters, with setup
-  at -60.4 ps; the second pass's route stayed at 139. Some pass settings
+  at -60.4 ps; the second pass's route was at 125 when the run was
+  killed (out of memory beside a diagnostic run). Some pass settings
   name nets and cells of r28's lineage (`PGE_ECO_SPLITS`,
   `PGE_ECO_CLOCK_MOVES`) and the fifth pass's flat shift was measured on
   r27, so the five passes are not yet shown to close the top from its
