@@ -131,7 +131,8 @@ engine.
 A beat is transferred in each cycle in which ``pair_valid`` and
 ``pair_ready`` are both high at the rising edge. ``pair_valid`` must not
 depend on ``pair_ready``. The engine may lower ``pair_ready`` in any cycle,
-and a beat offered while ``pair_ready`` is low is simply not taken.
+and a beat offered while ``pair_ready`` is low is simply not taken. The
+source may withdraw or change a beat that has not been taken.
 ``pair_ready`` is low during reset and for the first cycles after it
 (section 7).
 
@@ -182,6 +183,9 @@ ignored. Its fields are given in the table below.
      - radix shift, 4 to 26 (set base only)
    * - 103:64
      - payload column base address; bits 69:64 (address bits 5:0) are ignored
+
+Every other bit of a packet is ignored, and so are the shift and base fields
+of a flush.
 
 A flush closes the open window. A set-base packet closes the open window and
 makes the base and shift the ones of the next window. A packet whose opcode is
@@ -238,8 +242,9 @@ Windows are numbered modulo 16 from 0 after reset, in closing order.
 A window has streamed out when the output stage has decided to read the word
 holding its last slot. The bank read follows in the next cycle. The output
 stage holds at most four words between that decision and the payload port, so
-at the port at most ten closed windows can wait for ``payload_ready``. Outside
-these cases ``pair_ready`` is high.
+at the port at most ten closed windows can wait for ``payload_ready``. While
+``payload_ready`` is low the output stage goes on deciding reads until it holds
+four words. Outside these cases ``pair_ready`` is high.
 
 The reorder window itself never holds back acceptance.
 
@@ -266,6 +271,9 @@ Each line read is one burst of two 32-byte beats.
      - 2'b01 (INCR)
    * - ``axi_arid``
      - {slice[1:0], staging slot[4:0]}
+
+The engine has no ARLOCK, ARCACHE, ARPROT, ARQOS or ARREGION signal and no
+user signals, and the chip sets them at the NoC port.
 
 The line address of a pair is ``(base + 4 x row_id)`` with bits 5:0 cleared,
 computed in 40 bits (the sum wraps modulo 2\ :sup:`40`). The payload of the pair
@@ -323,6 +331,9 @@ pair's line has been read, without waiting for any later pair.
 * a pair whose output position is out of sequence (3.2),
 * a configuration packet with an unknown opcode or a shift outside 4 to 26,
 * an AXI response beat with SLVERR or DECERR.
+
+``status_error`` is high by the third rising edge after the transfer that sets
+it.
 
 7 Reset
 =======
@@ -529,7 +540,7 @@ In mode ``shift`` each side has 40% of the period.
    * - ``pay_valid``
      - out
      - 2
-     - a payload on each lane
+     - a payload on each lane, and a payload may leave on either lane
    * - ``pay_slot``
      - out
      - 22
@@ -558,3 +569,9 @@ In mode ``shift`` each side has 40% of the period.
 
 A slice extracts a pair of window W only when the windows before W-1 have all
 streamed out, that is when ``(W - retired) mod 16`` is 0 or 1.
+
+The slice needs no spacing between its inputs and takes each of them in any
+cycle, a pair from the first rising edge after its ``rst_n`` is sampled high.
+At every rising edge from the third after its ``rst_n`` falls until an input
+causes them, ``req_valid``, ``pay_valid``, ``drain_done`` and ``bist_done``
+are low.

@@ -323,8 +323,9 @@ are not yet stated there.
    * - 13
      - The extractor's second payload comes from another ready entry with
        the same slot and the same staging row (bit 3 of the row ID). The
-       first payload uses lane 0 and the second lane 1, each with its own
-       credit. A response beat written in the cycle blocks the read.
+       first payload uses lane 0, or lane 1 when lane 0 has no credit. A
+       second payload is sent only while both lanes hold a credit, and uses
+       lane 1. A response beat written in the cycle blocks the read.
      - payload from another row
    * - 14
      - The drainer reads the bucket SRAM only when the skid buffer count plus
