@@ -346,15 +346,18 @@ so every register is held in reset for at least four rising edges at the
 minimum length. In mode ``shift`` and with ``test_mode`` high the
 synchronizer is bypassed.
 
-The assertion reaches the port registers through the distribution
-register, so the outputs below follow ``rst_n`` by up to two rising edges.
-From the second rising edge after ``rst_n`` falls until at least the third
-rising edge after it rises:
+``pair_ready``, ``axi_arvalid``, ``axi_rready`` and ``payload_valid`` are
+low at every rising edge from the first one after ``rst_n`` falls until the
+release, so no port accepts or offers a transfer. ``bist_start`` is ignored
+from the second rising edge after the fall, and ``status_error``,
+``bist_done`` and ``bist_fail`` are low from the third.
 
-* ``pair_ready``, ``axi_arvalid``, ``axi_rready`` and ``payload_valid`` are
-  low, so no port accepts or offers a transfer;
-* ``status_error``, ``bist_done`` and ``bist_fail`` are low;
-* ``bist_start`` is ignored.
+With ``test_mode`` low, ``bist_start`` is honoured from the fourth rising edge
+after ``rst_n`` rises, and ``pair_ready`` and ``axi_rready`` are first high at
+the fifth (``pair_ready`` unless a BIST session has started). Each comes one
+edge later where the rise of ``rst_n`` meets the setup window of the
+synchronizer. The other outputs above stay low until a transfer or a BIST
+session raises them.
 
 The half of a ``payload_data`` word that ``payload_keep`` leaves out carries
 no payload, and its content is not specified.
