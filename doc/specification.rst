@@ -345,15 +345,21 @@ write register, which covers the shared word.
 
 The sustained rate is two pairs in and two payloads out per cycle whenever
 lines average four or more pairs and the memory round trip stays under 100
-cycles. A window of 1,024 pairs then takes 512 cycles to accept and, at four pairs
-per line, reads 256 lines of two beats, so the AXI R channel is busy on every
-cycle. Requests must be issued early enough that the R channel
-never idles across a window change. About 48 bursts (0.5 lines per cycle over
-96 cycles) are outstanding. The 32 staging slots of a slice carry up to
-32 / 124 = 0.26 lines per cycle, twice the mean share of 0.125. The drain,
-coalescer and extractor of a slice each run at up to one pair per cycle, also
-twice the mean share, so that an uneven split across slices does not bind
-there.
+cycles. The rate holds for random row IDs, each line going to any slice with
+equal chance, and a skewed split gives less (section 5.2). A window of 1,024
+pairs then takes 512 cycles to accept and, at four pairs per line, reads 256
+lines of two beats, so the AXI R channel is busy on every cycle. Requests
+must be issued early enough that the R channel never idles across a window
+change. About 48 bursts (0.5 lines per cycle over 96 cycles) are outstanding.
+The 32 staging slots of a slice carry up to 32 / 124 = 0.26 lines per cycle,
+twice the mean share of 0.125. The drain, coalescer and extractor of a slice
+each run at up to one pair per cycle, also twice the mean share, so that an
+uneven split across slices does not bind there.
+
+The round trip is counted from the AR handshake to the burst's first beat
+with the R channel otherwise idle. The memory sends the two beats of a burst
+back to back, bursts in request order, one beat per cycle. This is the memory
+of the testbench's sustained run.
 
 5.2 Waiting-pair queue
 ----------------------
