@@ -6,6 +6,7 @@ module pge_reset_control (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
+  output logic port_enable,
   output logic reset_n
 );
 
@@ -22,5 +23,9 @@ module pge_reset_control (
   always_ff @(posedge clk) begin
     reset_n <= rst_n_sync;
   end
+
+  // The synchronizer output clears with rst_n, two edges ahead of the
+  // registers behind reset_n, so it gates the port handshakes.
+  assign port_enable = rst_n_sync;
 
 endmodule

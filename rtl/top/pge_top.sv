@@ -54,13 +54,41 @@ module pge_top (
   // ===================================================================
 
   logic reset_n;
+  logic port_enable;
 
   pge_reset_control u_reset_control (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .reset_n   (reset_n)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .port_enable (port_enable),
+    .reset_n     (reset_n)
   );
+
+  // ===================================================================
+  // Port handshakes in reset
+  // ===================================================================
+
+  // The handshake registers clear only at the second edge after rst_n
+  // falls. Each handshake output and the input it pairs with are ANDed
+  // with the synchronizer output, which clears at once, so no port offers
+  // or completes a transfer from the fall of rst_n to the release.
+  logic unit_pair_ready;
+  logic unit_axi_arvalid;
+  logic unit_axi_rready;
+  logic unit_payload_valid;
+  logic gated_pair_valid;
+  logic gated_axi_arready;
+  logic gated_axi_rvalid;
+  logic gated_payload_ready;
+
+  assign pair_ready          = unit_pair_ready & port_enable;
+  assign axi_arvalid         = unit_axi_arvalid & port_enable;
+  assign axi_rready          = unit_axi_rready & port_enable;
+  assign payload_valid       = unit_payload_valid & port_enable;
+  assign gated_pair_valid    = pair_valid & port_enable;
+  assign gated_axi_arready   = axi_arready & port_enable;
+  assign gated_axi_rvalid    = axi_rvalid & port_enable;
+  assign gated_payload_ready = payload_ready & port_enable;
 
   // ===================================================================
   // Slice connections
@@ -114,8 +142,8 @@ module pge_top (
   pge_pair_input u_pair_input (
     .clk         (clk),
     .rst_n       (reset_n),
-    .pair_valid  (pair_valid),
-    .pair_ready  (pair_ready),
+    .pair_valid  (gated_pair_valid),
+    .pair_ready  (unit_pair_ready),
     .pair_data   (pair_data),
     .pair_keep   (pair_keep),
     .pair_cfg    (pair_cfg),
@@ -171,8 +199,8 @@ module pge_top (
     .req_line     (slice_req_line),
     .req_slot     (slice_req_slot),
     .req_credit   (slice_req_credit),
-    .axi_arvalid  (axi_arvalid),
-    .axi_arready  (axi_arready),
+    .axi_arvalid  (unit_axi_arvalid),
+    .axi_arready  (gated_axi_arready),
     .axi_araddr   (axi_araddr),
     .axi_arid     (axi_arid),
     .axi_arlen    (axi_arlen),
@@ -183,8 +211,8 @@ module pge_top (
   pge_response_fanout u_response_fanout (
     .clk            (clk),
     .rst_n          (reset_n),
-    .axi_rvalid     (axi_rvalid),
-    .axi_rready     (axi_rready),
+    .axi_rvalid     (gated_axi_rvalid),
+    .axi_rready     (unit_axi_rready),
     .axi_rdata      (axi_rdata),
     .axi_rid        (axi_rid),
     .axi_rresp      (axi_rresp),
@@ -272,8 +300,8 @@ module pge_top (
     .read_data         (read_data),
     .current_valid     (current_valid),
     .retired           (retired),
-    .payload_valid     (payload_valid),
-    .payload_ready     (payload_ready),
+    .payload_valid     (unit_payload_valid),
+    .payload_ready     (gated_payload_ready),
     .payload_data      (payload_data),
     .payload_keep      (payload_keep)
   );
