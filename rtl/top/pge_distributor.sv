@@ -23,6 +23,10 @@ module pge_distributor (
   input  logic [3:0]           drain_half,
   input  logic [3:0]           retired,
 
+  // Payloads extracted, and the slice with the most work left
+  input  logic [3:0][1:0]      extracted,
+  output logic [1:0]           heaviest_slice,
+
   // Last slot of each closed window
   output logic                 close_push,
   output logic [10:0]          close_last_slot,
@@ -248,6 +252,57 @@ module pge_distributor (
   end
 
   // ===================================================================
+  // Work left per slice
+  // ===================================================================
+
+  // Pairs of closed windows not yet extracted: the pairs held in the slice
+  // less those of the open window. A flush can close a window while the one
+  // before it still fills its bucket half, so the count reaches two halves
+  // and a waiting-pair queue, about 1,130 pairs.
+  logic [3:0][10:0] held_pairs_q;
+  logic [3:0][10:0] backlog;
+  logic [3:0]       heaviest;
+  logic [1:0]       heaviest_index;
+
+  for (genvar slice = 0; slice < 4; slice++) begin : g_held
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        held_pairs_q[slice] <= 11'd0;
+      end else begin
+        held_pairs_q[slice] <= held_pairs_q[slice] + {9'd0, beat_slice_pairs[slice]}
+                             - {10'd0, extracted[slice][0]} - {10'd0, extracted[slice][1]};
+      end
+    end
+
+    assign backlog[slice] = held_pairs_q[slice] - {2'd0, slice_pairs_q[slice]};
+  end
+
+  // Ties go to the lower index
+  always_comb begin
+    for (int slice = 0; slice < 4; slice++) begin
+      heaviest[slice] = 1'b1;
+      for (int other = 0; other < 4; other++) begin
+        if (other < slice) begin
+          heaviest[slice] = heaviest[slice] & (backlog[slice] > backlog[other]);
+        end else if (other > slice) begin
+          heaviest[slice] = heaviest[slice] & (backlog[slice] >= backlog[other]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    heaviest_index = 2'd0;
+    for (int slice = 0; slice < 4; slice++) begin
+      heaviest_index = heaviest_index | ({2{heaviest[slice]}} & 2'(slice));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    heaviest_slice <= heaviest_index;
+  end
+
+  // ===================================================================
   // Acceptance conditions
   // ===================================================================
 
@@ -425,6 +480,12 @@ module pge_distributor (
       if (close_send && dist_close_valid_q) begin
         assert (base_q == slice_close_base);
       end
+
+      // Work left never wraps below zero and stays within two halves and a queue
+      for (int slice = 0; slice < 4; slice++) begin
+        assert (backlog[slice] <= 11'd1152);
+      end
+      assert ((heaviest & (heaviest - 4'd1)) == 4'd0 && heaviest != 4'd0);
     end
   end
 `endif

@@ -14,6 +14,10 @@ module pge_read_merge (
   input  logic [3:0][4:0]  req_slot,
   output logic [3:0]       req_credit,
 
+  // Slice with the most work left, and bursts completed
+  input  logic [1:0]       heaviest_slice,
+  input  logic             burst_done,
+
   // AXI4 read address channel
   output logic             axi_arvalid,
   input  logic             axi_arready,
@@ -50,6 +54,22 @@ module pge_read_merge (
   end
 
   // ===================================================================
+  // Burst count
+  // ===================================================================
+
+  // Bursts in flight, from the grant to the last beat at the north-edge
+  // register: 102 cycles at a 99-cycle round trip, while the R channel
+  // returns one burst every two cycles, so 51 keep it busy. Every burst
+  // above that only waits in the memory, which lengthens the residence of
+  // the heaviest slice's pairs and lowers the share it can take.
+  localparam int BURST_CAP = 56;
+
+  logic [5:0] bursts_q;
+  logic       below_cap;
+
+  assign below_cap = (bursts_q < 6'(BURST_CAP));
+
+  // ===================================================================
   // Arbiter
   // ===================================================================
 
@@ -60,12 +80,19 @@ module pge_read_merge (
   logic [33:0] spare_line_q;
   logic [6:0]  spare_id_q;
   logic        issue_allowed;
-  logic [3:0]  arbiter_grant;
   logic        chosen_valid;
   logic [33:0] chosen_line;
   logic [6:0]  chosen_id;
 
-  assign issue_allowed = ~(address_valid_q & spare_valid_q) & ~bist_session;
+  assign issue_allowed = ~(address_valid_q & spare_valid_q) & ~bist_session & below_cap;
+
+  // The heaviest slice goes first, the others in round-robin order
+  logic [3:0] heaviest_request;
+  logic       heaviest_waiting;
+  logic [3:0] rotated_grant;
+
+  assign heaviest_request = head_valid & (4'd1 << heaviest_slice);
+  assign heaviest_waiting = (heaviest_request != 4'd0);
 
   pge_round_robin #(
     .WIDTH (4)
@@ -73,11 +100,11 @@ module pge_read_merge (
     .clk     (clk),
     .rst_n   (rst_n),
     .request (head_valid),
-    .advance (issue_allowed),
-    .grant   (arbiter_grant)
+    .advance (issue_allowed & ~heaviest_waiting),
+    .grant   (rotated_grant)
   );
 
-  assign grant        = arbiter_grant & {4{issue_allowed}};
+  assign grant        = (heaviest_waiting ? heaviest_request : rotated_grant) & {4{issue_allowed}};
   assign chosen_valid = (grant != 4'd0);
 
   always_comb begin
@@ -86,6 +113,14 @@ module pge_read_merge (
     for (int slice = 0; slice < 4; slice++) begin
       chosen_line = chosen_line | ({34{grant[slice]}} & head_line[slice]);
       chosen_id   = chosen_id   | ({7{grant[slice]}} & {2'(slice), head_slot[slice]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bursts_q <= 6'd0;
+    end else begin
+      bursts_q <= bursts_q + {5'd0, chosen_valid} - {5'd0, burst_done};
     end
   end
 
@@ -156,6 +191,13 @@ module pge_read_merge (
   always @(posedge clk) begin
     if (reset_seen && rst_n) begin
       assert (!(chosen_valid && address_valid_q && spare_valid_q));
+      assert (bursts_q <= 6'(BURST_CAP));
+      if (burst_done) begin
+        assert (bursts_q != 6'd0);
+      end
+      if (chosen_valid) begin
+        assert ((grant & (grant - 4'd1)) == 4'd0);
+      end
     end
   end
 `endif

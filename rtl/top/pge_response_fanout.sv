@@ -16,8 +16,9 @@ module pge_response_fanout (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic              axi_rlast,
 
-  // Error beat for the status flag
+  // Error beat for the status flag, and last beat for the burst count
   output logic              response_error,
+  output logic              burst_done,
 
   // Slice response ports
   output logic [3:0]        resp_valid,
@@ -64,6 +65,7 @@ module pge_response_fanout (
   end
 
   assign response_error = (edge_valid_q != 4'd0) & edge_error_q;
+  assign burst_done     = (edge_valid_q != 4'd0) & edge_last_q;
 
   // ===================================================================
   // Repeater register of the south slice row

@@ -119,6 +119,7 @@ module pge_top (
   logic [3:0]        slice_bist_done;
   logic [3:0]        slice_bist_fail;
   logic [3:0]        retired;
+  logic [1:0]        heaviest_slice;
   logic              bist_pulse;
 
   // ===================================================================
@@ -172,6 +173,8 @@ module pge_top (
     .drain_done         (slice_drain_done),
     .drain_half         (slice_drain_half),
     .retired            (retired),
+    .extracted          (slice_pay_valid),
+    .heaviest_slice     (heaviest_slice),
     .close_push         (close_push),
     .close_last_slot    (close_last_slot),
     .sequence_error     (sequence_error),
@@ -189,23 +192,26 @@ module pge_top (
   // ===================================================================
 
   logic response_error;
+  logic burst_done;
 
   pge_read_merge u_read_merge (
-    .clk          (clk),
-    .rst_n        (reset_n),
-    .scan_en      (scan_en),
-    .bist_session (bist_session),
-    .req_valid    (slice_req_valid),
-    .req_line     (slice_req_line),
-    .req_slot     (slice_req_slot),
-    .req_credit   (slice_req_credit),
-    .axi_arvalid  (unit_axi_arvalid),
-    .axi_arready  (gated_axi_arready),
-    .axi_araddr   (axi_araddr),
-    .axi_arid     (axi_arid),
-    .axi_arlen    (axi_arlen),
-    .axi_arsize   (axi_arsize),
-    .axi_arburst  (axi_arburst)
+    .clk            (clk),
+    .rst_n          (reset_n),
+    .scan_en        (scan_en),
+    .bist_session   (bist_session),
+    .req_valid      (slice_req_valid),
+    .req_line       (slice_req_line),
+    .req_slot       (slice_req_slot),
+    .req_credit     (slice_req_credit),
+    .heaviest_slice (heaviest_slice),
+    .burst_done     (burst_done),
+    .axi_arvalid    (unit_axi_arvalid),
+    .axi_arready    (gated_axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_arid       (axi_arid),
+    .axi_arlen      (axi_arlen),
+    .axi_arsize     (axi_arsize),
+    .axi_arburst    (axi_arburst)
   );
 
   pge_response_fanout u_response_fanout (
@@ -218,6 +224,7 @@ module pge_top (
     .axi_rresp      (axi_rresp),
     .axi_rlast      (axi_rlast),
     .response_error (response_error),
+    .burst_done     (burst_done),
     .resp_valid     (slice_resp_valid),
     .resp_slot      (slice_resp_slot),
     .resp_last      (slice_resp_last),
