@@ -14,6 +14,11 @@ const
   WAIT_MAX   : 2;
   R_DEPTH    : 1;
 
+  -- The design's cap of 56 lies between one slice's 32 slots and the 128
+  -- of all four. Three keeps that order here, so one slice can still have
+  -- both slots outstanding while the two slices together are held back.
+  BURST_CAP  : 3;
+
 type
   SliceId     : 0..SLICES-1;
   SlotId      : scalarset(SLOTS);
@@ -25,6 +30,7 @@ type
   FifoCount   : 0..SLOTS;
   RIndex      : 0..R_DEPTH-1;
   RCount      : 0..R_DEPTH;
+  BurstCount  : 0..BURST_CAP;
 
   -- Free: no line.  Pending: tag written, request waits for a credit.
   -- Sent: request has left the slice.  Half: first beat written to row 0.
@@ -91,6 +97,7 @@ var
   credit_wire  : array [SliceId] of CreditCount;
   last_grant   : SliceId;
   passed_over  : array [SliceId] of 0..SLICES;
+  bursts       : BurstCount;
   ar           : AddressRegister;
   burst        : array [SliceId] of array [SlotId] of Burst;
   r_pipe       : array [RIndex] of Beat;
@@ -132,6 +139,7 @@ begin
     end;
   end;
   last_grant := SLICES-1;
+  bursts := 0;
   ar.valid := false;
   undefine ar.slice;
   undefine ar.slot;
@@ -265,49 +273,68 @@ ruleset i : SliceId; s : SlotId do
 end;
 
 -- ---------------------------------------------------------------------
--- Top: request queues, round-robin merge, AR register
+-- Top: request queues, merge, burst count, AR register
 -- ---------------------------------------------------------------------
 
-rule "merge loads the AR register"
-  phase = Running
-  & !ar.valid
-  & exists i : SliceId do queue[i].count > 0 end
-==>
-var j : SliceId;
-    found : boolean;
-begin
-  -- round robin from the slice after the last grant
-  found := false;
-  for k : SliceId do
-    if !found & queue[(last_grant + 1 + k) % SLICES].count > 0 then
-      j := (last_grant + 1 + k) % SLICES;
-      found := true;
+-- The heaviest slice follows from pairs that the model does not hold, and
+-- it may change in any cycle, so each grant may see any slice as heaviest.
+ruleset heaviest : SliceId do
+
+  rule "merge loads the AR register"
+    phase = Running
+    & !ar.valid
+    & bursts < BURST_CAP
+    & exists i : SliceId do queue[i].count > 0 end
+  ==>
+  var j : SliceId;
+      found : boolean;
+  begin
+    -- heaviest slice first, else round robin from the slice after the
+    -- last round-robin grant
+    if queue[heaviest].count > 0 then
+      j := heaviest;
+    else
+      found := false;
+      for k : SliceId do
+        if !found & queue[(last_grant + 1 + k) % SLICES].count > 0 then
+          j := (last_grant + 1 + k) % SLICES;
+          found := true;
+        end;
+      end;
+      last_grant := j;
     end;
+
+    -- only round-robin grants count against a waiting slice
+    for k : SliceId do
+      if k != j & queue[k].count > 0 then
+        if k = heaviest then
+          error "heaviest slice with a request passed over";
+        end;
+        if j != heaviest then
+          passed_over[k] := passed_over[k] + 1;
+          assert passed_over[k] < SLICES "round robin passed a slice over twice";
+        end;
+      end;
+    end;
+    passed_over[j] := 0;
+
+    ar.valid := true;
+    ar.slice := j;
+    ar.slot := queue[j].entry[0].slot;
+    ar.line := queue[j].entry[0].line;
+    for q : QueueIndex do
+      if q + 1 < queue[j].count then
+        queue[j].entry[q] := queue[j].entry[q+1];
+      end;
+    end;
+    undefine queue[j].entry[queue[j].count - 1];
+    queue[j].count := queue[j].count - 1;
+    bursts := bursts + 1;
+
+    -- the credit goes back when the request leaves the queue
+    credit_wire[j] := credit_wire[j] + 1;
   end;
 
-  for k : SliceId do
-    if k != j & queue[k].count > 0 then
-      passed_over[k] := passed_over[k] + 1;
-      assert passed_over[k] < SLICES "round robin passed a slice over twice";
-    end;
-  end;
-  passed_over[j] := 0;
-
-  ar.valid := true;
-  ar.slice := j;
-  ar.slot := queue[j].entry[0].slot;
-  ar.line := queue[j].entry[0].line;
-  for q : QueueIndex do
-    if q + 1 < queue[j].count then
-      queue[j].entry[q] := queue[j].entry[q+1];
-    end;
-  end;
-  undefine queue[j].entry[queue[j].count - 1];
-  queue[j].count := queue[j].count - 1;
-  last_grant := j;
-
-  -- the credit goes back when the request leaves the queue
-  credit_wire[j] := credit_wire[j] + 1;
 end;
 
 -- ---------------------------------------------------------------------
@@ -390,6 +417,15 @@ begin
   -- response) and must carry the line of the slot's own request
   if r_pipe[0].line != slice[i].slot[s].tag then
     error "beat of another line written to the slot";
+  end;
+
+  -- the burst leaves the count as its last beat leaves the north-edge
+  -- register
+  if r_pipe[0].last then
+    if bursts = 0 then
+      error "last beat of a burst that was not counted";
+    end;
+    bursts := bursts - 1;
   end;
 
   for k : RIndex do
@@ -475,6 +511,26 @@ begin
   return n;
 end;
 
+function BurstsInFlight() : 0..SLICES*SLOTS+R_DEPTH+1;
+var n : 0..SLICES*SLOTS+R_DEPTH+1;
+begin
+  n := 0;
+  if ar.valid then
+    n := n + 1;
+  end;
+  for i : SliceId do for s : SlotId do
+    if burst[i][s].state != Idle then
+      n := n + 1;
+    end;
+  end end;
+  for k : RIndex do
+    if k < r_count & r_pipe[k].last then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
 invariant "one outstanding burst per slot"
   phase = Running ->
   forall i : SliceId do forall s : SlotId do
@@ -503,9 +559,18 @@ invariant "credits are conserved"
     slice[i].credits + queue[i].count + credit_wire[i] = CREDITS
   end;
 
--- Every state, after the one reset, can still finish its work.
+invariant "burst count matches bursts in flight"
+  bursts = BurstsInFlight();
+
+-- Fails the run if no state has a request held back by the cap alone.
+cover "cap holds back a request"
+  phase = Running & !ar.valid & bursts = BURST_CAP
+  & exists i : SliceId do queue[i].count > 0 end;
+
+-- Every state after the one reset, those at the cap included, can still
+-- finish its work.
 liveness "all slots drain"
-  reset_seen & phase = Running & r_count = 0 & !ar.valid
+  reset_seen & phase = Running & r_count = 0 & !ar.valid & bursts = 0
   & forall i : SliceId do forall s : SlotId do
       slice[i].slot[s].state = Free
     end end;
