@@ -44,8 +44,16 @@ a testbench case.
 Each slice opens a slot for a pair of a new line or merges the pair into the
 open slot of its line, queues the request in its own request FIFO and sends
 it to the top while it holds a credit. The top keeps one request queue per
-slice, returns a credit when the read merge takes a request out of the queue,
-and loads the AR register by round robin. The slave accepts the AR handshake,
+slice and returns a credit when the read merge takes a request out of the
+queue. The read merge loads the AR register from the heaviest slice's queue
+when it holds a request, and otherwise from the others in round-robin order.
+The round robin starts after the slice that it granted last and advances
+only on its own grants. The model holds no pairs from which to find the
+heaviest slice, so every grant may take any slice as the heaviest. Only the
+grant reads it, so this covers a heaviest slice that changes in any cycle.
+The read merge counts bursts from the grant to the last beat at the
+north-edge response register and grants none while the count is at the cap.
+The slave accepts the AR handshake,
 answers each burst with two beats (``rlast`` on the second, OKAY or SLVERR on
 each) and interleaves the beats of different IDs in any order. A register
 stage carries the beats to the slices, and each beat either advances its
@@ -86,9 +94,19 @@ The sizes of the model are given in the table below.
    * - response beats between slave and slice
      - register stages
      - 1
+   * - burst cap of the read merge
+     - 56
+     - 3
+   * - heaviest slice
+     - most pairs of closed windows not extracted
+     - any slice at each grant
    * - resets per run
      - any
      - 1
+
+The cap of 3 keeps the design's order between one slice's slots, the cap and
+all slots (32, 56 and 128). One slice can have both of its slots
+outstanding, and the cap binds only on the two slices together.
 
 2.2 Checks
 ----------
@@ -108,9 +126,44 @@ The model stops with an error on any of the following:
   (checked while no reset is in progress);
 * credits that do not add up to the initial count over the slice, the top's
   queue and the return path;
-* a slice with a waiting request that the round robin passes over twice;
+* a slice with a waiting request that is passed over while it is the
+  heaviest slice, or passed over twice by round-robin grants;
+* a burst count that differs from the bursts in the AR register, at the
+  slave and as last beats in the response register, or a last beat with no
+  burst counted;
+* a run in which no state has a request held back by the cap alone (a cover
+  property, reported at the end of the run);
 * a state, reached after the reset, from which the engine cannot return to
-  every slot free with nothing in flight (deadlock).
+  every slot free with nothing in flight and a burst count of zero
+  (deadlock). States at the cap are among them.
+
+Each of the merge's checks was broken once in a copy of the model, which is
+not kept, and run with the script of section 6. The results are given in the
+table below. These copies have no testbench case in section 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 44 16
+
+   * - copy
+     - error
+     - states
+   * - the merge keeps the slice that it last granted by priority while that
+       slice has a request
+     - heaviest slice with a request passed over (slice 0 granted while
+       slice 1 is the heaviest and waits)
+     - 925
+   * - every grant to another slice counts as a pass, as in the round robin
+       without priority
+     - round robin passed a slice over twice
+     - 10,993
+   * - reset leaves the burst count, without the count check
+     - deadlock (three grants, a reset, then two requests wait behind the
+       cap)
+     - 1,065,422
+   * - a cap of 4, equal to all slots
+     - cover not hit
+     - 2,324,854
 
 2.3 What it leaves out
 ----------------------
@@ -119,8 +172,16 @@ The model has no pair stream, windows or reorder window, and no data values.
 A beat is known by its ID, its line and ``rlast``. Its staging row follows
 from the slot state (the first beat fills row 0 and the second row 1), so the
 rows carry no state of their own. Error beats take the same path as OKAY
-beats, and the zero data that they write is not modelled. Rate, credits
-beyond one and arbitration among more than two slices are not checked.
+beats, and the zero data that they write is not modelled. Rate and credits
+beyond one are not checked.
+
+With two slices a round-robin grant happens only while the heaviest slice
+has no request, and then the other slice is the only one waiting. The
+round-robin order is therefore never exercised, and of the bound in rule 3
+only the heaviest slice's part is checked. With three slices the same script
+stopped the model at 300 s after 6.8 million states without an error. The
+register that holds a second grant behind the AR register is not modelled,
+so a grant waits until the AR register is empty.
 
 3 Coalescer Model
 =================
@@ -239,9 +300,11 @@ The address computation is a plain register stage.
 
 Writing the models required the decisions below. Each is a rule for the
 specification and the RTL, and the last column names the check that fails
-when the rule is broken (section 5). Rules 2 to 7, 15 and 16 agree with the
-Design Specification and are confirmed by the models. Rules 1 and 8 to 14
-are not yet stated there.
+when the rule is broken (section 5). Rules 2, 4 to 7, 15 and 16 agree with
+the Design Specification and are confirmed by the models. Rules 1 and 8 to
+14 are not yet stated there, and neither are the heaviest slice and the
+burst cap of rule 3, for which the Design Specification gives a plain round
+robin.
 
 .. list-table::
    :header-rows: 1
@@ -265,9 +328,15 @@ are not yet stated there.
    * - 3
      - The AR register is loaded only when it is empty or in the cycle of its
        handshake, and its address and ID are held until ``axi_arready``. The
-       round robin starts after the slice granted last, so a slice with a
-       request waiting is passed over at most three times.
-     - round robin, ownership
+       heaviest slice is granted whenever it has a request. The others are
+       granted in round-robin order, which starts after the slice granted
+       last by round robin and advances only on such a grant. A slice with a
+       request waiting is therefore never passed over while it is the
+       heaviest, and at most three times by round-robin grants. No request
+       is granted while 56 bursts are counted from the grant to the last
+       beat at the north-edge response register.
+     - heaviest slice passed over, round robin, burst count, ownership,
+       deadlock
    * - 4
      - A slot is freed only after its beat with ``rlast`` has been written
        and its last waiting pair has been read. An ID is therefore never
@@ -436,10 +505,11 @@ reports, a missing state count and a run that exceeds the limit.
 ``make model`` runs the same script. The rumur package of
 the distribution (``apt-get install rumur``, version 2025.02.02) was used.
 
-The results of ``MODEL_WORK=build/dev/model/run model/run.sh`` are given in
-the table below. The times are the verifier's own, from two runs on a
-shared machine that gave the same state counts. The coalescer model uses about three
-quarters of the limit, so any growth of it needs a cut elsewhere.
+The results of ``make model`` are given in the table below. The times are
+the verifier's own, from two runs on a shared machine that gave the same
+state counts. The coalescer model uses about two thirds of the limit, so any
+growth of it needs a cut elsewhere. The message model's cover property was
+hit in 57,344 states.
 
 .. list-table::
    :header-rows: 1
@@ -451,14 +521,14 @@ quarters of the limit, so any growth of it needs a cut elsewhere.
      - time
      - result
    * - ``pge_messages``
-     - 2,149,526
-     - 13,264,510
-     - 90 to 99 s
+     - 2,135,638
+     - 13,740,334
+     - 100 to 102 s
      - no error found
    * - ``pge_coalescer``
      - 1,370,016
      - 14,405,848
-     - 209 to 229 s
+     - 201 to 211 s
      - no error found
 
 The nine broken copies of section 5 were run with the same script on the
