@@ -16,6 +16,7 @@ module pge_tb;
   int    seed;
   real   period_ns;
   int    workload_windows;
+  int    stream_count;
   longint max_cycles;
   int    max_errors;
 
@@ -170,6 +171,14 @@ module pge_tb;
   longint window_count_before[int];
   longint window_count_after[int];
 
+  // Generator state of the sustained streams
+  logic [63:0] stream_state;
+
+  // Round trip from each burst's request to its first beat
+  longint request_cycle[128];
+  bit     first_beat_due[128];
+  longint least_round_trip;
+
   // Status causes
   bit     error_beat_seen;
 
@@ -187,6 +196,10 @@ module pge_tb;
   bit     bist_done_seen;
   longint bist_done_cycle;
   bit     bist_fail_seen;
+
+  // Sustained rate goal, and the strided run's length
+  localparam real RATE_GOAL       = 1.96;
+  localparam int  STRIDED_WINDOWS = 16;
 
   // Most closed windows seen waiting to stream out
   localparam int OUTPUT_STAGE_WORDS = 4;
@@ -249,6 +262,9 @@ module pge_tb;
     window_count_before.delete();
     window_count_after.delete();
     error_beat_seen           = 0;
+    foreach (first_beat_due[id])
+      first_beat_due[id] = 0;
+    least_round_trip          = -1;
     lines_read_since_idle.delete();
     bist_session              = 0;
     bist_done_seen            = 0;
@@ -375,6 +391,17 @@ module pge_tb;
         lines_read_since_idle[{axi_araddr[39:6], 6'd0}] = 1;
       if (axi_rvalid && axi_rready && axi_rresp[1])
         error_beat_seen = 1;
+
+      // Round trip, first beat before a new request of the same edge
+      if (axi_rvalid && axi_rready && first_beat_due[axi_rid]) begin
+        first_beat_due[axi_rid] = 0;
+        if (least_round_trip < 0 || cycle - request_cycle[axi_rid] < least_round_trip)
+          least_round_trip = cycle - request_cycle[axi_rid];
+      end
+      if (axi_arvalid && axi_arready) begin
+        request_cycle[axi_arid]  = cycle;
+        first_beat_due[axi_arid] = 1;
+      end
 
       // BIST session. No run raises bist_start at the third edge after a
       // release, where either outcome is allowed.
@@ -545,6 +572,55 @@ module pge_tb;
     push_rows(rows, keep_mode);
   endfunction
 
+  // Sustained streams draw from their own generator (SplitMix64), so that a
+  // seed gives the same streams in every build of the bench. The order of
+  // $urandom calls made at one edge by different processes is not fixed.
+  function automatic logic [31:0] stream_random();
+    logic [63:0] mix;
+    stream_state = stream_state + 64'h9E37_79B9_7F4A_7C15;
+    mix = stream_state;
+    mix = (mix ^ (mix >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    mix = (mix ^ (mix >> 27)) * 64'h94D0_49BB_1331_11EB;
+    mix = mix ^ (mix >> 31);
+    return mix[31:0];
+  endfunction
+
+  function automatic int stream_range(int low, int high);
+    return low + int'(stream_random() % 32'(high - low + 1));
+  endfunction
+
+  // Row IDs of a sustained stream, each line's pairs one after another.
+  // Lines hold four pairs each, or in varied streams k and then 8 - k pairs
+  // with k from 1 to 7. slice_mode is -1 uniform or 4 uneven, as above.
+  function automatic void make_stream(ref logic [31:0] rows[$], input int count, input bit varied,
+                                      input int slice_mode, input int shift);
+    logic [31:0] line;
+    int          slice;
+    int          size;
+    int          next_size;
+    rows.delete();
+    next_size = 0;
+    while (rows.size() < count) begin
+      if (!varied) begin
+        size = 4;
+      end else if (next_size > 0) begin
+        size      = next_size;
+        next_size = 0;
+      end else begin
+        size      = stream_range(1, 7);
+        next_size = 8 - size;
+      end
+      line = stream_random();
+      if (slice_mode == 4) begin
+        slice = stream_range(0, 999) < 300 ? 0 : stream_range(1, 3);
+        line[shift + 4] = slice[0];
+        line[shift + 5] = slice[1];
+      end
+      for (int i = 0; i < size && rows.size() < count; i++)
+        rows.push_back({line[31:4], 4'(stream_random())});
+    end
+  endfunction
+
   // -------------------------------------------------------------------
   // Sequencing
   // -------------------------------------------------------------------
@@ -658,36 +734,85 @@ module pge_tb;
   // Tests
   // -------------------------------------------------------------------
 
-  // Sustained traffic: full-rate input, always-ready output, 96-cycle round trip
+  // Sustained streams, each measured on its own after a reset: two pairs
+  // offered in every cycle, payload_ready always high, and a memory that
+  // answers bursts in request order with their beats back to back
   task automatic test_rate(string kind);
+    real worst;
+    int  worst_stream;
+    worst        = 0.0;
+    worst_stream = -1;
+    for (int stream = 0; stream < stream_count; stream++) begin
+      logic [31:0] rows[$];
+      int          latency;
+      bit          varied;
+      int          slice_pairs[4];
+      int          heaviest;
+      real         measured;
+      string       lines;
+
+      latency = stream % 2 == 0 ? 96 : 99;
+      varied  = (stream / 2) % 2 == 1;
+      lines   = varied ? "k and 8 - k pairs" : "four pairs";
+      reset_engine(10);
+      set_memory(latency, latency, 0, 0, 0);
+      push_set_base(random_base(), 4);
+      stream_state = {32'(seed), 32'(stream)};
+      make_stream(rows, workload_windows * 1024, varied, kind == "uneven" ? 4 : -1, 4);
+      slice_pairs = '{0, 0, 0, 0};
+      foreach (rows[i])
+        slice_pairs[radix_slice(rows[i], 4)]++;
+      heaviest = 0;
+      foreach (slice_pairs[slice])
+        if (slice_pairs[slice] > heaviest)
+          heaviest = slice_pairs[slice];
+      push_rows(rows, 0);
+      push_flush();
+      wait_drain(20000);
+
+      measured = rate(1, model.closed_windows - 2);
+      note($sformatf("%s stream %0d: round trip %0d cycles, lines of %s, slices %0d %0d %0d %0d pairs (heaviest %0.1f%%), %0d windows, payloads per cycle from window 1 to window %0d: %0.4f",
+                     kind, stream, latency, lines, slice_pairs[0], slice_pairs[1], slice_pairs[2],
+                     slice_pairs[3], 100.0 * real'(heaviest) / real'(rows.size()), model.closed_windows,
+                     model.closed_windows - 2, measured));
+      if (least_round_trip != latency)
+        fail($sformatf("%s stream %0d: least round trip seen at the ports %0d cycles, set to %0d",
+                       kind, stream, least_round_trip, latency));
+      if (worst_stream < 0 || measured < worst) begin
+        worst        = measured;
+        worst_stream = stream;
+      end
+      check_status($sformatf("%s stream %0d", kind, stream));
+    end
+
+    if (kind == "workload") begin
+      $display("FIGURE payloads_per_cycle %0.4f", worst);
+      if (worst < RATE_GOAL)
+        fail($sformatf("worst sustained rate %0.4f payloads per cycle (stream %0d) is below the specification's %0.2f",
+                       worst, worst_stream, RATE_GOAL));
+    end else begin
+      $display("RATE %s payloads_per_cycle %0.4f", kind, worst);
+    end
+  endtask
+
+  // Row IDs 16 x (i mod 64) at shift 4, 96-cycle round trip
+  task automatic test_strided();
     real measured;
-    int  windows;
-    windows = workload_windows;
     reset_engine(10);
     set_memory(96, 96, 0, 0, 0);
     push_set_base(random_base(), 4);
-    for (int window = 0; window < windows; window++) begin
-      if (kind == "strided") begin
-        for (int i = 0; i < 512; i++) begin
-          longint pair;
-          pair = generated_pairs;
-          push_data(2'b11, 32'(16 * (pair % 64)), 32'(16 * ((pair + 1) % 64)));
-        end
-      end else begin
-        for (int group = 0; group < 4; group++)
-          push_lines(256, 4, kind == "uneven" ? 4 : -1, 4, 0);
-      end
+    for (int i = 0; i < STRIDED_WINDOWS * 512; i++) begin
+      longint pair;
+      pair = generated_pairs;
+      push_data(2'b11, 32'(16 * (pair % 64)), 32'(16 * ((pair + 1) % 64)));
     end
     push_flush();
     wait_drain(20000);
     measured = rate(1, model.closed_windows - 2);
-    note($sformatf("%s: %0d windows, %0d pairs, payloads per cycle from window 1 to window %0d: %0.4f",
-                   kind, model.closed_windows, model.pairs_accepted, model.closed_windows - 2, measured));
-    if (kind == "workload")
-      $display("FIGURE payloads_per_cycle %0.4f", measured);
-    else
-      $display("RATE %s payloads_per_cycle %0.4f", kind, measured);
-    check_status(kind);
+    note($sformatf("strided: %0d windows, %0d pairs, payloads per cycle from window 1 to window %0d: %0.4f",
+                   model.closed_windows, model.pairs_accepted, model.closed_windows - 2, measured));
+    $display("RATE strided payloads_per_cycle %0.4f", measured);
+    check_status("strided");
   endtask
 
   // Configuration packets
@@ -1252,10 +1377,21 @@ module pge_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0;
     if (!$value$plusargs("windows=%d", workload_windows))
-      workload_windows = 16;
-    // The BIST run holds 33 sessions of about 2,700 cycles each
-    if (!$value$plusargs("max_cycles=%d", max_cycles))
-      max_cycles = test_name == "bist" ? 150000 : 60000;
+      workload_windows = 24;
+    if (!$value$plusargs("streams=%d", stream_count))
+      stream_count = test_name == "workload" ? 8 : 4;
+
+    // The BIST run holds 33 sessions of about 2,700 cycles each, and a
+    // sustained stream takes about 520 cycles a window at full rate and
+    // about 600 in the uneven split
+    if (!$value$plusargs("max_cycles=%d", max_cycles)) begin
+      if (test_name == "bist")
+        max_cycles = 150000;
+      else if (test_name == "workload" || test_name == "uneven")
+        max_cycles = longint'(stream_count) * longint'(workload_windows * 640 + 2000);
+      else
+        max_cycles = 60000;
+    end
     if (!$value$plusargs("max_errors=%d", max_errors))
       max_errors = 10;
     void'($urandom(seed));
@@ -1271,7 +1407,7 @@ module pge_tb;
     case (test_name)
       "workload":    test_rate("workload");
       "uneven":      test_rate("uneven");
-      "strided":     test_rate("strided");
+      "strided":     test_strided();
       "config":      test_config();
       "limits":      test_limits();
       "axi":         test_axi();
