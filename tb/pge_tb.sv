@@ -207,11 +207,11 @@ module pge_tb;
   longint last_payload_cycle;
   longint sixth_close_cycle;
 
-  assign pair_valid    = pair_valid_q && rst_n;
+  assign pair_valid    = pair_valid_q;
   assign pair_data     = pair_data_q;
   assign pair_keep     = pair_keep_q;
   assign pair_cfg      = pair_cfg_q;
-  assign payload_ready = payload_ready_q && rst_n;
+  assign payload_ready = payload_ready_q;
   assign bist_start    = bist_start_q || (bist_with_first_beat && pair_valid && pair_ready);
   assign test_mode     = test_mode_q;
   assign scan_en       = 1'b0;
@@ -286,18 +286,25 @@ module pge_tb;
     accepted = 0;
     cycle++;
 
+    // A reset asserted after the engine has run is checked from its first
+    // edge. The power-up reset is checked from its third, because the port
+    // registers may hold their start values until then.
     if (!rst_n) begin
       reset_edges++;
       released_edges = 0;
-      if (reset_edges >= 3) begin
+      if (reset_acted || reset_edges >= 3) begin
         reset_acted = 1;
         if (pair_ready || axi_arvalid || axi_rready || payload_valid)
-          fail($sformatf("handshake output high in reset: pair_ready %b arvalid %b rready %b payload_valid %b",
-                         pair_ready, axi_arvalid, axi_rready, payload_valid));
-        if (status_error || bist_done || bist_fail)
-          fail($sformatf("status output high in reset: status_error %b bist_done %b bist_fail %b",
-                         status_error, bist_done, bist_fail));
+          fail($sformatf("handshake output high at edge %0d in reset: pair_ready %b arvalid %b rready %b payload_valid %b",
+                         reset_edges, pair_ready, axi_arvalid, axi_rready, payload_valid));
+        if (pair_valid && pair_ready)
+          fail($sformatf("beat taken at edge %0d in reset", reset_edges));
+        if (payload_valid && payload_ready)
+          fail($sformatf("payload word taken at edge %0d in reset", reset_edges));
       end
+      if (reset_edges >= 3 && (status_error || bist_done || bist_fail))
+        fail($sformatf("status output high in reset: status_error %b bist_done %b bist_fail %b",
+                       status_error, bist_done, bist_fail));
     end else begin
       reset_edges = 0;
       released_edges++;
@@ -1118,6 +1125,25 @@ module pge_tb;
     check_status("even window ends");
   endtask
 
+  // Waits until the next edge will see a beat offered, a payload word taken
+  // and a read waiting with axi_arready low, keeping the input supplied
+  task automatic wait_busy_ports(int round, int limit);
+    longint start;
+    start = cycle;
+    wait_cycles(random_range(0, 200));
+    while (!(pair_valid && payload_valid && payload_ready && axi_arvalid && !axi_arready)) begin
+      if (stimulus.size() < 800)
+        push_lines(1024, 4, -1, 4, 0);
+      wait_cycles(1);
+      if (cycle - start > longint'(limit)) begin
+        fail($sformatf("busy-port reset %0d: ports not all busy within %0d cycles", round, limit));
+        return;
+      end
+    end
+    note($sformatf("busy-port reset %0d falls after the next edge, with a beat offered, a payload word taken and a read waiting",
+                   round));
+  endtask
+
   // Resets alone in mid-traffic, at the minimum length and at random points
   task automatic test_reset();
     reset_engine(10);
@@ -1144,6 +1170,25 @@ module pge_tb;
     push_flush();
     wait_drain(20000);
     check_status("reset");
+
+    // Resets that fall while every port is busy: a beat offered in every
+    // cycle, reset cycles included, payload words leaving with
+    // payload_ready high, and a read waiting with axi_arready low
+    reset_engine(10);
+    set_memory(40, 100, 1, 0, 1);
+    memory.arready_permille = 600;
+    ready_permille          = 1000;
+    push_lines(random_range(2500, 3500), 4, -1, 4, 0);
+    push_flush();
+    for (int round = 0; round < 4; round++) begin
+      wait_busy_ports(round, 3000);
+      reset_begin();
+      push_lines(random_range(2500, 3500), 4, -1, 4, 0);
+      push_flush();
+      reset_end(round == 0 ? 8 : random_range(8, 20));
+    end
+    wait_drain(20000);
+    check_status("reset at busy ports");
 
     // Synchronizer bypassed with test_mode high, and a reset in mid-traffic
     reset_begin();
