@@ -312,14 +312,25 @@ module pge_tb;
 
     if (rst_n && reset_acted) begin
 
-      // Outputs until the third rising edge after a synchronized release
-      if (released_edges <= 3 && !test_mode) begin
+      // Outputs after a synchronized release: the handshakes low to the
+      // fourth rising edge, the status outputs to the third
+      if (released_edges <= 4 && !test_mode) begin
         if (pair_ready || axi_arvalid || axi_rready || payload_valid)
           fail($sformatf("handshake output high at edge %0d after reset release: pair_ready %b arvalid %b rready %b payload_valid %b",
                          released_edges, pair_ready, axi_arvalid, axi_rready, payload_valid));
+      end
+      if (released_edges <= 3 && !test_mode) begin
         if (status_error || bist_done || bist_fail)
           fail($sformatf("status output high at edge %0d after reset release: status_error %b bist_done %b bist_fail %b",
                          released_edges, status_error, bist_done, bist_fail));
+      end
+
+      // First access after a synchronized release
+      if (released_edges == 5 && !test_mode) begin
+        if (!axi_rready)
+          fail("axi_rready low at the fifth edge after reset release");
+        if (!pair_ready && !bist_session)
+          fail("pair_ready low at the fifth edge after reset release, with no BIST session");
       end
 
       // Windows waiting, before this edge's payload word is counted
