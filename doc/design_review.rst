@@ -12,7 +12,8 @@ Matelasse-PGE Design Review
 The plan was reviewed against the requirements alone before any design work.
 Concrete cases were worked through it step by step and its budgets were
 recomputed, and only faults with a failing case were kept. Findings R13 to R15
-came from a second reading. Severity is high where the plan could not meet a
+came from a second reading. R23 and R24 came from tests at the ports after the
+first layouts, and R25 to R27 from a review of their fixes. Severity is high where the plan could not meet a
 requirement, would return wrong data or would hang, and medium where a
 requirement was at real risk. Testbench runs are named by their ``+test=``
 entry.
@@ -252,3 +253,53 @@ Matelasse-PGE Design Specification.
      - The views' clock pin gets the slices' mean register arrival as its
        clock tree path, which the tree builder balances against.
      - run record r11
+   * - R23
+     - Traffic running, ``rst_n`` falls between two rising edges. The port
+       registers clear through the distribution register at the second edge,
+       so ``axi_arvalid`` is high at the first two edges in reset, beats are
+       taken there and lost, and payload words are handed over.
+     - high
+     - The synchronizer's output, which clears at once, gates the four
+       handshake outputs and the inputs that pair with them.
+     - run record r30; every run checks the four outputs from the first edge
+       in reset, and ``reset`` offers beats, payload room and a waiting
+       request across each reset
+   * - R24
+     - Random streams at the sustained rate (24 windows, lines of four pairs
+       or of k and 8 - k, round trips of 96 and 99 cycles) gave 1.9264 at
+       worst. 80 to 104 bursts were in flight, a burst's last beat came about
+       160 cycles after its handshake, and every slice had an equal share of
+       the R channel, so the heaviest slice of a window stalled on its full
+       waiting-pair queue and held ``pair_ready`` at window ends.
+     - high
+     - At most 56 bursts in flight, and the slice with the most work left is
+       granted first. The order of two slices' requests stays free at the
+       ports, because the work left cannot be seen there.
+     - run record r30; ``workload`` (worst of eight streams), ``uneven``
+   * - R25
+     - The gate of R23 makes the four outputs fall at any point of a cycle.
+       A probe stage or payload consumer that is not reset with ``rst_n`` can
+       see ``pair_ready`` or ``payload_valid`` fall inside its capture window.
+     - medium
+     - None in the block. The outputs must follow the asynchronous
+       assertion, as AXI4 asks of ARVALID and as no port may complete a
+       transfer in reset. The Matelasse-PGE Integration Notes (section 4)
+       ask the chip to assert ``rst_n`` from a register on ``clk`` and to
+       time the path to the neighbours.
+     - not simulated with delays
+   * - R26
+     - The second-heaviest slice of a random window holds about 265 pairs. At
+       the residence of a slice that is not served first (about 190 cycles)
+       it carries 0.505 pairs per cycle and needs 524 cycles against 512.
+     - medium
+     - None needed. The priority moves to that slice whenever its work left
+       leads, and the worst sustained stream stays above 1.96.
+     - run record r30; ``workload``
+   * - R27
+     - R24 adds 52 top flops, about 6,395 against the 6,400 that eight chains
+       of 800 hold.
+     - medium
+     - None needed while the count fits. The eight top chains and their
+       limit of 800 are fixed by the plan, so a further top flop must be paid
+       for with one taken out elsewhere.
+     - run record r30 (the top's scan stitch)

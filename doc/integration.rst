@@ -114,6 +114,16 @@ given in the Matelasse-PGE Interface Specification, section 7. In mode
 synchronizer is held to 1,000 ps inside the block. In mode ``shift`` the
 tester drives it as a synchronous input within 40% of the period.
 
+The fall of ``rst_n`` reaches ``pair_ready``, ``axi_arvalid``,
+``axi_rready`` and ``payload_valid`` through the synchronizer's asynchronous
+clear and a gate at each port, a path that is not timed in ``func``. They
+therefore fall within the cycle, as AXI4 allows for ARVALID when ARESETn is
+asserted. The NoC port is reset with the block. The probe stage and the
+payload consumer, if they are not reset with it, sample these outputs
+falling at any point of a cycle, so the chip must assert ``rst_n`` from a
+register on ``clk`` and time the path from that register through the
+block's pins to the neighbours' registers.
+
 ``rst_n`` is also ARESETn of the block's AXI4 read master. The NoC slave
 port that the block talks to must be reset by the same signal, at the same
 time. A burst issued before a reset is then never answered after it, and

@@ -282,7 +282,7 @@ line, which is word ``row_id[3:0]`` (the first beat holds words 0 to 7).
 
 ``axi_arvalid`` is low during reset. Once high it is held, with the address
 and ID stable, until ``axi_arready`` is high at a rising edge. At most one
-burst per ID is outstanding, so at most 128 bursts are outstanding.
+burst per ID is outstanding, and at most 56 bursts are outstanding in all.
 
 4.2 Responses
 -------------
@@ -419,7 +419,7 @@ address or resource.
    * - a set-base packet while the previous window is still being gathered
      - the previous window keeps its own base and shift
    * - two slices' requests in one cycle
-     - round-robin arbitration, order free
+     - order free
    * - interleaved response beats of different IDs
      - each is written to its own slot; order free
 

@@ -300,11 +300,9 @@ The address computation is a plain register stage.
 
 Writing the models required the decisions below. Each is a rule for the
 specification and the RTL, and the last column names the check that fails
-when the rule is broken (section 5). Rules 2, 4 to 7, 15 and 16 agree with
+when the rule is broken (section 5). Rules 2 to 7, 15 and 16 agree with
 the Design Specification and are confirmed by the models. Rules 1 and 8 to
-14 are not yet stated there, and neither are the heaviest slice and the
-burst cap of rule 3, for which the Design Specification gives a plain round
-robin.
+14 are not yet stated there.
 
 .. list-table::
    :header-rows: 1

@@ -51,7 +51,7 @@ figure                             value                 status
 =================================  ====================  ==========================
 clock                              1.0 GHz at SS         target
 rate, pairs in and payloads out    2 per cycle           target
-sustained rate, ``workload`` run   1.9684 per cycle      RTL bench, run r08
+sustained rate, ``workload`` run   1.9875 per cycle      RTL bench, run r30
 cells per slice                    33,143                synthesis, run r07
 top cells (own logic)              28,096                synthesis, run r07
 top flops                          6,343                 synthesis, run r10
@@ -73,11 +73,11 @@ static IR drop at peak             2.4%                  target, not run
 -------------
 
 **Input stage.** The input register sits at the west edge and captures every
-accepted beat. ``pair_ready`` is a plain register output, decided one cycle
-ahead. It is high only when the bucket half that the next pair will be
-written into is free in every slice. When the beat in flight, or a full beat
-at a window limit, can close the open window, the half of the following
-window must be free as well (section 4.3).
+accepted beat. ``pair_ready`` is a register output, decided one cycle ahead
+and gated in reset (section 8). It is high only when the bucket half that the
+next pair will be written into is free in every slice. When the beat in
+flight, or a full beat at a window limit, can close the open window, the half
+of the following window must be free as well (section 4.3).
 
 **Distributor.** It decodes configuration packets, gives each pair its
 reorder slot (the acceptance count modulo 2,048), checks the output position,
@@ -89,12 +89,19 @@ reaches the slices with the window's close (``close_base``), so every window
 is gathered from the base in force when it opened. The distributor drives each
 slice's pair and close ports from a register, tracks which bucket half is
 still draining in each slice from ``drain_done``, and passes the last slot of
-every closed window to the output stage.
+every closed window to the output stage. For the read merge it counts each
+slice's work left, the pairs of closed windows not yet extracted (pairs sent
+to the slice, less the payloads on its ``pay_valid`` lanes and the open
+window's pairs, 11 bits), and registers the index of the slice with the most
+(ties to the lower index).
 
 **Read merge.** Each slice has a four-entry request queue at the top, returned
-to the slice as credits (``req_credit``). A round-robin arbiter over the four
-queues drives the ``axi_ar*`` register at the north edge, which holds
-``axi_arvalid``, address and ID until the handshake.
+to the slice as credits (``req_credit``). The arbiter grants the queue of the
+slice with the most work left whenever it holds a request, and the others in
+round-robin order. It drives the ``axi_ar*`` register at the north edge, which
+holds ``axi_arvalid``, address and ID until the handshake. At most 56 bursts
+are in flight, counted from the grant to the last beat at the north-edge
+response register (section 5.1).
 
 **Response fan-out.** ``axi_r*`` is registered at the north edge. That
 register drives the north row of slices directly, because their response pins
@@ -348,13 +355,17 @@ lines average four or more pairs and the memory round trip stays under 100
 cycles. The rate holds for random row IDs, each line going to any slice with
 equal chance, and a skewed split gives less (section 5.2). A window of 1,024
 pairs then takes 512 cycles to accept and, at four pairs per line, reads 256
-lines of two beats, so the AXI R channel is busy on every cycle. Requests
-must be issued early enough that the R channel never idles across a window
-change. About 48 bursts (0.5 lines per cycle over 96 cycles) are outstanding.
-The 32 staging slots of a slice carry up to 32 / 124 = 0.26 lines per cycle,
-twice the mean share of 0.125. The drain, coalescer and extractor of a slice
-each run at up to one pair per cycle, also twice the mean share, so that an
-uneven split across slices does not bind there.
+lines of two beats, so the AXI R channel is busy on every cycle. Requests must
+be issued early enough that the R channel never idles across a window change.
+About 48 bursts (0.5 lines per cycle over 96 cycles) keep the R channel busy,
+and 51 at a 99-cycle round trip counted from the grant to the last beat. The
+read merge holds at most 56 in flight. Every burst beyond that would only wait
+in the memory's queue, behind the engine's own, and lengthen the residence of
+every waiting pair (section 5.2). The 32 staging slots of a slice carry up to
+32 / 190 = 0.17 lines per cycle at the measured residence, above the mean
+share of 0.125. The drain, coalescer and extractor of a slice each run at up
+to one pair per cycle, also twice the mean share, so that an uneven split
+across slices does not bind there.
 
 The round trip is counted from the AR handshake to the burst's first beat
 with the R channel otherwise idle. The memory sends the two beats of a burst
@@ -364,43 +375,44 @@ of the testbench's sustained run.
 5.2 Waiting-pair queue
 ----------------------
 
-An entry of the waiting-pair queue is held for one round trip plus about 28
-cycles of request and response pipeline (about 124 cycles at a 96-cycle round
-trip, a first estimate). A slice therefore carries ``WAIT_DEPTH`` / 124 pairs
-per cycle, 0.52 at a depth of 64. A slice's mean share is 0.5, and a random
-split gives the heaviest slice of a window about 5% more (0.525).
+An entry of the waiting-pair queue is held from the coalescer's decision
+until its payload is extracted. The first estimate was one round trip plus
+about 28 cycles of request and response pipeline, 124 cycles at a 96-cycle
+round trip. In the sustained streams of run r30 (24 windows, seeds 1 to 8,
+round trips of 96 and 99 cycles) a burst's last beat arrives about 109
+cycles after its AR handshake, and an entry is held 135 to 141 cycles on
+average in the slice that is granted first and 190 to 192 cycles in the
+others, 174 to 177 cycles over all slices and 349 at most.
 
-To carry the mean share the residence must stay under 2 x ``WAIT_DEPTH``
-cycles, so the tolerated round trip is about 2 x ``WAIT_DEPTH`` - 28 cycles.
-For the heaviest slice it is about ``WAIT_DEPTH`` / 0.525 - 28 cycles. Both
-bounds are listed below.
+A slice carries ``WAIT_DEPTH`` divided by the residence in pairs per cycle. At
+a depth of 96 the slice granted first carries up to 96 / 138 = 0.70, against
+the 0.6 or so that the heaviest slice of a random window needs (up to 300
+pairs in 512 cycles). The others carry about 96 / 190 = 0.5, their mean share,
+while they wait behind it. The priority moves whenever another slice's work
+left leads, so the second-heaviest slice of a window, about 265 pairs on
+average, is also served first for part of the window. The tolerated round trip
+is set by the burst cap, not by the depth: 56 bursts at two cycles each cover
+a round trip of up to about 108 cycles. Every stream holds 1.96 up to 108
+cycles, at 109 the uneven split falls below on two of eight seeds, and at 110
+every set of streams has seeds below (run r30).
 
-============  ==================  =====================  ======================
-WAIT_DEPTH    pairs per cycle     tolerated round trip   tolerated round trip
-              at 96 cycles        (mean share)           (heaviest slice)
-============  ==================  =====================  ======================
-32            0.26                36                     33
-48            0.39                68                     63
-64            0.52                100                    94
-80            0.65                132                    124
-96            0.77                164                    155
-============  ==================  =====================  ======================
+The plan set ``WAIT_DEPTH`` from the first synthesis, within 32 to 96, to
+bring the slice nearest its size estimate. No depth does (the flow gives
+about 27,000 cells at 32 and 29,861 at 64), so the rate sets it. The worst
+streams at three depths, with the priority and the burst cap, are given
+below (run r30, scratch runs at 64 and 80).
 
-At 64 the mean share is carried up to the required 100 cycles, while the
-heaviest slice of a window binds at about 94. At a 96-cycle round trip its
-270 or so pairs take about 523 cycles against the window's 512, which puts the
-rate near 1.96, the goal itself. The bypass of pairs whose line
-has arrived shortens the residence below this estimate. The plan set
-``WAIT_DEPTH`` from the first synthesis, within 32 to 96, to bring the slice
-nearest its size estimate. No depth does (the flow gives about 27,000 cells
-at 32 and 29,861 at 64), and at 64 the sustained run gave 1.853, so the depth
-is 96, where the run gives 1.9687 (run r02), and 1.9684 since the valid
-bits are fetched a row ahead and the banks are read a cycle after the
-decision (section 4.2, run r08). The slice then has 33,143 cells (run r07),
-under the ceiling of 48,000. With 30% of the pairs sent to one slice that
-slice needs 0.6 pairs per cycle, so at a depth of 64 the uneven-split run
-would be near 0.52 / 0.3 = 1.7 payloads per cycle. At 96 it gives 1.831
-(run r02).
+============  ==========================  ==========================
+WAIT_DEPTH    sustained streams, worst    uneven split, worst
+============  ==========================  ==========================
+64            about 1.87                  1.73
+80            1.96 or more at 96 cycles   1.9496
+96            1.9875                      1.9848
+============  ==========================  ==========================
+
+The depth is therefore 96. The slice then has 33,143 cells (run r07), under
+the ceiling of 48,000. With 30% of the pairs in one slice that slice needs
+0.6 pairs per cycle, which the slice granted first carries.
 
 6 Floorplan
 ===========
@@ -636,6 +648,15 @@ once more. Every other flop resets synchronously or not at all, because no
 ASAP7 scan flop has an asynchronous reset. The synchronizer is not scanned,
 and ``test_mode`` bypasses it.
 
+The distribution register clears the port registers only at the second
+rising edge after ``rst_n`` falls. The synchronizer's output therefore also
+gates the four handshake outputs (``pair_ready``, ``axi_arvalid``,
+``axi_rready``, ``payload_valid``) and the inputs that pair with them
+(``pair_valid``, ``axi_arready``, ``axi_rvalid``, ``payload_ready``), so no
+transfer completes on any port from the fall of ``rst_n`` to the release.
+The gates are combinational, and every flop behind them keeps its
+synchronous reset and its place in a scan chain.
+
 The minimum reset length and the state after reset are given in the
 Matelasse-PGE Interface Specification, section 7. The length covers the two
 synchronizer stages and the two distribution stages and still holds every
@@ -822,11 +843,12 @@ below.
 ================  ==============================================================
 run               content
 ================  ==============================================================
-``workload``      sustained workload, lines of four pairs, 96-cycle round trip,
-                  random row IDs, output always ready, prints
-                  ``FIGURE payloads_per_cycle``
-``uneven``        as ``workload`` with 30% of the pairs to one slice, prints
-                  its rate
+``workload``      eight sustained streams of 24 windows, round trips of 96 and
+                  99 cycles, lines of four pairs or of k and 8 - k pairs,
+                  random row IDs, output always ready, prints each stream's
+                  rate and the worst as ``FIGURE payloads_per_cycle``
+``uneven``        four streams as ``workload`` with 30% of the lines on one
+                  slice, prints the worst rate
 ``strided``       row IDs 16 x (i mod 64) at shift 4, prints its rate
 ``config``        flushes at odd and even counts, a flush followed by idle
                   input, back-to-back flushes, a flush of an empty window, a
@@ -843,17 +865,23 @@ run               content
 ``even_window``   windows ending on an even slot, each followed at once by the
                   next
 ``reset``         resets alone in mid-traffic, at the minimum length and at
-                  random points, with a beat in the first cycle after each
+                  random points, with a beat in the first cycle after each,
+                  and resets that fall while a beat is offered, a payload
+                  word is taken and a request waits on ``axi_arready``
 ``bist``          sessions after reset, a stuck bit in each macro kind and
                   in each of the 28 macros alone, a late staging fault,
                   ``bist_start`` during traffic
 ``random``        all of the above mixed at random
 ================  ==============================================================
 
-The sustained rate is measured from the first output of the second window to
-the last output of the second-to-last window, and must be at least 1.96
-payloads per cycle. The workload run also gives the activity for the power
-and IR analysis.
+The sustained rate of each stream is measured from the first output of its
+second window to the last output of its second-to-last window, and the worst
+stream must reach at least 1.96 payloads per cycle, or the run fails. The
+workload run also gives the activity for the power and IR analysis. Every
+run checks the four handshake outputs in every reset after power-up from
+the first rising edge after ``rst_n`` falls, and their first high edge after
+each release (Matelasse-PGE
+Interface Specification, section 7).
 
 The RTL asserts the append rule at both levels, that a response beat arrives
 only for a slot waiting for it, and that a payload write never hits a valid
