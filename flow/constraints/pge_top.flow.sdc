@@ -61,6 +61,14 @@ source $constraints_dir/pge_top.ports.sdc
 
 # rst_n is timed as a synchronous input here, both into the synchronizer
 # and through the test bypass, so that the flow repairs the hold that shift
-# mode checks on both paths.
-set_input_delay {*}$outside -max $general_budget [input_ports rst_n]
-set_input_delay {*}$outside -min 0               [input_ports rst_n]
+# mode checks on both paths. It is timed on scan_clk, as in shift mode,
+# because the bypass also drives the port gates of the handshakes. On
+# core_clk those paths from the south edge to the west, north and east
+# ports cannot fit behind a 500 ps input delay, and func mode, where
+# test_mode is 0, has no such path.
+set_input_delay {*}$test_outside -max $test_budget [input_ports rst_n]
+set_input_delay {*}$test_outside -min 0            [input_ports rst_n]
+
+# Asynchronous reset into the synchronizer, held as in func mode
+set reset_clears [leaf_pins *u_reset_sync* RESETN]
+set_max_delay 1000 -ignore_clock_latency -from [input_ports rst_n] -to $reset_clears
