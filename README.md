@@ -10,30 +10,40 @@ and 28 SRAM macros.
 
 ![Routed top of run r28: four slices in the corners, the spine and channel with the reorder window's banks, the distributor and the output stage in the gaps between the slices, cells coloured by unit](doc/images/pge_top_r28_routed.png)
 
-Both levels are signed off by the machine's `signoff` command:
-**SIGNOFF PASS pge_slice: 29 passed** (run r19b; its run was repeated on
-the final GDS written again during run r26) and **SIGNOFF PASS pge_top: 29 passed** (run r28,
-commit `bec3315`, on the r19b slice). The project's own checks pass on
-the same final databases: flat timing in both modes at both corners, the
-scan_in proof, scan shift, the four-state reset run and BIST, the
-floorplan check and the SLVT share. Every timing and power figure rests on
-the SRAMs' typical-only views and is an estimate. No release has been
-made: a clean `make signoff` (run r29, commit `4322ebb`) rebuilt the
-slice byte for byte and signed it off, but its top's eco stage did not
-converge, so the signed-off top (r28) is not yet rebuilt by `make` from
-a clean checkout (see Open).
+**The top at the current RTL is not signed off.** Two faults found at the
+top's ports were mended in the RTL after the last sign-off (run r30,
+commits `f6eec19` and `d5aa7be`): the four handshake outputs now stop at
+the first rising edge of a reset, and the read merge grants the slice with
+the most work left first and keeps at most 56 bursts in flight, which
+lifts the worst sustained stream from 1.9461 to 1.9875 payloads per cycle.
+Both mends are in the top's own logic, and the slice's RTL is unchanged.
+The top has not yet been laid out from the mended RTL (see Open).
+
+The signed-off databases are of the RTL before those mends (commit
+`ef33315` and earlier): **SIGNOFF PASS pge_slice: 29 passed** (run r19b,
+whose slice run r30 rebuilt byte for byte up to its detailed route) and
+**SIGNOFF PASS pge_top: 29 passed** (run r28, commit `bec3315`, on the
+r19b slice), with the project's own checks passing on the same final
+databases: flat timing in both modes at both corners, the scan_in proof,
+scan shift, the four-state reset run and BIST, the floorplan check and
+the SLVT share. Every timing and power figure rests on the SRAMs'
+typical-only views and is an estimate. No release has been made.
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column (records in `runs/`).
+The rows from the testbench through top flops are of the current RTL. The
+layout rows after them are of the RTL before run r30: the slice's hold for
+the current slice, whose RTL is unchanged, and the top's do not hold for
+the current top.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained rate, payloads per cycle | at least 1.96 | 1.9684 | sign-off bench, `+test=workload +seed=1`, commit `0370882` |
-| uneven split (30% to one slice) | printed | 1.831 | same bench, `+test=uneven` (r02) |
-| testbench runs | all pass | 12 of 12, both levels | `make bench`, commit `e32f4c5` |
-| mutants caught, all modules / control | 26 of 30 / 14 of 20 | slice 28 / 17 (29 / 17 with the slice testbench), top 28 / 19 | `make bench`, commit `e32f4c5`; slice testbench: sign-off mutant run of commit `62bed6a` |
-| line and branch coverage | 90% | slice 99.5% / 99.6%, top 99.8% / 99.8% | `make bench`, commit `e32f4c5` |
+| sustained rate, payloads per cycle | at least 1.96 | 1.9875, the worst of eight streams (96 and 99-cycle round trips, lines of four and of k and 8 - k pairs) | sign-off bench, `+test=workload +seed=1`, commit `e4fac8c` (r30) |
+| uneven split (30% to one slice) | printed | 1.9848, the worst of four streams | same bench, `+test=uneven +seed=2` (r30) |
+| testbench runs | all pass | 12 of 12, both levels (the slice is tested where it stands, by the top's bench) | sign-off bench runs of both levels, commit `e4fac8c` (r30) |
+| mutants caught, all modules / control | 26 of 30 / 14 of 20 | slice 28 / 17 (29 / 17 with the slice testbench), top 29 / 19 | sign-off mutant runs of both levels, commit `e4fac8c` (r30) |
+| line and branch coverage | 90% | slice 99.6% / 99.6%, top 99.8% / 99.8% | sign-off coverage runs of both levels, commit `e4fac8c` (r30) |
 | slice cells (flow synthesis) | at most 48,000 | 33,143 at `WAIT_DEPTH` 96 | r07 |
 | top flops in eight chains of 800 | at most 6,400 | 6,343 (chains of 792 and 793) | r10 |
 | slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
@@ -146,10 +156,7 @@ project's own checks pass on the final databases. Records are in `runs/`.
   Matelasse-PGE Integration Notes, section 7, give the limit to users of
   the RTL.
 - Surviving mutants. Each changes only something that the interface
-  leaves free, so no test at the ports can tell it from the design:
-  the reset synchronizer's first stage stuck at 1 (`pair_ready` and
-  `axi_rready` rise at the fourth edge after the release instead of the
-  fifth, and the interface holds them low only to the third), the
+  leaves free, so no test at the ports can tell it from the design: the
   coalescer's stall on a hit with every slot open (the pair merges once a
   slot is freed), the crossbar arbiter's grant order (order free), and
   three slice control mutants that reload registers while their valid is
