@@ -65,10 +65,8 @@ source $constraints_dir/pge_top.ports.sdc
 # because the bypass also drives the port gates of the handshakes. On
 # core_clk those paths from the south edge to the west, north and east
 # ports cannot fit behind a 500 ps input delay, and func mode, where
-# test_mode is 0, has no such path.
+# test_mode is 0, has no such path. The wire to the synchronizer's clears,
+# which func mode holds to 1,000 ps with no input delay, is timed here by
+# its recovery check on scan_clk alone.
 set_input_delay {*}$test_outside -max $test_budget [input_ports rst_n]
 set_input_delay {*}$test_outside -min 0            [input_ports rst_n]
-
-# Asynchronous reset into the synchronizer, held as in func mode
-set reset_clears [leaf_pins *u_reset_sync* RESETN]
-set_max_delay 1000 -ignore_clock_latency -from [input_ports rst_n] -to $reset_clears
