@@ -77,9 +77,15 @@ scan-in-proof:
 	scripts/scan_in_proof $(SIGNOFF_FULL)/pge_top $(SIGNOFF_FULL)/pge_slice build/scan-in-proof
 
 own-checks: flow-slice-final flow-top-final
-	scripts/ci_steps netsim flat-timing scan-in-proof own-floorplan-final own-slvt-final
+	scripts/ci_steps netsim flat-timing scan-in-proof own-floorplan-placed own-floorplan-final own-slvt-final
 
-.PHONY: own-floorplan-final own-slvt-final
+# CI holds the placed slice to its targets; the top's placement is held
+# here, after its stages have run.
+.PHONY: own-floorplan-placed own-floorplan-final own-slvt-final
+own-floorplan-placed: flow-top-place
+	scripts/check_floorplan.py --level pge_top --odb $(pge_top_RESULTS)/3_place.odb \
+	    --lef $(SLICE_VIEWS)/pge_slice.lef --pending signoff/pending
+
 own-floorplan-final:
 	scripts/check_floorplan.py --level pge_slice --odb $(pge_slice_RESULTS)/6_final.odb --pending signoff/pending --stage final
 	scripts/check_floorplan.py --level pge_top --odb $(pge_top_RESULTS)/6_final.odb \
