@@ -45,7 +45,7 @@ the current top.
 | mutants caught, all modules / control | 26 of 30 / 14 of 20 | slice 28 / 17 (29 / 17 with the slice testbench), top 29 / 19 | sign-off mutant runs of both levels, commit `e4fac8c` (r30) |
 | line and branch coverage | 90% | slice 99.6% / 99.6%, top 99.8% / 99.8% | sign-off coverage runs of both levels, commit `e4fac8c` (r30) |
 | slice cells (flow synthesis) | at most 48,000 | 33,143 at `WAIT_DEPTH` 96 | r07 |
-| top flops in eight chains of 800 | at most 6,400 | 6,343 (chains of 792 and 793) | r10 |
+| top flops in eight chains of 800 | at most 6,400 | 6,395 (chains of 799 and 800) | r30, scan stitch at global placement |
 | slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
 | top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
 | slice utilization of free rows | 54% at placement | 53.5% placed, 58.9% routed (reported only) | r07; r19b, `scripts/check_floorplan.py --stage final` |
@@ -99,9 +99,25 @@ the current top.
 
 ## Open
 
-`signoff/pending` is empty: both levels pass their sign-off runs and the
-project's own checks pass on the final databases. Records are in `runs/`.
+`signoff/pending` holds one row, the top's placed utilization (below).
+No sign-off run of either level has been made at the current RTL.
+Records are in `runs/`.
 
+- The top from the mended RTL is not laid out to the end. Run r30 rebuilt
+  the slice (its netlist, eco figures and views as r19b's) and took the
+  top from synthesis toward its detailed route (record r30). The top's
+  eco stage, which follows, still carries r28's five passes (commit
+  `bec3315`). Their settings name nets and cells of r28's netlist
+  (`PGE_ECO_SPLITS`, `PGE_ECO_CLOCK_MOVES`) and a flat-timing shift
+  measured on r27, so they are not set for the new route, and the stage
+  stops wherever a named net or cell is missing.
+- The top's utilization at placement is 56.4% of the free rows (56.2% at
+  global placement, run r30) against the specification's 52% within 3
+  points. Its cells grew from 4,424.5 um2, when the outline was sized in
+  run r07, to 4,821 um2, and the locked die area holds the outline. CI
+  checks only the slice's placement, so the top's figure was not read
+  before; `make signoff` now checks it (`own-floorplan-placed`) against
+  its pending row.
 - No release, and the top's signed-off database is not rebuilt by a
   clean `make`. The final databases were built in stages over several
   runs: the top's first two eco passes ran in earlier runs on earlier
