@@ -296,8 +296,8 @@ Matelasse-PGE Design Specification.
        leads, and the worst sustained stream stays above 1.96.
      - run record r30; ``workload``
    * - R27
-     - R24 adds 52 top flops, about 6,395 against the 6,400 that eight chains
-       of 800 hold.
+     - R24 adds 52 top flops, 6,395 against the 6,400 that eight chains of
+       800 hold (chains of 799 and 800).
      - medium
      - None needed while the count fits. The eight top chains and their
        limit of 800 are fixed by the plan, so a further top flop must be paid

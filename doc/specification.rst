@@ -54,7 +54,7 @@ rate, pairs in and payloads out    2 per cycle           target
 sustained rate, ``workload`` run   1.9875 per cycle      RTL bench, run r30
 cells per slice                    33,143                synthesis, run r07
 top cells (own logic)              28,096                synthesis, run r07
-top flops                          6,343                 synthesis, run r10
+top flops                          6,395                 synthesis, run r30
 cells in all                       about 160,700         synthesis, run r07
 SRAM macros                        28                    fixed
 ``WAIT_DEPTH``                     96 (legal 32 to 96)   set by rate, run r02
@@ -289,8 +289,8 @@ stage folds in the registered writes that hit its row, so the fetched row is
 exact two cycles after the pointer enters a new row. The read decision for a
 payload comes at the earliest two cycles after its bank write, and the bank
 is read one cycle after the decision (section 2.1). With both changes the
-sustained run gives 1.9684 payloads per cycle, against 1.9687 before them
-(runs r02 and r08).
+single stream that the sustained run then measured gave 1.9684 payloads per
+cycle, against 1.9687 before them (runs r02 and r08).
 
 4.3 Bucket halves
 -----------------
@@ -682,9 +682,9 @@ slice s        8         ``scan_in[8s+7:8s]``      800 at most
 =============  ========  ========================  ================
 
 The eight chains of a level hold up to 6,400 flops, 40 chains in all. The
-slice synthesizes to 5,420 flops, about 680 a chain, and the top to 6,083,
-about 760 a chain (run r07), so the top's chains are within 5% of the limit
-and every flop added at the top is checked against it. The ASAP7 scan flop
+slice synthesizes to 5,420 flops, about 680 a chain, and the top to 6,395
+in chains of 799 and 800 (run r30), so a further flop at the top must be
+paid for with one taken out elsewhere (design review R27). The ASAP7 scan flop
 has only an inverted output, so values invert from flop to flop along a
 chain. The reset synchronizer is in no chain, and no chain ends on its first
 stage. A full load of 800 shifts takes 8 us at 100 MHz.
