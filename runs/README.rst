@@ -507,3 +507,13 @@ means that the stage did not produce the figure.
      - top: 13 after the route stage, 164 after the first eco pass, 125 at the second pass's eleventh iteration (then killed, out of memory)
      - top route 448,531 um of wire, 466,053 vias (route stage in r28's build folder: 447,553 um, 466,261)
      - :doc:`r29_clean_rebuild`
+   * - r30
+     - both
+     - RTL mends (reset at the ports, read merge priority and burst cap), bench of eight sustained streams: worst 1.9875 (1.9461 before); slice rebuilt as r19b to its views; top from synthesis through its detailed route (the eco stage not run)
+     - top -11.5 placed; -81.0 at the global route (``scan_in[26]``, false in func), -37.4 reg to reg
+     - top -28.7 placed
+     - top -50.9 at the global route (FF)
+     - top 3 at the global route
+     - top 3 after the route stage (M4 spacing at the west edges of ``u_slice2`` and ``u_slice3``)
+     - top 6,395 scan flops; utilization 56.4% placed (target 52% within 3 points); 1,666 hold buffers after the tree
+     - :doc:`r30_reset_and_rate`

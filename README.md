@@ -109,8 +109,12 @@ Records are in `runs/`.
   eco stage, which follows, still carries r28's five passes (commit
   `bec3315`). Their settings name nets and cells of r28's netlist
   (`PGE_ECO_SPLITS`, `PGE_ECO_CLOCK_MOVES`) and a flat-timing shift
-  measured on r27, so they are not set for the new route, and the stage
-  stops wherever a named net or cell is missing.
+  measured on r27, so they are not set for the new route. None of the
+  three names is in the new route's netlist (read on run r30's
+  `5_3_fillcell.odb`), so the first pass would stop on them. The route
+  stage itself ended with 3 violations, M4 wire ends 0.061 um from the
+  west edges of `u_slice2` and `u_slice3`, the case that the fourth and
+  fifth passes' guards were written for.
 - The top's utilization at placement is 56.4% of the free rows (56.2% at
   global placement, run r30) against the specification's 52% within 3
   points. Its cells grew from 4,424.5 um2, when the outline was sized in
