@@ -155,10 +155,24 @@ are M4 metal spacing markers at x 196.067 to 196.128 um, wire ends
 ``u_slice3`` (y 152.88 um). That is the case that the fourth and fifth eco
 passes' guard boxes were written for in r27.
 
+A trial of the eco stage's first pass ran on a copy of the top's work
+folder, with ``PGE_ECO_PASSES=1`` and without the two named settings
+(``PGE_ECO_SPLITS``, ``PGE_ECO_CLOCK_MOVES``), at fourteen threads. On
+the route's extracted wires it read setup -64.0 ps (TNS -3,262.2 ps) and
+hold -48.0 ps (TNS -1,015.9 ps) on the flow's constraints. It sized one
+clock driver, put 3 repeaters on ``clknet_2_2_0_clk_regs`` (268 port
+registers over 40 ps after the mean) and spread the ``scan_in[26]`` and
+``scan_in[24]`` chains: 13 cells changed and 19 nets to route. Its route
+of the whole block went 503, 165, 121, 20, 12, 11, 11 and then 3, the
+three of the route stage, with no DRT-1231. This is unlike r29's first
+pass, which stayed at 164. After it the stage read setup -67.7 ps
+(TNS -2,841.3 ps) and hold -31.1 ps (TNS -641.3 ps). The pass took
+about 30 minutes.
+
 Not done
 ========
 
-The eco stage did not run. Its five passes are r28's, and their settings
+The eco stage itself did not run. Its five passes are r28's, and their settings
 name ``u_output_stage/net10537``, ``wire12195`` and ``wire12194``, none
 of which is in this route's netlist (read on ``5_3_fillcell.odb``), and a
 flat-timing shift measured on r27. Neither level had a sign-off run, and
