@@ -137,7 +137,18 @@ pge_top_DRT_SETTINGS := \
 # and scan_out[33]'s hold 3.4 ps short at FF, since its mean, which counts
 # the slices' registers, lay 12.8 ps (SS) and 35.6 ps (FF) after the top's.
 # Its repairs keep the fourth pass's setup margin and its route the
-# fourth pass's guards.
+# fourth pass's guards. The shift is r27's figure: the slices and the
+# top's tree settings are those of r27, but the shift has not been
+# measured on run r31's own tree.
+# From run r31 (the RTL of the port gates and the work-count merge, laid
+# out anew as run r30) the passes name no net or buffer of an older
+# netlist. Run r28's settings, which split u_output_stage/net10537 and
+# moved the clock buffers wire12195 and wire12194 of r27's netlist, are
+# kept in route_r28_eco.mk beside this file, which no build reads; they
+# run at commit bec3315. On r30's route the first pass without them (a
+# trial on a copy of the routed database) took the route from 503
+# violations to the route stage's three in eight iterations, with no
+# DRT-1231.
 pge_top_ECO_SETTINGS := \
     PGE_ECO_PASSES=5 \
     PGE_ECO_FLAT_SHIFT_P5=12.8/35.6 \
@@ -154,11 +165,9 @@ pge_top_ECO_SETTINGS := \
     PGE_ECO_CLOCK_REPEATERS=40/40 \
     PGE_ECO_LEAF_MOVES=60/15 \
     PGE_ECO_SLEW_MOVES=5 \
-    PGE_ECO_SPLITS=u_output_stage/net10537@151.0,105.0 \
     PGE_ECO_DELAY_CELL_MARGIN=10 \
     PGE_ECO_DELAY_DOWNSIZE_P3=5/10 \
     PGE_ECO_OBS_WIDTH_P3=pge_slice/0.1 \
-    PGE_ECO_CLOCK_MOVES=wire12195,wire12194 \
     PGE_ECO_RESPACE='scan_in[26],scan_in[24]' \
     PGE_ECO_SLEW_GATES=1 \
     PGE_ECO_STRUCTURE_CLOCK_LAYERS=M5-M7 \
