@@ -137,9 +137,13 @@ pge_top_DRT_SETTINGS := \
 # and scan_out[33]'s hold 3.4 ps short at FF, since its mean, which counts
 # the slices' registers, lay 12.8 ps (SS) and 35.6 ps (FF) after the top's.
 # Its repairs keep the fourth pass's setup margin and its route the
-# fourth pass's guards. The shift is r27's figure: the slices and the
-# top's tree settings are those of r27, but the shift has not been
-# measured on run r31's own tree.
+# fourth pass's guards. On run r31's first pass (a copy of its
+# database, read in sta with the r19b slice's final netlist and
+# parasitics and func mode's constraints) the flat mean came 28.7 ps
+# before the top's at SS and 9.1 ps before it at FF: the top's tree now
+# clocks the slices early. From run r31 the second to fifth passes all
+# repair against it, so that the outputs' setup and the inputs' hold,
+# which an earlier mean makes harder, are met from the first repair on.
 # From run r31 (the RTL of the port gates and the work-count merge, laid
 # out anew as run r30) the passes name no net or buffer of an older
 # netlist. Run r28's settings, which split u_output_stage/net10537 and
@@ -151,7 +155,10 @@ pge_top_DRT_SETTINGS := \
 # DRT-1231.
 pge_top_ECO_SETTINGS := \
     PGE_ECO_PASSES=5 \
-    PGE_ECO_FLAT_SHIFT_P5=12.8/35.6 \
+    PGE_ECO_FLAT_SHIFT_P2=-28.7/-9.1 \
+    PGE_ECO_FLAT_SHIFT_P3=-28.7/-9.1 \
+    PGE_ECO_FLAT_SHIFT_P4=-28.7/-9.1 \
+    PGE_ECO_FLAT_SHIFT_P5=-28.7/-9.1 \
     PGE_ECO_SETUP_MARGIN_P5=5 \
     PGE_ECO_DELAY_DOWNSIZE_P5=5/10 \
     PGE_ECO_OBS_WIDTH_P5=pge_slice/0.1 \
