@@ -1,5 +1,5 @@
 name,figure,value
-pge_slice,bench_payloads_per_cycle,1.9684
+pge_slice,bench_payloads_per_cycle,1.9875
 pge_slice,cell_area_um2,5022.2
 pge_slice,core_area_um2,14477.8
 pge_slice,die_area_um2,15013
@@ -7,7 +7,7 @@ pge_slice,excepted_endpoints,0
 pge_slice,exceptions,4
 pge_slice,hold_slack_ns,0.010063
 pge_slice,period_ns,1
-pge_slice,power_mw,34.762
+pge_slice,power_mw,34.038
 pge_slice,setup_slack_ns,0.039238
 pge_slice,synth_cells,33143
 pge_slice,timed_endpoints,23332
