@@ -252,10 +252,28 @@ flow-slice-views: $(pge_slice_KEYS)/views.done
 
 # The top's synthesis keeps the slice a black box and needs no views. Its
 # GDS merge takes the slice's final layout.
-pge_top_FINAL_NEEDS  = $(pge_slice_KEYS)/final.done
-pge_top_FINAL_INPUTS = $(pge_slice_KEYS)/final.key
+pge_top_FINAL_NEEDS  = $(pge_slice_KEYS)/final.done $(pge_top_KEYS)/touchup.done
+pge_top_FINAL_INPUTS = $(pge_slice_KEYS)/final.key $(pge_top_KEYS)/touchup.key
 
 $(eval $(call pge_stages,pge_top,top,PGE_TOP_RTL,$(SLICE_VIEWS)/* $(PGE_FLOW)/scripts/bumps.tcl,$(pge_slice_KEYS)/views.done))
+
+# Touch-up: one more pass of flow/scripts/eco.tcl on the eco stage's
+# routed database (pge_top_TOUCHUP_SETTINGS in route.mk), as a stage of
+# its own, so that a change to it reruns this pass alone. The eco stage's
+# database is kept as 5_4_eco_out.odb, which the eco stage's recipe
+# removes when it runs again.
+$(pge_top_KEYS)/touchup.key: $(pge_top_KEYS)/eco.done pge-always
+	$(call pge_key,$(pge_top_KEYS)/eco.key $(PGE_FLOW)/scripts/eco.tcl $(PGE_FLOW)/scripts/hold_cells.tcl,$(PGE_DONT_USE) $(pge_top_TOUCHUP_SETTINGS))
+
+$(pge_top_KEYS)/touchup.done: $(pge_top_KEYS)/touchup.key
+	test -f $(pge_top_RESULTS)/5_4_eco_out.odb || cp $(pge_top_RESULTS)/5_route.odb $(pge_top_RESULTS)/5_4_eco_out.odb
+	rm -f $(pge_top_RESULTS)/5_4_eco_p$(pge_top_TOUCHUP_PASS)_*
+	$(call pge_orfs,pge_top,$(PGE_DONT_USE),run RUN_SCRIPT=$(PGE_FLOW)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_5_touchup \
+	    PGE_ECO_INPUT=5_4_eco_out.odb $(pge_top_TOUCHUP_SETTINGS))
+	touch $@
+
+.PHONY: flow-top-touchup
+flow-top-touchup: $(pge_top_KEYS)/touchup.done
 
 # =====================================================================
 # Bump map

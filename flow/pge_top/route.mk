@@ -188,3 +188,31 @@ pge_top_ECO_SETTINGS := \
     PGE_ECO_THREADS=14 \
     PGE_ECO_ITERATIONS=14 \
     PGE_ECO_HOLD_CELL=BUFx2_ASAP7_75t_R
+
+# Touch-up pass (flow.mk's touchup stage): a sixth pass of eco.tcl, in a
+# session of its own, on the eco stage's routed database. In run r31 the
+# fifth pass left sign-off's setup at -18.5 ps (func, SS) on 17 paths
+# from payload_ready into u_output_stage's queue registers: each pass
+# made the delay cells on those paths smaller (HB4xp67 to HB1xp67, hold
+# slack about 55 to 30 ps), and its hold repair, held to a 10 ps margin,
+# then put new HB4xp67 cells on the same paths (9 in the fifth pass,
+# u_output_stage/hold16238 of 157 ps among them), while the setup repair
+# of passes 3 to 5 stopped each time on RSZ-0074 at
+# u_output_stage/net15186. This pass makes those delay cells smaller again,
+# keeping 10 ps of hold through each, and repairs hold only where it is
+# missed (a margin of 0): sign-off read hold met before it. Its route
+# takes the net of the eco stage's last violation (M2 spacing beside
+# u_slice2's west edge, slice_pay_slot[47]) again, under the fifth pass's
+# guards.
+pge_top_TOUCHUP_PASS := 6
+pge_top_TOUCHUP_SETTINGS = \
+    $(filter-out PGE_ECO_PASSES=%,$(pge_top_ECO_SETTINGS)) \
+    PGE_ECO_PASSES=6 \
+    PGE_ECO_FIRST=6 \
+    PGE_ECO_STAGE_DRC=$(PGE_BUILD)/pge_top/reports/asap7/pge_top/base/5_4_eco_p5_drc_1.rpt \
+    PGE_ECO_FLAT_SHIFT_P6=-28.7/-9.1 \
+    PGE_ECO_SETUP_MARGIN_P6=5 \
+    PGE_ECO_DELAY_DOWNSIZE_P6=5/10 \
+    PGE_ECO_OBS_WIDTH_P6=pge_slice/0.1 \
+    PGE_ECO_GUARD_BOXES_P6=M5:196.044:0.0:196.092:100.44:0.024,M5:196.044:111.0:196.092:210.6:0.024 \
+    HOLD_SLACK_MARGIN=0
