@@ -8,34 +8,41 @@ two per cycle. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as a
 top level, `pge_top`, holding four copies of the hardened slice `pge_slice`
 and 28 SRAM macros.
 
-![Routed top of run r28: four slices in the corners, the spine and channel with the reorder window's banks, the distributor and the output stage in the gaps between the slices, cells coloured by unit](doc/images/pge_top_r28_routed.png)
+![Routed top of run r31 (eco stage and first touch-up, not signed off): four slices in the corners, the spine and channel with the reorder window's banks, the distributor and the output stage in the gaps between the slices, cells coloured by unit](doc/images/pge_top_r31_routed.png)
 
-**The top at the current RTL is not signed off.** Two faults found at the
-top's ports were mended in the RTL after the last sign-off (run r30,
-commits `f6eec19` and `d5aa7be`): the four handshake outputs now stop at
-the first rising edge of a reset, and the read merge grants the slice with
-the most work left first and keeps at most 56 bursts in flight, which
-lifts the worst sustained stream from 1.9461 to 1.9875 payloads per cycle.
-Both mends are in the top's own logic, and the slice's RTL is unchanged.
-The top has not yet been laid out from the mended RTL (see Open).
+Both levels were laid out again from the current RTL (runs r30 and r31):
+the four handshake outputs stop at the first rising edge of a reset, and
+the read merge grants the slice with the most work left first and keeps
+at most 56 bursts in flight, which lifts the worst sustained stream from
+1.9461 to 1.9875 payloads per cycle (commits `f6eec19` and `d5aa7be`).
 
-The signed-off databases are of the RTL before those mends (commit
-`ef33315` and earlier): **SIGNOFF PASS pge_slice: 29 passed** (run r19b,
-whose slice run r30 rebuilt byte for byte up to its detailed route) and
-**SIGNOFF PASS pge_top: 29 passed** (run r28, commit `bec3315`, on the
-r19b slice), with the project's own checks passing on the same final
-databases: flat timing in both modes at both corners, the scan_in proof,
-scan shift, the four-state reset run and BIST, the floorplan check and
-the SLVT share. Every timing and power figure rests on the SRAMs'
-typical-only views and is an estimate. No release has been made.
+**The top at the current RTL is not signed off.** The slice signs off
+again on its rebuilt database: **SIGNOFF PASS pge_slice: 29 passed** (run
+r31, commit `c829fe9`, figures as r19b's). The top's last complete
+sign-off run, on its eco stage with the first touch-up pass (run r31,
+commit `9307ecc`), reads **SIGNOFF FAIL pge_top: 27 passed**; failed
+routing, slack and record. Two real misses remain: setup in func at SS
+is -5.4 ps on 13 paths from `payload_ready` into the output stage's
+queue registers, behind one delay cell that the hold of the same input
+keeps, and one M2 wire end of `slice_pay_slot[47]` stands 0.013 um from
+`u_slice2`'s west edge. The record check fails only because the top's
+recorded figures are still r28's. Every other check passes, DRC and LVS
+among them (see Open). The signed-off top of the RTL before the mends is
+run r28 (commit `bec3315`, SIGNOFF PASS, 29 passed); its eco settings are
+kept in `flow/pge_top/route_r28_eco.mk`, which no build reads, and run at
+that commit.
+
+Every timing and power figure rests on the SRAMs' typical-only views and
+is an estimate. No release has been made.
 
 ## Targets and measured results
 
 Figures come from the runs named in the last column (records in `runs/`).
-The rows from the testbench through top flops are of the current RTL. The
-layout rows after them are of the RTL before run r30: the slice's hold for
-the current slice, whose RTL is unchanged, and the top's do not hold for
-the current top.
+The rows from the testbench through top flops are of the current RTL. Of
+the layout rows, those of run r31 are of the current RTL; the slice's
+RTL is unchanged since r19b, and run r31 signed its rebuilt database off
+with r19b's figures. Rows that name r28 or earlier for the top are of the
+RTL before the mends and were not measured again.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -49,72 +56,88 @@ the current top.
 | slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
 | top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
 | slice utilization of free rows | 54% at placement | 53.5% placed, 58.9% routed (reported only) | r07; r19b, `scripts/check_floorplan.py --stage final` |
-| top utilization of free rows | 52% at placement | 63.5% routed (reported only) | r28, `scripts/check_floorplan.py --stage final` |
+| top utilization of free rows | 52% at placement | 56.4% placed (listed in `signoff/pending`); 63.5% routed in r28 (reported only) | r30, `make own-floorplan-placed`; r28, `scripts/check_floorplan.py --stage final` |
 | global route overflow, slice / top | none | 79 before repair (row-end straps; r17 33) / 100 before repair (r17 85), both left to the detailed router | r18 |
 | setup / hold after the clock tree, slice | 0 / 0 | +59.2 / +7.7 ps (flow's view, fitted wire estimate) | r15 |
 | setup / hold at the global route, slice | 0 / 0 | +17.2 ps / met (flow's view, global-route parasitics) | r18 |
 | setup / hold after the clock tree, top | 0 / 0 | -76.1 / -25.4 ps (flow's view, repair margin 90 ps; `scan_out` now timed in func) | r18 |
 | setup / hold at the global route, top | 0 / 0 | +19.6 / -4.0 ps (flow's view, global-route parasitics) | r18 |
 | hold buffers inserted after the clock tree, slice / top | | 748 / 47 delay cells (r17: 796 / 403); 163 / 2 more at the global route | r18 |
-| setup / hold, routed slice, sign-off | 0 / 0 | +39.2 ps (SS) / +10.1 ps (FF), both modes | r19b, full sign-off run (SIGNOFF PASS), commit `f19f15a` |
+| setup / hold, routed slice, sign-off | 0 / 0 | +39.2 ps (SS) / +10.1 ps (FF), both modes | r19b, full sign-off run (SIGNOFF PASS), commit `f19f15a`; the same in r31 (SIGNOFF PASS), commit `c829fe9` |
 | slew, clock slew, port skew, slice | 0.32 ns / 60 ps / 50 ps | worst 0.310 ns (SS) / 54.8 ps (TT) / 39.7 ps (SS) | r19b, full sign-off run, commit `f19f15a` |
-| setup / hold, routed top, sign-off | 0 / 0 | +5.9 ps (SS) / +10.2 ps (FF), both modes; output hold +51.0 ps (FF) | r28 on the r19b slice, full sign-off run (SIGNOFF PASS), commit `bec3315` |
-| slew, clock slew, port skew, top | 0.32 ns / 60 ps / 50 ps | 0.3196 ns (SS) / 55.3 ps (TT) / 43.5 ps (FF; 43.0 at TT, 42.4 at SS) | r28, full sign-off run, commit `bec3315` |
-| flat timing, func setup / hold | 0 / 0 | +5.9 ps (SS) / +6.0 ps (FF, inside `u_slice3`); shift +5.4 ns / +6.0 ps | r28 with the r19b slice, `make flat-timing` on the two sign-off runs, commit `bec3315` |
-| detailed-route violations left, slice / top | 0 | none at sign-off's routing check (the router reports 1 at the keep-out's edge with no wire under it) / none (the eco stage's last route ended with 0) | r19b / r28 |
+| setup / hold, routed top, sign-off | 0 / 0 | **-5.4 ps** (func, SS: 13 endpoints from `payload_ready`, -49.3 ps in all) / +10.0 ps (FF), both modes; output hold +42.5 ps (FF) | r31 on the r19b slice, eco and first touch-up, full sign-off run (SIGNOFF FAIL), commit `9307ecc` |
+| slew, clock slew, port skew, top | 0.32 ns / 60 ps / 50 ps | 0.3191 ns (SS) / 28.8 ps (TT) / 49.7 ps (FF; 45.4 at TT, 42.7 at SS) | r31, same run |
+| flat timing, func setup / hold | 0 / 0 | +5.9 ps (SS) / +6.0 ps (FF, inside `u_slice3`) | r28 with the r19b slice, `make flat-timing` on the two sign-off runs, commit `bec3315`; not run in r31 |
+| detailed-route violations left, slice / top | 0 | none at sign-off's routing check (the router reports 1 at the keep-out's edge with no wire under it) / **1** (M2 wire end of `slice_pay_slot[47]` 0.013 um from `u_slice2`'s west edge, at sign-off's routing check too) | r19b, r31 / r31 |
 | die outline | | 345.600 x 210.600 um (72,783 um2) | r07 |
 | SLVT share of cells, slice / top | at most 28% | 4.9% (r19b) / 4.0% (r28) routed | `scripts/slvt_share` |
-| static IR drop, top VDD / VSS | 2.0% | 1.64% / 1.77% (estimate) | r28, full sign-off run, commit `bec3315` |
+| static IR drop, top VDD / VSS | 2.0% | 1.67% / 1.61% (estimate) | r31, full sign-off run, commit `9307ecc` |
 | IR drop at 1.25 times peak, top plus slice at each slice | 3% | VDD 2.11% to 2.39%, VSS 2.07% to 2.37% (estimate) | r28 top and r19b slice, `make ir-report` |
 | static IR drop, slice VDD / VSS | 0.4% | 0.28% / 0.32% (estimate) | r19b, full sign-off run, commit `f19f15a` |
 | scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r19b slice and r28 top netlists, `make netsim` |
 | DRC, LVS, slice | clean | DRC: clean; LVS: clean | r19b, full sign-off run, commit `f19f15a` |
-| DRC, LVS, top | clean | DRC: clean; LVS: clean | r28, full sign-off run, commit `bec3315` |
+| DRC, LVS, top | clean | DRC: clean; LVS: clean | r31, full sign-off run, commit `9307ecc` |
 
 ## Closed
 
-- Routed timing at both levels, in both modes, at SS and FF on sign-off's
-  extracted wires: slice +39.2 ps setup and +10.1 ps hold (r19b), top
-  +5.9 ps and +10.2 ps (r28), and flat across the hierarchy +5.9 ps and
-  +6.0 ps (r28).
-- Clock quality: clock slew 54.8 ps (slice) and 55.3 ps (top) at TT
-  against 60 ps, port registers within 39.7 ps and 43.5 ps of the mean
-  against 50 ps.
-- Slew and capacitance: no pin over its limit at either level.
-- Routes: no violation left by the router at the top (the eco stage's
-  last route ended with 0) and none at sign-off's routing check at
-  either level; DRC and LVS clean at both levels.
-- IR drop: slice 0.28% / 0.32% against 0.4%, top 1.64% / 1.77% against
-  2.0%, and the sums at each slice at 1.25 times peak 2.07% to 2.39%
-  against 3% (estimates).
+At the current RTL (run r31):
+
+- The slice: **SIGNOFF PASS**, 29 passed, on its rebuilt database
+  (setup +39.2 ps at SS, hold +10.1 ps at FF, both modes; clock slew
+  54.8 ps at TT, port registers within 39.7 ps of the mean; DRC and LVS
+  clean; IR drop 0.28% / 0.32%, estimates).
+- The top, in its last complete sign-off run (eco stage and first
+  touch-up pass, commit `9307ecc`): hold +10.0 ps at FF, output hold
+  +42.5 ps, recovery and removal met, both modes; no slew, capacitance or
+  fanout miss; clock slew 28.8 ps at TT and port registers within
+  49.7 ps of the mean (FF) against 50 ps; DRC and LVS clean; static IR
+  drop 1.67% / 1.61% against 2.0% (estimates); equivalence, gate-level
+  runs, bench, mutants, coverage, levels and goals pass.
 - The top is built on the final slice's views (sign-off's levels check),
-  and the eco stage is a scripted stage of the flow at pinned thread
-  counts.
-- Scan shift through every chain, the four-state reset run and BIST over
-  all 28 macros on the final netlists; the scan_in proof behind func
-  mode's one false path; the floorplan check and the SLVT share.
-- Hand-off: `make views`, `make timing`, `make ir-report`, `make
-  bump-map` and `make handoff-pictures` build the views and reports of
-  the final databases (excerpt in `runs/r28_timing_excerpt.txt`).
+  and its eco and touch-up stages are scripted stages of the flow at
+  pinned thread counts.
+
+Of the RTL before the mends (run r28, commit `bec3315`), and not measured
+again: flat timing across the hierarchy (+5.9 ps setup, +6.0 ps hold),
+scan shift, the four-state reset run and BIST over all 28 macros on the
+final netlists (`make netsim`), the scan_in proof, the SLVT share, the IR
+sums at each slice at 1.25 times peak (2.07% to 2.39% against 3%), and the
+hand-off views and reports (`make views`, `make timing`, `make
+ir-report`, `make bump-map`, `make handoff-pictures`; excerpt in
+`runs/r28_timing_excerpt.txt`).
 
 ## Open
 
 `signoff/pending` holds one row, the top's placed utilization (below).
-No sign-off run of either level has been made at the current RTL.
-Records are in `runs/`.
+Records are in `runs/` (run r31: `runs/r31_top_eco_new_route.rst`).
 
-- The top from the mended RTL is not laid out to the end. Run r30 rebuilt
-  the slice (its netlist, eco figures and views as r19b's) and took the
-  top from synthesis toward its detailed route (record r30). The top's
-  eco stage, which follows, still carries r28's five passes (commit
-  `bec3315`). Their settings name nets and cells of r28's netlist
-  (`PGE_ECO_SPLITS`, `PGE_ECO_CLOCK_MOVES`) and a flat-timing shift
-  measured on r27, so they are not set for the new route. None of the
-  three names is in the new route's netlist (read on run r30's
-  `5_3_fillcell.odb`), so the first pass would stop on them. The route
-  stage itself ended with 3 violations, M4 wire ends 0.061 um from the
-  west edges of `u_slice2` and `u_slice3`, the case that the fourth and
-  fifth passes' guards were written for.
+- The top is not signed off at the current RTL. Its last complete
+  sign-off run (r31, eco stage and the touch-up stage's first version,
+  commit `9307ecc`) failed three checks:
+  - slack: setup in func at SS is -5.4 ps on 13 endpoints (-49.3 ps in
+    all), from `payload_ready` through the port gate and the delay cell
+    `u_output_stage/hold15187` (HB4xp67, 132 ps) into the output
+    stage's queue registers. The eco stage's hold repair keeps that cell
+    for the input's hold against the flat mean (which lies 9.1 ps before
+    the top's at FF), and its setup repair stopped on RSZ-0074 at the
+    cell's output net in every pass from the third.
+  - routing: one M2 wire end of `slice_pay_slot[47]` 0.013 um from
+    `u_slice2`'s west edge (x 196.121 um, y 26.145 um), where the
+    router reaches the slice's M4 pin over M2; it stayed through every
+    route of the eco and touch-up stages.
+  - record: the top's recorded figures in `runs/signoff.csv` are r28's
+    (cell area 5,443.6 against 5,601.3 um2 now, synthesis cells 28,586
+    against 29,469); they are to be replaced with the figures of the
+    run that signs off.
+  The committed touch-up settings are its third version (commit
+  `e49638c`): delay cells smaller on paths under 3 ps of setup with 1 ps
+  of hold kept, and M2 guarded along `u_slice2`'s west edge. Its
+  route had not converged when this was written (violations 203, 143,
+  143, 70 and 44 in its first five iterations, against the guard's
+  temporary obstruction; record r31), and no sign-off run has read it.
+- Flat timing, the scan_in proof, `make netsim`, the SLVT share, the IR
+  report at 1.25 times peak and the hand-off views were not run on the
+  current RTL's databases.
 - The top's utilization at placement is 56.4% of the free rows (56.2% at
   global placement, run r30) against the specification's 52% within 3
   points. Its cells grew from 4,424.5 um2, when the outline was sized in
@@ -122,51 +145,43 @@ Records are in `runs/`.
   checks only the slice's placement, so the top's figure was not read
   before; `make signoff` now checks it (`own-floorplan-placed`) against
   its pending row.
-- No release, and the top's signed-off database is not rebuilt by a
-  clean `make`. The final databases were built in stages over several
-  runs: the top's first two eco passes ran in earlier runs on earlier
-  versions of `eco.tcl`, and passes 3 to 5 ran by hand on copies of the
-  databases before them (`PGE_ECO_FIRST`, `PGE_ECO_INPUT`), with the
-  stage keys then set to the committed scripts and settings. Run r29, a
-  clean `make signoff` in a second clone with its own empty `build/`,
-  rebuilt the slice byte for byte (final netlist and views) and signed
-  it off with `--release` (29 passed). Its top parted from r28's build
-  at the detailed placement stage's mirroring step (4,923 instances
-  flipped against 4,924, a difference that follows the checkout's path;
-  cause not found). Its eco stage's first pass then stopped on a router
-  error, DRT-1231, at an unchanged flop's pin (commit `4322ebb` now
-  takes that error up by routing the pin's net again), and after the
-  fix its route stayed at 164 violations, most along `u_slice1`'s east
-  edge on the nets of the pass's split and clock repeaters, with setup
-  at -60.4 ps; the second pass's route was at 125 when the run was
-  killed (out of memory beside a diagnostic run). Some pass settings
-  name nets and cells of r28's lineage (`PGE_ECO_SPLITS`,
-  `PGE_ECO_CLOCK_MOVES`) and the fifth pass's flat shift was measured on
-  r27, so the five passes are not yet shown to close the top from its
-  route stage (record r29).
-- Flat timing's port paths. The top's fifth eco pass repairs the port
-  paths against the mean clock arrival that flat timing counts from,
-  which includes the slices' registers: 12.8 ps later than the top's own
-  at SS and 35.6 ps at FF, numbers measured on run r27 and set in
-  `flow/pge_top/route.mk`. A top built again would need them measured
-  again. The worst flat hold, +6.0 ps at FF, lies inside `u_slice3`.
+- No release. Run r31's top is built by `make` from its route stage on:
+  the eco stage's five passes and the touch-up stage run from committed
+  settings, with stage keys on their inputs' content. Two things were
+  done by hand in r31: the eco stage's first session was killed by the
+  out-of-memory killer while it waited for the second pass's session (the
+  later passes ran to their end and wrote the stage's database), so its
+  `eco.done` was set by hand; and the top's route stage ran in r30's
+  build folder. A clean `make signoff` from an empty `build/` has not
+  been run at the current RTL (run r29 did it at the RTL before the
+  mends: the slice rebuilt byte for byte, the top parted at the detailed
+  placement's mirroring step, record r29).
+- Flat timing's port paths. The eco stage's passes 2 to 5 and the
+  touch-up repair the port paths against the mean clock arrival that
+  flat timing counts from, which includes the slices' registers: on r31's
+  first pass it lay 28.7 ps before the top's own at SS and 9.1 ps before
+  at FF (sta on a copy of the database with the r19b slice's netlist and
+  parasitics), where r27's lay 12.8 and 35.6 ps after it. The shift is set
+  in `flow/pge_top/route.mk` and is measured, not derived, so a top built
+  again needs it measured again. Flat timing itself was not run in r31.
 - The eco stage times the top on the flow's constraints, in which the
-  setup path from `scan_in[26]` to `u_slice3/scan_in[2]` reads -10.6 ps;
-  func mode's false path (with its proof, `make scan-in-proof`) and shift
-  mode's 10 ns period leave it met at sign-off, and the repairs spend
-  nothing on it.
+  setup path from `scan_in[26]` to `u_slice3/scan_in[2]` reads -68.0 ps
+  on core_clk after every pass of r31 (r28: -10.6 ps); func mode's false
+  path (with its proof, `make scan-in-proof`) and shift mode's 10 ns
+  period leave it met at sign-off, and the repairs spend nothing on it.
 - Top hold buffers: since the r19b slice views the slices come early at
-  FF against the top, and the tree stage's hold repair inserted 1,708
-  buffers (r19: 45).
+  FF against the top, and the tree stage's hold repair inserted 1,666
+  buffers in r30 (r19: 45).
 - Top channel: the distributor sits in the west channel, and about 426
   slice-port bits and the 132-bit pair stream run along it, about as many
   as its horizontal tracks. A 50% channel reserve on M2 and M3 with
   repeaters every 100 um did not converge at the global route (r13).
   The reorder window was not fenced beside its banks: the band there has
   about 4,090 um2 of free rows, of which the crossbar and window need 75%.
-- Utilization at the end: slice 58.9% (r19b), top 63.5% (r28). The
-  targets of 54% and 52% are starting utilization and are held at
-  placement; the floorplan check reports a final database's figure only.
+- Utilization at the end: slice 58.9% (r19b), top 63.5% (r28; not read
+  in r31). The targets of 54% and 52% are starting utilization and are
+  held at placement; the floorplan check reports a final database's
+  figure only.
 - The RTL does not elaborate in Icarus 13. `rtl/top/pge_slot_valid.sv`
   selects `quarter_valid[bank][quarter]` and `quarter_valid_q[bank][quarter]`
   with the loop variable `bank` on the leading packed dimension, and Icarus
@@ -214,7 +229,7 @@ project's own checks on their bad inputs (each must fail). Other targets:
 | `make early` | constraint checks of both levels before routing |
 | `make check-floorplan` | the placed slice against the floorplan and scan targets |
 | `make own-check-cases` | the floorplan check, SLVT share, netlist simulations, flat timing, IR report and scan_in proof on their bad inputs |
-| `make flow-LEVEL-STAGE` | a level (`slice`, `top`) through a stage (`synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `final`) |
+| `make flow-LEVEL-STAGE` | a level (`slice`, `top`) through a stage (`synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`, `route`, `eco`, `final`; the top also `touchup`, between `eco` and `final`) |
 | `make signoff` | both levels to GDS, the sign-off command at each level, then `make netsim`, flat timing, the scan_in proof, floorplan check and SLVT share on the final databases (hours, outside CI) |
 | `make netsim` | scan shift through every chain, four-state reset and BIST over all 28 macros on the final netlists |
 | `make scan-in-proof` | the proof behind func mode's false path from `scan_in`: no register and no output depends on it with `scan_en` at 0, on the final netlists of both levels |
@@ -239,7 +254,9 @@ describe the hand-off views and reports.
 
 ## RTL freeze
 
-The RTL is frozen at commit `df507d3`. The first full pass (r12) called
+The RTL was frozen at commit `df507d3`, and changed since only by the two
+mends of run r30 (commits `f6eec19` and `d5aa7be`), each with a bench run
+that fails before it. The first full pass (r12) called
 for one RTL change, in simulation-only code: every assertion block now
 starts after a reset that has been low for three edges, because the
 gate-level runs from random starts failed on checks that ran before the
