@@ -202,19 +202,20 @@ pge_top_ECO_SETTINGS := \
 # under 3 ps of setup smaller again, keeping 1 ps of hold through each on
 # the flow's constraints with the flat shift (so about 10 ps on the top's
 # own for the input paths), and repairs hold only where it is missed (a
-# margin of 0): sign-off read hold met before it. Its first version (5 ps
-# and 10 ps) left sign-off at -5.4 ps on 13 of those paths, through
-# u_output_stage/hold15187 (HB4xp67, 132 ps), which the flat shift's
-# 9.1 ps of input hold kept; its second (15 ps and 1 ps) made 56 of 61
-# cells smaller, down to 3 ps of hold on paths inside the top, more than
-# the misses needed. Its route takes the net of the eco stage's last
-# violation again (an M2 wire end 0.013 um from u_slice2's west edge,
-# slice_pay_slot[47], whose slice pin is on M4), which the first
-# version's route kept at y 26.145 um through 14 iterations and the
-# second's, with M2 guarded from y 25.9 to 26.4 um, moved to y 26.649 um.
-# M2 is therefore guarded in the channel along the whole west edge of
-# u_slice2 (x 195.6 to 196.128 um), where no cell stands (the nearest, a
-# tap, ends at x 195.048 um) and the slice has no pin on M2.
+# margin of 0): sign-off read hold met before it. Its route takes the net
+# of the eco stage's last violation again (an M2 wire end 0.013 um from
+# u_slice2's west edge, slice_pay_slot[47], whose slice pin is on M4),
+# under the fifth pass's guards. Three earlier versions (run r31):
+# - 5 ps and 10 ps left sign-off at -5.4 ps on 13 of those paths,
+#   through u_output_stage/hold15187 (HB4xp67, 132 ps), which the flat
+#   shift's 9.1 ps of input hold kept;
+# - 15 ps and 1 ps made 56 of 61 cells smaller, down to 3 ps of hold on
+#   paths inside the top, more than the misses needed;
+# - guards on M2 beside u_slice2 did not clear the marker: from y 25.9 to
+#   26.4 um it moved to y 26.649 um, and along the whole west edge
+#   (x 195.6 to 196.128 um) the route went 203, 143, 143, 70, 44 and 43
+#   against the wires that reach the slice's pins over M2 there, and was
+#   stopped.
 pge_top_TOUCHUP_PASS := 6
 pge_top_TOUCHUP_SETTINGS = \
     $(filter-out PGE_ECO_PASSES=%,$(pge_top_ECO_SETTINGS)) \
@@ -225,5 +226,5 @@ pge_top_TOUCHUP_SETTINGS = \
     PGE_ECO_SETUP_MARGIN_P6=5 \
     PGE_ECO_DELAY_DOWNSIZE_P6=3/1 \
     PGE_ECO_OBS_WIDTH_P6=pge_slice/0.1 \
-    PGE_ECO_GUARD_BOXES_P6=M5:196.044:0.0:196.092:100.44:0.024,M5:196.044:111.0:196.092:210.6:0.024,M2:195.6:0.0:196.128:100.44:0.018 \
+    PGE_ECO_GUARD_BOXES_P6=M5:196.044:0.0:196.092:100.44:0.024,M5:196.044:111.0:196.092:210.6:0.024 \
     HOLD_SLACK_MARGIN=0
