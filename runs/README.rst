@@ -519,11 +519,11 @@ means that the stage did not produce the figure.
      - :doc:`r30_reset_and_rate`
    * - r31
      - both
-     - the top's eco stage on r30's route (stale names out, flat shift measured anew and taken with either sign), then a touch-up stage (three versions); slice sign-off again: **SIGNOFF PASS**, 29 passed; top full sign-off run on the eco and first touch-up: SIGNOFF FAIL, 27 passed (slack, routing, record)
-     - slice +39.2 routed (sign-off, SS); top -5.4 routed (sign-off, SS, 13 endpoints from ``payload_ready``; -18.5 before the touch-up)
-     - top -49.3 routed (sign-off, SS)
+     - the top's eco stage on r30's route (stale names out, flat shift measured anew and taken with either sign), then a touch-up stage (four versions); slice sign-off again: **SIGNOFF PASS**, 29 passed; top sign-off on the eco and committed touch-up (version 4): SIGNOFF FAIL on routing (one M2 wire end at ``u_slice2``'s west edge) and record (r28's recorded figures), slack passes
+     - slice +39.2, top +6.6 routed (sign-off, SS; top -18.5 after the eco stage alone, -5.4 after touch-up version 1)
+     - top 0.0 routed (sign-off)
      - slice +10.1, top +10.0 routed (sign-off, FF)
      - -
-     - top 1 after the eco stage and after the touch-up (M2 wire end of ``slice_pay_slot[47]`` at ``u_slice2``'s west edge), the same marker at sign-off
-     - top 5,601.3 um2 of cells, 450,540 um of wire (sign-off); eco: 163 + 30 hold buffers in pass 2, 25 delay cells made smaller in passes 3 to 5, 4 in the touch-up
+     - top 1 after the eco stage and after each touch-up without M2 guards (M2 wire end of ``slice_pay_slot[47]`` at ``u_slice2``'s west edge), the same marker at sign-off
+     - eco: 163 + 30 hold buffers in pass 2, 25 delay cells made smaller in passes 3 to 5, 4 in the touch-up
      - :doc:`r31_top_eco_new_route`

@@ -134,7 +134,10 @@ version  delay cells made smaller                flow's view after             r
          4 of 6                                  +0.2 ps hold                  y 26.145)
 2        under 15 ps, 1 ps kept: 56 of 61        -68.0 / -146.1 ps, +0.2 ps    1 (M2,
                                                                                y 26.649)
-3        under 3 ps, 1 ps kept                   (below)                       (below)
+3        under 3 ps, 1 ps kept: 4 of 5           stopped                       43 (M2
+                                                                               guard)
+4        under 3 ps, 1 ps kept: 4 of 5           -68.0 / -146.1 ps, +0.2 ps    1 (M2,
+                                                                               y 26.145)
 =======  ======================================  ============================  ==========
 
 * Version 1 (``hold16238`` HB4xp67 to HB1xp67: setup -18.7 to +70.6 ps,
@@ -160,10 +163,43 @@ version  delay cells made smaller                flow's view after             r
   paths that had 6 to 15 ps of setup, down to 3 ps of hold inside the
   top. The marker moved to y 26.649 um, just above the guard: the
   router reaches ``u_slice2``'s M4 pin for ``pay_slot[3]`` over M2.
-* Version 3 narrows the cells to paths under 3 ps of setup and guards M2
-  along the whole west edge of ``u_slice2`` (x 195.6 to 196.128 um),
-  where no cell stands (the nearest, a tap, ends at x 195.048 um) and the
-  slice has pins on M4 and M6 only.
+* Version 3 narrowed the cells to paths under 3 ps of setup (4 of 5
+  made smaller) and guarded M2 along the whole west edge of ``u_slice2``
+  (x 195.6 to 196.128 um), where no cell stands (the nearest, a tap, ends
+  at x 195.048 um) and the slice has pins on M4 and M6 only. Its route
+  went 203, 143, 143, 70, 44 and 43, all M2 shorts against the guard's
+  temporary obstruction: wires of other nets reach the slice's M4 pins
+  over M2 there. It was stopped in its sixth iteration.
+* Version 4, the committed one, is version 3 without the M2 guards
+  (commit ``b0b7a86``). It made ``hold16238``, ``hold16224`` and
+  ``hold16226`` HB1xp67 as version 1 did, and ``hold15187`` an HB3xp67
+  (setup -5.1 to +25.6 ps, hold 11.8 to 2.7 ps on the flat-shifted
+  constraints, so about 11.8 ps on the top's own). On the flow's
+  constraints only the ``scan_in`` paths, false in func, missed setup
+  after it (-146.1 ps in all). Its route of 9 nets went 70 and then 1,
+  the M2 marker at y 26.145 um.
+
+Sign-off of the committed stages
+================================
+
+``make signoff-top`` on the final stage of touch-up version 4:
+
+* slack: **PASS**, 45 of 45. Setup +6.6 ps in func at SS
+  (``axi_rdata[244]`` into ``u_response_fanout/edge_data_q[244]``), hold
+  +10.0 ps at FF (``bank_read_word[5]`` into a window bank's read
+  address), both modes.
+* routing: FAIL, the M2 marker of ``slice_pay_slot[47]`` at x 196.121,
+  y 26.145 um.
+* record: FAIL, the top's recorded figures are r28's (cell area
+  5,601.3 against 5,443.6 um2, synthesis cells 29,469 against 28,586).
+* Every other check passed: lock, placement, size, grid, structure,
+  equiv, design, parasitics, electrical (worst slew 0.3191 ns at SS),
+  corners, crossings, macros, rtl, bench, coverage, power (208.4 mW),
+  exceptions, constrained, clocks (clock slew 28.8 ps at TT, port
+  registers within 49.7 ps of the mean at FF against 50 ps), sdc, ir
+  (1.67% VDD, 1.61% VSS), gatesim, lvs, mutants, drc (258 rules), levels
+  and goals: **SIGNOFF FAIL pge_top: 28 passed**; failed: routing,
+  record. 450,540 um of wire.
 
 The slice's sign-off
 ====================
@@ -179,9 +215,8 @@ setup +39.2 ps at SS, hold +10.1 ps at FF, as r19b.
 Not done
 ========
 
-* The top does not sign off at the current RTL (see the touch-up's
-  versions above). The third version's result is given in the closing
-  lines below if its route and sign-off ended in this run.
+* The top does not sign off at the current RTL: the routing marker and
+  the record check (above).
 * Flat timing, the scan_in proof, ``make netsim``, the SLVT share, the IR
   report at 1.25 times peak and the hand-off views were not run on r31's
   databases.

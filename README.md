@@ -8,7 +8,7 @@ two per cycle. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as a
 top level, `pge_top`, holding four copies of the hardened slice `pge_slice`
 and 28 SRAM macros.
 
-![Routed top of run r31 (eco stage and first touch-up, not signed off): four slices in the corners, the spine and channel with the reorder window's banks, the distributor and the output stage in the gaps between the slices, cells coloured by unit](doc/images/pge_top_r31_routed.png)
+![Routed top of run r31 (eco stage and touch-up version 4, not signed off): four slices in the corners, the spine and channel with the reorder window's banks, the distributor and the output stage in the gaps between the slices, cells coloured by unit](doc/images/pge_top_r31_routed.png)
 
 Both levels were laid out again from the current RTL (runs r30 and r31):
 the four handshake outputs stop at the first rising edge of a reset, and
@@ -18,17 +18,16 @@ at most 56 bursts in flight, which lifts the worst sustained stream from
 
 **The top at the current RTL is not signed off.** The slice signs off
 again on its rebuilt database: **SIGNOFF PASS pge_slice: 29 passed** (run
-r31, commit `c829fe9`, figures as r19b's). The top's last complete
-sign-off run, on its eco stage with the first touch-up pass (run r31,
-commit `9307ecc`), reads **SIGNOFF FAIL pge_top: 27 passed**; failed
-routing, slack and record. Two real misses remain: setup in func at SS
-is -5.4 ps on 13 paths from `payload_ready` into the output stage's
-queue registers, behind one delay cell that the hold of the same input
-keeps, and one M2 wire end of `slice_pay_slot[47]` stands 0.013 um from
-`u_slice2`'s west edge. The record check fails only because the top's
-recorded figures are still r28's. Every other check passes, DRC and LVS
-among them (see Open). The signed-off top of the RTL before the mends is
-run r28 (commit `bec3315`, SIGNOFF PASS, 29 passed); its eco settings are
+r31, commit `c829fe9`, figures as r19b's). The top's sign-off run on its
+eco and touch-up stages as committed (run r31, touch-up version 4,
+commit `b0b7a86`) meets every timing check: setup +6.6 ps at SS and hold
++10.0 ps at FF in both modes, slew, clocks and IR drop within their
+limits, and LVS clean. One real miss remains: an M2 wire end of
+`slice_pay_slot[47]` 0.013 um from `u_slice2`'s west edge (routing). The
+record check also fails, since the top's recorded figures are still
+r28's. Every other check passes, DRC and mutants among them: **SIGNOFF
+FAIL pge_top: 28 passed**; failed: routing, record (see Open). The
+signed-off top of the RTL before the mends is run r28 (commit `bec3315`, SIGNOFF PASS, 29 passed); its eco settings are
 kept in `flow/pge_top/route_r28_eco.mk`, which no build reads, and run at
 that commit.
 
@@ -65,18 +64,18 @@ RTL before the mends and were not measured again.
 | hold buffers inserted after the clock tree, slice / top | | 748 / 47 delay cells (r17: 796 / 403); 163 / 2 more at the global route | r18 |
 | setup / hold, routed slice, sign-off | 0 / 0 | +39.2 ps (SS) / +10.1 ps (FF), both modes | r19b, full sign-off run (SIGNOFF PASS), commit `f19f15a`; the same in r31 (SIGNOFF PASS), commit `c829fe9` |
 | slew, clock slew, port skew, slice | 0.32 ns / 60 ps / 50 ps | worst 0.310 ns (SS) / 54.8 ps (TT) / 39.7 ps (SS) | r19b, full sign-off run, commit `f19f15a` |
-| setup / hold, routed top, sign-off | 0 / 0 | **-5.4 ps** (func, SS: 13 endpoints from `payload_ready`, -49.3 ps in all) / +10.0 ps (FF), both modes; output hold +42.5 ps (FF) | r31 on the r19b slice, eco and first touch-up, full sign-off run (SIGNOFF FAIL), commit `9307ecc` |
+| setup / hold, routed top, sign-off | 0 / 0 | +6.6 ps (SS) / +10.0 ps (FF), both modes | r31 on the r19b slice, eco and touch-up version 4, full sign-off run (SIGNOFF FAIL on routing and record), commit `b0b7a86`; -5.4 ps with touch-up version 1, -18.5 ps with the eco stage alone |
 | slew, clock slew, port skew, top | 0.32 ns / 60 ps / 50 ps | 0.3191 ns (SS) / 28.8 ps (TT) / 49.7 ps (FF; 45.4 at TT, 42.7 at SS) | r31, same run |
 | flat timing, func setup / hold | 0 / 0 | +5.9 ps (SS) / +6.0 ps (FF, inside `u_slice3`) | r28 with the r19b slice, `make flat-timing` on the two sign-off runs, commit `bec3315`; not run in r31 |
 | detailed-route violations left, slice / top | 0 | none at sign-off's routing check (the router reports 1 at the keep-out's edge with no wire under it) / **1** (M2 wire end of `slice_pay_slot[47]` 0.013 um from `u_slice2`'s west edge, at sign-off's routing check too) | r19b, r31 / r31 |
 | die outline | | 345.600 x 210.600 um (72,783 um2) | r07 |
 | SLVT share of cells, slice / top | at most 28% | 4.9% (r19b) / 4.0% (r28) routed | `scripts/slvt_share` |
-| static IR drop, top VDD / VSS | 2.0% | 1.67% / 1.61% (estimate) | r31, full sign-off run, commit `9307ecc` |
+| static IR drop, top VDD / VSS | 2.0% | 1.67% / 1.61% (estimate) | r31, same run |
 | IR drop at 1.25 times peak, top plus slice at each slice | 3% | VDD 2.11% to 2.39%, VSS 2.07% to 2.37% (estimate) | r28 top and r19b slice, `make ir-report` |
 | static IR drop, slice VDD / VSS | 0.4% | 0.28% / 0.32% (estimate) | r19b, full sign-off run, commit `f19f15a` |
 | scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r19b slice and r28 top netlists, `make netsim` |
 | DRC, LVS, slice | clean | DRC: clean; LVS: clean | r19b, full sign-off run, commit `f19f15a` |
-| DRC, LVS, top | clean | DRC: clean; LVS: clean | r31, full sign-off run, commit `9307ecc` |
+| DRC, LVS, top | clean | DRC: clean (258 rules); LVS: clean | r31, same run |
 
 ## Closed
 
@@ -86,13 +85,13 @@ At the current RTL (run r31):
   (setup +39.2 ps at SS, hold +10.1 ps at FF, both modes; clock slew
   54.8 ps at TT, port registers within 39.7 ps of the mean; DRC and LVS
   clean; IR drop 0.28% / 0.32%, estimates).
-- The top, in its last complete sign-off run (eco stage and first
-  touch-up pass, commit `9307ecc`): hold +10.0 ps at FF, output hold
-  +42.5 ps, recovery and removal met, both modes; no slew, capacitance or
-  fanout miss; clock slew 28.8 ps at TT and port registers within
-  49.7 ps of the mean (FF) against 50 ps; DRC and LVS clean; static IR
-  drop 1.67% / 1.61% against 2.0% (estimates); equivalence, gate-level
-  runs, bench, mutants, coverage, levels and goals pass.
+- The top, in its sign-off run on the committed stages (touch-up
+  version 4, commit `b0b7a86`): setup +6.6 ps at SS and hold +10.0 ps at
+  FF, recovery and removal met, both modes (slack, 45 of 45); no slew,
+  capacitance or fanout miss; clock tree, clock slew and port skew
+  (clocks, 10 of 10); LVS clean; static IR drop within 2.0% (estimate);
+  equivalence, gate-level runs, bench, coverage, crossings, constraints
+  and power pass. DRC clean; mutants, levels and goals pass. Clock slew 28.8 ps at TT; port registers within 49.7 ps of the mean at FF against 50 ps; IR drop 1.67% / 1.61%.
 - The top is built on the final slice's views (sign-off's levels check),
   and its eco and touch-up stages are scripted stages of the flow at
   pinned thread counts.
@@ -111,30 +110,28 @@ ir-report`, `make bump-map`, `make handoff-pictures`; excerpt in
 `signoff/pending` holds one row, the top's placed utilization (below).
 Records are in `runs/` (run r31: `runs/r31_top_eco_new_route.rst`).
 
-- The top is not signed off at the current RTL. Its last complete
-  sign-off run (r31, eco stage and the touch-up stage's first version,
-  commit `9307ecc`) failed three checks:
-  - slack: setup in func at SS is -5.4 ps on 13 endpoints (-49.3 ps in
-    all), from `payload_ready` through the port gate and the delay cell
-    `u_output_stage/hold15187` (HB4xp67, 132 ps) into the output
-    stage's queue registers. The eco stage's hold repair keeps that cell
-    for the input's hold against the flat mean (which lies 9.1 ps before
-    the top's at FF), and its setup repair stopped on RSZ-0074 at the
-    cell's output net in every pass from the third.
+- The top is not signed off at the current RTL. Its sign-off run on the
+  committed stages (r31, touch-up version 4, commit `b0b7a86`) fails:
   - routing: one M2 wire end of `slice_pay_slot[47]` 0.013 um from
-    `u_slice2`'s west edge (x 196.121 um, y 26.145 um), where the
-    router reaches the slice's M4 pin over M2; it stayed through every
-    route of the eco and touch-up stages.
+    `u_slice2`'s west edge (x 196.121 um, y 26.145 um), where the router
+    reaches the slice's M4 pin for `pay_slot[3]` over M2. It stayed
+    through every route of the eco and touch-up stages. M2 guards beside
+    the edge did not clear it: a short one moved it 0.5 um north, and one
+    along the whole edge stalled at 43 shorts against the wires that
+    reach other slice pins over M2 (record r31).
   - record: the top's recorded figures in `runs/signoff.csv` are r28's
-    (cell area 5,443.6 against 5,601.3 um2 now, synthesis cells 28,586
-    against 29,469); they are to be replaced with the figures of the
-    run that signs off.
-  The committed touch-up settings are its third version (commit
-  `e49638c`): delay cells smaller on paths under 3 ps of setup with 1 ps
-  of hold kept, and M2 guarded along `u_slice2`'s west edge. Its
-  route had not converged when this was written (violations 203, 143,
-  143, 70 and 44 in its first five iterations, against the guard's
-  temporary obstruction; record r31), and no sign-off run has read it.
+    (cell area 5,443.6 um2 and 28,586 synthesis cells, against
+    5,601.3 um2 and 29,469 now); they are to be replaced with the figures
+    of the run that signs off.
+  Every other check of that run passes (28 passed), DRC and LVS among
+  them.
+  The eco stage's setup repair stopped on RSZ-0074 at
+  `u_output_stage/net15186` in every pass from the third, and its hold
+  repair put delay cells back on the `payload_ready` paths that the pass
+  before had made smaller; the touch-up stage makes the four cells on
+  the paths under 3 ps of setup smaller and repairs hold only where it
+  is missed, which took sign-off's setup from -18.5 ps (eco stage alone)
+  to +6.6 ps.
 - Flat timing, the scan_in proof, `make netsim`, the SLVT share, the IR
   report at 1.25 times peak and the hand-off views were not run on the
   current RTL's databases.
