@@ -205,7 +205,14 @@ pge_top_ECO_SETTINGS := \
 # margin of 0): sign-off read hold met before it. Its route takes the net
 # of the eco stage's last violation again (an M2 wire end 0.013 um from
 # u_slice2's west edge, slice_pay_slot[47], whose slice pin is on M4),
-# under the fifth pass's guards. Three earlier versions (run r31):
+# under the fifth pass's guards and an M2 strip from x 196.100 um to the
+# west edges of u_slice2 and u_slice3 (196.128 um). The last M3 track
+# before that edge is x 196.101 um; a VIA23 on it has M2 out to
+# 196.115 um, under the 0.018 um spacing to the slice's M2 obstruction,
+# which is the marker. The strip overlaps that landing alone: a VIA23 on
+# the track before (x 196.065 um, M2 to 196.079 um) keeps 0.021 um from
+# it, and the M2 rails end at x 195.048 um. Three earlier versions (run
+# r31):
 # - 5 ps and 10 ps left sign-off at -5.4 ps on 13 of those paths,
 #   through u_output_stage/hold15187 (HB4xp67, 132 ps), which the flat
 #   shift's 9.1 ps of input hold kept;
@@ -226,5 +233,5 @@ pge_top_TOUCHUP_SETTINGS = \
     PGE_ECO_SETUP_MARGIN_P6=5 \
     PGE_ECO_DELAY_DOWNSIZE_P6=3/1 \
     PGE_ECO_OBS_WIDTH_P6=pge_slice/0.1 \
-    PGE_ECO_GUARD_BOXES_P6=M5:196.044:0.0:196.092:100.44:0.024,M5:196.044:111.0:196.092:210.6:0.024 \
+    PGE_ECO_GUARD_BOXES_P6=M5:196.044:0.0:196.092:100.44:0.024,M5:196.044:111.0:196.092:210.6:0.024,M2:196.100:0.0:196.128:100.44,M2:196.100:111.0:196.128:210.6 \
     HOLD_SLACK_MARGIN=0
