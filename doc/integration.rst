@@ -29,10 +29,13 @@ from its south-west corner, and give the centres of the first and last pin of
 each side. The channel spans y 100.440 to 110.160 and the spine x 149.472 to
 196.128. The budgets are counted from the mean clock arrival at the block's
 port registers, apply in both directions and hold in mode ``func``. The
-block meets them against two such means: that of the top level's own
+block is built against two such means: that of the top level's own
 registers, which its sign-off run counts, and that of every register
 including the slices', which flat timing across the hierarchy counts and
-which lies 12.8 ps later at SS and 35.6 ps later at FF (run r27).
+which lies 28.7 ps earlier at SS and 9.1 ps earlier at FF (run r31). It
+meets the first everywhere. Against the second, one hold path misses:
+``scan_in[35]`` into a scan flop's SI pin in mode ``func`` at SS, by
+14.8 ps (run r32); ``scan_in`` carries no function in that mode.
 
 .. list-table::
    :header-rows: 1
@@ -157,9 +160,8 @@ the slice's own worst drop. The report fails when an input is missing or
 cannot be read, and when any slice is over 3%.
 
 The figures at 1.25 times peak below come from the full sign-off runs of
-the top of run r28 and the slice of run r19b (``make ir-report``; runs r21
-and r24 gave the same sums within 0.001 points). The top's run counts 211.2 mW at
-peak, of which each slice is 34.8 mW. They rest on
+the top of run r32 and the slice of run r31 (``make ir-report``). The
+top's run counts 208.4 mW at peak, of which each slice is 34.0 mW. They rest on
 abstract SRAM models with a typical-only view, so they are estimates.
 
 .. list-table::
@@ -172,21 +174,21 @@ abstract SRAM models with a typical-only view, so they are estimates.
      - sum at the slices
      - limit
    * - VDD
-     - 2.05%
-     - 0.35%
-     - 2.11% to 2.39%
+     - 2.08%
+     - 0.34%
+     - 2.07% to 2.35%
      - 3%
    * - VSS
-     - 2.22%
-     - 0.40%
-     - 2.07% to 2.37%
+     - 2.01%
+     - 0.39%
+     - 2.03% to 2.33%
      - 3%
 
-The limit is met at every slice. The top's worst VDD drop lies at the supply
-pins of ``u_slice1`` and its worst VSS drop at the north edge of the spine.
+The limit is met at every slice; the highest sums are at ``u_slice1``. The
+top's worst VDD drop lies in the spine at (163.2, 143.4) um and its worst
+VSS drop at the north edge of the spine.
 The map below shows the top's drop around the depopulated bump and the bank
-columns at 1.25 times peak (run r28, ``make handoff-pictures``; runs r20,
-r21 and r24 read the same drops).
+columns at 1.25 times peak (run r32, ``make handoff-pictures``).
 
 .. image:: images/pge_top_ir.png
    :width: 100%
@@ -289,8 +291,8 @@ the database that it was written from only.
 Every timing view rests on the SRAM and register file macros' typical-only
 Liberty, which stands in at every corner with a 10% derate. Timing figures
 taken from the views are therefore estimates. Both levels pass their
-sign-off runs (the slice on run r19b, the top on run r28), and
-``signoff/pending`` is empty.
+sign-off runs (the slice on run r31, the top on run r32), and
+``signoff/pending`` holds one row, the top's placed utilization.
 
 6.2 Reports
 -----------
@@ -326,8 +328,8 @@ this table.
      - the pictures of section 5
 
 ``scripts/timing_excerpt`` prints a short table of the timing figures and
-the worst path of each session, for a run record; the excerpt of run r28
-is ``runs/r28_timing_excerpt.txt``. The timing target fails when a session
+the worst path of each session, for a run record; the excerpt of run r32
+is ``runs/r32_timing_excerpt.txt``. The timing target fails when a session
 does not end with its figures. Negative slack is left to the sign-off run
 and ``scripts/flat_timing``.
 

@@ -527,3 +527,13 @@ means that the stage did not produce the figure.
      - top 1 after the eco stage and after each touch-up without M2 guards (M2 wire end of ``slice_pay_slot[47]`` at ``u_slice2``'s west edge), the same marker at sign-off
      - eco: 163 + 30 hold buffers in pass 2, 25 delay cells made smaller in passes 3 to 5, 4 in the touch-up
      - :doc:`r31_top_eco_new_route`
+   * - r32
+     - top
+     - touch-up version 5 (M2 strips beside the west edges of ``u_slice2`` and ``u_slice3``), final stage, full sign-off runs: **SIGNOFF PASS**, 30 passed, after the top's recorded figures were replaced; own checks on the final databases pass except flat timing (hold -14.8 ps at SS, ``scan_in[35]`` in func)
+     - +5.5 routed (sign-off, SS); flat +8.8
+     - 0.0 routed (sign-off)
+     - +9.8 routed (sign-off, SS; +9.9 at FF); flat -14.8 at SS, +3.8 at FF
+     - -
+     - touch-up route of 9 nets: 90, 30, 30, 30, 4, 3, 3, 1, 1, 0; none at sign-off
+     - 5,601.3 um2 of cells, 450,567 um of wire (sign-off); 4 delay cells made smaller, as version 4
+     - :doc:`r32_top_touchup_m2_strip`

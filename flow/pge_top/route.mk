@@ -211,8 +211,9 @@ pge_top_ECO_SETTINGS := \
 # 196.115 um, under the 0.018 um spacing to the slice's M2 obstruction,
 # which is the marker. The strip overlaps that landing alone: a VIA23 on
 # the track before (x 196.065 um, M2 to 196.079 um) keeps 0.021 um from
-# it, and the M2 rails end at x 195.048 um. Three earlier versions (run
-# r31):
+# it, and the M2 rails end at x 195.048 um. With the strips the route of
+# 9 nets ended clean and sign-off's routing check passed (run r32). Four
+# earlier versions (run r31):
 # - 5 ps and 10 ps left sign-off at -5.4 ps on 13 of those paths,
 #   through u_output_stage/hold15187 (HB4xp67, 132 ps), which the flat
 #   shift's 9.1 ps of input hold kept;
@@ -222,7 +223,8 @@ pge_top_ECO_SETTINGS := \
 #   26.4 um it moved to y 26.649 um, and along the whole west edge
 #   (x 195.6 to 196.128 um) the route went 203, 143, 143, 70, 44 and 43
 #   against the wires that reach the slice's pins over M2 there, and was
-#   stopped.
+#   stopped;
+# - this version without the M2 strips kept the marker at y 26.145 um.
 pge_top_TOUCHUP_PASS := 6
 pge_top_TOUCHUP_SETTINGS = \
     $(filter-out PGE_ECO_PASSES=%,$(pge_top_ECO_SETTINGS)) \

@@ -8,28 +8,26 @@ two per cycle. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as a
 top level, `pge_top`, holding four copies of the hardened slice `pge_slice`
 and 28 SRAM macros.
 
-![Routed top of run r31 (eco stage and touch-up version 4, not signed off): four slices in the corners, the spine and channel with the reorder window's banks, the distributor and the output stage in the gaps between the slices, cells coloured by unit](doc/images/pge_top_r31_routed.png)
+![Routed top of run r32 (eco stage and touch-up version 5, signed off): four slices in the corners, the spine and channel with the reorder window's banks, the distributor and the output stage in the gaps between the slices, cells coloured by unit](doc/images/pge_top_r32_routed.png)
 
-Both levels were laid out again from the current RTL (runs r30 and r31):
+Both levels were laid out again from the current RTL (runs r30 to r32):
 the four handshake outputs stop at the first rising edge of a reset, and
 the read merge grants the slice with the most work left first and keeps
 at most 56 bursts in flight, which lifts the worst sustained stream from
 1.9461 to 1.9875 payloads per cycle (commits `f6eec19` and `d5aa7be`).
 
-**The top at the current RTL is not signed off.** The slice signs off
-again on its rebuilt database: **SIGNOFF PASS pge_slice: 29 passed** (run
-r31, commit `c829fe9`, figures as r19b's). The top's sign-off run on its
-eco and touch-up stages as committed (run r31, touch-up version 4,
-commit `b0b7a86`) meets every timing check: setup +6.6 ps at SS and hold
-+10.0 ps at FF in both modes, slew, clocks and IR drop within their
-limits, and LVS clean. One real miss remains: an M2 wire end of
-`slice_pay_slot[47]` 0.013 um from `u_slice2`'s west edge (routing). The
-record check also fails, since the top's recorded figures are still
-r28's. Every other check passes, DRC and mutants among them: **SIGNOFF
-FAIL pge_top: 28 passed**; failed: routing, record (see Open). The
-signed-off top of the RTL before the mends is run r28 (commit `bec3315`, SIGNOFF PASS, 29 passed); its eco settings are
-kept in `flow/pge_top/route_r28_eco.mk`, which no build reads, and run at
-that commit.
+Both levels sign off at the current RTL. The slice: **SIGNOFF PASS
+pge_slice: 29 passed** (run r31, commit `c829fe9`, figures as r19b's).
+The top, on its eco and touch-up stages as committed (run r32, touch-up
+version 5, commit `5222d3b`; its figures are recorded in `runs/signoff.csv`):
+**SIGNOFF PASS pge_top: 30 passed**, with setup +5.5 ps at SS and hold
++9.8 ps at SS (+9.9 ps at FF) in both modes, no routing marker, DRC and
+LVS clean. One of the project's own checks fails: flat timing across the
+hierarchy reads hold -14.8 ps at SS on one path, from `scan_in[35]` into
+a scan flop's SI pin in func mode (see Open). The signed-off top of the
+RTL before the mends is run r28 (commit `bec3315`); its eco settings are
+kept in `flow/pge_top/route_r28_eco.mk`, which no build reads, and run
+at that commit.
 
 Every timing and power figure rests on the SRAMs' typical-only views and
 is an estimate. No release has been made.
@@ -38,9 +36,9 @@ is an estimate. No release has been made.
 
 Figures come from the runs named in the last column (records in `runs/`).
 The rows from the testbench through top flops are of the current RTL. Of
-the layout rows, those of run r31 are of the current RTL; the slice's
-RTL is unchanged since r19b, and run r31 signed its rebuilt database off
-with r19b's figures. Rows that name r28 or earlier for the top are of the
+the layout rows, those of runs r31 and r32 are of the current RTL; the
+slice's RTL is unchanged since r19b, and run r31 signed its rebuilt
+database off with r19b's figures. Rows that name r28 or earlier for the top are of the
 RTL before the mends and were not measured again.
 
 | target | limit | measured | run |
@@ -55,7 +53,7 @@ RTL before the mends and were not measured again.
 | slice placed WNS, slow corner, ideal clocks | no worse than -50 ps | -12.8 ps | r07 |
 | top placed WNS | no worse than -50 ps | 0.0 ps | r10 |
 | slice utilization of free rows | 54% at placement | 53.5% placed, 58.9% routed (reported only) | r07; r19b, `scripts/check_floorplan.py --stage final` |
-| top utilization of free rows | 52% at placement | 56.4% placed (listed in `signoff/pending`); 63.5% routed in r28 (reported only) | r30, `make own-floorplan-placed`; r28, `scripts/check_floorplan.py --stage final` |
+| top utilization of free rows | 52% at placement | 56.4% placed (listed in `signoff/pending`); 65.3% routed (reported only) | r30, `make own-floorplan-placed`; r32, `make own-floorplan-final` |
 | global route overflow, slice / top | none | 79 before repair (row-end straps; r17 33) / 100 before repair (r17 85), both left to the detailed router | r18 |
 | setup / hold after the clock tree, slice | 0 / 0 | +59.2 / +7.7 ps (flow's view, fitted wire estimate) | r15 |
 | setup / hold at the global route, slice | 0 / 0 | +17.2 ps / met (flow's view, global-route parasitics) | r18 |
@@ -64,77 +62,78 @@ RTL before the mends and were not measured again.
 | hold buffers inserted after the clock tree, slice / top | | 748 / 47 delay cells (r17: 796 / 403); 163 / 2 more at the global route | r18 |
 | setup / hold, routed slice, sign-off | 0 / 0 | +39.2 ps (SS) / +10.1 ps (FF), both modes | r19b, full sign-off run (SIGNOFF PASS), commit `f19f15a`; the same in r31 (SIGNOFF PASS), commit `c829fe9` |
 | slew, clock slew, port skew, slice | 0.32 ns / 60 ps / 50 ps | worst 0.310 ns (SS) / 54.8 ps (TT) / 39.7 ps (SS) | r19b, full sign-off run, commit `f19f15a` |
-| setup / hold, routed top, sign-off | 0 / 0 | +6.6 ps (SS) / +10.0 ps (FF), both modes | r31 on the r19b slice, eco and touch-up version 4, full sign-off run (SIGNOFF FAIL on routing and record), commit `b0b7a86`; -5.4 ps with touch-up version 1, -18.5 ps with the eco stage alone |
-| slew, clock slew, port skew, top | 0.32 ns / 60 ps / 50 ps | 0.3191 ns (SS) / 28.8 ps (TT) / 49.7 ps (FF; 45.4 at TT, 42.7 at SS) | r31, same run |
-| flat timing, func setup / hold | 0 / 0 | +5.9 ps (SS) / +6.0 ps (FF, inside `u_slice3`) | r28 with the r19b slice, `make flat-timing` on the two sign-off runs, commit `bec3315`; not run in r31 |
-| detailed-route violations left, slice / top | 0 | none at sign-off's routing check (the router reports 1 at the keep-out's edge with no wire under it) / **1** (M2 wire end of `slice_pay_slot[47]` 0.013 um from `u_slice2`'s west edge, at sign-off's routing check too) | r19b, r31 / r31 |
+| setup / hold, routed top, sign-off | 0 / 0 | +5.5 ps (SS) / +9.8 ps (SS; +9.9 ps at FF), both modes | r32 on the r31 slice, eco and touch-up version 5, full sign-off run (SIGNOFF PASS), commit `5222d3b` |
+| slew, clock slew, port skew, top | 0.32 ns / 60 ps / 50 ps | 0.3191 ns (SS) / 28.8 ps (TT) / 49.8 ps | r32, same run |
+| flat timing, func setup / hold | 0 / 0 | +8.8 ps (SS) / **-14.8 ps** (SS, `scan_in[35]` into a scan flop's SI pin; +3.8 ps at FF) | r32 top and r31 slice, `make flat-timing` on the two sign-off runs (FAIL), and `make timing` on the views (same figures) |
+| detailed-route violations left, slice / top | 0 | none at sign-off's routing check (the router reports 1 at the keep-out's edge with no wire under it) / 0 | r19b, r31 / r32 |
 | die outline | | 345.600 x 210.600 um (72,783 um2) | r07 |
-| SLVT share of cells, slice / top | at most 28% | 4.9% (r19b) / 4.0% (r28) routed | `scripts/slvt_share` |
-| static IR drop, top VDD / VSS | 2.0% | 1.67% / 1.61% (estimate) | r31, same run |
-| IR drop at 1.25 times peak, top plus slice at each slice | 3% | VDD 2.11% to 2.39%, VSS 2.07% to 2.37% (estimate) | r28 top and r19b slice, `make ir-report` |
+| SLVT share of cells, slice / top | at most 28% | 4.9% (r31) / 4.5% (r32) routed | `make own-slvt-final` |
+| static IR drop, top VDD / VSS | 2.0% | 1.67% / 1.61% (estimate) | r32, same run |
+| IR drop at 1.25 times peak, top plus slice at each slice | 3% | VDD 2.07% to 2.35%, VSS 2.03% to 2.33% (estimate) | r32 top and r31 slice, `make ir-report` |
 | static IR drop, slice VDD / VSS | 0.4% | 0.28% / 0.32% (estimate) | r19b, full sign-off run, commit `f19f15a` |
-| scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r19b slice and r28 top netlists, `make netsim` |
+| scan shift, four-state reset, BIST over 28 macros, final netlists | pass | pass, pass, 29 of 29 sessions | r31 slice and r32 top netlists, `make netsim` |
 | DRC, LVS, slice | clean | DRC: clean; LVS: clean | r19b, full sign-off run, commit `f19f15a` |
-| DRC, LVS, top | clean | DRC: clean (258 rules); LVS: clean | r31, same run |
+| DRC, LVS, top | clean | DRC: clean; LVS: clean | r32, same run |
 
 ## Closed
 
-At the current RTL (run r31):
+At the current RTL (slice run r31, top run r32):
 
 - The slice: **SIGNOFF PASS**, 29 passed, on its rebuilt database
   (setup +39.2 ps at SS, hold +10.1 ps at FF, both modes; clock slew
   54.8 ps at TT, port registers within 39.7 ps of the mean; DRC and LVS
   clean; IR drop 0.28% / 0.32%, estimates).
-- The top, in its sign-off run on the committed stages (touch-up
-  version 4, commit `b0b7a86`): setup +6.6 ps at SS and hold +10.0 ps at
-  FF, recovery and removal met, both modes (slack, 45 of 45); no slew,
-  capacitance or fanout miss; clock tree, clock slew and port skew
-  (clocks, 10 of 10); LVS clean; static IR drop within 2.0% (estimate);
-  equivalence, gate-level runs, bench, coverage, crossings, constraints
-  and power pass. DRC clean; mutants, levels and goals pass. Clock slew 28.8 ps at TT; port registers within 49.7 ps of the mean at FF against 50 ps; IR drop 1.67% / 1.61%.
+- The top: **SIGNOFF PASS**, 30 passed, on the committed stages
+  (touch-up version 5, commit `5222d3b`): setup +5.5 ps at SS and hold
+  +9.8 ps at SS (+9.9 ps at FF), recovery and removal met, both modes
+  (slack, 45 of 45); no slew, capacitance or fanout miss; clock slew
+  28.8 ps at TT, port registers within 49.8 ps of the mean against 50 ps
+  (clocks, 10 of 10); no routing marker; DRC and LVS clean; static IR
+  drop 1.67% / 1.61% (estimate); equivalence, gate-level runs, bench,
+  mutants, coverage, crossings, constraints, power, levels, goals and
+  record pass.
+- The touch-up's M2 strips beside the west edges of `u_slice2` and
+  `u_slice3` cleared the last routing marker of run r31 (an M2 via
+  landing 0.013 um from `u_slice2`'s M2 obstruction, record r32).
+- On the final databases and sign-off runs (record r32): `make netsim`
+  passes (scan shift at both levels, the four-state reset run, BIST in
+  29 of 29 sessions), the scan_in proof passes, the SLVT share is 4.9% /
+  4.5%, and the IR sums at each slice at 1.25 times peak are 2.03% to
+  2.35% against 3% (estimate). The hand-off views and reports were
+  written again (`make views`, `make timing`, `make ir-report`, `make
+  handoff-pictures`; excerpt in `runs/r32_timing_excerpt.txt`).
 - The top is built on the final slice's views (sign-off's levels check),
   and its eco and touch-up stages are scripted stages of the flow at
   pinned thread counts.
 
-Of the RTL before the mends (run r28, commit `bec3315`), and not measured
-again: flat timing across the hierarchy (+5.9 ps setup, +6.0 ps hold),
-scan shift, the four-state reset run and BIST over all 28 macros on the
-final netlists (`make netsim`), the scan_in proof, the SLVT share, the IR
-sums at each slice at 1.25 times peak (2.07% to 2.39% against 3%), and the
-hand-off views and reports (`make views`, `make timing`, `make
-ir-report`, `make bump-map`, `make handoff-pictures`; excerpt in
-`runs/r28_timing_excerpt.txt`).
-
 ## Open
 
 `signoff/pending` holds one row, the top's placed utilization (below).
-Records are in `runs/` (run r31: `runs/r31_top_eco_new_route.rst`).
+Records are in `runs/` (run r32: `runs/r32_top_touchup_m2_strip.rst`).
 
-- The top is not signed off at the current RTL. Its sign-off run on the
-  committed stages (r31, touch-up version 4, commit `b0b7a86`) fails:
-  - routing: one M2 wire end of `slice_pay_slot[47]` 0.013 um from
-    `u_slice2`'s west edge (x 196.121 um, y 26.145 um), where the router
-    reaches the slice's M4 pin for `pay_slot[3]` over M2. It stayed
-    through every route of the eco and touch-up stages. M2 guards beside
-    the edge did not clear it: a short one moved it 0.5 um north, and one
-    along the whole edge stalled at 43 shorts against the wires that
-    reach other slice pins over M2 (record r31).
-  - record: the top's recorded figures in `runs/signoff.csv` are r28's
-    (cell area 5,443.6 um2 and 28,586 synthesis cells, against
-    5,601.3 um2 and 29,469 now); they are to be replaced with the figures
-    of the run that signs off.
-  Every other check of that run passes (28 passed), DRC and LVS among
-  them.
-  The eco stage's setup repair stopped on RSZ-0074 at
+- Flat timing fails on one hold path: func mode at SS, `scan_in[35]`
+  into the SI pin of
+  `u_reorder_window/u_slot_valid/g_bank[1].g_group[7].g_entry[6].bit_q`,
+  -14.8 ps (`make flat-timing`, run r32; every other flat figure is met:
+  setup +8.8 ps at SS, hold +3.8 ps at FF, shift +28.2 / +7.6 ps). The
+  same path is the top's worst hold in its own sign-off, +9.8 ps. Flat
+  timing's budgets count from the mean clock arrival over every register,
+  the slices' too, which for this path lies 24.6 ps earlier than the top's
+  own mean at SS. The eco and touch-up passes shift the inputs' minimum
+  delays by the FF figure (-9.1 ps) at every corner, so the SS shift was
+  never applied to hold. In func mode `scan_en` is 0 and the scan-in
+  proof shows that no register's next state depends on `scan_in`, so the
+  miss changes no state; it is still a miss of the project's own check.
+  The mend is the SS shift for `scan_in`'s minimum delays in
+  `flow/scripts/eco.tcl`, which reruns the eco stages of both levels
+  (every eco stage's key holds that script); not done.
+- The eco stage's setup repair stopped on RSZ-0074 at
   `u_output_stage/net15186` in every pass from the third, and its hold
   repair put delay cells back on the `payload_ready` paths that the pass
   before had made smaller; the touch-up stage makes the four cells on
   the paths under 3 ps of setup smaller and repairs hold only where it
   is missed, which took sign-off's setup from -18.5 ps (eco stage alone)
-  to +6.6 ps.
-- Flat timing, the scan_in proof, `make netsim`, the SLVT share, the IR
-  report at 1.25 times peak and the hand-off views were not run on the
-  current RTL's databases.
+  to +5.5 ps.
 - The top's utilization at placement is 56.4% of the free rows (56.2% at
   global placement, run r30) against the specification's 52% within 3
   points. Its cells grew from 4,424.5 um2, when the outline was sized in
@@ -142,17 +141,17 @@ Records are in `runs/` (run r31: `runs/r31_top_eco_new_route.rst`).
   checks only the slice's placement, so the top's figure was not read
   before; `make signoff` now checks it (`own-floorplan-placed`) against
   its pending row.
-- No release. Run r31's top is built by `make` from its route stage on:
-  the eco stage's five passes and the touch-up stage run from committed
-  settings, with stage keys on their inputs' content. Two things were
-  done by hand in r31: the eco stage's first session was killed by the
-  out-of-memory killer while it waited for the second pass's session (the
-  later passes ran to their end and wrote the stage's database), so its
-  `eco.done` was set by hand; and the top's route stage ran in r30's
-  build folder. A clean `make signoff` from an empty `build/` has not
-  been run at the current RTL (run r29 did it at the RTL before the
-  mends: the slice rebuilt byte for byte, the top parted at the detailed
-  placement's mirroring step, record r29).
+- No release. The top of runs r31 and r32 is built by `make` from its
+  route stage on: the eco stage's five passes and the touch-up stage run
+  from committed settings, with stage keys on their inputs' content. Two
+  things were done by hand in r31: the eco stage's first session was
+  killed by the out-of-memory killer while it waited for the second
+  pass's session (the later passes ran to their end and wrote the stage's
+  database), so its `eco.done` was set by hand; and the top's route stage
+  ran in r30's build folder. A clean `make signoff` from an empty
+  `build/` has not been run at the current RTL (run r29 did it at the RTL
+  before the mends: the slice rebuilt byte for byte, the top parted at
+  the detailed placement's mirroring step, record r29).
 - Flat timing's port paths. The eco stage's passes 2 to 5 and the
   touch-up repair the port paths against the mean clock arrival that
   flat timing counts from, which includes the slices' registers: on r31's
@@ -160,7 +159,7 @@ Records are in `runs/` (run r31: `runs/r31_top_eco_new_route.rst`).
   at FF (sta on a copy of the database with the r19b slice's netlist and
   parasitics), where r27's lay 12.8 and 35.6 ps after it. The shift is set
   in `flow/pge_top/route.mk` and is measured, not derived, so a top built
-  again needs it measured again. Flat timing itself was not run in r31.
+  again needs it measured again.
 - The eco stage times the top on the flow's constraints, in which the
   setup path from `scan_in[26]` to `u_slice3/scan_in[2]` reads -68.0 ps
   on core_clk after every pass of r31 (r28: -10.6 ps); func mode's false
@@ -175,10 +174,9 @@ Records are in `runs/` (run r31: `runs/r31_top_eco_new_route.rst`).
   repeaters every 100 um did not converge at the global route (r13).
   The reorder window was not fenced beside its banks: the band there has
   about 4,090 um2 of free rows, of which the crossbar and window need 75%.
-- Utilization at the end: slice 58.9% (r19b), top 63.5% (r28; not read
-  in r31). The targets of 54% and 52% are starting utilization and are
-  held at placement; the floorplan check reports a final database's
-  figure only.
+- Utilization at the end: slice 58.9% (r31), top 65.3% (r32). The
+  targets of 54% and 52% are starting utilization and are held at
+  placement; the floorplan check reports a final database's figure only.
 - The RTL does not elaborate in Icarus 13. `rtl/top/pge_slot_valid.sv`
   selects `quarter_valid[bank][quarter]` and `quarter_valid_q[bank][quarter]`
   with the loop variable `bank` on the leading packed dimension, and Icarus
