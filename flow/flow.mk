@@ -185,7 +185,7 @@ $$($(1)_KEYS)/route.done: $$($(1)_KEYS)/route.key
 # Timing repair and further routing on the routed database, which rewrites
 # 5_route.odb from 5_3_fillcell.odb
 $$($(1)_KEYS)/eco.key: $$($(1)_KEYS)/route.done pge-always
-	$$(call pge_key,$$($(1)_KEYS)/route.key $(PGE_FLOW)/scripts/eco.tcl,$(PGE_DONT_USE) $$($(1)_ECO_SETTINGS))
+	$$(call pge_key,$$($(1)_KEYS)/route.key $(PGE_FLOW)/scripts/eco.tcl $$($(1)_ECO_INPUTS),$(PGE_DONT_USE) $$($(1)_ECO_SETTINGS))
 
 $$($(1)_KEYS)/eco.done: $$($(1)_KEYS)/eco.key
 	rm -f $$($(1)_RESULTS)/5_4_* $$($(1)_RESULTS)/6_*
@@ -250,6 +250,10 @@ flow-slice-views: $(pge_slice_KEYS)/views.done
 # Top
 # =====================================================================
 
+# The top's eco passes also count its port budgets from flat timing's
+# mean clock arrival, in a script that the slice's stages do not read.
+pge_top_ECO_INPUTS   = $(PGE_FLOW)/scripts/eco_flat_shift.tcl
+
 # The top's synthesis keeps the slice a black box and needs no views. Its
 # GDS merge takes the slice's final layout.
 pge_top_FINAL_NEEDS  = $(pge_slice_KEYS)/final.done $(pge_top_KEYS)/touchup.done
@@ -263,7 +267,7 @@ $(eval $(call pge_stages,pge_top,top,PGE_TOP_RTL,$(SLICE_VIEWS)/* $(PGE_FLOW)/sc
 # database is kept as 5_4_eco_out.odb, which the eco stage's recipe
 # removes when it runs again.
 $(pge_top_KEYS)/touchup.key: $(pge_top_KEYS)/eco.done pge-always
-	$(call pge_key,$(pge_top_KEYS)/eco.key $(PGE_FLOW)/scripts/eco.tcl $(PGE_FLOW)/scripts/hold_cells.tcl,$(PGE_DONT_USE) $(pge_top_TOUCHUP_SETTINGS))
+	$(call pge_key,$(pge_top_KEYS)/eco.key $(PGE_FLOW)/scripts/eco.tcl $(pge_top_ECO_INPUTS) $(PGE_FLOW)/scripts/hold_cells.tcl,$(PGE_DONT_USE) $(pge_top_TOUCHUP_SETTINGS))
 
 $(pge_top_KEYS)/touchup.done: $(pge_top_KEYS)/touchup.key
 	test -f $(pge_top_RESULTS)/5_4_eco_out.odb || cp $(pge_top_RESULTS)/5_route.odb $(pge_top_RESULTS)/5_4_eco_out.odb
