@@ -130,20 +130,15 @@ pge_top_DRT_SETTINGS := \
 # corner, where the wires to its pins come off M5 with no marker. Their
 # design-rule width is M5's minimum, so that the next track keeps its
 # minimum spacing and not the wide-metal one.
-# From run r28 a fifth pass repairs the port paths against the mean clock
-# arrival that flat timing counts from (eco_flat_port_shift in eco.tcl):
-# on r27, whose top signed off, flat timing read five input paths up to
-# 6.9 ps short at SS (payload_ready into the output stage, axi_rid[5])
-# and scan_out[33]'s hold 3.4 ps short at FF, since its mean, which counts
-# the slices' registers, lay 12.8 ps (SS) and 35.6 ps (FF) after the top's.
-# Its repairs keep the fourth pass's setup margin and its route the
-# fourth pass's guards. On run r31's first pass (a copy of its
-# database, read in sta with the r19b slice's final netlist and
-# parasitics and func mode's constraints) the flat mean came 28.7 ps
-# before the top's at SS and 9.1 ps before it at FF: the top's tree now
-# clocks the slices early. From run r31 the second to fifth passes all
-# repair against it, so that the outputs' setup and the inputs' hold,
-# which an earlier mean makes harder, are met from the first repair on.
+# Passes 2 to 5, and the touch-up pass, also repair the port paths
+# against the mean clock arrival that flat timing counts from, the
+# slices' registers among them (eco_flat_shift.tcl), with each corner's
+# own offset from the top's mean. On the database after the first pass
+# (run r31; flat sessions in sta with the slice's final netlist and
+# parasitics and func mode's constraints) the flat mean lay 28.7 ps
+# before the top's at SS and 9.1 ps before it at FF, since the top's tree
+# clocks the slices early; the inputs' hold and the outputs' setup are the
+# sides that this makes harder.
 # From run r31 (the RTL of the port gates and the work-count merge, laid
 # out anew as run r30) the passes name no net or buffer of an older
 # netlist. Run r28's settings, which split u_output_stage/net10537 and
@@ -155,10 +150,10 @@ pge_top_DRT_SETTINGS := \
 # DRT-1231.
 pge_top_ECO_SETTINGS := \
     PGE_ECO_PASSES=5 \
-    PGE_ECO_FLAT_SHIFT_P2=-28.7/-9.1 \
-    PGE_ECO_FLAT_SHIFT_P3=-28.7/-9.1 \
-    PGE_ECO_FLAT_SHIFT_P4=-28.7/-9.1 \
-    PGE_ECO_FLAT_SHIFT_P5=-28.7/-9.1 \
+    PGE_ECO_FLAT_SHIFT_P2=slow:-28.7,fast:-9.1 \
+    PGE_ECO_FLAT_SHIFT_P3=slow:-28.7,fast:-9.1 \
+    PGE_ECO_FLAT_SHIFT_P4=slow:-28.7,fast:-9.1 \
+    PGE_ECO_FLAT_SHIFT_P5=slow:-28.7,fast:-9.1 \
     PGE_ECO_SETUP_MARGIN_P5=5 \
     PGE_ECO_DELAY_DOWNSIZE_P5=5/10 \
     PGE_ECO_OBS_WIDTH_P5=pge_slice/0.1 \
@@ -231,7 +226,7 @@ pge_top_TOUCHUP_SETTINGS = \
     PGE_ECO_PASSES=6 \
     PGE_ECO_FIRST=6 \
     PGE_ECO_STAGE_DRC=$(PGE_BUILD)/pge_top/reports/asap7/pge_top/base/5_4_eco_p5_drc_1.rpt \
-    PGE_ECO_FLAT_SHIFT_P6=-28.7/-9.1 \
+    PGE_ECO_FLAT_SHIFT_P6=slow:-28.7,fast:-9.1 \
     PGE_ECO_SETUP_MARGIN_P6=5 \
     PGE_ECO_DELAY_DOWNSIZE_P6=3/1 \
     PGE_ECO_OBS_WIDTH_P6=pge_slice/0.1 \
