@@ -187,9 +187,20 @@ $$($(1)_KEYS)/route.done: $$($(1)_KEYS)/route.key
 $$($(1)_KEYS)/eco.key: $$($(1)_KEYS)/route.done pge-always
 	$$(call pge_key,$$($(1)_KEYS)/route.key $(PGE_FLOW)/scripts/eco.tcl $$($(1)_ECO_INPUTS),$(PGE_DONT_USE) $$($(1)_ECO_SETTINGS))
 
+# A pass that runs in a session of its own (PGE_ECO_PASS_SESSIONS=1)
+# follows the one before it, which wrote its pass number, input database
+# and route report to 5_4_eco_next.txt and ended.
 $$($(1)_KEYS)/eco.done: $$($(1)_KEYS)/eco.key
 	rm -f $$($(1)_RESULTS)/5_4_* $$($(1)_RESULTS)/6_*
 	$$(call pge_orfs,$(1),$(PGE_DONT_USE),run RUN_SCRIPT=$(PGE_FLOW)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $$($(1)_ECO_SETTINGS))
+	while test -f $$($(1)_RESULTS)/5_4_eco_next.txt; do \
+	    read pass input drc < $$($(1)_RESULTS)/5_4_eco_next.txt || exit 1; \
+	    rm $$($(1)_RESULTS)/5_4_eco_next.txt; \
+	    $$(call pge_orfs,$(1),$(PGE_DONT_USE),run RUN_SCRIPT=$(PGE_FLOW)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_p$$$$pass \
+	        $$($(1)_ECO_SETTINGS) PGE_ECO_INPUT=$$$$input PGE_ECO_FIRST=$$$$pass PGE_ECO_STAGE_DRC=$$$$drc) || exit 1; \
+	    rm -f $$($(1)_RESULTS)/$$$$input; \
+	done
+	test -f $$($(1)_RESULTS)/5_route.odb
 	touch $$@
 
 $$($(1)_KEYS)/final.key: $$($(1)_KEYS)/eco.done $$($(1)_FINAL_NEEDS) pge-always

@@ -1343,20 +1343,21 @@ for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
         }
         puts [format "eco: pass %d, after %d slew and capacitance misses, setup %s, hold %s and %d nets in the route's violations" \
                   $pass $misses [sta::format_time $setup 1] [sta::format_time $hold 1] [dict size $leftover]]
-        # PGE_ECO_PASS_SESSIONS=1 runs the pass in a session of its own,
-        # which writes the stage's database. The top's second detailed
-        # route in one session stopped with a segmentation fault in its pin
-        # access (FlexGCWorker initDesign, run r21's first try).
+        # PGE_ECO_PASS_SESSIONS=1 runs the pass in a session of its own:
+        # the top's second detailed route in one session stopped with a
+        # segmentation fault in its pin access (FlexGCWorker initDesign).
+        # This session writes the pass's input database and its settings
+        # (5_4_eco_next.txt: pass, database, route report) and ends, and
+        # the stage's recipe starts the next session, so that only one
+        # session holds the design at a time (a detailed route of the
+        # whole top peaks at about 21 GB).
         if {[info exists ::env(PGE_ECO_PASS_SESSIONS)] && $::env(PGE_ECO_PASS_SESSIONS)} {
             set input ${tag}_input.odb
             write_db $results/$input
-            set ::env(PGE_ECO_INPUT) $input
-            set ::env(PGE_ECO_FIRST) $pass
-            set ::env(PGE_ECO_STAGE_DRC) $drc
+            set handle [open $results/5_4_eco_next.txt w]
+            puts $handle [list $pass $input $drc]
+            close $handle
             puts "eco: pass $pass runs in a session of its own, from $input"
-            exec $::env(OPENROAD_EXE) -exit -no_init -no_splash $::env(PGE_FLOW_DIR)/scripts/eco.tcl >@ stdout 2>@ stderr
-            file delete $results/$input
-            puts "eco: pass $pass ended in its own session, which wrote $results/5_route.odb"
             exit
         }
         set stage_drc $drc
