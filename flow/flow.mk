@@ -187,19 +187,29 @@ $$($(1)_KEYS)/route.done: $$($(1)_KEYS)/route.key
 $$($(1)_KEYS)/eco.key: $$($(1)_KEYS)/route.done pge-always
 	$$(call pge_key,$$($(1)_KEYS)/route.key $(PGE_FLOW)/scripts/eco.tcl $$($(1)_ECO_INPUTS),$(PGE_DONT_USE) $$($(1)_ECO_SETTINGS))
 
-# A pass that runs in a session of its own (PGE_ECO_PASS_SESSIONS=1)
-# follows the one before it, which wrote its pass number, input database
-# and route report to 5_4_eco_next.txt and ended.
+# Each session of the stage runs the pass that 5_4_eco_next.txt names,
+# from the database and with the route report that it names; the first
+# is pass 1 from the routed database. A pass that runs in a session of
+# its own (PGE_ECO_PASS_SESSIONS=1) is named there by the session before
+# it, which then ends, and the last session removes the file. A stage
+# that was stopped with its key unchanged (the copy 5_4_eco.key) goes on
+# from the pass that it was in.
 $$($(1)_KEYS)/eco.done: $$($(1)_KEYS)/eco.key
-	rm -f $$($(1)_RESULTS)/5_4_* $$($(1)_RESULTS)/6_*
-	$$(call pge_orfs,$(1),$(PGE_DONT_USE),run RUN_SCRIPT=$(PGE_FLOW)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $$($(1)_ECO_SETTINGS))
+	if test -f $$($(1)_RESULTS)/5_4_eco_next.txt && cmp -s $$< $$($(1)_RESULTS)/5_4_eco.key; then \
+	    echo "flow: the eco stage goes on from the pass in $$($(1)_RESULTS)/5_4_eco_next.txt"; \
+	else \
+	    rm -f $$($(1)_RESULTS)/5_4_* $$($(1)_RESULTS)/6_* && cp $$< $$($(1)_RESULTS)/5_4_eco.key && \
+	    echo "1 5_3_fillcell.odb $(PGE_BUILD)/$(1)/reports/asap7/$(1)/base/5_route_drc.rpt" > $$($(1)_RESULTS)/5_4_eco_next.txt; \
+	fi
+	last=0; \
 	while test -f $$($(1)_RESULTS)/5_4_eco_next.txt; do \
 	    read pass input drc < $$($(1)_RESULTS)/5_4_eco_next.txt || exit 1; \
-	    rm $$($(1)_RESULTS)/5_4_eco_next.txt; \
+	    test "$$$$pass" -gt "$$$$last" || { echo "flow: the eco stage's pass $$$$pass ended without naming the next"; exit 1; }; \
+	    last=$$$$pass; \
 	    $$(call pge_orfs,$(1),$(PGE_DONT_USE),run RUN_SCRIPT=$(PGE_FLOW)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_p$$$$pass \
 	        $$($(1)_ECO_SETTINGS) PGE_ECO_INPUT=$$$$input PGE_ECO_FIRST=$$$$pass PGE_ECO_STAGE_DRC=$$$$drc) || exit 1; \
-	    rm -f $$($(1)_RESULTS)/$$$$input; \
 	done
+	rm -f $$($(1)_RESULTS)/5_4_eco_p*_input.odb
 	test -f $$($(1)_RESULTS)/5_route.odb
 	touch $$@
 

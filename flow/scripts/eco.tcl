@@ -1350,7 +1350,8 @@ for {set pass $first_pass} {$work && $pass <= $passes} {incr pass} {
         # (5_4_eco_next.txt: pass, database, route report) and ends, and
         # the stage's recipe starts the next session, so that only one
         # session holds the design at a time (a detailed route of the
-        # whole top peaks at about 21 GB).
+        # whole top peaks at about 21 GB), and a stage that was stopped
+        # goes on from the pass that it was in.
         if {[info exists ::env(PGE_ECO_PASS_SESSIONS)] && $::env(PGE_ECO_PASS_SESSIONS)} {
             set input ${tag}_input.odb
             write_db $results/$input
@@ -1856,3 +1857,5 @@ if {!$work && $patches_after != $patches_before} {
 orfs_write_db $results/5_route.odb
 write_sdc -no_timestamp $results/5_route.sdc
 puts "eco: wrote $results/5_route.odb"
+# The stage's recipe starts no further session
+file delete -force $results/5_4_eco_next.txt
