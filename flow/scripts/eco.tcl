@@ -719,20 +719,13 @@ proc eco_respace_chains {ports} {
 
 # Output ports whose hold slack is under margin ps get the buffer that
 # drives them swapped for the smallest delay cell that brings it to the
-# margin, while the port's setup slack stays positive. The top's own
-# constraints count the budgets from the mean clock arrival of its own
-# registers; flat timing, with the slices' registers in that mean, reads
-# the outputs' hold some 8 ps tighter at FF (run r21: scan_out[33] -4.4 ps
-# flat, met at the top).
+# margin, while the port's setup slack stays positive. The margin lies
+# above the hold repair's, for the outputs whose hold flat timing, which
+# counts the slices' registers into its mean clock arrival, reads tighter
+# than this session.
 # Worst slack at a port over its path groups: scan_out is timed on
-# core_clk and on scan_clk, and find_timing_paths gives a path for each
-# group. Before run r28 this step read the first alone, scan_clk's for
-# scan_out, which equals core_clk's under the flow's constraints but not
-# once the fifth pass lowers core_clk's minimum output delays: a test on
-# r27's database with sign-off's parasitics read scan_out[33] at -9.6 ps
-# on core_clk and +26.0 ps on scan_clk. In run r28 the hold repair
-# mended that port before this step, and a try with the first group
-# alone came out the same.
+# core_clk and on scan_clk, find_timing_paths gives a path for each group,
+# and the flat budgets (eco_flat_shift.tcl) change core_clk's alone.
 proc eco_port_slack {port delay} {
     set worst {}
     foreach path [find_timing_paths -path_delay $delay -to $port -group_path_count 1] {
