@@ -291,8 +291,10 @@ the database that it was written from only.
 Every timing view rests on the SRAM and register file macros' typical-only
 Liberty, which stands in at every corner with a 10% derate. Timing figures
 taken from the views are therefore estimates. Both levels pass their
-sign-off runs (the slice on run r31, the top on run r32), and
-``signoff/pending`` holds one row, the top's placed utilization.
+sign-off runs (the slice on run r31, the top on run r32), but flat timing
+fails on one hold path (section 2), so the block is not signed off;
+``signoff/pending`` holds two rows, that miss and the top's placed
+utilization.
 
 6.2 Reports
 -----------

@@ -8,26 +8,32 @@ two per cycle. It is built in ASAP7 at 1.0 GHz with OpenROAD-flow-scripts as a
 top level, `pge_top`, holding four copies of the hardened slice `pge_slice`
 and 28 SRAM macros.
 
-![Routed top of run r32 (eco stage and touch-up version 5, signed off): four slices in the corners, the spine and channel with the reorder window's banks, the distributor and the output stage in the gaps between the slices, cells coloured by unit](doc/images/pge_top_r32_routed.png)
+![Routed top of run r32 (eco stage and touch-up version 5; SIGNOFF PASS, flat timing fails): four slices in the corners, the spine and channel with the reorder window's banks, the distributor and the output stage in the gaps between the slices, cells coloured by unit](doc/images/pge_top_r32_routed.png)
 
-Both levels were laid out again from the current RTL (runs r30 to r32):
-the four handshake outputs stop at the first rising edge of a reset, and
-the read merge grants the slice with the most work left first and keeps
-at most 56 bursts in flight, which lifts the worst sustained stream from
-1.9461 to 1.9875 payloads per cycle (commits `f6eec19` and `d5aa7be`).
+**Matelasse-PGE is not signed off.** The layouts of the current RTL
+(slice run r31, top run r32) pass the sign-off command at both levels
+(**SIGNOFF PASS pge_slice: 29 passed**, **SIGNOFF PASS pge_top: 30
+passed**), but the project's own flat timing across the hierarchy fails
+on them: hold -14.8 ps at SS in func mode, from `scan_in[35]` into a scan
+flop's SI pin (listed in `signoff/pending`). No `make signoff` from a
+clean checkout has ended at this RTL.
 
-Both levels sign off at the current RTL. The slice: **SIGNOFF PASS
-pge_slice: 29 passed** (run r31, commit `c829fe9`, figures as r19b's).
-The top, on its eco and touch-up stages as committed (run r32, touch-up
-version 5, commit `5222d3b`; its figures are recorded in `runs/signoff.csv`):
-**SIGNOFF PASS pge_top: 30 passed**, with setup +5.5 ps at SS and hold
-+9.8 ps at SS (+9.9 ps at FF) in both modes, no routing marker, DRC and
-LVS clean. One of the project's own checks fails: flat timing across the
-hierarchy reads hold -14.8 ps at SS on one path, from `scan_in[35]` into
-a scan flop's SI pin in func mode (see Open). The signed-off top of the
-RTL before the mends is run r28 (commit `bec3315`); its eco settings are
-kept in `flow/pge_top/route_r28_eco.mk`, which no build reads, and run
-at that commit.
+The current RTL holds the two mends of run r30 (commits `f6eec19` and
+`d5aa7be`): the four handshake outputs stop at the first rising edge of a
+reset, and the read merge grants the slice with the most work left first
+and keeps at most 56 bursts in flight, which lifts the worst sustained
+stream from 1.9461 to 1.9875 payloads per cycle.
+
+The flat miss came from the top's eco passes, which repaired the port
+paths against flat timing's mean clock arrival with the FF offset for the
+inputs' minimum delays at SS too. The passes now take each corner's own
+offset (`flow/scripts/eco_flat_shift.tcl`, commit `31669b7`); no layout
+with it has been signed off yet. Run r33 is the `make signoff` from a
+clean checkout that carries it (record `runs/r33_flat_corners_clean_run.rst`).
+
+The top of the RTL before the mends signed off in run r28 (commit
+`bec3315`); its eco settings are kept in `flow/pge_top/route_r28_eco.mk`,
+which no build reads, and run at that commit.
 
 Every timing and power figure rests on the SRAMs' typical-only views and
 is an estimate. No release has been made.
@@ -77,97 +83,82 @@ RTL before the mends and were not measured again.
 
 ## Closed
 
-At the current RTL (slice run r31, top run r32):
+On the layouts of the current RTL (slice run r31, top run r32):
 
-- The slice: **SIGNOFF PASS**, 29 passed, on its rebuilt database
-  (setup +39.2 ps at SS, hold +10.1 ps at FF, both modes; clock slew
-  54.8 ps at TT, port registers within 39.7 ps of the mean; DRC and LVS
-  clean; IR drop 0.28% / 0.32%, estimates).
-- The top: **SIGNOFF PASS**, 30 passed, on the committed stages
-  (touch-up version 5, commit `5222d3b`): setup +5.5 ps at SS and hold
-  +9.8 ps at SS (+9.9 ps at FF), recovery and removal met, both modes
-  (slack, 45 of 45); no slew, capacitance or fanout miss; clock slew
-  28.8 ps at TT, port registers within 49.8 ps of the mean against 50 ps
-  (clocks, 10 of 10); no routing marker; DRC and LVS clean; static IR
-  drop 1.67% / 1.61% (estimate); equivalence, gate-level runs, bench,
-  mutants, coverage, crossings, constraints, power, levels, goals and
-  record pass.
-- The touch-up's M2 strips beside the west edges of `u_slice2` and
-  `u_slice3` cleared the last routing marker of run r31 (an M2 via
-  landing 0.013 um from `u_slice2`'s M2 obstruction, record r32).
-- On the final databases and sign-off runs (record r32): `make netsim`
-  passes (scan shift at both levels, the four-state reset run, BIST in
-  29 of 29 sessions), the scan_in proof passes, the SLVT share is 4.9% /
-  4.5%, and the IR sums at each slice at 1.25 times peak are 2.03% to
-  2.35% against 3% (estimate). The hand-off views and reports were
-  written again (`make views`, `make timing`, `make ir-report`, `make
-  handoff-pictures`; excerpt in `runs/r32_timing_excerpt.txt`).
+- The slice: **SIGNOFF PASS**, 29 passed (setup +39.2 ps at SS, hold
+  +10.1 ps at FF, both modes; clock slew 54.8 ps at TT, port registers
+  within 39.7 ps of the mean; DRC and LVS clean; IR drop 0.28% / 0.32%,
+  estimates).
+- The top: **SIGNOFF PASS**, 30 passed, on the eco and touch-up stages of
+  commit `5222d3b`: setup +5.5 ps at SS and hold +9.8 ps at SS (+9.9 ps
+  at FF), recovery and removal met, both modes (slack, 45 of 45); no
+  slew, capacitance or fanout miss; clock slew 28.8 ps at TT, port
+  registers within 49.8 ps of the mean against 50 ps (clocks, 10 of 10);
+  no routing marker; DRC and LVS clean; static IR drop 1.67% / 1.61%
+  (estimate); equivalence, gate-level runs, bench, mutants, coverage,
+  crossings, constraints, power, levels, goals and record pass.
+- `make netsim` passes (scan shift at both levels, the four-state reset
+  run, BIST in 29 of 29 sessions), the scan_in proof passes, the SLVT
+  share is 4.9% / 4.5%, and the IR sums at each slice at 1.25 times peak
+  are 2.03% to 2.35% against 3% (estimate). The hand-off views and
+  reports of those layouts are described in the Integration Notes
+  (`runs/r32_timing_excerpt.txt`).
+
+In the flow:
+
 - The top is built on the final slice's views (sign-off's levels check),
-  and its eco and touch-up stages are scripted stages of the flow at
-  pinned thread counts.
+  and its eco and touch-up stages are scripted stages at pinned thread
+  counts.
+- The eco stage runs one session at a time: a pass in a session of its
+  own is started by the stage's recipe once the pass before has ended,
+  and a stopped stage goes on from the pass that it was in (record r33).
 
 ## Open
 
-`signoff/pending` holds one row, the top's placed utilization (below).
-Records are in `runs/` (run r32: `runs/r32_top_touchup_m2_strip.rst`).
+`signoff/pending` holds two rows: flat timing's hold miss and the top's
+placed utilization (below). Records are in `runs/`.
 
-- Flat timing fails on one hold path: func mode at SS, `scan_in[35]`
-  into the SI pin of
+- Flat timing fails on one hold path of the r31 slice and r32 top: func
+  mode at SS, `scan_in[35]` into the SI pin of
   `u_reorder_window/u_slot_valid/g_bank[1].g_group[7].g_entry[6].bit_q`,
   -14.8 ps (`make flat-timing`, run r32; every other flat figure is met:
   setup +8.8 ps at SS, hold +3.8 ps at FF, shift +28.2 / +7.6 ps). The
-  same path is the top's worst hold in its own sign-off, +9.8 ps. Flat
-  timing's budgets count from the mean clock arrival over every register,
-  the slices' too, which for this path lies 24.6 ps earlier than the top's
-  own mean at SS. The eco and touch-up passes shift the inputs' minimum
-  delays by the FF figure (-9.1 ps) at every corner, so the SS shift was
-  never applied to hold. In func mode `scan_en` is 0 and the scan-in
-  proof shows that no register's next state depends on `scan_in`, so the
-  miss changes no state; it is still a miss of the project's own check.
-  The mend is the SS shift for `scan_in`'s minimum delays in
-  `flow/scripts/eco.tcl`, which reruns the eco stages of both levels
-  (every eco stage's key holds that script); not done.
-- The eco stage's setup repair stopped on RSZ-0074 at
-  `u_output_stage/net15186` in every pass from the third, and its hold
-  repair put delay cells back on the `payload_ready` paths that the pass
-  before had made smaller; the touch-up stage makes the four cells on
-  the paths under 3 ps of setup smaller and repairs hold only where it
-  is missed, which took sign-off's setup from -18.5 ps (eco stage alone)
-  to +5.5 ps.
+  eco passes now count the port budgets from flat timing's mean with each
+  corner's own offset; on r32's database before its touch-up this
+  reads the path at -15.7 ps at SS, where flat timing reads -14.8 ps, and
+  a trial touch-up with it met hold on the flow's constraints with that
+  shift (+1.7 ps, record r33). No layout built with it has been signed
+  off.
+- No `make signoff` from a clean checkout has ended at the current RTL.
+  Run r33 started one (state in its record). Two steps of the top of run
+  r31 were done by hand (its eco stage's end was marked after the
+  out-of-memory killer took the first session, and its route ran in run
+  r30's build folder).
+- The flat offsets (`PGE_ECO_FLAT_SHIFT_P<pass>` in
+  `flow/pge_top/route.mk`: 28.7 ps at SS and 9.1 ps at FF before the
+  top's mean) were measured in flat sessions on run r31's database after
+  its first eco pass. They are set, not derived in the flow, so a top
+  whose clock tree changes needs them measured again; flat timing is the
+  check.
 - The top's utilization at placement is 56.4% of the free rows (56.2% at
   global placement, run r30) against the specification's 52% within 3
   points. Its cells grew from 4,424.5 um2, when the outline was sized in
-  run r07, to 4,821 um2, and the locked die area holds the outline. CI
-  checks only the slice's placement, so the top's figure was not read
-  before; `make signoff` now checks it (`own-floorplan-placed`) against
-  its pending row.
-- No release. The top of runs r31 and r32 is built by `make` from its
-  route stage on: the eco stage's five passes and the touch-up stage run
-  from committed settings, with stage keys on their inputs' content. Two
-  things were done by hand in r31: the eco stage's first session was
-  killed by the out-of-memory killer while it waited for the second
-  pass's session (the later passes ran to their end and wrote the stage's
-  database), so its `eco.done` was set by hand; and the top's route stage
-  ran in r30's build folder. A clean `make signoff` from an empty
-  `build/` has not been run at the current RTL (run r29 did it at the RTL
-  before the mends: the slice rebuilt byte for byte, the top parted at
-  the detailed placement's mirroring step, record r29).
-- Flat timing's port paths. The eco stage's passes 2 to 5 and the
-  touch-up repair the port paths against the mean clock arrival that
-  flat timing counts from, which includes the slices' registers: on r31's
-  first pass it lay 28.7 ps before the top's own at SS and 9.1 ps before
-  at FF (sta on a copy of the database with the r19b slice's netlist and
-  parasitics), where r27's lay 12.8 and 35.6 ps after it. The shift is set
-  in `flow/pge_top/route.mk` and is measured, not derived, so a top built
-  again needs it measured again.
+  run r07, to 4,821 um2, and the locked die area holds the outline.
+  `make signoff` checks it (`own-floorplan-placed`) against its pending
+  row.
+- The eco stage's setup repair stopped on RSZ-0074 at
+  `u_output_stage/net15186` in every pass from the third (run r31), and
+  its hold repair put delay cells back on the `payload_ready` paths that
+  the pass before had made smaller; the touch-up stage makes the cells on
+  paths under 3 ps of setup smaller and repairs hold only where it is
+  missed.
 - The eco stage times the top on the flow's constraints, in which the
   setup path from `scan_in[26]` to `u_slice3/scan_in[2]` reads -68.0 ps
-  on core_clk after every pass of r31 (r28: -10.6 ps); func mode's false
-  path (with its proof, `make scan-in-proof`) and shift mode's 10 ns
-  period leave it met at sign-off, and the repairs spend nothing on it.
-- Top hold buffers: since the r19b slice views the slices come early at
-  FF against the top, and the tree stage's hold repair inserted 1,666
-  buffers in r30 (r19: 45).
+  on core_clk (run r31); func mode's false path (with its proof, `make
+  scan-in-proof`) and shift mode's 10 ns period leave it met at sign-off,
+  and the repairs spend nothing on it.
+- Top hold buffers: the slices come early at FF against the top, and the
+  tree stage's hold repair inserted 1,666 buffers in r30.
 - Top channel: the distributor sits in the west channel, and about 426
   slice-port bits and the 132-bit pair stream run along it, about as many
   as its horizontal tracks. A 50% channel reserve on M2 and M3 with
@@ -177,6 +168,10 @@ Records are in `runs/` (run r32: `runs/r32_top_touchup_m2_strip.rst`).
 - Utilization at the end: slice 58.9% (r31), top 65.3% (r32). The
   targets of 54% and 52% are starting utilization and are held at
   placement; the floorplan check reports a final database's figure only.
+- The port gates fall asynchronously at a reset (design review R25): a
+  neighbour that is not reset with `rst_n` may sample them in its capture
+  window; the Matelasse-PGE Integration Notes, section 4, ask for
+  `rst_n` from a register on the clock.
 - The RTL does not elaborate in Icarus 13. `rtl/top/pge_slot_valid.sv`
   selects `quarter_valid[bank][quarter]` and `quarter_valid_q[bank][quarter]`
   with the loop variable `bank` on the leading packed dimension, and Icarus
