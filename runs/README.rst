@@ -537,3 +537,13 @@ means that the stage did not produce the figure.
      - touch-up route of 9 nets: 90, 30, 30, 30, 4, 3, 3, 1, 1, 0; none at sign-off
      - 5,601.3 um2 of cells, 450,567 um of wire (sign-off); 4 delay cells made smaller, as version 4
      - :doc:`r32_top_touchup_m2_strip`
+   * - r33
+     - both
+     - flat budgets with each corner's own offset in the top's eco and touch-up passes (trial touch-up on r32's eco output); eco sessions one at a time, a stopped eco stage goes on from its pass; ``make signoff`` from a clean checkout, slice through its views and top through its eco stage (the touch-up, final stage, sign-off runs and own checks not run) (slice views and the top's tree database byte for byte those of r31 and r30)
+     - shifted constraints on r32's database: ``scan_in[35]`` hold -15.7 at SS (flat timing -14.8); trial touch-up: setup -68.7 (``scan_in``, false in func)
+     - -
+     - trial touch-up +1.7 on the flow's constraints with the flat shift
+     - -
+     - trial touch-up route: 1 (M4 at ``u_slice2``'s west edge)
+     - slice eco +35.6 and +45.2 setup, +10.1 hold, as r31; top eco hold -31.1, -2.4, -2.5, +1.3, +4.3 after passes 1 to 5, route 3, 3, 3, 1, 1
+     - :doc:`r33_flat_corners_clean_run`
